@@ -1,0 +1,109 @@
+# ==============================================================================
+# Makefile
+# Build and check targets of skylark_dmc
+# ==============================================================================
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+
+# ------------------------------------------------------------------------------
+# Physical flow
+# ------------------------------------------------------------------------------
+
+FLOW_DIR      := build/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+ORFS_RESULTS  := $(FLOW_DIR)/orfs/results/asap7/skylark_dmc/base
+SCRIPTS       := flow/scripts
+
+RTL_FILES     := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC      := constraints/func.sdc
+SHIFT_SDC     := constraints/shift.sdc
+
+PLACE_DENSITY := 0.55
+SIGNAL_LAYERS := MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
+
+ORFS     := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+            NUM_CORES=$(NUM_CORES)
+OPENROAD := env FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(FUNC_SDC) \
+            SHIFT_SDC_FILE=$(SHIFT_SDC) PLACE_DENSITY=$(PLACE_DENSITY) $(SIGNAL_LAYERS) \
+            QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# A stage's stamp is rewritten only when the content of its inputs changes,
+# so a file that is touched but unchanged reruns nothing.
+define content_stamp
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE synth floorplan pdn scan place check-floorplan check-floorplan-fault flow-ci clean-flow
+
+synth:     $(FLOW_DIR)/synth.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+scan:      $(FLOW_DIR)/scan.odb
+place:     $(FLOW_DIR)/place.odb
+
+# Synthesis
+$(FLOW_DIR)/synth.inputs: $(RTL_FILES) $(FUNC_SDC) flow/config.mk FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tee $(FLOW_DIR)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+	cp $(FLOW_DIR)/orfs/reports/asap7/skylark_dmc/base/synth_stat.txt $(FLOW_DIR)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Floorplan
+$(FLOW_DIR)/floorplan.inputs: $(SCRIPTS)/floorplan.tcl scripts/check_floorplan.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.inputs
+	$(OPENROAD) $(SCRIPTS)/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/floorplan.log
+	env CHECK_DB=$@ SYNTH_DB=$< CHECK_SCAN=0 $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_floorplan.log
+
+# Power grid
+$(FLOW_DIR)/pdn.inputs: $(SCRIPTS)/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.inputs
+	$(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/pdn.log
+
+# Scan
+$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.inputs
+	$(OPENROAD) $(SCRIPTS)/scan.tcl 2>&1 | tee $(FLOW_DIR)/logs/scan.log
+
+# Placement
+$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place.inputs
+	$(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/place.log
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	env CHECK_DB=$< SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
+
+# The check must fail on a placed database with planted faults.
+check-floorplan-fault: $(FLOW_DIR)/place.odb
+	env CHECK_DB=$< FAULT_DB=$(FLOW_DIR)/fault.odb $(OPENROAD) tests/cases/check_floorplan_faults.tcl
+	! env CHECK_DB=$(FLOW_DIR)/fault.odb SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_fault.log
+
+flow-ci: place check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,1022 @@
+=========================
+Skylark-DMC specification
+=========================
+
+1 Design
+--------
+
+Skylark-DMC is a mixed-criticality DDR4-3200 memory controller for one 64-bit
+channel, hardened as one flat ASAP7 block named ``skylark_dmc`` at 800 MHz. It
+is planned at about 50,000 placed instances and holds ten SRAM macros.
+
+High-criticality (HC) requests arrive on a 512-bit port at 400 MHz (clk_cpu)
+and are served by fixed closed-page patterns of four bursts to four bank
+groups, so their service time has a bound that does not depend on address
+locality. Best-effort (BE) requests arrive on a 256-bit port at 200 MHz
+(clk_io) and are served first-ready, first-come with an open page between HC
+patterns. A slack monitor decides in each clk_ddr cycle which class owns the
+command bus. The controller drives a DFI 1:2 interface at 800 MHz to an
+abutted PHY. A 544-bit response bus from the L3 to the I/O hub passes through
+the block in two register stages.
+
+Closed-page access with bank interleaving is the usual choice where locality
+cannot be assumed, and interleaving hides the precharge behind the accesses to
+other banks (Efficient real-time SDRAM performance, slides 7 and 8). A
+guarantee of this kind rests on a restriction of the access pattern, and its
+efficiency is traded against locality for the other traffic (same reference,
+slide "conclusions"). Here the restriction is the address map, which spreads
+an HC stream over the bank groups, and BE keeps the locality that the open
+page gives.
+
+Ports, transfer rules, registers and the outcome of requests that meet on one
+address or resource are specified in the interface specification
+(``doc/interface.rst``).
+
+2 Memory device and timing
+--------------------------
+
+The reset values of the timing registers are those of DDR4-3200AA (22-22-22)
+with 8 Gb x8 devices, one rank and no ECC. The channel has 4 bank groups of 4
+banks, 65,536 rows and 1,024 columns, so a 64-byte line address has 27 bits
+and the channel holds 8 GiB. One clk_ddr cycle is 2 tCK (1.25 ns), and a BL8
+burst occupies the data bus for 2 clk_ddr cycles.
+
+Row commands (ACT, PRE, PREA, REF) are issued on DFI phase p0 and column
+commands (RD, RDA, WR, WRA) on phase p1. The timing registers hold device
+values in tCK. A constraint of T tCK from command A to command B is converted
+into clk_ddr cycles with the phases taken into account::
+
+   cycles(A to B) = ceil((T + phase(A) - phase(B)) / 2),   phase(p0) = 0, phase(p1) = 1
+
+The conversion is held in a precomputed table so that it stays off the issue
+path. The table below gives each constraint with the reset values.
+
+.. list-table:: DRAM timing with the reset values
+   :header-rows: 1
+   :widths: 30 30 12 12
+
+   * - Constraint
+     - From, to
+     - tCK
+     - Cycles
+   * - tRCD
+     - ACT (p0) to RD or WR (p1)
+     - 22
+     - 11
+   * - tRP
+     - PRE or PREA (p0) to ACT or REF (p0)
+     - 22
+     - 11
+   * - tRAS
+     - ACT to PRE, one bank
+     - 52
+     - 26
+   * - tRC
+     - ACT to ACT, one bank
+     - 74
+     - 37
+   * - tRRD_S, tRRD_L
+     - ACT to ACT, other or same bank group
+     - 4, 8
+     - 2, 4
+   * - tFAW
+     - first to fifth ACT
+     - 34
+     - 17
+   * - tCCD_S, tCCD_L
+     - column to column (p1 to p1)
+     - 4, 8
+     - 2, 4
+   * - tRTP
+     - RD (p1) to PRE (p0)
+     - 12
+     - 7
+   * - Write recovery, CWL + 4 + tWR
+     - WR (p1) to PRE (p0)
+     - 44
+     - 23
+   * - CWL + 4 + tWTR_S
+     - WR to RD, other bank group
+     - 24
+     - 12
+   * - CWL + 4 + tWTR_L
+     - WR to RD, same bank group
+     - 32
+     - 16
+   * - CL + 4 + 2 - CWL
+     - RD to WR
+     - 12
+     - 6
+   * - tRTP + tRP, and tRC
+     - RDA (p1) to ACT (p0), one bank
+     - 34
+     - 18, and 37 after the ACT
+   * - CWL + 4 + tWR + tRP
+     - WRA (p1) to ACT (p0), one bank
+     - 66
+     - 34
+   * - tRFC
+     - REF to any command
+     - 560
+     - 280
+   * - tREFI
+     - REF to REF
+     - 12,480
+     - 6,240
+
+CL is 22 tCK and CWL 16 tCK. DRAM initialization and training belong to the
+PHY. The controller asserts ``dfi_init_start`` after its reset and issues no
+command before ``dfi_init_complete`` is high.
+
+3 Units
+-------
+
+Each unit is one or more modules, one module per file, in ``rtl/``. The table
+gives the units with their clocks and functions.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - Unit
+     - Clock
+     - Function
+   * - clkgen
+     - clk_ddr root
+     - Divider phase counter, clock gates for clk_cpu and clk_io, matched
+       buffer for clk_ddr, scan clock mux, three reset synchronizers
+   * - hc_frontend
+     - clk_cpu
+     - HC port registers, address decode, configuration packet decode, arrival
+       stamp, buffer line allocation, in-order responses
+   * - hc_queue
+     - clk_ddr
+     - 16 entries in arrival order with command, bank group, bank, row,
+       column, buffer line, effective deadline (16 bits) and same-line vector
+   * - be_frontend
+     - clk_io
+     - BE port registers, two-beat line assembly, address decode, in-order
+       return from the reorder buffer
+   * - be_queue
+     - clk_ddr
+     - ``BE_QUEUE_DEPTH`` entries (32, range 16 to 48) with address, direction,
+       buffer line, age and row-hit flag
+   * - slack_monitor
+     - clk_ddr
+     - Cycle counter ``now``, slack of the queue head against W, HC burst
+       credit, guard window, class select
+   * - pattern_engine
+     - clk_ddr
+     - Selection and fixed schedule of HC read and write patterns
+   * - be_scheduler
+     - clk_ddr
+     - First-ready first-come selection of BE row hits, then misses
+   * - cmd_issue
+     - clk_ddr
+     - 16 bank timers, open-row table, tRRD, tCCD, tWTR and tFAW windows,
+       refresh, DFI command phases p0 and p1
+   * - dfi_datapath
+     - clk_ddr
+     - Write data and mask from the buffers to the DFI, read data from the DFI
+       to the buffers
+   * - buffers
+     - clk_ddr
+     - Eight 64x256 SRAMs and two 64x64 register files with their free lists
+   * - cfg_regs
+     - clk_ddr
+     - DRAM timing, address map, deadline budgets, W and credit settings
+   * - l3_passthru
+     - clk_cpu
+     - Two register stages of 544 bits without reset
+
+Both queues are held in the clk_ddr domain. A front end passes each request to
+its queue through handoff registers that the queue samples in the clk_ddr
+cycle after the divided clock's edge.
+
+4 Service rules
+---------------
+
+4.1 HC queue and patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The HC queue holds 16 entries in arrival order. Each entry carries an
+effective deadline (section 5) and a vector of older entries to the same line,
+computed at enqueue. The head is the oldest entry not yet issued.
+
+A pattern always includes the head. It adds up to three entries of the head's
+direction from the eight oldest, each in a bank group not yet in the pattern,
+and skips any entry that has an older unissued entry to the same line. The
+pattern issues its ACTs on p0 in cycles t, t+2, t+4 and t+6 and its RDA or WRA
+on p1 in cycles t+11, t+13, t+15 and t+17. A pattern of fewer bursts uses the
+first slots of this schedule. The bank timers can delay t but do not change the
+spacing. Responses return to the port in request order.
+
+The address map places the bank group in line-address bits 1:0 and the bank in
+bits 3:2 by default, so a sequential HC stream touches all 16 banks before it
+uses one again.
+
+4.2 BE queue and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BE queue holds ``BE_QUEUE_DEPTH`` entries with their age. Each entry's
+row-hit flag follows the open-row table in cmd_issue. The scheduler issues the
+oldest row hit first, and otherwise the oldest miss (PRE if a row is open, ACT,
+then RD or WR). It never passes an older BE request to the same line. Rows stay
+open after a BE access. BE has no latency or bandwidth guarantee.
+
+The queue depth sets most of the area that can vary. It is 32 as planned and
+may be set between 16 and 48 after the first synthesis. The BE row-hit rate
+follows it and the HC guarantee does not.
+
+4.3 Class decision and credit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slack monitor starts an HC pattern in the next cycle when any of the
+following holds:
+
+a. The head's effective deadline less ``now`` is at most W (register
+   ``w_service``).
+b. HC holds a full pattern's worth of requests (four, or as many as the oldest
+   eight can give) and the burst credit covers it.
+c. HC holds a request and BE has none eligible.
+
+Otherwise BE issues its row hits and misses. The decision path (bank-timer
+select for the target banks, the 16-bit compare and the class select into
+cmd_issue) is registered once and fits in one clk_ddr cycle, because an HC
+pattern must be able to start in the next cycle.
+
+The credit counts bursts. It gains one burst every ``credit_period`` cycles
+(5 by default, which is 4 bursts in 20 cycles), saturates at 8 and is charged
+one burst for every HC burst issued. It does not fall below zero.
+
+A credit pattern falls due when the credit reaches the pattern's burst count.
+During the ``guard_window`` cycles (24 by default) before it falls due, BE
+issues no ACT and no command to a bank that holds one of the eight oldest HC
+entries, and cmd_issue precharges any row that BE left open in those banks.
+Section 6.1 shows that the pattern then starts at most 12 cycles late. While
+HC stays backlogged, the guard windows of successive credit patterns overlap,
+so BE serves only row hits in banks outside the next pattern.
+
+4.4 Refresh
+~~~~~~~~~~~
+
+Refresh is all-bank and falls due every tREFI (6,240 cycles) after the first
+refresh that follows reset. When it falls due, the current HC pattern or BE
+burst ends, PREA is issued if any row is open, and REF follows after tRP. No
+command is issued for tRFC (280 cycles) after the REF. Refresh is never
+postponed, so a window of W contains at most one refresh. A refresh is issued
+at most 52 cycles after it falls due, which covers the rest of a write pattern
+(17 cycles), its write recovery (23), tRP (11) and the decision (1).
+
+5 Deadlines and W
+-----------------
+
+5.1 Deadlines
+~~~~~~~~~~~~~
+
+``now`` is a free-running 16-bit clk_ddr cycle counter, reset by the clk_ddr
+reset. The HC front end stamps each request with ``now`` at acceptance, and
+the queue sets its deadline to the stamp plus the budget that
+``hc_req_budget`` selects (``budget0`` to ``budget3``). When a request is
+enqueued, every older entry whose effective deadline is later than the new
+deadline minus ``hc_step`` times its distance is lowered to that value. The
+distance is the number of entries between the two plus one. The head
+therefore carries the tightest deadline of the backlog. Deadlines are compared
+in 16-bit wrap-around arithmetic.
+
+An HC request is served when its RDA or WRA is on the DFI. It must be served
+no later than the cycle in which ``now`` equals its deadline.
+
+5.2 Worst-case service W
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+W bounds the time from the cycle in which condition (a) holds until the
+pattern's last column command. It is the sum of five parts, each taken at its
+worst, which bounds every order in which they can overlap. The table gives the
+parts in clk_ddr cycles with the reset values.
+
+.. list-table:: Parts of W
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - Part
+     - Worst case
+     - Cycles
+   * - BE burst in flight
+     - BE opened a needed row in the last cycle, which cannot close for tRAS
+       (26). A BE WR holds its bank for 23 and a BE RD for 7.
+     - 26
+   * - Precharge of rows left open by BE
+     - tRP before the ACT
+     - 11
+   * - Read-write turnaround
+     - BE WR before an HC RD in the same bank group
+     - 16
+   * - One refresh
+     - tRFC, with its PREA covered by the two parts above
+     - 280
+   * - The pattern
+     - Decision register (1) plus first ACT to fourth column command,
+       3 x tRRD_S + tRCD = 17
+     - 18
+   * - Total
+     -
+     - 351
+
+The reset value of ``w_service`` is 360, which leaves 9 cycles. With other
+device timings W must be derived again from the same parts and written before
+traffic starts.
+
+5.3 Deadline step
+~~~~~~~~~~~~~~~~~
+
+Two HC requests to one bank cannot be served closer together than the bank
+allows. After a WRA, the next ACT to that bank waits 34 cycles and its column
+command follows 11 cycles later, so the two column commands are at least 45
+cycles apart. After an RDA the spacing is set by tRC, 37 cycles. Read-write
+turnaround in one bank group (16 cycles) is hidden inside these spacings. The
+step must therefore be at least 45 cycles, and it also exceeds the 20-cycle
+spacing of credit patterns. The reset value of ``hc_step`` is 48, which leaves
+3 cycles. With other timings the minimum step is::
+
+   hc_step >= ceil((CWL + 4 + tWR + tRP + 1) / 2) + ceil((tRCD - 1) / 2)
+
+5.4 Feasible budgets
+~~~~~~~~~~~~~~~~~~~~
+
+Let n be the largest number of HC requests that a requester keeps
+outstanding (at most 16). A new request can find n - 1 entries ahead of it.
+Its arrival lowers the head to the new deadline less (n - 1) x ``hc_step``,
+and the head is served in time only if that leaves at least W when the lowered
+deadline reaches the slack monitor. This takes at most 6 cycles after
+acceptance (up to 4 for the handoff, 1 to add the budget and 1 to lower the
+older entries). A set of budgets
+is feasible for that requester when every budget it uses satisfies::
+
+   budget >= 6 + W + (n - 1) x hc_step,   and budget < 32,768
+
+The upper bound keeps the 16-bit compare exact. With the reset values a full
+queue needs 1,086 cycles, which ``budget2`` (2,000) and ``budget3`` (4,000)
+meet. ``budget1`` (1,000) is feasible for at most 14 outstanding requests and
+``budget0`` (400) only for a request that finds the queue empty.
+
+6 Bandwidth and latency
+-----------------------
+
+6.1 HC bandwidth guarantee
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the HC queue stays backlogged with a stream that spreads over the bank
+groups, alternating directions included, the column command of any HC burst
+and that of the 16th HC burst after it are at most 96 cycles apart, unless a
+refresh falls between them. Every 96-cycle window that begins after the first
+burst of the backlog therefore holds at least 16 HC bursts. This is the
+guarantee of four bursts per 24 cycles. The table shows the limits that set
+the distance over 16 bursts.
+
+.. list-table:: Cycles over 16 HC bursts
+   :header-rows: 1
+   :widths: 62 18
+
+   * - Limit
+     - Cycles
+   * - Data bus, one burst every 2 cycles
+     - 32
+   * - tFAW, four ACTs in 17 cycles
+     - 68
+   * - Credit, one burst every 5 cycles (patterns 20 cycles apart)
+     - 80
+   * - Credit, with one pattern 12 cycles later than the one 16 bursts before
+     - 92
+   * - Alternating reads and writes, a two-burst read and a two-burst write
+       pattern every 22 cycles
+     - 88
+   * - Guarantee
+     - 96
+
+The late start follows from the guard window. A row that BE opened just
+before the window cannot close before tRAS, so the pattern's ACT comes at most
+26 + 11 - 24 - 1 = 12 cycles after the pattern falls due. A BE write in the
+pattern's banks before the window delays it by at most 34 - 24 - 1 = 9
+cycles, and a BE write to another bank in the window costs at most 4 cycles of
+turnaround. A late start below 20 cycles loses no credit, because the credit
+needs 20 cycles to climb from 4 to its limit of 8.
+
+With alternating directions the turnaround sets the rate (reads in cycles 11
+and 13, writes in 19 and 21, the next reads in 33 and 35), and the credit,
+which accrues faster, does not hold HC back. Charging the credit per burst keeps
+two-burst patterns at the full rate.
+
+The guarantee is 33% of the DFI peak of one line every two cycles. When a
+backlog begins with credit available, its first burst is on the DFI within 48
+cycles (37 to close a row that BE has just opened, 11 to the column command),
+or within W when a refresh falls due first.
+
+The testbench prints ``FIGURE hc_pattern_cycles N`` in the workload run, where
+N is the largest distance from one HC burst's column command to the 16th
+burst's after it, divided by four and rounded up, taken while HC stays
+backlogged with BE row hits pending and no refresh between them. The limit is
+24.
+
+6.2 Idle latency
+~~~~~~~~~~~~~~~~
+
+An HC read or write that meets no contention must drive its ACT on the DFI at
+most 8 clk_ddr cycles after the port accepted it. Cycle 0 is the clk_ddr edge
+that is also the accepting clk_cpu edge, and the ACT is launched by the DFI
+output register at edge 8 at the latest. The cycles are allocated as follows.
+
+.. list-table:: Idle latency allocation
+   :header-rows: 1
+   :widths: 66 14
+
+   * - Step
+     - Cycles
+   * - Port register to handoff register (one clk_cpu period)
+     - 2
+   * - Handoff into hc_queue
+     - 1
+   * - Class decision register (condition c)
+     - 1
+   * - Command select in cmd_issue
+     - 1
+   * - DFI output register
+     - 1
+   * - Margin
+     - 2
+   * - Total
+     - 8
+
+The testbench prints ``FIGURE hc_idle_act_cycles N``, where N is the larger
+latency of a lone read and a lone write. The limit is 8.
+
+7 Clocks
+--------
+
+7.1 Clocks and modes
+~~~~~~~~~~~~~~~~~~~~
+
+The clock names below are used in all constraints, limits and documents.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 46 12 14 14
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_ddr
+     - Port ``clk_ddr`` from the memory PLL
+     - 1.25 ns
+     - 40 ps
+     - 8 ps
+   * - clk_cpu
+     - Clock gate in clkgen, divide by 2, generated from clk_ddr
+     - 2.5 ns
+     - 75 ps
+     - 8 ps
+   * - clk_io
+     - Clock gate in clkgen, divide by 4, generated from clk_ddr
+     - 5.0 ns
+     - 150 ps
+     - 8 ps
+   * - scan_clk
+     - Port ``scan_clk``
+     - 10 ns
+     - 150 ps
+     - 8 ps
+
+Mode ``func`` has the three functional clocks. Mode ``shift`` has scan_clk
+alone, selected ahead of the clock gates by ``scan_mode``, with ``scan_en``
+high. ``scan_mode`` and ``scan_en`` are static in each mode.
+
+7.2 Divider and phases
+~~~~~~~~~~~~~~~~~~~~~~
+
+The divider counter ``div_count[1:0]`` runs on the clk_ddr root ahead of the
+trees and has no reset. Its next value is 0 when ``div_sync`` is high and
+``div_count + 1`` otherwise. clk_cpu rises at a clk_ddr edge when the count
+before that edge is odd, and clk_io when it is 3, so both rise together at the
+edge from 3 to 0. The gated clocks are high for half a clk_ddr period (625 ps).
+In constraints they are generated clocks of clk_ddr with edges 1, 2 and 5
+(clk_cpu) and 1, 2 and 9 (clk_io).
+
+A ``div_sync`` pulse sampled at edge k means that the count is 0 after edge k.
+If the count before k was 3, the divider is in phase and nothing changes.
+Otherwise the count is forced to 0, the sticky status output
+``dfi_status_phase_error`` is set, and both divider gates stay closed until
+edge k+4, where both divided clocks rise together. A divided period can
+therefore only lengthen. No domain reset touches the counter, so its phase is
+the cluster's and the I/O hub's, and the divided clocks need no output port.
+
+clkgen exports ``cpu_phase`` and ``io_phase`` (the gate enables, high in the
+clk_ddr cycle that ends with a divided edge) and ``cpu_edge`` and ``io_edge``
+(high in the clk_ddr cycle after a divided edge). A clk_ddr register that
+samples a clk_cpu signal with ``cpu_edge`` captures it exactly once, 1.25 ns
+after launch.
+
+7.3 Roots and cross-clock timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_cpu and clk_io leave clkgen through integrated clock gates whose enables
+come from the counter. clk_ddr leaves through a buffer of matched delay, so the
+three roots start together. The SRAM clock pins are on the clk_ddr tree.
+
+All paths between the functional clocks are timed as synchronous paths. There
+is no false path among them and no multicycle path, so each crossing is timed
+to the tightest pair of edges, 1.25 ns. A crossing takes the setup
+uncertainty of its capturing clock. The table gives what remains of the edge
+for the path when the skew between the clocks is at its limit.
+
+.. list-table:: Cross-clock budgets
+   :header-rows: 1
+   :widths: 28 16 18 14 24
+
+   * - Path
+     - Edges apart
+     - Setup uncertainty
+     - Skew limit
+     - Left for the path
+   * - clk_ddr to clk_ddr
+     - 1,250 ps
+     - 40 ps
+     - in the tree
+     - 1,210 ps
+   * - clk_cpu or clk_io to clk_ddr
+     - 1,250 ps
+     - 40 ps
+     - 80 ps
+     - 1,130 ps
+   * - clk_ddr to clk_cpu
+     - 1,250 ps
+     - 75 ps
+     - 80 ps
+     - 1,095 ps
+   * - clk_ddr to clk_io
+     - 1,250 ps
+     - 150 ps
+     - 80 ps
+     - 1,020 ps
+   * - clk_cpu to clk_cpu
+     - 2,500 ps
+     - 75 ps
+     - in the tree
+     - 2,425 ps
+   * - clk_io to clk_io
+     - 5,000 ps
+     - 150 ps
+     - in the tree
+     - 4,850 ps
+
+No path is intended between clk_cpu and clk_io. One that appears is timed to
+2.5 ns. A crossing also has a hold check at the common edge, where the skew
+between the trees (up to 80 ps) plus 8 ps must be covered by the path's
+delay. The SRAMs have a typical-only model with 218 ps from clock to output
+and 50 ps setup, derated by 10%. This leaves about 900 ps for the logic after
+a macro output and about 1,100 ps for the logic before a macro input (estimate
+from that model).
+
+7.4 Clock tree budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is at most 350 ps on clk_ddr and 420 ps on clk_cpu and clk_io.
+Skew is at most 80 ps within each clock and between clk_ddr and each divided
+clock at flip-flops on paths between them. The trees are built to one common
+insertion target below 350 ps, so that the divided trees, whose limit is
+higher, do not drift from clk_ddr by more than the cross-clock skew limit. The
+gate delay of the divider is balanced by the matched buffer on clk_ddr. The
+project's own scripts measure these figures from the routed database at the
+slow and fast corners.
+
+8 Resets
+--------
+
+Each clock domain has an asynchronous active-low reset (``ddr_rst_n``,
+``cpu_rst_n``, ``io_rst_n``). Each passes through a synchronizer of two
+flip-flops with asynchronous assertion and synchronous release, followed by two
+plain flip-flops in the same domain, so each consumer sees an assertion and a
+release that are synchronous to its clock. These are the only flip-flops with
+an asynchronous reset, because no ASAP7 scan flip-flop has one. All other
+flip-flops use a synchronous reset, except the pass-through stages and the
+divider counter, which have none. Copies re-timed into the other domains serve
+the queues and the front ends. In scan mode the asynchronous inputs are held
+inactive.
+
+The clk_cpu and clk_io synchronizers stay in reset until the first
+``div_sync`` that follows scan mode or a time when all three reset inputs were
+asserted together. The behaviour of a reset of one domain alone, as each port
+sees it, is specified in the interface specification, section 9.
+
+9 Memories
+----------
+
+Ten macros hold the data, all clocked by clk_ddr. The table lists them.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 32 22 14 32
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - u_hc_wbuf_lo, u_hc_wbuf_hi
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - HC write data
+   * - u_hc_rbuf_lo, u_hc_rbuf_hi
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - HC read data
+   * - u_be_wbuf_lo, u_be_wbuf_hi
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - BE write data
+   * - u_be_rob_lo, u_be_rob_hi
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - BE read data, returned in request order
+   * - u_hc_mask
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - HC byte masks, 64 bits a line
+   * - u_be_mask
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - BE byte masks, 64 bits a line
+
+Each buffer is a pair of single-port SRAMs holding the low and high halves of
+64 lines. Its port is shared between the front-end side and the DFI side in
+fixed clk_ddr slots of the clk_cpu phase, so each side can move a full line in
+each clk_cpu period. This covers the DFI peak of one line every two cycles and
+the HC port's line in each clk_cpu cycle. The SRAMs have no write mask, and
+byte masks reach the DRAM as ``dfi_wrdata_mask``. The macros are instantiated
+behind wrapper modules, and their behavioural models are written for the
+project. Their pins are on M4 along the west edge, and they obstruct M1 to M4.
+
+10 Floorplan
+------------
+
+10.1 Core size
+~~~~~~~~~~~~~~
+
+The core is a rectangle 1.2 times wider than tall, sized for 52% utilization
+of standard cells and macros. Until the first synthesis gives the cell area,
+the size rests on an estimate of 7,000 um2 of cells. The macros take
+8 x 1,556.1 + 2 x 234.1 = 12,917 um2. The table gives the derivation.
+
+.. list-table:: Core size (estimate)
+   :header-rows: 1
+   :widths: 60 30
+
+   * - Item
+     - Value
+   * - Cells (estimate) plus macros
+     - 19,917 um2
+   * - Core area at 52%
+     - 38,302 um2
+   * - Height, sqrt(area / 1.2), rounded to 662 rows of 0.27 um
+     - 178.74 um
+   * - Width, rounded to 3,970 sites of 0.054 um
+     - 214.38 um
+   * - Utilization, aspect ratio
+     - 51.98%, 1.199
+
+The first synthesis replaces the estimate, and the floorplan script computes
+the size from the synthesized area by the same rule.
+
+10.2 Macro placement
+~~~~~~~~~~~~~~~~~~~~
+
+The macros form two rows across the middle of the core. Each buffer pair is
+placed face to face, the low half mirrored (MY) on the west and the high half
+unrotated (R0) on the east, so both pin edges face one shared channel, where
+the buffer's slot muxes and registers are placed. Each register file stands
+east of its write-buffer pair in MY, with its pins facing the gap between the
+pairs. The table lists each row from west to east.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Row
+     - Instances from west to east (orientation)
+   * - North
+     - u_hc_wbuf_lo (MY), u_hc_wbuf_hi (R0), u_hc_mask (MY), u_hc_rbuf_lo (MY),
+       u_hc_rbuf_hi (R0)
+   * - South
+     - u_be_wbuf_lo (MY), u_be_wbuf_hi (R0), u_be_mask (MY), u_be_rob_lo (MY),
+       u_be_rob_hi (R0)
+
+A row of four SRAMs and a register file is 141.4 um wide, which leaves 73.0 um
+for the two pair channels, the gap by the register file, the halos and the
+west and east edge strips. A pair channel holds about 1,000 flip-flops and 500
+muxes (estimate), about 13 um wide at 60% density. Halos are 2 um on the
+pinless sides, and the pin channels are kept free of other cells. Macros are
+placed by script from queries of their instance names.
+
+10.3 Bands and the pass-through bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two macro rows take 93.6 um of the height, which leaves 85.1 um for three
+bands. The north band holds the HC port registers, hc_frontend and hc_queue,
+about 25 um. The middle band holds slack_monitor, pattern_engine and the clock
+root, about 25 um. The south band holds be_queue, be_scheduler, cmd_issue and
+dfi_datapath, with the DFI registers on the south edge, about 35 um. These
+heights rest on the cell estimate and follow the first synthesis. be_frontend
+stands at the west end of the south band, next to the BE write pair.
+
+The first pass-through stage stands at the west edge and the second at the
+east edge. The 544 wires between them run on M6, the horizontal layer above
+the macros' M1 to M4 obstructions, at the height of their pins (section 10.4).
+That band is 78.3 um tall and holds 1,224 M6 tracks at 0.064 um. The power
+grid's via stacks under the M8 straps block about 9% of them, so the bus uses
+about half of the tracks that remain.
+
+10.4 Pins
+~~~~~~~~~
+
+Pins are placed by script on their edges in the order of their buses, on M5
+on the north and south edges and on M4 on the east and west edges. The counts
+follow from the port table of the interface specification.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 44 10 12 12 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+     - Length per pin
+     - Pitch used
+   * - North
+     - ``hc_`` (608 in, 517 out)
+     - 1,125
+     - 214.4 um
+     - 0.191 um
+     - 0.144 um
+   * - West
+     - ``be_`` (318 in, 261 out), ``l3_rsp_in``
+     - 1,123
+     - 178.7 um
+     - 0.159 um
+     - 0.144 um
+   * - South
+     - ``dfi_`` (258 in, 338 out), ``clk_ddr``, ``div_sync``, three resets
+     - 601
+     - 214.4 um
+     - 0.357 um
+     - 0.288 um
+   * - East
+     - ``l3_rsp_out``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 579
+     - 178.7 um
+     - 0.309 um
+     - 0.144 and 0.288 um
+
+The block has 3,428 signal pins. The north and west edges offer less than
+four tracks (0.192 um) per pin, so their pins take three tracks (0.144 um),
+which fills 162 um of each edge. On the west edge the ``be_`` pins take the
+lower 83.4 um next to the BE pair, and ``l3_rsp_in`` takes 78.3 um above them.
+The ``l3_rsp_out`` pins stand at the same heights on the east edge, at the same
+pitch, so the bus runs straight. The south and east edges use six tracks
+(0.288 um) for the remaining pins.
+
+11 Port timing
+--------------
+
+Each input and output on the four data interfaces is registered at the block
+edge. Port delays count from the mean clock arrival at the port registers, so
+the insertion delay does not enter the budget. The table gives each
+interface's delays and what remains of the period after the delay and the
+setup uncertainty. For an input this covers the path from the pin to the port
+register, and for an output the clock-to-output delay and the path to the pin.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 14 14 13 16 13 16 14
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Left for input
+     - Output delay
+     - Left for output
+     - Edge
+   * - ``hc_``
+     - clk_cpu
+     - 1,250 ps
+     - 1,175 ps
+     - 1,250 ps
+     - 1,175 ps
+     - north
+   * - ``be_``
+     - clk_io
+     - 2,000 ps
+     - 2,850 ps
+     - 2,250 ps
+     - 2,600 ps
+     - west
+   * - ``dfi_``
+     - clk_ddr
+     - 550 ps
+     - 660 ps
+     - 450 ps
+     - 760 ps
+     - south
+   * - ``l3_rsp_``
+     - clk_cpu
+     - 1,100 ps
+     - 1,325 ps
+     - 1,300 ps
+     - 1,125 ps
+     - west in, east out
+
+The minimum input and output delays are 0 ps, so the port registers carry the
+hold check. The remaining pins are constrained as the next table gives.
+
+.. list-table:: Other pins
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - Constraint
+   * - ``div_sync``
+     - clk_ddr input, input delay 625 ps (half the period). Its register sits
+       at the clock root, where the clock arrives earlier than the mean, so the
+       path from the pin must be short.
+   * - ``ddr_rst_n``, ``cpu_rst_n``, ``io_rst_n``
+     - Asynchronous. Maximum delay of 1,250 ps from the pin to the
+       synchronizer, ignoring clock latency, with no hold check.
+   * - ``scan_in``, ``scan_out``
+     - scan_clk, input and output delay 4,000 ps in ``shift``
+   * - Data interface pins in ``shift``
+     - scan_clk, input and output delay 4,000 ps, since the tester drives and
+       strobes them on scan_clk
+   * - ``scan_mode``, ``scan_en``
+     - Static, set by case analysis (0 in ``func``, 1 in ``shift``)
+
+Each input, clock inputs included, is driven by BUFx4_ASAP7_75t_L. Each
+output drives 2.3 fF, which is the input of a BUFx4 (about 0.55 fF) and 10 um
+of wire at 0.17 fF per um, because each neighbour buffers its boundary nets
+with a BUFx4 within 10 um of the edge.
+
+12 Power and IR drop
+--------------------
+
+Signals route on M1 to M7, and M8 and M9 carry only the power grid, fed over
+block pins on M9. Static IR drop is at most 2% of the supply on each rail. The
+check runs at the typical corner (0.70 V), which sets 14 mV per rail. The
+table gives the power that the grid carries.
+
+.. list-table:: Power carried by the grid
+   :header-rows: 1
+   :widths: 60 30
+
+   * - Item
+     - Value
+   * - Eight 64x256 SRAMs at 4.0 mW
+     - 32.0 mW
+   * - Two 64x64 register files at 1.2 mW
+     - 2.4 mW
+   * - Standard cells (estimate before the workload's activity)
+     - 15 mW
+   * - Current per rail at 0.70 V
+     - about 71 mA
+   * - Current of one 64x256 SRAM
+     - 5.7 mA
+
+The grid has the layers below. M6 and M7 carry no straps, so they stay free
+for the pass-through bus and the vertical signals over the macros.
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 12 20 40 14 14
+
+   * - Layer
+     - Direction
+     - Use
+     - Width
+     - Pitch per pair
+   * - M1, M2
+     - along the rows
+     - Standard-cell rails
+     - 0.018 um
+     - 0.54 um
+   * - M5
+     - vertical
+     - Straps over the whole core, joined to the M2 rails and over each macro
+       to its M4 power pins
+     - 0.12 um
+     - 5.4 um
+   * - M8
+     - horizontal
+     - Straps
+     - 0.5 um
+     - 10.8 um
+   * - M9
+     - vertical
+     - Straps and block pins
+     - 0.5 um
+     - 10.8 um
+
+The largest drop is in the via stacks over the SRAMs. About 24 stacks from M8
+to M5 serve each net of one SRAM, and a single-cut stack (V5 to V7) has 28.2
+ohm in the kit's RC settings, so a 64x256 SRAM drops about 6.7 mV with single
+cuts and half that with two cuts at each level. The rails drop less than 0.1 mV
+between straps. The figure rests on the estimate above until the sign-off power
+run gives the activity. In a hierarchy the chip's drop adds to the block's, so
+the chip keeps its share to the M9 pins.
+
+13 Threshold voltage
+--------------------
+
+LVT is the main threshold and is not limited. SLVT is used by timing repair
+only and is at most 28% of instances. The project's own script counts the
+share from the final netlist.
+
+14 Scan
+-------
+
+All flip-flops except the reset synchronizers are scan flip-flops in 16
+chains. A chain stays within one clock domain, so no shift path crosses
+between trees, and chain lengths within a domain differ by at most 10%.
+Chains are shared out between the domains so that the longest chain is as
+short as possible, with at least one chain for each domain, and are stitched by
+location. The table gives the split that the estimate leads to. The first
+synthesis's counts replace it.
+
+.. list-table:: Scan chains (estimate)
+   :header-rows: 1
+   :widths: 18 26 16 20 20
+
+   * - Domain
+     - Flip-flops (estimate)
+     - Chains
+     - Scan ports
+     - Longest chain
+   * - clk_ddr
+     - 8,000
+     - 10
+     - 0 to 9
+     - 800
+   * - clk_cpu
+     - 2,500
+     - 4
+     - 10 to 13
+     - 625
+   * - clk_io
+     - 1,150
+     - 2
+     - 14 and 15
+     - 575
+
+Shifting one pattern takes 800 cycles of scan_clk (8 us). Functional clock
+gates take ``scan_en`` as their test enable and the two divider gates take
+``scan_mode``, so all registers are clocked by scan_clk in ``shift``.
+``scan_out`` is tied to 0 in the RTL and connected when the chains are
+stitched.
+
+15 Targets
+----------
+
+The table lists the targets and what measures each.
+
+.. list-table:: Targets
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - Target
+     - Limit
+     - Measured by
+   * - HC pattern cycles (``hc_pattern_cycles``)
+     - 24
+     - testbench, workload run
+   * - HC idle latency (``hc_idle_act_cycles``)
+     - 8
+     - testbench, idle run
+   * - Setup and hold in ``func`` and ``shift``, SS and FF
+     - no violation
+     - sign-off command
+   * - Port budgets, static IR drop per rail
+     - sections 11 and 12
+     - sign-off command
+   * - Insertion delay, clk_ddr and divided clocks
+     - 350 ps, 420 ps
+     - own script
+   * - Skew within a clock and between clk_ddr and a divided clock
+     - 80 ps
+     - own script
+   * - SLVT share of instances
+     - 28%
+     - own script
+   * - Utilization, aspect ratio
+     - 52%, 1.2
+     - own script
+   * - Signals on M8 or M9
+     - none
+     - own script

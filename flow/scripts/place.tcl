@@ -1,0 +1,175 @@
+# ==============================================================================
+# place.tcl
+# Timing-driven placement, electrical repair and placement checks
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+read_db $flow_dir/scan.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $flow_dir/reports
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Every message of the SDC is kept, so that a name matching nothing, which
+# OpenSTA only warns about, stops the stage.
+proc read_sdc_strictly {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} {
+    error "$file: $message"
+  }
+  if {[regexp -line {^.*(not found|no valid objects).*$} $messages line]} {
+    error "$file: $line"
+  }
+}
+
+read_sdc_strictly $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+source $platform_dir/fastroute.tcl
+
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops
+set setup_messages [sta::redirect_string_end]
+puts -nonewline $setup_messages
+if {[string trim $setup_messages] ne ""} {
+  error "check_setup is not clean in functional mode"
+}
+
+# Scan enable and the chain inputs stay free here, so that repair buffers
+# their nets and shift paths are timed. Sign-off holds them in each mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_in*]
+
+# ------------------------------------------------------------------------------
+# Netlist preparation
+# ------------------------------------------------------------------------------
+
+# SLVT is left to timing repair after the clock tree.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL}
+
+# The clock root cells are kept as the RTL places them.
+set_dont_touch [get_cells {u_clkgen.u_scan_mux.* u_clkgen.u_ddr_buffer.u_cell
+                           u_clkgen.u_cpu_gate.u_cell u_clkgen.u_io_gate.u_cell}]
+
+remove_buffers
+buffer_ports -inputs -outputs
+
+# One tie cell serves each constant load, beside it.
+foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout $library/$cell/$pin
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+global_connect
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+sta::redirect_string_begin
+set placement_failed [catch {check_placement -verbose} placement_message]
+set placement_report [sta::redirect_string_end]
+puts -nonewline $placement_report
+if {$placement_failed} {
+  error "illegal placement: $placement_message"
+}
+
+# Macros lie inside the core, on the site grid, fixed and apart.
+set core   [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+set site_dbu [expr {round(0.054 * $dbu)}]
+foreach macro $macros {
+  set name [$macro getName]
+  set box  [$macro getBBox]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    error "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name is outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_dbu} {
+    error "macro $name is off the site grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $macro && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+}
+
+# Every supply pin is on its supply net, and both grids are whole.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Worst and total negative slack of each capturing clock at the slow corner
+proc report_clock_slack {clock} {
+  set worst 0.0
+  set total 0.0
+  set count 0
+  foreach path [find_timing_paths -path_group $clock -scenes slow -path_delay max \
+                  -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  puts [format "%-10s WNS %8.1f ps  TNS %10.1f ps  %6d failing endpoints" $clock $worst $total $count]
+}
+
+puts "Slow corner setup after placement"
+foreach clock {clk_ddr clk_cpu clk_io} {
+  report_clock_slack $clock
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} \
+  > $flow_dir/reports/place_setup.rpt
+report_design_area
+report_cell_usage -file $flow_dir/reports/place_cells.rpt
+puts "Instances [llength [$block getInsts]]"
+
+save_image -resolution 0.25 $flow_dir/place.png
+
+write_db $flow_dir/place.odb
+
+# The shift constraints are read last, on top of the functional ones, only to
+# check their names.
+read_sdc_strictly $::env(SHIFT_SDC_FILE)

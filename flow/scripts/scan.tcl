@@ -1,0 +1,176 @@
+# ==============================================================================
+# scan.tcl
+# Scan flip-flops and chains stitched by location
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+read_db $flow_dir/pdn.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------------------
+
+# Functional clocks decide the domains, since scan_mode is held low by the
+# functional constraints and every register sees exactly one clock.
+set domains {clk_ddr clk_cpu clk_io}
+set domain_of [dict create]
+foreach clock $domains {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain_of [[sta::sta_to_db_inst $cell] getName] $clock
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan flip-flops
+# ------------------------------------------------------------------------------
+
+# No flow command replaces flops on ASAP7, so each DFFHQN is rebuilt as the
+# SDFH of the same drive and threshold, under the same name and nets. The
+# asynchronous first two stages of each reset synchronizer have no scan twin
+# and stay out of the chains.
+set scan_enable [$block findNet scan_en]
+set scan_flops  [dict create]
+set kept        {}
+foreach inst [$block getInsts] {
+  set name   [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFFASRHQNx1_ASAP7_75t_} $master]} {
+    if {![string match {*reset_sync.synchronizer*} $name]} {
+      error "asynchronous flip-flop $name is outside a reset synchronizer"
+    }
+    lappend kept $name
+    continue
+  }
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive threshold]} {
+    continue
+  }
+  if {![dict exists $domain_of $name]} {
+    error "flip-flop $name has no functional clock"
+  }
+
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+
+  set twin [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$threshold] $name]
+  dict for {pin net} $nets {
+    [$twin findITerm $pin] connect $net
+  }
+  [$twin findITerm SE] connect $scan_enable
+  dict set scan_flops $name [dict get $domain_of $name]
+}
+if {[llength $kept] != 8} {
+  error "expected the 8 asynchronous synchronizer stages, found [llength $kept]"
+}
+global_connect
+puts "Replaced [dict size $scan_flops] flip-flops by scan flip-flops, kept [llength $kept]"
+
+# ------------------------------------------------------------------------------
+# Placement for the stitching
+# ------------------------------------------------------------------------------
+
+# A quick placement without timing; the placement stage starts again.
+global_placement -density $::env(PLACE_DENSITY) -overflow 0.2
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+# The 16 chains are shared out over the domains in proportion to their
+# flip-flops (largest remainder, at least one each).
+set chain_count 16
+set flop_total  [dict size $scan_flops]
+set chains_of   [dict create]
+set assigned    0
+set remainders  {}
+foreach clock $domains {
+  set members [dict keys [dict filter $scan_flops value $clock]]
+  set quota   [expr {double($chain_count) * [llength $members] / $flop_total}]
+  set chains  [expr {max(1, int($quota))}]
+  dict set chains_of $clock $chains
+  incr assigned $chains
+  lappend remainders [list $clock [expr {$quota - int($quota)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$assigned >= $chain_count} {
+    break
+  }
+  dict incr chains_of [lindex $entry 0]
+  incr assigned
+}
+if {$assigned != $chain_count} {
+  error "could not share $chain_count chains over the domains: $chains_of"
+}
+
+# Within a domain the flip-flops are cut into vertical stripes of equal count,
+# one a chain, and each stripe is walked as a snake over bands 5 um tall.
+set band_height [expr {5.0 * [$block getDbUnitsPerMicron]}]
+set chain_index 0
+set chain_file  [open $flow_dir/scan_chains.txt w]
+puts $chain_file "# chain domain length scan_in scan_out, then its flip-flops from scan_in"
+foreach clock $domains {
+  set located {}
+  foreach name [dict keys [dict filter $scan_flops value $clock]] {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend located [list $name $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set stripes [dict get $chains_of $clock]
+  set size    [llength $located]
+
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set first [expr {$stripe * $size / $stripes}]
+    set last  [expr {($stripe + 1) * $size / $stripes - 1}]
+    set keyed {}
+    foreach entry [lrange $located $first $last] {
+      lassign $entry name x y
+      set band [expr {int($y / $band_height)}]
+      lappend keyed [list $name $band [expr {$band % 2 ? -$x : $x}]]
+    }
+    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
+
+    # scan_in drives the first SI, each QN the next SI. The chain inverts at
+    # every stage, since SDFH has no Q.
+    set previous [$block findNet "scan_in\[$chain_index\]"]
+    foreach name $order {
+      set flop [$block findInst $name]
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+
+    # scan_out is gated by scan_en, so it stays low in functional operation.
+    set port_net [$block findNet "scan_out\[$chain_index\]"]
+    set drivers  [lmap iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }]
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
+    }
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain_index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $port_net
+
+    puts $chain_file "chain $chain_index $clock [llength $order] scan_in\[$chain_index\] scan_out\[$chain_index\]"
+    foreach name $order {
+      puts $chain_file "  $name"
+    }
+    puts [format "Chain %2d  %-8s %5d flip-flops" $chain_index $clock [llength $order]]
+    incr chain_index
+  }
+}
+close $chain_file
+global_connect
+
+write_db $flow_dir/scan.odb

@@ -1,0 +1,701 @@
+// ==============================================================================
+// cmd_issue.sv
+// DRAM command timing, refresh and DFI command phases
+// ==============================================================================
+
+module cmd_issue (
+  input  logic         clk_ddr,
+  input  logic         ddr_rst,
+  input  logic         init_complete,
+
+  input  logic [4:0]   cycles_rcd,
+  input  logic [5:0]   cycles_rp,
+  input  logic [6:0]   cycles_ras,
+  input  logic [6:0]   cycles_rc,
+  input  logic [3:0]   cycles_rrd_s,
+  input  logic [4:0]   cycles_rrd_l,
+  input  logic [6:0]   cycles_faw,
+  input  logic [3:0]   cycles_ccd_s,
+  input  logic [4:0]   cycles_ccd_l,
+  input  logic [5:0]   cycles_wtr_s,
+  input  logic [5:0]   cycles_wtr_l,
+  input  logic [5:0]   cycles_rtw,
+  input  logic [4:0]   cycles_rtp,
+  input  logic [6:0]   cycles_wr,
+  input  logic [5:0]   cycles_rda,
+  input  logic [6:0]   cycles_wra,
+  input  logic [9:0]   cycles_rfc,
+  input  logic [13:0]  cycles_refi,
+
+  input  logic         hc_select,
+  input  logic         pattern_idle,
+  input  logic         be_guard,
+  input  logic [15:0]  hc_bank_mask,
+
+  input  logic         hc_row_valid,
+  input  logic         hc_row_precharge,
+  input  logic [1:0]   hc_row_bg,
+  input  logic [1:0]   hc_row_ba,
+  input  logic [15:0]  hc_row_address,
+  output logic         hc_row_grant,
+
+  input  logic         hc_col_valid,
+  input  logic         hc_col_write,
+  input  logic [1:0]   hc_col_bg,
+  input  logic [1:0]   hc_col_ba,
+  input  logic [6:0]   hc_col_address,
+  input  logic [5:0]   hc_col_line,
+  output logic         hc_col_grant,
+
+  input  logic         be_cmd_valid,
+  input  logic [1:0]   be_cmd_kind,
+  input  logic [1:0]   be_cmd_bg,
+  input  logic [1:0]   be_cmd_ba,
+  input  logic [15:0]  be_cmd_row,
+  input  logic [6:0]   be_cmd_col,
+  input  logic [5:0]   be_cmd_line,
+  output logic         be_grant,
+
+  output logic         command_issued,
+  output logic         refresh_pending,
+
+  output logic [15:0]  bank_open,
+  output logic [255:0] open_row,
+  output logic         event_act,
+  output logic         event_pre,
+  output logic         event_prea,
+  output logic         event_ap,
+  output logic [3:0]   event_row_bank,
+  output logic [15:0]  event_row,
+  output logic [3:0]   event_col_bank,
+
+  output logic         col_valid,
+  output logic         col_write,
+  output logic         col_class,
+  output logic [5:0]   col_line,
+
+  output logic         dfi_cs_n_p0,
+  output logic         dfi_cs_n_p1,
+  output logic         dfi_act_n_p0,
+  output logic         dfi_act_n_p1,
+  output logic [1:0]   dfi_bg_p0,
+  output logic [1:0]   dfi_bg_p1,
+  output logic [1:0]   dfi_ba_p0,
+  output logic [1:0]   dfi_ba_p1,
+  output logic [16:0]  dfi_address_p0,
+  output logic [16:0]  dfi_address_p1,
+  output logic         dfi_init_start
+);
+
+  localparam logic [1:0] KIND_PRE   = 2'd0;
+  localparam logic [1:0] KIND_ACT   = 2'd1;
+  localparam logic [1:0] KIND_READ  = 2'd2;
+  localparam logic [1:0] KIND_WRITE = 2'd3;
+
+  localparam int RD_IGNORE = 64;
+
+  typedef enum logic [2:0] {
+    STATE_RECOVER,
+    STATE_RUN,
+    STATE_DRAIN,
+    STATE_PREA,
+    STATE_SETTLE,
+    STATE_REF
+  } refresh_state_t;
+
+  // ============================================================================
+  // Timer state
+  // ============================================================================
+
+  logic [15:0] act_ready;
+  logic [15:0] pre_ready;
+  logic [15:0] cas_ready;
+  logic [3:0]  rrd_l_ready;
+  logic [3:0]  ccd_l_ready;
+  logic [3:0]  wtr_l_ready;
+  logic [3:0]  faw_ready_slot;
+  logic        rrd_s_ready;
+  logic        ccd_s_ready;
+  logic        wtr_s_ready;
+  logic        rtw_ready;
+  logic        rfc_ready;
+  logic        faw_ready;
+  logic [1:0]  faw_pointer;
+  logic        all_pre_ready;
+  logic        all_act_ready;
+
+  assign faw_ready = faw_ready_slot[faw_pointer];
+
+  // ============================================================================
+  // Refresh and recovery sequence
+  // ============================================================================
+
+  refresh_state_t state;
+  logic [10:0]    recover_count;
+  logic [13:0]    refi_count;
+  logic           refresh_enabled;
+  logic           refresh_due;
+  logic           interval_end;
+  logic           init_armed;
+  logic           issue_prea;
+  logic           issue_ref;
+  logic           quiet;
+
+  // Nothing was issued last cycle, so the aggregated ready flags are exact
+  assign quiet        = ~command_issued;
+  assign issue_prea   = (state == STATE_PREA) & all_pre_ready;
+  assign issue_ref    = (state == STATE_REF) & all_act_ready & rfc_ready;
+  assign interval_end = refresh_enabled & (refi_count == '0);
+
+  // Initialization handshake
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      init_armed     <= 1'b1;
+      dfi_init_start <= 1'b0;
+    end else begin
+      init_armed     <= init_armed & ~init_complete;
+      dfi_init_start <= init_armed & ~init_complete;
+    end
+  end
+
+  // Refresh interval, started by the first refresh and never postponed
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      refresh_enabled <= 1'b0;
+      refi_count      <= '0;
+      refresh_due     <= 1'b0;
+    end else begin
+      if (issue_ref & ~refresh_enabled) begin
+        refresh_enabled <= 1'b1;
+        refi_count      <= cycles_refi - 1'b1;
+      end else if (interval_end) begin
+        refi_count <= cycles_refi - 1'b1;
+      end else if (refresh_enabled) begin
+        refi_count <= refi_count - 1'b1;
+      end
+      refresh_due <= interval_end | (refresh_due & ~issue_ref);
+    end
+  end
+
+  // Sequence of the recovery and of each refresh
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      state           <= STATE_RECOVER;
+      recover_count   <= 11'(RD_IGNORE) + ((cycles_rfc > {3'd0, cycles_rc}) ? {1'b0, cycles_rfc} : {4'd0, cycles_rc});
+      refresh_pending <= 1'b1;
+    end else begin
+      case (state)
+        STATE_RECOVER: begin
+          if (recover_count != '0) begin
+            recover_count <= recover_count - 1'b1;
+          end else if (init_complete) begin
+            state <= STATE_PREA;
+          end
+        end
+        STATE_RUN: begin
+          if (refresh_due) begin
+            state           <= STATE_DRAIN;
+            refresh_pending <= 1'b1;
+          end
+        end
+        STATE_DRAIN: begin
+          if (pattern_idle & ~hc_select & quiet) begin
+            state <= (|bank_open) ? STATE_PREA : STATE_REF;
+          end
+        end
+        STATE_PREA: begin
+          if (issue_prea) begin
+            state <= STATE_SETTLE;
+          end
+        end
+        STATE_SETTLE: begin
+          state <= STATE_REF;
+        end
+        STATE_REF: begin
+          if (issue_ref) begin
+            state           <= STATE_RUN;
+            refresh_pending <= 1'b0;
+          end
+        end
+        default: begin
+          state <= STATE_RUN;
+        end
+      endcase
+    end
+  end
+
+  // ============================================================================
+  // Request checks
+  // ============================================================================
+
+  logic [3:0] hc_row_bank;
+  logic [3:0] hc_col_bank;
+  logic [3:0] be_bank;
+  logic       activate_ok_hc;
+  logic       activate_ok_be;
+  logic       hc_row_ok;
+  logic       hc_col_ok;
+  logic       be_ok;
+  logic       be_allowed;
+  logic       be_is_row;
+  logic       be_is_write;
+
+  assign hc_row_bank = {hc_row_bg, hc_row_ba};
+  assign hc_col_bank = {hc_col_bg, hc_col_ba};
+  assign be_bank     = {be_cmd_bg, be_cmd_ba};
+  assign be_is_row   = (be_cmd_kind == KIND_PRE) | (be_cmd_kind == KIND_ACT);
+  assign be_is_write = (be_cmd_kind == KIND_WRITE);
+
+  // Activate windows
+  assign activate_ok_hc = act_ready[hc_row_bank] & ~bank_open[hc_row_bank] & rrd_s_ready & rrd_l_ready[hc_row_bg] & faw_ready & rfc_ready;
+  assign activate_ok_be = act_ready[be_bank] & ~bank_open[be_bank] & rrd_s_ready & rrd_l_ready[be_cmd_bg] & faw_ready & rfc_ready;
+
+  // HC pattern commands
+  always_comb begin
+    hc_row_ok = 1'b0;
+    if (hc_row_valid & ~hc_row_grant & (state == STATE_RUN | state == STATE_DRAIN)) begin
+      if (hc_row_precharge) begin
+        hc_row_ok = pre_ready[hc_row_bank] & bank_open[hc_row_bank];
+      end else begin
+        hc_row_ok = activate_ok_hc;
+      end
+    end
+  end
+
+  always_comb begin
+    hc_col_ok = 1'b0;
+    if (hc_col_valid & ~hc_col_grant) begin
+      hc_col_ok = cas_ready[hc_col_bank] & bank_open[hc_col_bank] & ccd_s_ready & ccd_l_ready[hc_col_bg];
+      if (hc_col_write) begin
+        hc_col_ok = hc_col_ok & rtw_ready;
+      end else begin
+        hc_col_ok = hc_col_ok & wtr_s_ready & wtr_l_ready[hc_col_bg];
+      end
+    end
+  end
+
+  // BE commands only while HC and refresh leave the bus, never right after another command
+  assign be_allowed = be_cmd_valid & ~command_issued & ~hc_select & pattern_idle & ~refresh_pending;
+
+  always_comb begin
+    be_ok = 1'b0;
+    case (be_cmd_kind)
+      KIND_PRE:   be_ok = pre_ready[be_bank] & bank_open[be_bank];
+      KIND_ACT:   be_ok = activate_ok_be;
+      KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg];
+      KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready;
+      default:    be_ok = 1'b0;
+    endcase
+    be_ok = be_ok & be_allowed;
+  end
+
+  // Rows that BE left open in banks a waiting HC request needs are closed ahead of the
+  // pattern. The bank of a pending BE command is skipped, because a precharge on p0
+  // would reach the device before that command's p1 slot.
+  logic [15:0] early_candidates;
+  logic        early_precharge;
+  logic [3:0]  early_bank;
+
+  always_comb begin
+    early_candidates = hc_bank_mask & bank_open & pre_ready;
+    if (be_cmd_valid) begin
+      early_candidates[be_bank] = 1'b0;
+    end
+    early_bank = '0;
+    for (int bank = 15; bank >= 0; bank--) begin
+      if (early_candidates[bank]) begin
+        early_bank = 4'(bank);
+      end
+    end
+  end
+
+  assign early_precharge = be_guard & pattern_idle & ~hc_select & ~refresh_pending & ~command_issued & (|early_candidates);
+
+  // ============================================================================
+  // Phase selection
+  // ============================================================================
+
+  logic        row_issue;
+  logic        row_activate;
+  logic        row_precharge;
+  logic [3:0]  row_bank;
+  logic [15:0] row_address;
+  logic        col_issue;
+  logic        col_is_write;
+  logic        col_auto_precharge;
+  logic        col_is_be;
+  logic [3:0]  col_bank;
+  logic [6:0]  col_address;
+  logic [5:0]  col_buffer_line;
+  logic        grant_hc_row;
+  logic        grant_hc_col;
+  logic        grant_be;
+  logic        grant_be_col;
+
+  // Phase p0: refresh sequence, then the HC pattern, then BE, then early precharge
+  always_comb begin
+    grant_hc_row  = 1'b0;
+    grant_be      = 1'b0;
+    row_issue     = 1'b0;
+    row_activate  = 1'b0;
+    row_precharge = 1'b0;
+    row_bank      = hc_row_bank;
+    row_address   = hc_row_address;
+    if (issue_prea | issue_ref) begin
+      row_issue = 1'b1;
+    end else if (hc_row_ok) begin
+      grant_hc_row  = 1'b1;
+      row_issue     = 1'b1;
+      row_activate  = ~hc_row_precharge;
+      row_precharge = hc_row_precharge;
+    end else if (be_ok & be_is_row) begin
+      grant_be      = 1'b1;
+      row_issue     = 1'b1;
+      row_activate  = (be_cmd_kind == KIND_ACT);
+      row_precharge = (be_cmd_kind == KIND_PRE);
+      row_bank      = be_bank;
+      row_address   = be_cmd_row;
+    end else if (early_precharge & ~(be_ok & ~be_is_row)) begin
+      row_issue     = 1'b1;
+      row_precharge = 1'b1;
+      row_bank      = early_bank;
+    end
+  end
+
+  // Phase p1: HC column command, then BE
+  always_comb begin
+    grant_hc_col       = 1'b0;
+    grant_be_col       = 1'b0;
+    col_issue          = 1'b0;
+    col_is_write       = hc_col_write;
+    col_auto_precharge = 1'b1;
+    col_is_be          = 1'b0;
+    col_bank           = hc_col_bank;
+    col_address        = hc_col_address;
+    col_buffer_line    = hc_col_line;
+    if (hc_col_ok) begin
+      grant_hc_col = 1'b1;
+      col_issue    = 1'b1;
+    end else if (be_ok & ~be_is_row) begin
+      grant_be_col       = 1'b1;
+      col_issue          = 1'b1;
+      col_is_write       = be_is_write;
+      col_auto_precharge = 1'b0;
+      col_is_be          = 1'b1;
+      col_bank           = be_bank;
+      col_address        = be_cmd_col;
+      col_buffer_line    = be_cmd_line;
+    end
+  end
+
+  // ============================================================================
+  // Bank timers
+  // ============================================================================
+
+  logic [15:0] row_bank_select;
+  logic [15:0] col_bank_select;
+  logic [3:0]  row_group_select;
+  logic [3:0]  col_group_select;
+  logic        column_read;
+  logic        column_write;
+
+  assign column_read  = col_issue & ~col_is_write;
+  assign column_write = col_issue & col_is_write;
+
+  always_comb begin
+    row_bank_select  = '0;
+    col_bank_select  = '0;
+    row_group_select = '0;
+    col_group_select = '0;
+    row_bank_select[row_bank]       = 1'b1;
+    col_bank_select[col_bank]       = 1'b1;
+    row_group_select[row_bank[3:2]] = 1'b1;
+    col_group_select[col_bank[3:2]] = 1'b1;
+  end
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    logic       act_load;
+    logic [6:0] act_cycles;
+    logic       pre_load;
+    logic [6:0] pre_cycles;
+    logic       cas_load;
+
+    // Activate timer: tRC, tRP, auto-precharge recovery
+    always_comb begin
+      act_load   = 1'b0;
+      act_cycles = cycles_rc;
+      if (issue_prea) begin
+        act_load   = 1'b1;
+        act_cycles = {1'b0, cycles_rp};
+      end else if (row_issue & row_bank_select[bank] & row_activate) begin
+        act_load   = 1'b1;
+        act_cycles = cycles_rc;
+      end else if (row_issue & row_bank_select[bank] & row_precharge) begin
+        act_load   = 1'b1;
+        act_cycles = {1'b0, cycles_rp};
+      end else if (col_issue & col_bank_select[bank] & col_auto_precharge) begin
+        act_load   = 1'b1;
+        act_cycles = col_is_write ? cycles_wra : {1'b0, cycles_rda};
+      end
+    end
+
+    // Precharge timer: tRAS, tRTP, write recovery
+    always_comb begin
+      pre_load   = 1'b0;
+      pre_cycles = cycles_ras;
+      if (row_issue & row_bank_select[bank] & row_activate) begin
+        pre_load   = 1'b1;
+        pre_cycles = cycles_ras;
+      end else if (col_issue & col_bank_select[bank]) begin
+        pre_load   = 1'b1;
+        pre_cycles = col_is_write ? cycles_wr : {2'b0, cycles_rtp};
+      end
+    end
+
+    assign cas_load = row_issue & row_bank_select[bank] & row_activate;
+
+    cycle_timer #(.WIDTH(7)) u_act_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (act_load),
+      .cycles  (act_cycles),
+      .ready   (act_ready[bank])
+    );
+
+    cycle_timer #(.WIDTH(7)) u_pre_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (pre_load),
+      .cycles  (pre_cycles),
+      .ready   (pre_ready[bank])
+    );
+
+    cycle_timer #(.WIDTH(5)) u_cas_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (cas_load),
+      .cycles  (cycles_rcd),
+      .ready   (cas_ready[bank])
+    );
+  end
+
+  // ============================================================================
+  // Bank group and rank timers
+  // ============================================================================
+
+  for (genvar group = 0; group < 4; group++) begin : g_group
+    cycle_timer #(.WIDTH(5)) u_rrd_l_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (row_issue & row_activate & row_group_select[group]),
+      .cycles  (cycles_rrd_l),
+      .ready   (rrd_l_ready[group])
+    );
+
+    cycle_timer #(.WIDTH(5)) u_ccd_l_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (col_issue & col_group_select[group]),
+      .cycles  (cycles_ccd_l),
+      .ready   (ccd_l_ready[group])
+    );
+
+    cycle_timer #(.WIDTH(6)) u_wtr_l_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (column_write & col_group_select[group]),
+      .cycles  (cycles_wtr_l),
+      .ready   (wtr_l_ready[group])
+    );
+
+    // Four-activate window, one slot per activate in rotation
+    cycle_timer #(.WIDTH(7)) u_faw_timer (
+      .clk_ddr (clk_ddr),
+      .rst     (ddr_rst),
+      .load    (row_issue & row_activate & (faw_pointer == 2'(group))),
+      .cycles  (cycles_faw),
+      .ready   (faw_ready_slot[group])
+    );
+  end
+
+  cycle_timer #(.WIDTH(4)) u_rrd_s_timer (
+    .clk_ddr (clk_ddr),
+    .rst     (ddr_rst),
+    .load    (row_issue & row_activate),
+    .cycles  (cycles_rrd_s),
+    .ready   (rrd_s_ready)
+  );
+
+  cycle_timer #(.WIDTH(4)) u_ccd_s_timer (
+    .clk_ddr (clk_ddr),
+    .rst     (ddr_rst),
+    .load    (col_issue),
+    .cycles  (cycles_ccd_s),
+    .ready   (ccd_s_ready)
+  );
+
+  cycle_timer #(.WIDTH(6)) u_wtr_s_timer (
+    .clk_ddr (clk_ddr),
+    .rst     (ddr_rst),
+    .load    (column_write),
+    .cycles  (cycles_wtr_s),
+    .ready   (wtr_s_ready)
+  );
+
+  cycle_timer #(.WIDTH(6)) u_rtw_timer (
+    .clk_ddr (clk_ddr),
+    .rst     (ddr_rst),
+    .load    (column_read),
+    .cycles  (cycles_rtw),
+    .ready   (rtw_ready)
+  );
+
+  cycle_timer #(.WIDTH(10)) u_rfc_timer (
+    .clk_ddr (clk_ddr),
+    .rst     (ddr_rst),
+    .load    (issue_ref),
+    .cycles  (cycles_rfc),
+    .ready   (rfc_ready)
+  );
+
+  // Activate rotation and aggregated flags
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      faw_pointer   <= '0;
+      all_pre_ready <= 1'b1;
+      all_act_ready <= 1'b1;
+    end else begin
+      if (row_issue & row_activate) begin
+        faw_pointer <= faw_pointer + 1'b1;
+      end
+      all_pre_ready <= &pre_ready;
+      all_act_ready <= &(act_ready & ~bank_open);
+    end
+  end
+
+  // ============================================================================
+  // Open-row table and events
+  // ============================================================================
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      bank_open <= '0;
+      open_row  <= '0;
+    end else begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (issue_prea) begin
+          bank_open[bank] <= 1'b0;
+        end else if (row_issue & row_bank_select[bank] & row_activate) begin
+          bank_open[bank]           <= 1'b1;
+          open_row[16*bank +: 16]   <= row_address;
+        end else if (row_issue & row_bank_select[bank] & row_precharge) begin
+          bank_open[bank] <= 1'b0;
+        end else if (col_issue & col_bank_select[bank] & col_auto_precharge) begin
+          bank_open[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      event_act      <= 1'b0;
+      event_pre      <= 1'b0;
+      event_prea     <= 1'b0;
+      event_ap       <= 1'b0;
+      event_row_bank <= '0;
+      event_row      <= '0;
+      event_col_bank <= '0;
+      command_issued <= 1'b0;
+      hc_row_grant   <= 1'b0;
+      hc_col_grant   <= 1'b0;
+      be_grant       <= 1'b0;
+    end else begin
+      event_act      <= row_issue & row_activate;
+      event_pre      <= row_issue & row_precharge;
+      event_prea     <= issue_prea;
+      event_ap       <= col_issue & col_auto_precharge;
+      event_row_bank <= row_bank;
+      event_row      <= row_address;
+      event_col_bank <= col_bank;
+      command_issued <= row_issue | col_issue;
+      hc_row_grant   <= grant_hc_row;
+      hc_col_grant   <= grant_hc_col;
+      be_grant       <= grant_be | grant_be_col;
+    end
+  end
+
+  // ============================================================================
+  // DFI command registers
+  // ============================================================================
+
+  logic [16:0] row_field;
+  logic [16:0] col_field;
+
+  // Row command encoding on p0
+  always_comb begin
+    row_field = '0;
+    if (issue_prea) begin
+      row_field[16] = 1'b0;
+      row_field[15] = 1'b1;
+      row_field[14] = 1'b0;
+      row_field[10] = 1'b1;
+    end else if (issue_ref) begin
+      row_field[16] = 1'b0;
+      row_field[15] = 1'b0;
+      row_field[14] = 1'b1;
+    end else if (row_activate) begin
+      row_field = {1'b0, row_address};
+    end else begin
+      row_field[16] = 1'b0;
+      row_field[15] = 1'b1;
+      row_field[14] = 1'b0;
+    end
+  end
+
+  // Column command encoding on p1
+  always_comb begin
+    col_field      = '0;
+    col_field[16]  = 1'b1;
+    col_field[15]  = 1'b0;
+    col_field[14]  = ~col_is_write;
+    col_field[12]  = 1'b1;
+    col_field[10]  = col_auto_precharge;
+    col_field[9:3] = col_address;
+  end
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      dfi_cs_n_p0    <= 1'b1;
+      dfi_act_n_p0   <= 1'b1;
+      dfi_bg_p0      <= '0;
+      dfi_ba_p0      <= '0;
+      dfi_address_p0 <= '0;
+      dfi_cs_n_p1    <= 1'b1;
+      dfi_act_n_p1   <= 1'b1;
+      dfi_bg_p1      <= '0;
+      dfi_ba_p1      <= '0;
+      dfi_address_p1 <= '0;
+      col_valid      <= 1'b0;
+      col_write      <= 1'b0;
+      col_class      <= 1'b0;
+      col_line       <= '0;
+    end else begin
+      dfi_cs_n_p0    <= ~row_issue;
+      dfi_act_n_p0   <= ~(row_issue & row_activate);
+      dfi_bg_p0      <= (row_issue & ~issue_prea & ~issue_ref) ? row_bank[3:2] : 2'b00;
+      dfi_ba_p0      <= (row_issue & ~issue_prea & ~issue_ref) ? row_bank[1:0] : 2'b00;
+      dfi_address_p0 <= row_issue ? row_field : 17'd0;
+      dfi_cs_n_p1    <= ~col_issue;
+      dfi_act_n_p1   <= 1'b1;
+      dfi_bg_p1      <= col_issue ? col_bank[3:2] : 2'b00;
+      dfi_ba_p1      <= col_issue ? col_bank[1:0] : 2'b00;
+      dfi_address_p1 <= col_issue ? col_field : 17'd0;
+      col_valid      <= col_issue;
+      col_write      <= col_issue & col_is_write;
+      col_class      <= col_issue & col_is_be;
+      col_line       <= col_issue ? col_buffer_line : 6'd0;
+    end
+  end
+
+endmodule

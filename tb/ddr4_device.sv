@@ -1,0 +1,640 @@
+// ==============================================================================
+// ddr4_device.sv
+// DDR4 device and PHY model with timing checks
+// ==============================================================================
+
+`timescale 1ns / 1ps
+
+module ddr4_device
+  import skylark_tb_pkg::*;
+(
+  input  logic         clk_ddr,
+  input  logic         cs_n_p0,
+  input  logic         cs_n_p1,
+  input  logic         act_n_p0,
+  input  logic         act_n_p1,
+  input  logic [1:0]   bg_p0,
+  input  logic [1:0]   bg_p1,
+  input  logic [1:0]   ba_p0,
+  input  logic [1:0]   ba_p1,
+  input  logic [16:0]  address_p0,
+  input  logic [16:0]  address_p1,
+  input  logic         wrdata_en,
+  input  logic [255:0] wrdata,
+  input  logic [31:0]  wrdata_mask,
+  input  logic         rddata_en,
+  output logic [255:0] rddata,
+  output logic         rddata_valid,
+  input  logic         init_start,
+  output logic         init_complete_out
+);
+
+  // ----------------------------------------------------------------------------
+  // Model constants
+  // ----------------------------------------------------------------------------
+
+  localparam int BANK_IDLE    = 0;
+  localparam int BANK_ACTIVE  = 1;
+  localparam int BANK_CLOSING = 2;
+
+  // ----------------------------------------------------------------------------
+  // Device state, times in tCK
+  // ----------------------------------------------------------------------------
+
+  int     bank_state [16];
+  int     bank_row [16];
+  longint bank_activate_time [16];
+  longint bank_ready_time [16];
+  longint bank_precharge_start [16];
+  longint bank_read_time [16];
+  longint bank_write_time [16];
+  longint group_activate_time [4];
+  longint group_column_time [4];
+  longint group_write_time [4];
+  longint any_read_time;
+  longint activate_history [4];
+  longint refresh_busy_until;
+
+  // Refresh falls due on a grid of tREFI from the first REF after reset. It
+  // is issued at most the rest of a write pattern (17 cycles), its write
+  // recovery, tRP and the decision cycle after it falls due, which is 52
+  // cycles with the reset values.
+  localparam int PATTERN_REST = 17;
+  bit     refresh_grid_valid;
+  longint refresh_due;
+  longint refresh_due_alternate;
+  bit     refresh_late_reported;
+
+  // command order after a ddr reset: PREA first, then REF
+  int     restart_step;
+  longint restart_precharge_cycle;
+  bit     previous_reset_low;
+
+  // ----------------------------------------------------------------------------
+  // Data bursts
+  // ----------------------------------------------------------------------------
+
+  typedef struct {
+    bit [26:0]  location;
+    longint     command_cycle;
+    int         version;
+    bit [511:0] data;
+    bit [63:0]  mask;
+    int         halves;
+  } write_burst_t;
+
+  write_burst_t write_bursts [int];
+  int           write_burst_next;
+  int           expected_write_beat [longint];
+  bit [255:0]   expected_read_beat [longint];
+  longint       expected_read_command [longint];
+  bit [255:0]   read_return [longint];
+
+  // PHY initialization
+  bit     init_counting;
+  int     init_countdown;
+  longint init_start_deadline;
+
+  initial begin
+    for (int b = 0; b < 16; b++) begin
+      bank_state[b] = BANK_IDLE;
+      bank_row[b] = 0;
+      bank_activate_time[b] = NEVER;
+      bank_ready_time[b] = NEVER;
+      bank_precharge_start[b] = NEVER;
+      bank_read_time[b] = NEVER;
+      bank_write_time[b] = NEVER;
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_activate_time[g] = NEVER;
+      group_column_time[g] = NEVER;
+      group_write_time[g] = NEVER;
+      activate_history[g] = NEVER;
+    end
+    any_read_time = NEVER;
+    refresh_busy_until = NEVER;
+    refresh_grid_valid = 0;
+    refresh_due = FOREVER;
+    refresh_due_alternate = FOREVER;
+    refresh_late_reported = 0;
+    restart_step = 0;
+    restart_precharge_cycle = NEVER;
+    previous_reset_low = 1;
+    write_burst_next = 0;
+    init_counting = 0;
+    init_countdown = 0;
+    init_start_deadline = FOREVER;
+    rddata = '0;
+    rddata_valid = 1'b0;
+    init_complete_out = 1'b0;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Helpers
+  // ----------------------------------------------------------------------------
+
+  function automatic longint cycles(int index);
+    return longint'((timing(index) + 1) / 2);
+  endfunction
+
+  function automatic longint refresh_slip();
+    return PATTERN_REST + (timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WR) + 2) / 2 + (timing_upper(CFG_T_RP) + 1) / 2 + 1;
+  endfunction
+
+  function automatic void check_gap(longint now, longint earlier, int need, string name, string review);
+    if (now - earlier < need) begin
+      fail($sformatf("%s %s violated: %0d tCK after the previous command, %0d required", review, name, now - earlier, need));
+    end
+  endfunction
+
+  // An auto-precharge that has begun leaves the bank idle once tRP has passed.
+  function automatic void settle_bank(int bank, longint now);
+    if (bank_state[bank] == BANK_CLOSING && now >= bank_precharge_start[bank]) begin
+      bank_state[bank] = BANK_IDLE;
+    end
+  endfunction
+
+  function automatic void close_bank(int bank, longint now, string name);
+    settle_bank(bank, now);
+    if (bank_state[bank] == BANK_CLOSING) begin
+      fail($sformatf("%s to bank %0d while its auto-precharge is pending", name, bank));
+      return;
+    end
+    if (bank_state[bank] != BANK_ACTIVE) begin
+      return;
+    end
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RAS), $sformatf("tRAS bank %0d", bank), "R5-6");
+    if (bank_read_time[bank] > bank_activate_time[bank]) begin
+      check_gap(now, bank_read_time[bank], timing(CFG_T_RTP), $sformatf("tRTP bank %0d", bank), "R5-6");
+    end
+    if (bank_write_time[bank] > bank_activate_time[bank]) begin
+      check_gap(now, bank_write_time[bank], timing(CFG_T_CWL) + 4 + timing(CFG_T_WR), $sformatf("tWR bank %0d", bank), "R5-6");
+    end
+    bank_state[bank] = BANK_IDLE;
+    bank_ready_time[bank] = now + timing(CFG_T_RP);
+  endfunction
+
+  function automatic void reinitialize_device();
+    for (int b = 0; b < 16; b++) begin
+      bank_state[b] = BANK_IDLE;
+      bank_activate_time[b] = NEVER;
+      bank_ready_time[b] = NEVER;
+      bank_read_time[b] = NEVER;
+      bank_write_time[b] = NEVER;
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_activate_time[g] = NEVER;
+      group_column_time[g] = NEVER;
+      group_write_time[g] = NEVER;
+      activate_history[g] = NEVER;
+    end
+    any_read_time = NEVER;
+    refresh_busy_until = NEVER;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Commands
+  // ----------------------------------------------------------------------------
+
+  task automatic activate(int bank, int row, longint now);
+    int group;
+    group = bank / 4;
+    settle_bank(bank, now);
+    if (bank_state[bank] != BANK_IDLE) begin
+      fail($sformatf("L2 ACT to bank %0d which is %s", bank, bank_state[bank] == BANK_ACTIVE ? "open" : "closing"));
+    end
+    if (now < bank_ready_time[bank]) begin
+      fail($sformatf("R5-6 tRP violated: ACT to bank %0d %0d tCK early", bank, bank_ready_time[bank] - now));
+    end
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RC), $sformatf("tRC bank %0d", bank), "R5-6");
+    for (int g = 0; g < 4; g++) begin
+      if (g == group) begin
+        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_L), "tRRD_L", "R5-6");
+      end
+      else begin
+        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_S), "tRRD_S", "R5-6");
+      end
+    end
+    check_gap(now, activate_history[0], timing(CFG_T_FAW), "tFAW", "R5-6");
+    for (int i = 0; i < 3; i++) begin
+      activate_history[i] = activate_history[i + 1];
+    end
+    activate_history[3] = now;
+    bank_state[bank] = BANK_ACTIVE;
+    bank_row[bank] = row;
+    bank_activate_time[bank] = now;
+    group_activate_time[group] = now;
+    dfi_activates++;
+    if (log_activates) begin
+      activate_log.push_back(cycle);
+    end
+  endtask
+
+  task automatic column(int bank, int column_address, bit write, bit auto_precharge, longint now);
+    int         group;
+    bit [26:0]  location;
+    bit [511:0] line;
+    group = bank / 4;
+    settle_bank(bank, now);
+    if (bank_state[bank] != BANK_ACTIVE) begin
+      fail($sformatf("L2 %s to bank %0d which is not open", write ? "WR" : "RD", bank));
+      return;
+    end
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RCD), $sformatf("tRCD bank %0d", bank), "R5-6");
+    for (int g = 0; g < 4; g++) begin
+      if (g == group) begin
+        check_gap(now, group_column_time[g], timing(CFG_T_CCD_L), "tCCD_L", "R5-6");
+      end
+      else begin
+        check_gap(now, group_column_time[g], timing(CFG_T_CCD_S), "tCCD_S", "R5-6");
+      end
+    end
+    if (write) begin
+      check_gap(now, any_read_time, timing(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), "read to write", "R5-6");
+    end
+    else begin
+      for (int g = 0; g < 4; g++) begin
+        if (g == group) begin
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_L), "tWTR_L", "R5-6");
+        end
+        else begin
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_S), "tWTR_S", "R5-6");
+        end
+      end
+    end
+    group_column_time[group] = now;
+    location = make_location(group, bank % 4, bank_row[bank], column_address);
+
+    // data beats
+    if (write) begin
+      write_burst_t burst;
+      int           first;
+      group_write_time[group] = now;
+      bank_write_time[bank] = now;
+      burst.location = location;
+      burst.command_cycle = cycle;
+      burst.version = open_write_command(location);
+      burst.data = '0;
+      burst.mask = '0;
+      burst.halves = 0;
+      write_bursts[write_burst_next] = burst;
+      first = config_value[CFG_DFI_WRLAT];
+      for (int half = 0; half < 2; half++) begin
+        if (expected_write_beat.exists(cycle + first + half)) begin
+          fail("write data cycles of two bursts overlap");
+        end
+        expected_write_beat[cycle + first + half] = write_burst_next * 2 + half;
+      end
+      write_burst_next++;
+      dfi_writes++;
+    end
+    else begin
+      int first;
+      any_read_time = now;
+      bank_read_time[bank] = now;
+      line = read_memory(location);
+      log_dfi_read(location, cycle, line);
+      first = config_value[CFG_DFI_RDEN];
+      for (int half = 0; half < 2; half++) begin
+        if (expected_read_beat.exists(cycle + first + half)) begin
+          fail("read data cycles of two bursts overlap");
+        end
+        expected_read_beat[cycle + first + half] = line[256 * half +: 256];
+        expected_read_command[cycle + first + half] = cycle;
+      end
+      dfi_reads++;
+    end
+
+    // classes by address region in throughput runs
+    if (region_split) begin
+      if (location[22] == 1'b0) begin
+        hc_issued_total++;
+        hc_burst_cycles.push_back(cycle);
+      end
+      else begin
+        be_issued_total++;
+      end
+    end
+
+    if (auto_precharge) begin
+      longint start;
+      start = bank_activate_time[bank] + timing(CFG_T_RAS);
+      if (write && now + timing(CFG_T_CWL) + 4 + timing(CFG_T_WR) > start) begin
+        start = now + timing(CFG_T_CWL) + 4 + timing(CFG_T_WR);
+      end
+      if (!write && now + timing(CFG_T_RTP) > start) begin
+        start = now + timing(CFG_T_RTP);
+      end
+      bank_state[bank] = BANK_CLOSING;
+      bank_precharge_start[bank] = start;
+      bank_ready_time[bank] = start + timing(CFG_T_RP);
+    end
+  endtask
+
+  task automatic refresh(longint now);
+    longint matched;
+    for (int b = 0; b < 16; b++) begin
+      settle_bank(b, now);
+      if (bank_state[b] != BANK_IDLE) begin
+        fail($sformatf("REF with bank %0d %s", b, bank_state[b] == BANK_ACTIVE ? "open" : "closing"));
+      end
+      else if (now < bank_ready_time[b]) begin
+        fail($sformatf("R5-6 tRP violated: REF %0d tCK after precharge of bank %0d", now - bank_ready_time[b] + timing(CFG_T_RP), b));
+      end
+    end
+
+    // place on the refresh grid
+    matched = cycle;
+    if (refresh_grid_valid) begin
+      if (cycle >= refresh_due - 2 && cycle <= refresh_due + refresh_slip() + 2) begin
+        matched = refresh_due;
+      end
+      else if (cycle >= refresh_due_alternate - 2 && cycle <= refresh_due_alternate + refresh_slip() + 2) begin
+        matched = refresh_due_alternate;
+      end
+      else begin
+        fail($sformatf("B2 REF %0d cycles from its due time %0d, %0d allowed", cycle - refresh_due, refresh_due, refresh_slip()));
+        matched = refresh_due;
+      end
+    end
+    refresh_grid_valid = 1;
+    refresh_late_reported = 0;
+    refresh_due = matched + (timing_upper(CFG_T_REFI) + 1) / 2;
+    refresh_due_alternate = matched + (timing(CFG_T_REFI) + 1) / 2;
+    refresh_next_due = refresh_due_alternate;
+    refresh_busy_until = now + timing(CFG_T_RFC);
+    refresh_cycles.push_back(cycle);
+    dfi_refreshes++;
+  endtask
+
+  task automatic decode(int phase, logic cs_n, logic act_n, logic [1:0] bg, logic [1:0] ba, logic [16:0] address);
+    longint now;
+    int     bank;
+    bit     row_command;
+    string  name;
+    now = 2 * cycle + phase;
+    bank = {bg, ba};
+    if (cs_n === 1'b1) begin
+      return;
+    end
+    if (cs_n !== 1'b0 || $isunknown(act_n) || $isunknown(bg) || $isunknown(ba) || $isunknown(address)) begin
+      fail($sformatf("unknown command bits on phase %0d", phase));
+      return;
+    end
+
+    // command name
+    if (act_n == 1'b0) begin
+      name = "ACT";
+    end
+    else begin
+      case (address[16:14])
+        3'b101: name = "RD";
+        3'b100: name = "WR";
+        3'b010: name = address[10] ? "PREA" : "PRE";
+        3'b001: name = "REF";
+        default: name = "";
+      endcase
+    end
+    if (name == "") begin
+      fail($sformatf("unexpected command RAS_n CAS_n WE_n %b on phase %0d", address[16:14], phase));
+      return;
+    end
+    row_command = name != "RD" && name != "WR";
+    trace($sformatf("p%0d %s bank %0d address %h", phase, name, bank, address));
+
+    // global rules
+    if (!ddr_reset_low && cycle < init_ready_cycle + 2) begin
+      fail($sformatf("L5 %s before dfi_init_complete", name));
+    end
+    if (ddr_reset_low && cycle >= ddr_reset_assert_cycle + 6) begin
+      fail($sformatf("L2 %s during ddr reset", name));
+    end
+    if (now < refresh_busy_until) begin
+      fail($sformatf("R5-5 %s during tRFC, %0d tCK after REF", name, now - refresh_busy_until + timing(CFG_T_RFC)));
+    end
+    if (row_command && phase != 0) begin
+      fail($sformatf("R5-6 row command %s on phase p1", name));
+    end
+    if (!row_command && phase != 1) begin
+      fail($sformatf("R5-6 column command %s on phase p0", name));
+    end
+    if (restart_step == 1) begin
+      if (name != "PREA") begin
+        fail($sformatf("L2 %s after ddr reset before the precharge-all", name));
+      end
+      if (cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RC) || cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC)) begin
+        fail($sformatf("R5-5 precharge-all %0d cycles after ddr reset, before 64 plus the larger of tRC and tRFC", cycle - ddr_reset_release_cycle));
+      end
+      restart_precharge_cycle = cycle;
+      restart_step = 2;
+    end
+    else if (restart_step == 2) begin
+      if (name != "REF") begin
+        fail($sformatf("L2 %s after ddr reset before the refresh", name));
+      end
+      else if (cycle > restart_precharge_cycle + cycles(CFG_T_RP) + 8) begin
+        fail($sformatf("L2 refresh %0d cycles after the restart precharge-all", cycle - restart_precharge_cycle));
+      end
+      refresh_grid_valid = 0;
+      restart_step = 0;
+    end
+
+    // per command
+    if (name == "ACT") begin
+      if (address[16] !== 1'b0) begin
+        fail("ACT with A16 set");
+      end
+      activate(bank, int'(address[15:0]), now);
+    end
+    else if (name == "RD" || name == "WR") begin
+      if (address[12] !== 1'b1 || address[2:0] !== 3'b000) begin
+        fail($sformatf("%s with BC_n low or a nonzero burst start (A12 %b A2..A0 %b)", name, address[12], address[2:0]));
+      end
+      column(bank, int'(address[9:3]), name == "WR", address[10], now);
+    end
+    else if (name == "PRE") begin
+      close_bank(bank, now, "PRE");
+      dfi_precharges++;
+    end
+    else if (name == "PREA") begin
+      for (int b = 0; b < 16; b++) begin
+        close_bank(b, now, "PREA");
+      end
+      dfi_precharges++;
+    end
+    else begin
+      refresh(now);
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Data and initialization, one clk_ddr cycle
+  // ----------------------------------------------------------------------------
+
+  task automatic write_data();
+    int number;
+    int half;
+    if (wrdata_en === 1'b1) begin
+      if (!expected_write_beat.exists(cycle)) begin
+        fail("dfi_wrdata_en with no write burst due");
+        return;
+      end
+      number = expected_write_beat[cycle] / 2;
+      half = expected_write_beat[cycle] % 2;
+      expected_write_beat.delete(cycle);
+      if (!write_bursts.exists(number)) begin
+        fail("dfi_wrdata_en for a write burst whose first half was dropped");
+        return;
+      end
+      write_bursts[number].data[256 * half +: 256] = wrdata;
+      write_bursts[number].mask[32 * half +: 32] = ~wrdata_mask;
+      write_bursts[number].halves++;
+      if (write_bursts[number].halves == 2) begin
+        close_write_command(write_bursts[number].location);
+        apply_dfi_write(write_bursts[number].location, write_bursts[number].data, write_bursts[number].mask,
+                        write_bursts[number].version, write_bursts[number].command_cycle);
+        write_bursts.delete(number);
+      end
+      return;
+    end
+    if (wrdata_en !== 1'b0) begin
+      fail("dfi_wrdata_en unknown");
+      return;
+    end
+    if (expected_write_beat.exists(cycle)) begin
+      number = expected_write_beat[cycle] / 2;
+      expected_write_beat.delete(cycle);
+      if (!write_bursts.exists(number)) begin
+        return;
+      end
+      if (ddr_reset_last_low_cycle < write_bursts[number].command_cycle) begin
+        fail($sformatf("dfi_wrdata_en missing for the write at cycle %0d", write_bursts[number].command_cycle));
+      end
+      close_write_command(write_bursts[number].location);
+      write_bursts.delete(number);
+    end
+  endtask
+
+  task automatic read_data();
+    if (rddata_en === 1'b1) begin
+      if (!expected_read_beat.exists(cycle)) begin
+        fail("dfi_rddata_en with no read burst due");
+        return;
+      end
+      read_return[cycle + PHY_READ_LATENCY] = expected_read_beat[cycle];
+      expected_read_beat.delete(cycle);
+      expected_read_command.delete(cycle);
+      return;
+    end
+    if (rddata_en !== 1'b0) begin
+      fail("dfi_rddata_en unknown");
+      return;
+    end
+    if (expected_read_beat.exists(cycle)) begin
+      if (ddr_reset_last_low_cycle < expected_read_command[cycle]) begin
+        fail($sformatf("dfi_rddata_en missing for the read at cycle %0d", expected_read_command[cycle]));
+      end
+      expected_read_beat.delete(cycle);
+      expected_read_command.delete(cycle);
+    end
+  endtask
+
+  task automatic initialization();
+    // PHY side
+    if (init_start === 1'b1 && !init_complete && !init_counting) begin
+      init_counting = 1;
+      init_countdown = init_delay;
+    end
+    if (init_counting) begin
+      if (init_countdown == 0) begin
+        init_counting = 0;
+        init_complete = 1;
+        init_complete_cycle = cycle;
+        if (!ddr_reset_low) begin
+          init_ready_cycle = cycle;
+        end
+      end
+      else begin
+        init_countdown--;
+      end
+    end
+
+    // controller side
+    if (ddr_reset_low) begin
+      if (cycle >= ddr_reset_assert_cycle + 6 && init_start !== 1'b0) begin
+        fail("dfi_init_start high during ddr reset");
+      end
+      return;
+    end
+    if (!init_complete) begin
+      if (cycle >= ddr_reset_release_cycle + 10 && init_start !== 1'b1) begin
+        fail("L5 dfi_init_start low before dfi_init_complete");
+      end
+      return;
+    end
+    if (cycle >= ddr_reset_release_cycle + 10 && cycle >= init_complete_cycle + 4 && init_start !== 1'b0) begin
+      fail("dfi_init_start high after dfi_init_complete");
+    end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Cycle
+  // ----------------------------------------------------------------------------
+
+  always @(posedge clk_ddr) begin
+    #(period_ns * 0.2);
+    if (ddr_checks_enabled) begin
+
+      // restart after ddr reset, with the DRAM initialized again if the PHY
+      // drops dfi_init_complete
+      if (ddr_reset_low) begin
+        refresh_grid_valid = 0;
+        refresh_next_due = FOREVER;
+        if (phy_reinitialize && init_complete && cycle >= ddr_reset_assert_cycle + 6) begin
+          init_complete = 0;
+          init_complete_cycle = FOREVER;
+          reinitialize_device();
+        end
+      end
+      if (previous_reset_low && !ddr_reset_low) begin
+        restart_step = 1;
+        init_ready_cycle = init_complete ? cycle : FOREVER;
+      end
+      previous_reset_low = ddr_reset_low;
+
+      decode(0, cs_n_p0, act_n_p0, bg_p0, ba_p0, address_p0);
+      decode(1, cs_n_p1, act_n_p1, bg_p1, ba_p1, address_p1);
+      write_data();
+      read_data();
+      initialization();
+
+      // refresh never postponed, and the restart sequence not held back
+      if (!ddr_reset_low && !refresh_late_reported) begin
+        if (refresh_grid_valid && cycle > refresh_due + refresh_slip() + 2 && cycle > refresh_due_alternate + refresh_slip() + 2) begin
+          fail($sformatf("B2 refresh due at %0d not issued within %0d cycles", refresh_due, refresh_slip()));
+          refresh_late_reported = 1;
+        end
+        if (restart_step == 1 && init_complete && cycle > init_complete_cycle + 64 && cycle > ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC) + 64) begin
+          fail("L2 no precharge-all after ddr reset");
+          refresh_late_reported = 1;
+        end
+      end
+    end
+    else begin
+      previous_reset_low = ddr_reset_low;
+    end
+
+    // PHY outputs for the next edge
+    init_complete_out <= init_complete;
+    if (read_return.exists(cycle)) begin
+      rddata <= read_return[cycle];
+      rddata_valid <= 1'b1;
+      read_return.delete(cycle);
+    end
+    else begin
+      rddata <= {random32(), random32(), random32(), random32(), random32(), random32(), random32(), random32()};
+      rddata_valid <= 1'b0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,182 @@
+// ==============================================================================
+// hc_throughput.sv
+// HC burst rate under backlog and its figure
+// ==============================================================================
+
+`timescale 1ns / 1ps
+
+module hc_throughput
+  import skylark_tb_pkg::*;
+(
+  input  logic clk_ddr
+);
+
+  // HC requests count as queued once the handoff has had time to finish
+  localparam int HANDOFF_CYCLES  = 8;
+  localparam int BACKLOG_DEPTH   = 8;
+  localparam int WINDOW_CYCLES   = 96;
+  localparam int WINDOW_BURSTS   = 16;
+  localparam int REFRESH_MARGIN  = 64;
+
+  // a backlog that begins with credit has its first burst within 48 cycles
+  localparam int WARMUP_CYCLES   = 64;
+
+  bit     recording = 0;
+  longint start_cycle = 0;
+  byte    flags [$];
+  longint hc_accepted_history [HANDOFF_CYCLES];
+  longint be_accepted_history [HANDOFF_CYCLES];
+
+  initial begin
+    for (int i = 0; i < HANDOFF_CYCLES; i++) begin
+      hc_accepted_history[i] = 0;
+      be_accepted_history[i] = 0;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Per-cycle state
+  // ----------------------------------------------------------------------------
+
+  always @(posedge clk_ddr) begin
+    byte    flag;
+    longint hc_queued;
+    longint be_queued;
+    #(period_ns * 0.35);
+    for (int i = HANDOFF_CYCLES - 1; i > 0; i--) begin
+      hc_accepted_history[i] = hc_accepted_history[i - 1];
+      be_accepted_history[i] = be_accepted_history[i - 1];
+    end
+    hc_accepted_history[0] = hc_accepted_total;
+    be_accepted_history[0] = be_accepted_total;
+    if (recording) begin
+      hc_queued = hc_accepted_history[HANDOFF_CYCLES - 1] - hc_issued_total;
+      be_queued = be_accepted_history[HANDOFF_CYCLES - 1] - be_issued_total;
+      flag = 0;
+      if (hc_queued >= BACKLOG_DEPTH) begin
+        flag[0] = 1;
+      end
+      if (be_queued >= 1) begin
+        flag[1] = 1;
+      end
+      flags.push_back(flag);
+    end
+  end
+
+  function automatic void begin_recording();
+    recording = 1;
+    start_cycle = cycle + 1;
+    flags.delete();
+    hc_burst_cycles.delete();
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Windows
+  // ----------------------------------------------------------------------------
+
+  // A cycle qualifies when HC stays backlogged, BE has requests pending and
+  // no refresh, with its precharge and tRFC, is near. The span of 16
+  // consecutive HC bursts runs from the first column command to the last plus
+  // 2 for its data, over qualifying cycles only, and may not exceed 96. A
+  // 96-cycle window that qualifies, after a backlog has run long enough for
+  // its first burst, must also hold 16 HC bursts. Returns the largest span.
+  function automatic longint evaluate(string review);
+    int     length;
+    int     qualify_sum [$];
+    int     burst_sum [$];
+    int     burst_count [$];
+    bit     excluded [$];
+    int     refresh_cycles_ddr;
+    longint worst;
+    longint windows;
+    longint spans;
+    longint first;
+    longint last;
+    longint span;
+    longint worst_start;
+    int     bursts;
+    int     shortfalls;
+    recording = 0;
+    length = flags.size();
+    refresh_cycles_ddr = (config_value[CFG_T_RFC] + 1) / 2;
+    for (int t = 0; t < length; t++) begin
+      excluded.push_back(0);
+      burst_count.push_back(0);
+    end
+    foreach (refresh_cycles[i]) begin
+      first = refresh_cycles[i] - start_cycle - REFRESH_MARGIN;
+      last = refresh_cycles[i] - start_cycle + refresh_cycles_ddr + REFRESH_MARGIN;
+      for (longint t = first; t <= last; t++) begin
+        if (t >= 0 && t < length) begin
+          excluded[t] = 1;
+        end
+      end
+    end
+    foreach (hc_burst_cycles[i]) begin
+      longint index;
+      index = hc_burst_cycles[i] - start_cycle;
+      if (index >= 0 && index < length) begin
+        burst_count[index]++;
+      end
+    end
+
+    // prefix sums
+    qualify_sum.push_back(0);
+    burst_sum.push_back(0);
+    for (int t = 0; t < length; t++) begin
+      qualify_sum.push_back(qualify_sum[t] + ((flags[t] == 3 && !excluded[t]) ? 1 : 0));
+      burst_sum.push_back(burst_sum[t] + burst_count[t]);
+    end
+
+    // 96-cycle windows
+    windows = 0;
+    shortfalls = 0;
+    for (int t = WARMUP_CYCLES; t + WINDOW_CYCLES <= length; t++) begin
+      if (qualify_sum[t + WINDOW_CYCLES] - qualify_sum[t - WARMUP_CYCLES] != WINDOW_CYCLES + WARMUP_CYCLES) begin
+        continue;
+      end
+      windows++;
+      bursts = burst_sum[t + WINDOW_CYCLES] - burst_sum[t];
+      if (bursts < WINDOW_BURSTS) begin
+        shortfalls++;
+        if (shortfalls <= 5) begin
+          fail($sformatf("%s only %0d HC bursts in the backlogged 96-cycle window from cycle %0d", review, bursts, start_cycle + t));
+        end
+      end
+    end
+
+    // spans of 16 consecutive bursts
+    worst = 0;
+    worst_start = 0;
+    spans = 0;
+    for (int i = 0; i + WINDOW_BURSTS - 1 < hc_burst_cycles.size(); i++) begin
+      first = hc_burst_cycles[i] - start_cycle;
+      last = hc_burst_cycles[i + WINDOW_BURSTS - 1] - start_cycle;
+      if (first < 0 || last >= length) begin
+        continue;
+      end
+      if (qualify_sum[last + 1] - qualify_sum[first] != last - first + 1) begin
+        continue;
+      end
+      spans++;
+      span = last - first + 2;
+      if (span > worst) begin
+        worst = span;
+        worst_start = hc_burst_cycles[i];
+      end
+      if (span > WINDOW_CYCLES) begin
+        shortfalls++;
+        if (shortfalls <= 5) begin
+          fail($sformatf("%s 16 HC bursts from cycle %0d span %0d cycles", review, hc_burst_cycles[i], span));
+        end
+      end
+    end
+    if (windows < 100 || spans < 100) begin
+      fail($sformatf("%s only %0d backlogged windows and %0d spans without refresh, too few to judge", review, windows, spans));
+    end
+    note($sformatf("%s %0d backlogged 96-cycle windows, %0d spans of 16 HC bursts, largest span %0d cycles from cycle %0d",
+                   review, windows, spans, worst, worst_start));
+    return worst;
+  endfunction
+
+endmodule

@@ -1,0 +1,944 @@
+// ==============================================================================
+// test_sequencer.sv
+// Runs of the testbench and end-of-run checks
+// ==============================================================================
+
+`timescale 1ns / 1ps
+
+module test_sequencer
+  import skylark_tb_pkg::*;
+  import skylark_traffic_pkg::*;
+(
+  input  logic clk_ddr,
+  output logic div_sync,
+  output logic ddr_rst_n,
+  output logic cpu_rst_n,
+  output logic io_rst_n
+);
+
+  hc_throughput u_hc_throughput (
+    .clk_ddr (clk_ddr)
+  );
+
+  longint watchdog_cycles = 100000;
+  longint minimum_requests = 100;
+  int     seed = 1;
+
+  initial begin
+    div_sync = 1'b0;
+    ddr_rst_n = 1'b0;
+    trace($sformatf("ddr reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+    cpu_rst_n = 1'b0;
+    trace($sformatf("cpu reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+    io_rst_n = 1'b0;
+    trace($sformatf("io reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+  end
+
+  // ----------------------------------------------------------------------------
+  // Steps
+  // ----------------------------------------------------------------------------
+
+  // The sequencer acts late in each clk_ddr cycle, after every monitor.
+  task automatic tick();
+    @(posedge clk_ddr);
+    #(period_ns * 0.4);
+  endtask
+
+  task automatic wait_cycles(longint count);
+    repeat (count) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_for_count(int count);
+    while (divider_count != count) begin
+      tick();
+    end
+  endtask
+
+  task automatic pulse_div_sync(int count);
+    wait_for_count(count);
+    div_sync = 1'b1;
+    tick();
+    div_sync = 1'b0;
+  endtask
+
+  // An input falling just before a clk_ddr edge tests the synchronizers.
+  task automatic late_in_cycle(bit late);
+    if (late) begin
+      #(period_ns * 0.55);
+    end
+  endtask
+
+  task automatic assert_ddr_reset(bit late);
+    late_in_cycle(late);
+    ddr_rst_n = 1'b0;
+    trace($sformatf("ddr reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+    ddr_reset_low = 1;
+    ddr_reset_assert_cycle = cycle;
+    ddr_reset_last_low_cycle = cycle;
+    ddr_reset_count++;
+    ddr_reset_outstanding(cycle);
+    if (late) begin
+      tick();
+    end
+  endtask
+
+  task automatic release_ddr_reset();
+    ddr_rst_n = 1'b1;
+    trace("ddr reset released");
+    ddr_reset_low = 0;
+    ddr_reset_release_cycle = cycle;
+  endtask
+
+  task automatic assert_cpu_reset(bit late);
+    late_in_cycle(late);
+    cpu_rst_n = 1'b0;
+    trace($sformatf("cpu reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+    cpu_reset_low = 1;
+    cpu_reset_assert_cycle = cycle;
+    cpu_reset_mark = cpu_edge_count + RESET_REACH_EDGES;
+    if (late) begin
+      tick();
+    end
+  endtask
+
+  task automatic release_cpu_reset();
+    cpu_rst_n = 1'b1;
+    trace("cpu reset released");
+    cpu_reset_low = 0;
+    cpu_reset_release_cycle = cycle;
+  endtask
+
+  task automatic assert_io_reset(bit late);
+    late_in_cycle(late);
+    io_rst_n = 1'b0;
+    trace($sformatf("io reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
+    io_reset_low = 1;
+    io_reset_assert_cycle = cycle;
+    io_reset_mark = io_edge_count + RESET_REACH_EDGES;
+    if (late) begin
+      tick();
+    end
+  endtask
+
+  task automatic release_io_reset();
+    io_rst_n = 1'b1;
+    trace("io reset released");
+    io_reset_low = 0;
+    io_reset_release_cycle = cycle;
+  endtask
+
+  // All three resets are asserted from time zero and released together, and
+  // the div_sync pulse after release lets clk_cpu and clk_io leave reset. An
+  // extra pulse during reset sets the divider early, so the pulse after
+  // release is then in phase.
+  task automatic power_on(bit pulse_in_reset);
+    wait_cycles(6);
+    ddr_checks_enabled = 1;
+    if (pulse_in_reset) begin
+      div_sync = 1'b1;
+      tick();
+      div_sync = 1'b0;
+      wait_cycles(12);
+      enable_port_checks();
+    end
+    wait_cycles(16);
+    release_ddr_reset();
+    release_cpu_reset();
+    release_io_reset();
+    wait_cycles(8);
+    if (pulse_in_reset) begin
+      pulse_div_sync(3);
+    end
+    else begin
+      div_sync = 1'b1;
+      tick();
+      div_sync = 1'b0;
+      wait_cycles(12);
+      enable_port_checks();
+    end
+  endtask
+
+  task automatic enable_port_checks();
+    port_checks_enabled = 1;
+    cpu_reset_mark = cpu_edge_count + RESET_REACH_EDGES;
+    io_reset_mark = io_edge_count + RESET_REACH_EDGES;
+    ddr_reset_cpu_mark = cpu_edge_count + RESET_REACH_EDGES;
+    ddr_reset_io_mark = io_edge_count + RESET_REACH_EDGES;
+  endtask
+
+  task automatic wait_for_init();
+    while (!init_complete) begin
+      tick();
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_until_idle(longint limit);
+    longint waited;
+    waited = 0;
+    while (hc_stimulus.size() > 0 || be_stimulus.size() > 0 || hc_outstanding.size() > 0 || be_outstanding.size() > 0
+           || hc_agent_busy || be_agent_busy) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not answered within %0d cycles: %0d HC and %0d BE outstanding",
+                       limit, hc_outstanding.size(), be_outstanding.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_until_hc_idle(longint limit);
+    longint waited;
+    waited = 0;
+    while (hc_stimulus.size() > 0 || hc_outstanding.size() > 0 || hc_agent_busy) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("HC requests not answered within %0d cycles: %0d outstanding", limit, hc_outstanding.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_for_queued(int hc_count, int be_count);
+    longint waited;
+    waited = 0;
+    while (hc_outstanding.size() < hc_count || be_outstanding.size() < be_count) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("L3 traffic never queued %0d HC and %0d BE requests", hc_count, be_count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_for_acceptance(int port, int previous_id, string review);
+    longint waited;
+    waited = 0;
+    while ((port == PORT_HC ? hc_last_accepted : be_last_accepted) == previous_id) begin
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s %s request not accepted", review, port == PORT_HC ? "HC" : "BE"));
+        return;
+      end
+    end
+  endtask
+
+  task automatic write_register(int index, int value);
+    hc_push_config(index, value);
+    wait_until_idle(4000);
+  endtask
+
+  task automatic stop_traffic();
+    hc_mode = TRAFFIC_NONE;
+    be_mode = TRAFFIC_NONE;
+    be_response_ready_percent = 100;
+  endtask
+
+  function automatic int recent_done_write(int port);
+    for (int id = requests.size() - 1; id >= 0; id--) begin
+      if (requests[id].port == port && requests[id].command == COMMAND_WRITE && requests[id].state == STATE_DONE) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [26:0] hc_region_location();
+    return make_location(random_range(0, 3), random_range(0, 3), random_range(16, 4095), random_range(0, 127));
+  endfunction
+
+  function automatic bit [26:0] be_region_location();
+    return make_location(random_range(0, 3), random_range(0, 3), 32768 + random_range(0, 4095), random_range(0, 127));
+  endfunction
+
+  // The first request after a reset of one port reads a line written before
+  // it, so a stale or lost response shows as a data error.
+  task automatic first_access_after_reset(int port, string review);
+    int writer;
+    writer = recent_done_write(port);
+    if (writer < 0) begin
+      fail($sformatf("%s no completed write to read back after the reset", review));
+      return;
+    end
+    if (port == PORT_HC) begin
+      hc_stimulus.delete();
+      hc_push_address(COMMAND_READ, requests[writer].address, 2, TAG_L3);
+    end
+    else begin
+      be_stimulus.delete();
+      be_push_address(COMMAND_READ, requests[writer].address, TAG_L3);
+    end
+  endtask
+
+  // writes whose data a later first access reads back
+  task automatic write_lines(int count);
+    for (int i = 0; i < count; i++) begin
+      hc_push(COMMAND_WRITE, hc_region_location(), 2, 0);
+      be_push(COMMAND_WRITE, be_region_location(), 0);
+    end
+    wait_until_idle(4000);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // End of run
+  // ----------------------------------------------------------------------------
+
+  task automatic drain();
+    stop_traffic();
+    wait_until_idle(20000);
+    wait_cycles(300);
+  endtask
+
+  task automatic finish_run();
+    int outstanding;
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    outstanding = 0;
+    foreach (requests[id]) begin
+      if (requests[id].state == STATE_OUTSTANDING) begin
+        outstanding++;
+      end
+    end
+    if (outstanding > 0) begin
+      fail($sformatf("%0d requests never answered", outstanding));
+    end
+    check_read_bursts();
+    if (requests.size() < minimum_requests) begin
+      fail($sformatf("only %0d requests accepted, %0d expected", requests.size(), minimum_requests));
+    end
+    note($sformatf("%0d requests, %0d HC and %0d BE responses, %0d errors, %0d reads checked, %0d writes applied",
+                   requests.size(), hc_responses, be_responses, error_responses, reads_checked, writes_applied));
+    note($sformatf("DFI: %0d ACT, %0d RD, %0d WR, %0d PRE or PREA, %0d REF",
+                   dfi_activates, dfi_reads, dfi_writes, dfi_precharges, dfi_refreshes));
+    note($sformatf("%0d HC deadlines checked, smallest margin %0d cycles", deadlines_checked, deadline_worst_margin));
+    if (be_beat_gaps > 0 || config_early_accepts > 0) begin
+      note($sformatf("%0d writes saw be_req_ready low between beats, %0d requests accepted before a packet took effect",
+                     be_beat_gaps, config_early_accepts));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL: %0d failures", failures);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk_ddr) begin
+    if (!finished && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      finish_run();
+    end
+    if (!finished && failures >= 25) begin
+      finish_run();
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Workload: HC backlog against BE row hits
+  // ----------------------------------------------------------------------------
+
+  // HC runs backlogged in phases of 3,000 cycles with a sequential stream
+  // over all 16 banks. Between them BE alone opens and writes rows in every
+  // bank, so each backlog starts against rows that BE left open in the banks
+  // of the next pattern, with BE row hits pending.
+  task automatic run_workload();
+    longint worst;
+    watchdog_cycles = 40000;
+    minimum_requests = 3000;
+    power_on(0);
+    wait_for_init();
+    region_split = 1;
+    deadlines_enforced = 1;
+    deadline_review = "O1";
+    hc_budget_select = 3;
+    hc_write_percent = 50;
+    hc_reserved_percent = 2;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 40;
+    be_response_ready_percent = 95;
+    be_beat_gap_percent = 5;
+    wait_cycles(300);
+    u_hc_throughput.begin_recording();
+    for (int phase = 0; phase < 6; phase++) begin
+      hc_mode = TRAFFIC_STREAM;
+      wait_cycles(3000);
+      hc_mode = TRAFFIC_NONE;
+      pulse_div_sync(3);
+      wait_cycles(400);
+    end
+    worst = u_hc_throughput.evaluate("O1 R5-1");
+    $display("FIGURE hc_pattern_cycles %0d", (worst + 3) / 4);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Idle latency of a lone read and a lone write
+  // ----------------------------------------------------------------------------
+
+  task automatic run_idle();
+    longint worst;
+    longint latency;
+    longint accepted;
+    int     previous_id;
+    int     command;
+    string  direction;
+    watchdog_cycles = 12000;
+    minimum_requests = 10;
+    power_on(0);
+    wait_for_init();
+    deadlines_enforced = 1;
+    deadline_review = "B3";
+    log_activates = 1;
+
+    // let the restart refresh and its tRFC pass
+    while (dfi_refreshes == 0) begin
+      tick();
+    end
+    wait_cycles(320);
+
+    worst = -1;
+    for (int i = 0; i < 8; i++) begin
+      command = i % 2 ? COMMAND_WRITE : COMMAND_READ;
+      wait_cycles(i % 4);
+      activate_log.delete();
+      previous_id = hc_last_accepted;
+      hc_push(command, hc_region_location(), 0, 0);
+      wait_for_acceptance(PORT_HC, previous_id, "B3");
+      accepted = requests[hc_last_accepted].accept_cycle;
+      wait_until_idle(2000);
+      latency = -1;
+      foreach (activate_log[j]) begin
+        if (activate_log[j] >= accepted && latency < 0) begin
+          latency = activate_log[j] - accepted;
+        end
+      end
+      if (latency < 0) begin
+        fail("B3 no ACT after a lone HC request");
+      end
+      direction = command == COMMAND_READ ? "read" : "write";
+      note($sformatf("B3 lone HC %s accepted at %0d, ACT %0d cycles later", direction, accepted, latency));
+      if (latency > worst) begin
+        worst = latency;
+      end
+      wait_cycles(100);
+    end
+    $display("FIGURE hc_idle_act_cycles %0d", worst);
+
+    // lone BE accesses
+    be_push(COMMAND_WRITE, be_region_location(), 0);
+    wait_until_idle(2000);
+    be_push(COMMAND_READ, be_region_location(), 0);
+    wait_until_idle(2000);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Alternating HC reads and writes
+  // ----------------------------------------------------------------------------
+
+  task automatic run_alternate();
+    longint worst;
+    watchdog_cycles = 20000;
+    minimum_requests = 1500;
+    power_on(0);
+    wait_for_init();
+    region_split = 1;
+    deadlines_enforced = 1;
+    deadline_review = "O2";
+    hc_mode = TRAFFIC_ALTERNATE;
+    hc_budget_select = 3;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 35;
+    wait_cycles(600);
+    u_hc_throughput.begin_recording();
+    wait_cycles(10000);
+    worst = u_hc_throughput.evaluate("O2 R5-2");
+    note($sformatf("O2 alternating reads and writes: largest span of 16 HC bursts %0d cycles", worst));
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Configuration packets
+  // ----------------------------------------------------------------------------
+
+  // Odd device timings exercise the phase conversion. tRRD_S, tCCD_S and tRCD
+  // stay within the fixed pattern schedule, and W and the step are derived
+  // again from these timings.
+  localparam int CONFIG_VALUES [CFG_COUNT] = '{
+    23, 17, 23, 23, 53, 77, 3, 9, 4, 9,
+    35, 5, 13, 13, 25, 561, 4001, 5, 7, 0,
+    2, 600, 1100, 2000, 4000, 370, 50, 5, 26
+  };
+
+  task automatic run_config();
+    bit [26:0] address;
+    int        previous_id;
+    watchdog_cycles = 30000;
+    minimum_requests = 600;
+    power_on(0);
+    wait_for_init();
+    deadlines_enforced = 1;
+    deadline_review = "O4";
+
+    // every register, then indices that are not listed
+    for (int index = 0; index < CFG_COUNT; index++) begin
+      hc_push_config(index, CONFIG_VALUES[index] | (random32() << CFG_WIDTH[index]));
+    end
+    hc_push_config(37, random32());
+    hc_push_config(63, random32());
+    wait_until_idle(4000);
+
+    // traffic under the new timings
+    hc_mode = TRAFFIC_RANDOM;
+    hc_budget_random = 1;
+    hc_reserved_percent = 5;
+    hc_hold_percent = 10;
+    be_mode = TRAFFIC_RANDOM;
+    be_response_ready_percent = 80;
+    wait_cycles(4000);
+    stop_traffic();
+    wait_until_idle(8000);
+
+    // budget change followed at once by a request, with slow credit and BE
+    // saturated so that the queue ahead drains slowly
+    write_register(CFG_CREDIT_PERIOD, 15);
+    hc_budget_random = 0;
+    be_mode = TRAFFIC_ROW_HITS;
+    for (int i = 0; i < 10; i++) begin
+      hc_push(COMMAND_WRITE, hc_region_location(), 3, 0);
+    end
+    hc_push_config(CFG_BUDGET0 + 1, 700);
+    previous_id = requests.size();
+    hc_push(COMMAND_READ, hc_region_location(), 1, TAG_O4);
+    for (int i = 0; i < 4; i++) begin
+      hc_push(COMMAND_READ, hc_region_location(), 1, TAG_O4);
+    end
+    while (hc_stimulus.size() > 0) begin
+      tick();
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int id = previous_id; id < requests.size(); id++) begin
+      if (requests[id].tag == TAG_O4 && requests[id].deadline != requests[id].accept_cycle + 700) begin
+        fail($sformatf("O4 %s not given the new budget", describe(id)));
+      end
+    end
+    write_register(CFG_CREDIT_PERIOD, 5);
+
+    // map change between a write and a write and read of the same line
+    address = address_of(hc_region_location());
+    hc_push_address(COMMAND_WRITE, address, 3, 0);
+    hc_push_config(CFG_MAP_BG_POS, 5);
+    hc_push_config(CFG_MAP_BA_POS, 9);
+    hc_push_address(COMMAND_WRITE, address, 3, TAG_O4);
+    hc_push_address(COMMAND_READ, address, 3, TAG_O4);
+    wait_until_idle(4000);
+    hc_push_address(COMMAND_READ, address, 3, TAG_O4);
+    be_push_address(COMMAND_READ, address, TAG_O4);
+    wait_until_idle(4000);
+
+    // both ports under the new map
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // ddr reset alone
+  // ----------------------------------------------------------------------------
+
+  task automatic run_ddr_reset();
+    longint reads_before;
+    longint refreshes;
+    int     previous_id;
+    watchdog_cycles = 30000;
+    minimum_requests = 800;
+    power_on(0);
+    wait_for_init();
+    write_lines(4);
+    deadlines_enforced = 1;
+    deadline_review = "L2";
+
+    // a BE batch with HC entries waiting
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 40;
+    wait_cycles(400);
+    for (int i = 0; i < 16; i++) begin
+      hc_push(i % 2 ? COMMAND_WRITE : COMMAND_READ, hc_region_location(), 2, 0);
+    end
+    wait_for_queued(3, 3);
+    reads_before = dfi_reads + dfi_writes;
+    while (dfi_reads + dfi_writes == reads_before) begin
+      tick();
+    end
+    assert_ddr_reset(0);
+    wait_cycles(24);
+    first_access_after_reset(PORT_HC, "L2");
+    release_ddr_reset();
+    wait_cycles(1200);
+
+    // just after a refresh command
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 2;
+    refreshes = dfi_refreshes;
+    while (dfi_refreshes == refreshes) begin
+      tick();
+    end
+    wait_cycles(2);
+    assert_ddr_reset(0);
+    wait_cycles(10);
+    release_ddr_reset();
+    wait_cycles(1200);
+
+    // writes in flight, with the PHY initializing the DRAM again
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_for_queued(3, 3);
+    phy_reinitialize = 1;
+    init_delay = 300;
+    assert_ddr_reset(1);
+    wait_cycles(40);
+    release_ddr_reset();
+    wait_cycles(1500);
+    phy_reinitialize = 0;
+
+    // just before a clk_ddr edge, in HC patterns
+    hc_mode = TRAFFIC_STREAM;
+    wait_for_queued(3, 3);
+    assert_ddr_reset(1);
+    wait_cycles(16);
+    previous_id = hc_last_accepted;
+    first_access_after_reset(PORT_HC, "L2");
+    hc_mode = TRAFFIC_NONE;
+    release_ddr_reset();
+    wait_for_acceptance(PORT_HC, previous_id, "L2");
+    hc_mode = TRAFFIC_STREAM;
+    wait_cycles(1000);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // cpu reset alone
+  // ----------------------------------------------------------------------------
+
+  task automatic run_cpu_reset();
+    int previous_id;
+    watchdog_cycles = 20000;
+    minimum_requests = 600;
+    power_on(0);
+    wait_for_init();
+    write_lines(4);
+    deadlines_enforced = 1;
+    deadline_review = "L3";
+
+    // settings that must survive the reset
+    write_register(CFG_MAP_BG_POS, 2);
+    write_register(CFG_MAP_BA_POS, 0);
+    write_register(CFG_BUDGET0 + 1, 1050);
+
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 1;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_response_ready_percent = 90;
+    for (int count = 0; count < 4; count++) begin
+      wait_cycles(500);
+      wait_for_queued(3, 3);
+      wait_for_count(count);
+      assert_cpu_reset(count % 2);
+      wait_cycles(30);
+      hc_mode = TRAFFIC_NONE;
+      first_access_after_reset(PORT_HC, "L3");
+      previous_id = hc_last_accepted;
+      release_cpu_reset();
+      wait_for_acceptance(PORT_HC, previous_id, "L3");
+      hc_mode = TRAFFIC_STREAM;
+    end
+    wait_cycles(800);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // io reset alone
+  // ----------------------------------------------------------------------------
+
+  task automatic run_io_reset();
+    int     previous_id;
+    longint accepted;
+    longint still;
+    watchdog_cycles = 30000;
+    minimum_requests = 600;
+    power_on(0);
+    wait_for_init();
+    write_lines(4);
+    deadlines_enforced = 1;
+    deadline_review = "L3";
+
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 2;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 50;
+    be_beat_gap_percent = 30;
+    be_response_ready_percent = 80;
+    for (int count = 0; count < 4; count++) begin
+      wait_cycles(500);
+      wait_for_queued(3, 3);
+      if (count == 1) begin
+        while (!be_write_open) begin
+          tick();
+        end
+      end
+      else begin
+        wait_for_count(count);
+      end
+      assert_io_reset(count % 2);
+      wait_cycles(40);
+      be_mode = TRAFFIC_NONE;
+      first_access_after_reset(PORT_BE, "L3");
+      previous_id = be_last_accepted;
+      release_io_reset();
+      wait_for_acceptance(PORT_BE, previous_id, "L3");
+      be_mode = TRAFFIC_ROW_HITS;
+    end
+    wait_cycles(600);
+
+    // every reorder line free again: with responses held, the port stops at
+    // exactly 64 outstanding reads
+    stop_traffic();
+    wait_until_idle(8000);
+    be_response_ready_percent = 0;
+    for (int i = 0; i < 80; i++) begin
+      be_push(COMMAND_READ, be_region_location(), 0);
+    end
+    accepted = be_accepted_total;
+    still = 0;
+    while (still < 600) begin
+      tick();
+      still = be_accepted_total == accepted ? still + 1 : 0;
+      accepted = be_accepted_total;
+    end
+    if (be_outstanding.size() != 64) begin
+      fail($sformatf("R5-4 BE port stopped with %0d reads outstanding, 64 reorder lines expected", be_outstanding.size()));
+    end
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // div_sync and ddr reset at each divider count
+  // ----------------------------------------------------------------------------
+
+  task automatic run_div_sync();
+    watchdog_cycles = 20000;
+    minimum_requests = 800;
+    power_on(1);
+    wait_for_init();
+    deadlines_enforced = 1;
+    deadline_review = "L1";
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 2;
+    be_mode = TRAFFIC_RANDOM;
+    be_response_ready_percent = 90;
+    wait_cycles(500);
+    pulse_div_sync(3);
+    for (int count = 0; count < 4; count++) begin
+      wait_cycles(500);
+      if (count < 3) begin
+        pulse_div_sync(count);
+        wait_cycles(500);
+      end
+      wait_for_count(count);
+      assert_ddr_reset(0);
+      wait_cycles(16);
+      release_ddr_reset();
+      wait_cycles(800);
+    end
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Refresh falling due against HC slack
+  // ----------------------------------------------------------------------------
+
+  // budget0 is W plus the 5-cycle handoff, so a lone request accepted as a
+  // refresh falls due has slack W at that moment. budget1 covers one request
+  // ahead, for the same-bank pair and the short request behind a long one.
+  task automatic run_refresh_slack();
+    int        kind;
+    int        offset;
+    int        first;
+    longint    due;
+    bit [26:0] location;
+    watchdog_cycles = 30000;
+    minimum_requests = 1000;
+    power_on(0);
+    wait_for_init();
+    write_register(CFG_T_REFI, 2400);
+    write_register(CFG_BUDGET0, 365);
+    write_register(CFG_BUDGET0 + 1, 500);
+    deadlines_enforced = 1;
+    deadline_review = "B2";
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 50;
+
+    for (int i = 0; i < 16; i++) begin
+      kind = i % 4;
+      offset = (i / 4) * 3 - 5;
+      while (refresh_next_due == FOREVER || refresh_next_due < cycle + 60) begin
+        tick();
+      end
+      due = refresh_next_due;
+      while (cycle < due + offset - 3) begin
+        tick();
+      end
+      first = requests.size();
+      location = hc_region_location();
+      case (kind)
+        0: hc_push(COMMAND_READ, location, 0, TAG_B2);
+        1: hc_push(COMMAND_WRITE, location, 0, TAG_B2);
+        2: begin
+          hc_push(COMMAND_WRITE, location, 3, TAG_R5_3);
+          location[22:7] = location[22:7] + 16'd1;
+          hc_push(COMMAND_WRITE, location, 1, TAG_R5_3);
+        end
+        default: begin
+          hc_push(COMMAND_READ, location, 3, TAG_O3);
+          hc_push(COMMAND_READ, hc_region_location(), 1, TAG_O3);
+        end
+      endcase
+      wait_until_hc_idle(3000);
+      for (int id = first; id < requests.size(); id++) begin
+        if (requests[id].port == PORT_HC) begin
+          if (!requests[id].deadline_checked) begin
+            fail($sformatf("%s deadline of %s not judged", review_of(requests[id].tag), describe(id)));
+          end
+          note($sformatf("%s accepted %0d cycles from the refresh due time, served with %0d cycles to spare",
+                         review_of(requests[id].tag), requests[id].accept_cycle - due,
+                         requests[id].deadline - requests[id].column_cycle));
+        end
+      end
+    end
+
+    // saturated HC with feasible budgets
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 2;
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Initialization longer than the deadline counter
+  // ----------------------------------------------------------------------------
+
+  task automatic run_long_init();
+    int first;
+    watchdog_cycles = 50000;
+    minimum_requests = 100;
+    init_delay = 40000;
+    deadlines_enforced = 1;
+    deadline_review = "L5";
+    power_on(0);
+    first = requests.size();
+    hc_push(COMMAND_READ, hc_region_location(), 0, TAG_L5);
+    hc_push(COMMAND_WRITE, hc_region_location(), 1, TAG_L5);
+    be_push(COMMAND_READ, be_region_location(), TAG_L5);
+    while (!init_complete) begin
+      tick();
+    end
+    wait_until_idle(3000);
+    if (requests.size() < first + 3) begin
+      fail("L5 requests presented during initialization were not accepted");
+    end
+    else if (requests[first].accept_cycle > init_complete_cycle + 16) begin
+      fail($sformatf("L5 first request accepted %0d cycles after dfi_init_complete", requests[first].accept_cycle - init_complete_cycle));
+    end
+    hc_mode = TRAFFIC_RANDOM;
+    hc_budget_random = 1;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Mixed random traffic
+  // ----------------------------------------------------------------------------
+
+  task automatic run_random();
+    watchdog_cycles = 30000;
+    minimum_requests = 700;
+    power_on(0);
+    wait_for_init();
+    deadlines_enforced = 1;
+    deadline_review = "deadline";
+    hc_mode = TRAFFIC_RANDOM;
+    hc_budget_random = 1;
+    hc_reserved_percent = 3;
+    hc_hold_percent = 20;
+    hc_partial_mask_percent = 40;
+    be_mode = TRAFFIC_RANDOM;
+    be_write_percent = 45;
+    be_partial_mask_percent = 40;
+    be_hold_percent = 20;
+    be_beat_gap_percent = 20;
+    be_response_ready_percent = 70;
+    wait_cycles(3000);
+
+    // reorder buffer near full
+    be_response_ready_percent = 0;
+    wait_cycles(1500);
+    be_response_ready_percent = 70;
+    wait_cycles(1000);
+
+    // budgets changed in traffic
+    for (int i = 0; i < 4; i++) begin
+      hc_push_config(CFG_BUDGET0 + random_range(0, 3), random_range(400, 3000));
+      wait_cycles(random_range(200, 600));
+    end
+    wait_cycles(3000);
+    drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run selection
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    string name;
+    int    value;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    if ($value$plusargs("seed=%d", value)) begin
+      seed = value;
+    end
+    test_name = name;
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    seed_random(seed * 1000003 + name.len() * 7919 + int'(name.getc(0)));
+    choose_shared_locations();
+    note($sformatf("run %s, seed %0d, clk_ddr period %0.3f ns", name, seed, period_ns));
+    case (name)
+      "workload":      run_workload();
+      "idle":          run_idle();
+      "alternate":     run_alternate();
+      "config":        run_config();
+      "ddr_reset":     run_ddr_reset();
+      "cpu_reset":     run_cpu_reset();
+      "io_reset":      run_io_reset();
+      "div_sync":      run_div_sync();
+      "refresh_slack": run_refresh_slack();
+      "long_init":     run_long_init();
+      "random":        run_random();
+      default:         fail($sformatf("unknown run %s", name));
+    endcase
+    finish_run();
+  end
+
+endmodule
