@@ -29,8 +29,7 @@ an HC stream over the bank groups, and BE keeps the locality that the open
 page gives.
 
 Ports, transfer rules, registers and the outcome of requests that meet on one
-address or resource are specified in the interface specification
-(``doc/interface.rst``).
+address or resource are specified in the interface specification.
 
 2 Memory device and timing
 --------------------------

@@ -107,37 +107,49 @@ module be_queue #(
   logic [3:0]             hand_bank;
   logic                   hand_open;
   logic                   hand_hit;
-  logic [DEPTH-1:0]       removed_entry;
+  logic [COUNT_WIDTH-1:0] drop_left;
+  logic                   draining;
+  logic                   drop_pop;
+  logic                   shift_valid;
+  logic [DEPTH-1:0]       shift_mask;
 
   assign capture   = io_edge & be_hand_valid;
   assign hand_bank = {be_hand_bg, be_hand_ba};
   assign hand_open = bank_open[hand_bank];
   assign hand_hit  = hand_open & (open_row[16*hand_bank +: 16] == be_hand_row);
 
-  // The drop waits one cycle so that a command granted as the reset arrives is removed first
-  assign drop = io_rst_ddr & io_rst_previous;
-  assign tail = drop ? '0 : (be_remove_valid ? count - 1'b1 : count);
+  // An io reset drops every entry queued at that time. The drop waits one cycle for
+  // the removal of a command granted as the reset arrives. The dropped entries then
+  // leave from the head, one per cycle, while the scheduler sees none of the queue.
+  assign drop        = io_rst_ddr & io_rst_previous & ~draining & (count != '0);
+  assign draining    = (drop_left != '0);
+  assign drop_pop    = draining & valid[0];
+  assign shift_valid = drop_pop | be_remove_valid;
+  assign shift_mask  = drop_pop ? '1 : be_remove_mask;
+  assign tail        = shift_valid ? count - 1'b1 : count;
 
-  always_comb begin
-    removed_entry = '0;
-    if (be_remove_valid) begin
-      removed_entry = be_remove_mask & ~(be_remove_mask << 1);
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      io_rst_previous <= 1'b0;
+      drop_left       <= '0;
+    end else begin
+      io_rst_previous <= io_rst_ddr;
+      if (drop) begin
+        drop_left <= be_remove_valid ? count - 1'b1 : count;
+      end else if (drop_pop) begin
+        drop_left <= drop_left - 1'b1;
+      end
     end
   end
 
   // Control state
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
-      io_rst_previous <= 1'b0;
-      valid           <= '0;
-      count           <= '0;
+      valid <= '0;
+      count <= '0;
     end else begin
-      io_rst_previous <= io_rst_ddr;
-
       for (int i = 0; i < DEPTH; i++) begin
-        if (drop) begin
-          valid[i] <= 1'b0;
-        end else if (be_remove_valid & be_remove_mask[i]) begin
+        if (shift_valid & shift_mask[i]) begin
           if (i < DEPTH - 1) begin
             valid[i] <= valid[i+1];
           end else begin
@@ -157,7 +169,7 @@ module be_queue #(
   // Entry contents and row flags, not reset because valid qualifies every use
   always_ff @(posedge clk_ddr) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (be_remove_valid & be_remove_mask[i]) begin
+      if (shift_valid & shift_mask[i]) begin
         if (i < DEPTH - 1) begin
           hit[i]   <= hit_update[i+1];
           open[i]  <= open_update[i+1];
@@ -197,26 +209,10 @@ module be_queue #(
       be_drop_wlines <= '0;
       be_drop_rlines <= '0;
     end else begin
-      logic [63:0] write_lines;
-      logic [63:0] read_lines;
-      write_lines = '0;
-      read_lines  = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (drop & valid[i] & ~removed_entry[i] & write[i]) begin
-          write_lines[line[i]] = 1'b1;
-        end
-        if (drop & valid[i] & ~removed_entry[i] & ~write[i]) begin
-          read_lines[line[i]] = 1'b1;
-        end
-      end
-      if (drop) begin
-        be_q_freed <= be_q_freed + 6'(count);
-      end else begin
-        be_q_freed <= be_q_freed + {5'd0, be_remove_valid};
-      end
-      be_drop_valid  <= |{write_lines, read_lines};
-      be_drop_wlines <= write_lines;
-      be_drop_rlines <= read_lines;
+      be_q_freed     <= be_q_freed + {5'd0, shift_valid};
+      be_drop_valid  <= drop_pop;
+      be_drop_wlines <= (drop_pop & write[0]) ? 64'd1 << line[0] : 64'd0;
+      be_drop_rlines <= (drop_pop & ~write[0]) ? 64'd1 << line[0] : 64'd0;
     end
   end
 
@@ -234,7 +230,7 @@ module be_queue #(
     end
   end
 
-  assign be_entry_valid = valid;
+  assign be_entry_valid = draining ? '0 : valid;
   assign be_entry_hit   = hit;
   assign be_entry_open  = open;
   assign be_entry_write = write;

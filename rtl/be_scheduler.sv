@@ -26,7 +26,6 @@ module be_scheduler #(
   input  logic                be_guard,
   input  logic [15:0]         hc_bank_mask,
   input  logic                refresh_pending,
-  input  logic                command_issued,
   input  logic                be_grant,
 
   output logic                be_eligible,
@@ -57,7 +56,8 @@ module be_scheduler #(
   logic [DEPTH-1:0] first_hit;
   logic [DEPTH-1:0] first_miss;
 
-  // Inside the guard window BE leaves alone every bank that a waiting HC request needs
+  // Inside the guard window BE leaves alone every bank that a waiting HC request needs,
+  // and opens rows only in the other banks
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       reserved[i] = be_guard & hc_bank_mask[{be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]}];
@@ -65,7 +65,7 @@ module be_scheduler #(
   end
 
   assign hits   = be_entry_valid & be_entry_hit & ~reserved;
-  assign misses = be_entry_valid & ~be_entry_hit;
+  assign misses = be_entry_valid & ~be_entry_hit & ~reserved;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -76,7 +76,7 @@ module be_scheduler #(
     end
   end
 
-  // Picks are stale for two cycles after any command, until the queue has seen it
+  // Picks are stale for two cycles after a BE grant, until the queue has removed the entry
   logic             pick_valid;
   logic             pick_any_hit;
   logic             pick_any_miss;
@@ -92,12 +92,12 @@ module be_scheduler #(
       pick_miss     <= '0;
       be_eligible   <= 1'b0;
     end else begin
-      pick_valid    <= ~command_issued & ~io_rst_ddr;
+      pick_valid    <= ~be_grant & ~io_rst_ddr;
       pick_any_hit  <= |hits;
       pick_any_miss <= |misses;
       pick_hit      <= first_hit;
       pick_miss     <= first_miss;
-      be_eligible   <= (|hits) | ((|misses) & ~be_guard);
+      be_eligible   <= (|hits) | (|misses);
     end
   end
 
@@ -118,9 +118,9 @@ module be_scheduler #(
   logic [DEPTH-1:0] chosen_at_or_below;
   logic [1:0]       chosen_kind;
 
-  // Misses open no row inside the guard window or while a refresh waits
+  // Misses open no row while a refresh waits
   assign use_hit  = pick_any_hit;
-  assign use_miss = ~pick_any_hit & pick_any_miss & ~be_guard & ~refresh_pending;
+  assign use_miss = ~pick_any_hit & pick_any_miss & ~refresh_pending;
   assign chosen   = use_hit ? pick_hit : pick_miss;
 
   always_comb begin
@@ -175,7 +175,7 @@ module be_scheduler #(
       shadow_column  <= 1'b0;
       request_mask    <= '0;
     end else begin
-      be_cmd_valid   <= pick_valid & ~command_issued & ~io_rst_ddr & (use_hit | use_miss);
+      be_cmd_valid   <= pick_valid & ~be_grant & ~io_rst_ddr & (use_hit | use_miss);
       be_cmd_kind    <= chosen_kind;
       be_cmd_bg      <= chosen_bg;
       be_cmd_ba      <= chosen_ba;

@@ -95,7 +95,7 @@ module cfg_regs (
       budget1       <= 16'd1000;
       budget2       <= 16'd2000;
       budget3       <= 16'd4000;
-      w_service     <= 10'd360;
+      w_service     <= 10'd400;
       hc_step       <= 7'd48;
       credit_period <= 4'd5;
       guard_window  <= 6'd24;
@@ -117,7 +117,7 @@ module cfg_regs (
         6'd13: t_rtp         <= cfg_value[4:0];
         6'd14: t_wr          <= cfg_value[5:0];
         6'd15: t_rfc         <= cfg_value[9:0];
-        6'd16: t_refi_half   <= cfg_value[14:1];
+        6'd16: t_refi_half   <= (cfg_value[14:1] == 14'h3fff) ? 14'h3fff : cfg_value[14:1] + {13'd0, cfg_value[0]};
         6'd17: dfi_wrlat     <= (cfg_value[3:0] < 4'd4) ? 4'd4 : cfg_value[3:0];
         6'd18: dfi_rden      <= (cfg_value[3:0] == 4'd0) ? 4'd1 : cfg_value[3:0];
         6'd19: map_bg_pos    <= cfg_value[4:0];

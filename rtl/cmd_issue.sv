@@ -56,7 +56,6 @@ module cmd_issue (
   input  logic [5:0]   be_cmd_line,
   output logic         be_grant,
 
-  output logic         command_issued,
   output logic         refresh_pending,
 
   output logic [15:0]  bank_open,
@@ -94,6 +93,9 @@ module cmd_issue (
 
   localparam int RD_IGNORE = 64;
 
+  // Drain lead ahead of a refresh, longer than a loaded pattern can wait for tRC
+  localparam logic [13:0] DRAIN_AHEAD = 14'd40;
+
   typedef enum logic [2:0] {
     STATE_RECOVER,
     STATE_RUN,
@@ -107,6 +109,7 @@ module cmd_issue (
   // Timer state
   // ============================================================================
 
+  logic        command_issued;
   logic [15:0] act_ready;
   logic [15:0] pre_ready;
   logic [15:0] cas_ready;
@@ -135,7 +138,9 @@ module cmd_issue (
   logic [13:0]    refi_count;
   logic           refresh_enabled;
   logic           refresh_due;
+  logic           refresh_time;
   logic           interval_end;
+  logic           drain_start;
   logic           init_armed;
   logic           issue_prea;
   logic           issue_ref;
@@ -144,8 +149,9 @@ module cmd_issue (
   // Nothing was issued last cycle, so the aggregated ready flags are exact
   assign quiet        = ~command_issued;
   assign issue_prea   = (state == STATE_PREA) & all_pre_ready;
-  assign issue_ref    = (state == STATE_REF) & all_act_ready & rfc_ready;
+  assign issue_ref    = (state == STATE_REF) & all_act_ready & rfc_ready & (refresh_time | ~refresh_enabled);
   assign interval_end = refresh_enabled & (refi_count == '0);
+  assign drain_start  = refresh_enabled & (refi_count == DRAIN_AHEAD);
 
   // Initialization handshake
   always_ff @(posedge clk_ddr) begin
@@ -158,12 +164,14 @@ module cmd_issue (
     end
   end
 
-  // Refresh interval, started by the first refresh and never postponed
+  // Refresh interval, started by the first refresh and never postponed. Traffic is
+  // drained ahead of the due time, and the REF itself waits for it.
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
       refresh_enabled <= 1'b0;
       refi_count      <= '0;
       refresh_due     <= 1'b0;
+      refresh_time    <= 1'b0;
     end else begin
       if (issue_ref & ~refresh_enabled) begin
         refresh_enabled <= 1'b1;
@@ -173,7 +181,8 @@ module cmd_issue (
       end else if (refresh_enabled) begin
         refi_count <= refi_count - 1'b1;
       end
-      refresh_due <= interval_end | (refresh_due & ~issue_ref);
+      refresh_due  <= drain_start | interval_end | (refresh_due & ~issue_ref);
+      refresh_time <= interval_end | (refresh_time & ~issue_ref);
     end
   end
 
@@ -274,30 +283,47 @@ module cmd_issue (
     end
   end
 
-  // BE commands only while HC and refresh leave the bus, never right after another command
-  assign be_allowed = be_cmd_valid & ~command_issued & ~hc_select & pattern_idle & ~refresh_pending;
+  // HC banks activated whose column command is still to come
+  logic [15:0] hc_owed;
+  logic        hc_owed_any;
+  logic        hc_precharge_here;
+  logic [1:0]  hc_act_age;
+  logic        be_act_slot;
+
+  // BE fills the slots that the HC pattern leaves free. A BE command waits one cycle
+  // after its own grant, because its request register still holds the granted entry.
+  // A BE ACT waits while a pattern is being activated (tRRD, tFAW), a BE column while
+  // an HC column is queued, and a BE write also while an activated HC bank waits for
+  // its column, so the write-to-read turnaround never lands inside a pattern.
+  // Inside the guard window a BE ACT goes only right after a pattern's last ACT, at
+  // least 11 cycles ahead of the next pattern, so that tFAW never delays its fourth ACT.
+  assign be_act_slot       = ~hc_select & ~hc_row_valid & (~be_guard | (hc_act_age != 2'd3));
+  assign hc_owed_any       = |hc_owed;
+  assign hc_precharge_here = hc_row_valid & hc_row_precharge & (hc_row_bank == be_bank);
+  assign be_allowed        = be_cmd_valid & ~be_grant & ~refresh_pending & ~hc_owed[be_bank];
 
   always_comb begin
     be_ok = 1'b0;
     case (be_cmd_kind)
       KIND_PRE:   be_ok = pre_ready[be_bank] & bank_open[be_bank];
-      KIND_ACT:   be_ok = activate_ok_be;
-      KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg];
-      KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready;
+      KIND_ACT:   be_ok = activate_ok_be & be_act_slot;
+      KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg] & ~hc_col_valid & ~hc_precharge_here;
+      KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready & ~hc_col_valid & ~hc_owed_any & ~hc_precharge_here;
       default:    be_ok = 1'b0;
     endcase
     be_ok = be_ok & be_allowed;
   end
 
   // Rows that BE left open in banks a waiting HC request needs are closed ahead of the
-  // pattern. The bank of a pending BE command is skipped, because a precharge on p0
-  // would reach the device before that command's p1 slot.
+  // pattern, also while an earlier pattern runs, in any p0 slot left free. The bank of
+  // a pending BE command is skipped, because a precharge on p0 would reach the device
+  // before that command's p1 slot.
   logic [15:0] early_candidates;
   logic        early_precharge;
   logic [3:0]  early_bank;
 
   always_comb begin
-    early_candidates = hc_bank_mask & bank_open & pre_ready;
+    early_candidates = hc_bank_mask & bank_open & pre_ready & ~hc_owed;
     if (be_cmd_valid) begin
       early_candidates[be_bank] = 1'b0;
     end
@@ -309,7 +335,7 @@ module cmd_issue (
     end
   end
 
-  assign early_precharge = be_guard & pattern_idle & ~hc_select & ~refresh_pending & ~command_issued & (|early_candidates);
+  assign early_precharge = be_guard & ~refresh_pending & (|early_candidates);
 
   // ============================================================================
   // Phase selection
@@ -570,6 +596,27 @@ module cmd_issue (
       end
       all_pre_ready <= &pre_ready;
       all_act_ready <= &(act_ready & ~bank_open);
+    end
+  end
+
+  // Banks owed an HC column, cycles since the last HC ACT
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      hc_owed    <= '0;
+      hc_act_age <= 2'd3;
+    end else begin
+      if (grant_hc_row & row_activate) begin
+        hc_act_age <= '0;
+      end else if (hc_act_age != 2'd3) begin
+        hc_act_age <= hc_act_age + 1'b1;
+      end
+      for (int bank = 0; bank < 16; bank++) begin
+        if (grant_hc_row & row_activate & row_bank_select[bank]) begin
+          hc_owed[bank] <= 1'b1;
+        end else if (grant_hc_col & col_bank_select[bank]) begin
+          hc_owed[bank] <= 1'b0;
+        end
+      end
     end
   end
 

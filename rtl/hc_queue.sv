@@ -43,7 +43,6 @@ module hc_queue (
 
   output logic         hc_head_valid,
   output logic [15:0]  hc_head_deadline,
-  output logic         hc_backlog,
   output logic         hc_pending,
   output logic [15:0]  hc_bank_mask,
 
@@ -75,9 +74,9 @@ module hc_queue (
   logic [6:0]       col   [DEPTH];
   logic [5:0]       line  [DEPTH];
   logic [15:0]      key   [DEPTH];
-  logic [15:0]      base  [DEPTH];
   logic [DEPTH-1:0] same_line [DEPTH];
   logic [4:0]       count;
+  logic [4:0]       count_next;
 
   logic [DEPTH-1:0] pending;
 
@@ -100,6 +99,7 @@ module hc_queue (
   assign capture_request = capture & ~hc_hand_cmd[1];
   assign tail            = count[3:0];
   assign tail_shifted    = hc_pop ? tail - 1'b1 : tail;
+  assign count_next      = count + {4'd0, capture} - {4'd0, hc_pop};
 
   // Older entries to the same line, found once at enqueue
   always_comb begin
@@ -246,7 +246,7 @@ module hc_queue (
       config_entry <= '0;
       count        <= '0;
     end else begin
-      count <= count + {4'd0, capture} - {4'd0, hc_pop};
+      count <= count_next;
 
       for (int i = 0; i < DEPTH; i++) begin
         if (hc_pop) begin
@@ -287,7 +287,6 @@ module hc_queue (
           col[i]       <= col[i+1];
           line[i]      <= line[i+1];
           key[i]       <= key_update[i+1];
-          base[i]      <= base[i+1];
           same_line[i] <= same_line[i+1] >> 1;
         end
       end else begin
@@ -301,7 +300,6 @@ module hc_queue (
         row[i]       <= hc_hand_row;
         col[i]       <= hc_hand_col;
         line[i]      <= hc_hand_line;
-        base[i]      <= base_total;
         same_line[i] <= line_match_shifted;
       end
     end
@@ -330,6 +328,24 @@ module hc_queue (
 
   logic        head_index;
   logic [15:0] head_effective;
+  logic [15:0] head_base;
+  logic [15:0] second_base;
+
+  // Entries in the queue were taken one hc_step apart, so their bases follow from the
+  // head's. The step only changes while the queue holds nothing but the packet that
+  // sets it, and the bases restart from base_total whenever the queue empties.
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      head_base   <= '0;
+      second_base <= '0;
+    end else if (count_next == '0) begin
+      head_base   <= base_total;
+      second_base <= base_total + {9'd0, hc_step};
+    end else if (hc_pop) begin
+      head_base   <= second_base;
+      second_base <= second_base + {9'd0, hc_step};
+    end
+  end
   logic [4:0]  pending_requests;
 
   assign head_index    = ~pending[0];
@@ -337,7 +353,7 @@ module hc_queue (
 
   // The newest entry carries no key yet in its first cycle, and nothing younger lowers it
   always_comb begin
-    head_effective = head_index ? key[1] + base[1] : key[0] + base[0];
+    head_effective = head_index ? key[1] + second_base : key[0] + head_base;
     if (stage_valid & (stage_position == {3'd0, head_index})) begin
       head_effective = stage_deadline;
     end
@@ -350,29 +366,32 @@ module hc_queue (
     end
   end
 
-  // Banks of the oldest eight waiting requests
+  // Banks of the oldest eight waiting requests. Issued entries that have not reached
+  // the head yet are skipped, so the mask already holds the entries that move into the
+  // pattern window as those leave.
   logic [15:0] window_banks;
 
   always_comb begin
+    logic [4:0] older;
     window_banks = '0;
-    for (int k = 0; k < WINDOW; k++) begin
-      if (pending[k] & ~config_entry[k]) begin
+    older        = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (pending[k] & ~config_entry[k] & (older < 5'(WINDOW))) begin
         window_banks[{bg[k], ba[k]}] = 1'b1;
       end
+      older = older + {4'd0, pending[k] & ~config_entry[k]};
     end
   end
 
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
       hc_head_deadline <= '0;
-      hc_backlog       <= 1'b0;
       hc_pending       <= 1'b0;
       hc_bank_mask     <= '0;
       hc_q_freed       <= '0;
     end else begin
       hc_head_deadline <= head_effective;
       hc_bank_mask     <= window_banks;
-      hc_backlog       <= (pending_requests >= 5'd4);
       hc_pending       <= (pending_requests != 5'd0);
       hc_q_freed       <= hc_q_freed + {4'd0, hc_pop};
     end

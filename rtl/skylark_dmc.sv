@@ -4,7 +4,7 @@
 // ==============================================================================
 
 module skylark_dmc #(
-  parameter int BE_QUEUE_DEPTH = 32
+  parameter int BE_QUEUE_DEPTH = 16
 ) (
   // Clocks, resets and scan
   input  logic         clk_ddr,
@@ -195,7 +195,6 @@ module skylark_dmc #(
   logic         hc_pop;
   logic         hc_head_valid;
   logic [15:0]  hc_head_deadline;
-  logic         hc_backlog;
   logic         hc_pending;
 
   // HC patterns
@@ -258,7 +257,6 @@ module skylark_dmc #(
   logic         be_grant;
 
   // Command issue state
-  logic         command_issued;
   logic         refresh_pending;
   logic [15:0]  bank_open;
   logic [255:0] open_row;
@@ -440,7 +438,6 @@ module skylark_dmc #(
     .hc_pop            (hc_pop),
     .hc_head_valid     (hc_head_valid),
     .hc_head_deadline  (hc_head_deadline),
-    .hc_backlog        (hc_backlog),
     .hc_pending        (hc_pending),
     .hc_bank_mask      (hc_bank_mask),
     .cfg_write         (cfg_write),
@@ -566,7 +563,6 @@ module skylark_dmc #(
     .now              (now),
     .hc_head_valid    (hc_head_valid),
     .hc_head_deadline (hc_head_deadline),
-    .hc_backlog       (hc_backlog),
     .hc_pending       (hc_pending),
     .candidate_valid  (candidate_valid),
     .candidate_count  (candidate_count),
@@ -634,7 +630,6 @@ module skylark_dmc #(
     .be_guard        (be_guard),
     .hc_bank_mask    (hc_bank_mask),
     .refresh_pending (refresh_pending),
-    .command_issued  (command_issued),
     .be_grant        (be_grant),
     .be_eligible     (be_eligible),
     .be_cmd_valid    (be_cmd_valid),
@@ -697,7 +692,6 @@ module skylark_dmc #(
     .be_cmd_col       (be_cmd_col),
     .be_cmd_line      (be_cmd_line),
     .be_grant         (be_grant),
-    .command_issued   (command_issued),
     .refresh_pending  (refresh_pending),
     .bank_open        (bank_open),
     .open_row         (open_row),

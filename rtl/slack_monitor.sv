@@ -15,7 +15,6 @@ module slack_monitor (
 
   input  logic        hc_head_valid,
   input  logic [15:0] hc_head_deadline,
-  input  logic        hc_backlog,
   input  logic        hc_pending,
 
   input  logic        candidate_valid,
@@ -126,7 +125,8 @@ module slack_monitor (
   logic idle_start;
   logic start;
 
-  assign credit_start = candidate_valid & ((candidate_count == 3'd4) | hc_backlog) & ({1'b0, credit} >= {2'd0, candidate_count});
+  // The candidate is as full as the oldest eight allow, so it starts on credit alone
+  assign credit_start = candidate_valid & ({1'b0, credit} >= {2'd0, candidate_count});
   assign idle_start   = ~be_eligible;
   assign start        = pattern_ready & ~hc_select & ~refresh_pending & hc_head_valid & (urgent | credit_start | idle_start);
 
