@@ -69,7 +69,9 @@ run or script that covers it. Runs are named by their plusarg, for example
      - Only ``div_sync`` sets the counter. An out-of-phase pulse closes the
        divider gates until the new phase, so periods only lengthen, and sets a
        status bit. The divided domains stay in reset until the first
-       ``div_sync``.
+       ``div_sync`` after a full reset or scan mode. Because the count is
+       unknown then, that pulse always closes the gates and never sets the
+       status bit.
      - ``+test=div_sync`` with ``div_sync`` and ``ddr_rst_n`` at each of the
        four counts in traffic, asserting the periods and the phase. The
        four-state simulation script with ``div_sync`` before and after the
@@ -126,8 +128,10 @@ run or script that covers it. Runs are named by their plusarg, for example
        nine refreshes in a row, and a head with slack W is late by up to
        2,240 cycles.
      - serious
-     - Refresh falls due every tREFI and is issued once the current pattern or
-       burst ends. It is not postponed, so W holds one tRFC.
+     - Refresh falls due every tREFI and is not postponed. Traffic drains
+       from 40 cycles before it falls due and REF is issued at the due time,
+       at most 52 cycles late, so W holds one tRFC and the drain (400
+       cycles).
      - ``+test=refresh_slack``, an HC request at slack W as a refresh falls
        due, asserting service by the deadline
    * - B3
@@ -143,10 +147,13 @@ run or script that covers it. Runs are named by their plusarg, for example
        Credits arrive at exactly the guaranteed rate, so 16 bursts span
        126 cycles.
      - serious
-     - A guard window (24 cycles) before each credit pattern falls due, in
-       which BE opens no row and leaves the pattern's banks alone, so their
-       rows close in time. The credit of one burst every 5 cycles leaves
-       margin for a pattern that still starts late, at most 12 cycles.
+     - A guard window opens 24 cycles before the credit covers a full
+       pattern. In it BE issues nothing to the banks of the eight oldest
+       waiting HC requests, and opens rows in other banks only in the three
+       cycles after an HC pattern's last ACT. cmd_issue precharges BE rows
+       in those banks in free p0 slots. The credit of one burst every 5
+       cycles leaves margin for a pattern that still starts late, at most 12
+       cycles.
      - ``+test=workload`` with BE write hits in the next pattern's banks just
        before each credit pattern, and the 16-burst assertion
    * - R5-2
@@ -155,9 +162,11 @@ run or script that covers it. Runs are named by their plusarg, for example
        Each pattern holds two bursts but is charged a whole credit, which
        gives 8 bursts in 96 cycles.
      - serious
-     - Credit is counted in bursts and each pattern is charged for the bursts
-       it issues. A two-burst read and a two-burst write pattern fit in 22
-       cycles.
+     - The slack monitor counts credit in bursts (one every 5 cycles,
+       saturating at 8) and charges every pattern its burst count when it is
+       loaded. A credit start needs only that the credit covers the candidate,
+       which is as full as the eight oldest entries allow. A two-burst read
+       and a two-burst write pattern fit in 22 cycles.
      - ``+test=alternate`` with the 16-burst assertion
    * - R5-3
      - Write H with a long budget, then write N to another row of the same
@@ -168,7 +177,9 @@ run or script that covers it. Runs are named by their plusarg, for example
      - serious
      - The step is derived from the worst same-bank spacing (45 cycles) and
        set by ``hc_step`` (48 by default), applied once for each position up
-       to and including the new entry.
+       to and including the new entry. hc_queue keeps each deadline relative
+       to a base that grows by one step at each enqueue, so lowering the
+       backlog takes one compare per entry.
      - ``+test=refresh_slack`` with this pair and a refresh that uses W in
        full
    * - R5-4
@@ -179,7 +190,10 @@ run or script that covers it. Runs are named by their plusarg, for example
      - serious
      - Each reset passes through two plain flip-flops in its domain after the
        synchronizer, so assertion and release are both synchronous wherever
-       the reset is used.
+       the reset is used. Ready and response valid act on the first of them,
+       so no transfer is taken while the port's logic is in reset. A clk_ddr
+       reset shorter than a divided period is held until both front ends have
+       sampled it.
      - ``+test=cpu_reset`` and ``+test=io_reset`` with the reset asserted at
        each clk_ddr phase in traffic, checking that each buffer line is
        allocated once after release. The clock-domain crossing check of
@@ -189,8 +203,8 @@ run or script that covers it. Runs are named by their plusarg, for example
        Recovery waits only tRC before PREA and REF, while the DRAM is busy
        until tRFC ends, so both commands are illegal.
      - serious
-     - After release the controller waits the larger of tRC and tRFC before
-       PREA.
+     - After release cmd_issue waits 64 cycles for read data in flight, then
+       the larger of tRC and tRFC, before PREA. REF follows after tRP.
      - ``+test=ddr_reset`` with a reset just after a REF, checked by the DDR4
        timing checker
    * - R5-6
@@ -199,8 +213,9 @@ run or script that covers it. Runs are named by their plusarg, for example
        where 12 are required, and the reverse phase choice breaks tRCD.
      - serious
      - Row commands go on p0 and column commands on p1. The timing registers
-       hold tCK, and each constraint is converted with the phases of both
-       commands.
+       hold tCK, and cfg_regs converts each constraint with the phases of
+       both commands into a registered table of cycle counts, rounded up
+       (tREFI included) and at least one cycle.
      - All runs, because the DDR4 model checks each timing in tCK.
        ``+test=random`` mixes the phase pairs.
 
@@ -211,4 +226,7 @@ The first review also recomputed the macro area, core size, cell estimate, pin
 counts per edge, M6 tracks for the pass-through bus, port budgets, SRAM paths,
 the slack decision path and the DDR4 timing table, and found them consistent.
 The second review's cases were found by reading, and each is covered by the
-run named above.
+run named above. The changes made while the RTL was written have not been
+through the same review: the refresh drain and the W of 400 cycles, the
+guard-window and credit-start rules in their present form, the divider rule
+for the first ``div_sync`` after a full reset, and the BE queue depth of 16.

@@ -5,14 +5,13 @@ Skylark-DMC integration notes
 1 Block
 -------
 
-``skylark_dmc`` is one flat hard block with ten SRAM macros. Its core
-measures about 214.4 by 178.7 um, a size that rests on the cell estimate until
-the first synthesis. It has 3,428 signal pins, routes signals on M1 to M7 and
-uses M8 and M9 for power only, so no chip signal can cross it on those layers.
-The HC port is on the north edge, the BE port and the L3 bus input on the west
-edge, the DFI, clock and resets on the south edge, and the L3 bus output and
-scan pins on the east edge. Two instances are used on the chip, one per
-memory channel.
+``skylark_dmc`` is one flat hard block with ten SRAM macros. Its die measures
+223.074 by 186.570 um (core 218.754 by 182.250 um), sized from the synthesized
+netlist. It has 3,428 signal pins, routes signals on M1 to M7 and uses M8 and
+M9 for power only, so no chip signal can cross it on those layers. The HC port
+is on the north edge, the BE port and the L3 bus input on the west edge, the
+DFI, clock and resets on the south edge, and the L3 bus output and scan pins on
+the east edge. Two instances are used on the chip, one per memory channel.
 
 2 Clocks
 --------
@@ -38,9 +37,12 @@ receiver samples it at the clk_ddr edge where clk_cpu and clk_io rise
 together. Its input delay at this block is 625 ps.
 
 The chip must send ``div_sync`` after it releases the resets that follow
-power-up and after each exit from scan mode, because the block's clk_cpu and
-clk_io domains stay in reset until then. Repeated pulses in phase have no
-effect. A pulse out of phase lengthens one divided period and sets
+power-up, no earlier than the interface specification gives in section 10, and
+after each exit from scan mode, because the block's clk_cpu and clk_io domains
+stay in reset until then. This first pulse holds the block's clk_cpu for one
+extra period even when it is in phase, so the L3 response bus drops one word at
+it. L3 traffic must therefore start after that pulse. Later pulses in phase
+have no effect. A pulse out of phase lengthens one divided period and sets
 ``dfi_status_phase_error``, which stays set until the next clk_ddr reset and
 should be reported to the system as a clocking fault.
 
@@ -69,9 +71,10 @@ The controller relies on the abutted PHY for the following:
 * Keeping the DRAM initialized across a clk_ddr reset of the controller, or
   holding ``dfi_init_complete`` low while it initializes the DRAM again.
 * Translating phases p0 and p1 into two DDR4 command slots per clk_ddr cycle.
-* Write data that follows ``dfi_wrlat`` (4 cycles by default) and read data
-  returned as two ``dfi_rddata_valid`` cycles per burst, in command order,
-  with ``dfi_rden`` (6 cycles by default) matched to the PHY's read path.
+* Write data that follows ``dfi_wrlat`` (4 cycles by default, 4 to 15) and
+  read data returned as two ``dfi_rddata_valid`` cycles per burst, in command
+  order and within 64 cycles of the read command, with ``dfi_rden`` (6 cycles
+  by default) matched to the PHY's read path.
 * Applying ``dfi_wrdata_mask`` as the DRAM data mask, where 1 leaves a byte
   unwritten.
 

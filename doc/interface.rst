@@ -180,6 +180,7 @@ and command 3.
   sampled high since the clk_ddr reset ended.
 * The HC queue has room for one more request, counting requests in transit to
   it (16 entries).
+* Fewer than 32 responses are outstanding, command 3 included.
 * The HC write buffer and the HC read buffer each have a free line.
 * No configuration packet is waiting to take effect.
 
@@ -270,10 +271,10 @@ and an error sets ``be_rsp_error`` on each of its beats.
 ``be_req_ready`` is high for the first beat of a request only when clk_io and
 clk_ddr are out of reset, ``dfi_init_complete`` has been sampled high since the
 clk_ddr reset ended, the BE queue has room counting requests in transit
-(``BE_QUEUE_DEPTH`` entries, 32 by default), and the BE write buffer and the
-reorder buffer each have a free line. Ready can also be low between the two
-beats of a write, and the second beat is then taken when it rises. A write
-keeps its two beats across a clk_ddr reset (section 9).
+(``BE_QUEUE_DEPTH`` entries, 16), fewer than 64 responses are outstanding, and
+the BE write buffer and the reorder buffer each have a free line. Ready can
+also be low between the two beats of a write, and the second beat is then taken
+when it rises. A write keeps its two beats across a clk_ddr reset (section 9).
 
 5 L3 response bus
 -----------------
@@ -453,7 +454,7 @@ second, with mask bit j covering ``dfi_wrdata`` bits 8j+7 to 8j.
 For a RD or RDA in cycle c, ``dfi_rddata_en`` is high in cycles c+RDEN and
 c+RDEN+1, where RDEN is the register ``dfi_rden``. The PHY returns each read
 burst as two cycles with ``dfi_rddata_valid`` high, bytes 0 to 31 first, in
-the order of the read commands.
+the order of the read commands, within 64 cycles of the command.
 
 6.4 Initialization
 ~~~~~~~~~~~~~~~~~~
@@ -484,11 +485,13 @@ a field's width are ignored. A packet to an index that is not listed changes
 nothing and is answered without error.
 
 A packet enters the HC queue in order with requests. It takes effect when it is
-at the head and all earlier HC requests have completed on the DFI (its column
-command issued and, for a read, its data returned). ``hc_req_ready`` stays low
-from the packet's acceptance until it takes effect, and the packet is answered
-then. Each HC request accepted after a packet is therefore decoded, stamped and
-scheduled with the new values.
+at the head and all earlier HC requests have completed on the DFI (column
+command issued and, for a read, data returned). The design applies it 64 cycles
+after the last earlier HC column command or later, which covers the read data
+(section 6.3). No HC pattern passes a waiting packet. ``hc_req_ready`` stays
+low from the packet's acceptance until it takes effect, and the packet is
+answered then. Each HC request accepted after a packet is therefore decoded,
+stamped and scheduled with the new values.
 
 A new timing value applies to commands issued after the packet takes effect.
 A bank timer that is already running keeps the count it was loaded with. A new
@@ -594,19 +597,20 @@ device data sheet.
      - t_refi
      - 15
      - 12,480
-     - tREFI, tCK
+     - tREFI, tCK. The interval is rounded up to whole cycles and is at most
+       16,383 cycles.
    * - 17
      - dfi_wrlat
      - 4
      - 4
-     - clk_ddr cycles from a write command to its first data cycle (at
-       least 3)
+     - clk_ddr cycles from a write command to its first data cycle, 4 to 15.
+       A smaller value is taken as 4.
    * - 18
      - dfi_rden
      - 4
      - 6
      - clk_ddr cycles from a read command to its first ``dfi_rddata_en``
-       cycle
+       cycle, 1 to 15. The value 0 is taken as 1.
    * - 19
      - map_bg_pos
      - 5
@@ -620,12 +624,12 @@ device data sheet.
    * - 21 to 24
      - budget0 to budget3
      - 16
-     - 400, 1,000, 2,000, 4,000
+     - 500, 1,000, 2,000, 4,000
      - Deadline budgets, clk_ddr cycles
    * - 25
      - w_service
      - 10
-     - 360
+     - 400
      - Worst-case service W, clk_ddr cycles
    * - 26
      - hc_step
@@ -636,13 +640,14 @@ device data sheet.
      - credit_period
      - 4
      - 5
-     - clk_ddr cycles per burst of HC credit, at least 1
+     - clk_ddr cycles per burst of HC credit. The value 0 is taken as 1.
    * - 28
      - guard_window
      - 6
      - 24
-     - clk_ddr cycles before a credit pattern falls due, in which BE opens no
-       row and issues nothing to the pattern's banks (specification, 4.3)
+     - clk_ddr cycles before the HC credit covers a full pattern, from which
+       BE leaves the banks of the eight oldest waiting HC requests alone
+       (specification, section 4.3)
 
 The specification, section 5, gives the rules for W, the step and feasible
 budgets. The configuration registers keep their values through a clk_cpu or
@@ -692,21 +697,27 @@ resource, or states that the order is free.
      - The order is free. A row that BE left open is precharged before the HC
        ACT, and BE requests to it become misses. Only latency changes.
    * - HC and BE on the command and data buses
-     - HC starts a pattern when its deadline slack is down to W, when it holds
-       a pattern's worth of requests with credit, or when BE has nothing
-       eligible. Otherwise BE issues. BE has no latency bound.
+     - HC starts a pattern when its deadline slack is down to W, when its
+       credit covers the next pattern, or when BE has nothing eligible.
+       Otherwise BE issues, and it also uses the slots that a running pattern
+       leaves free. BE has no latency bound.
    * - HC queue or BE queue full
      - That port holds ready low. The other port is not affected.
    * - No free line in a class's write buffer or read buffer
-     - That port holds ready low until a line is freed. An HC line is freed
-       when its write data has gone to the DFI or its read response has been
-       given. A BE reorder line is held until its response has been taken, so
-       a BE requester that holds ``be_rsp_ready`` low stops its port after
-       64 outstanding reads. The HC port is not affected.
+     - That port holds ready low until a line is freed. An HC line, write or
+       read, is freed when its response is given. A BE write line is freed
+       when its acknowledge is presented, and a BE reorder line when the
+       second beat of its response is presented, which follows the taking of
+       the first. A BE requester that holds ``be_rsp_ready`` low therefore
+       stops its port once the reorder lines, the write lines or the 64
+       places of the response order are used up. The HC port is not
+       affected.
    * - Refresh falls due
-     - The current HC pattern or BE burst ends, then PREA if a row is open,
-       REF, and tRFC with no command. Both ports keep accepting until their
-       queues or buffers fill. HC deadlines allow for one refresh.
+     - From 40 cycles before, no HC pattern starts and BE issues nothing. A
+       started pattern completes, then PREA if a row is open, REF at the due
+       time (at most 52 cycles late) and tRFC with no command. Both ports keep
+       accepting until their queues or buffers fill. HC deadlines allow for
+       one refresh and its drain.
    * - Configuration packet and HC requests
      - In order. Earlier requests complete with the old values and later ones
        are accepted only after the packet takes effect.
@@ -730,8 +741,19 @@ synchronizer, so the logic of a domain enters and leaves reset on edges of its
 own clock. A port holds ready low at the latest from the third rising edge of
 its clock after a reset that affects it is asserted, and keeps it low while
 that reset lasts. A transfer taken before then belongs to the requests that the
-reset drops. The table gives what each interface sees when one domain is reset
-alone.
+reset drops.
+
+Responses end at the port's own reset by the following rule. Let edge 1 be the
+first rising edge of the port's clock at which its reset input (``cpu_rst_n``
+or ``io_rst_n``) is low. A response can still be launched at edge 1. At edge 2
+the port's ready and response-valid registers fall, one edge before the rest of
+the domain enters reset. ``hc_rsp_valid`` is therefore low from edge 2, and a
+BE beat that is still waiting for ``be_rsp_ready`` at edge 2 is withdrawn
+there (a beat that is taken at edge 2 completes). No response is withdrawn
+before edge 2, and a clk_ddr reset withdraws none. When the reset input falls
+within the setup time of edge 1, these edges come one edge later.
+
+The table gives what each interface sees when one domain is reset alone.
 
 .. list-table:: Reset of one domain
    :header-rows: 1
@@ -757,8 +779,7 @@ alone.
    * - clk_cpu
      - Ready and response valid low. Unstarted HC requests and packets are
        dropped. A started pattern completes on the DFI and its read data is
-       discarded. No response is given for any request accepted before the
-       reset.
+       discarded. No response is launched after edge 1.
      - Not affected.
      - Started HC patterns complete. Refresh continues.
      - Configuration registers keep their values. The L3 bus keeps passing
@@ -767,33 +788,52 @@ alone.
      - Not affected.
      - Ready and response valid low. Unstarted BE requests are dropped, with a
        write cut between its beats. An issued BE burst completes and its read
-       data is discarded. No response is given for any request accepted before
-       the reset.
+       data is discarded. No response beat is shown after edge 2.
      - Issued BE bursts complete. Rows BE left open are closed later as
        usual.
      - Not affected.
 
-An HC request has started when its pattern has issued its first ACT, and a BE
-request when its column command has been issued. Buffer lines of dropped
-requests are freed. After a clk_cpu or clk_io reset ends, the first response on
-that port belongs to the first request accepted after it. Once the started
-requests have completed, all 64 lines of each of that port's buffers are free
-again. A request presented in the first cycle after a
-reset ends is accepted as soon as ready rises.
+An HC request has started when the pattern engine has loaded its pattern, in
+the cycle after the slack monitor starts the pattern. A loaded pattern can
+still wait for bank timers before its first ACT, and it completes if a clk_cpu
+reset comes in that time. A BE request has started when its column command has
+been issued. Buffer lines of dropped requests are freed. After a clk_cpu or
+clk_io reset ends, the first response on that port belongs to the first request
+accepted after it. Once the started requests have completed, all 64 lines of
+each of that port's buffers are free again. A request presented in the first
+cycle after a reset ends is accepted as soon as ready rises.
 
-The clk_cpu and clk_io domains also stay in reset until the first
-``div_sync`` that follows scan mode or a time when all three reset inputs were
-asserted together. After power-up the three resets must therefore be asserted
-together, and ``div_sync`` must be pulsed after they are released.
+A clk_ddr reset of any length, even one shorter than a clk_io period, reaches
+both front ends, so each port answers all its outstanding requests with errors.
+
+The clk_cpu and clk_io domains also stay in reset while the divider waits for
+its first ``div_sync`` after scan mode or after a time when all three reset
+inputs were low together. After power-up the three resets must therefore be
+asserted together, and ``div_sync`` must be pulsed after their release as
+section 10 gives.
 
 10 Divider synchronization
 --------------------------
 
 ``div_sync`` is a one-cycle pulse that the chip also sends to the cluster's
 and the I/O hub's dividers. It is sampled at the clk_ddr edge at which clk_cpu
-and clk_io rise together. A pulse that finds the divider in that phase has no
-effect. A pulse that finds it out of phase sets ``dfi_status_phase_error`` and
-closes both divided clocks until the fourth clk_ddr edge after the pulse,
-where both rise together. No clk_cpu period is then shorter than 2 clk_ddr
-cycles and no clk_io period shorter than 4, and from that edge on the divided
-clocks keep the new phase. No reset changes the divider's phase.
+and clk_io rise together. Let k be the clk_ddr edge at which a pulse is
+sampled. A pulse that finds the divider in that phase has no effect, except
+while the divider waits for its first pulse (below). A pulse that finds it out
+of phase sets ``dfi_status_phase_error`` and closes both divided clocks until
+edge k+4, where both rise together. No clk_cpu period is then shorter than 2
+clk_ddr cycles and no clk_io period shorter than 4, and from edge k+4 on the
+divided clocks keep the new phase. No reset changes the divider's phase.
+
+The divider's phase is unknown after power-up and after scan mode, so it waits
+for a first pulse. The wait begins while ``scan_mode`` is high or all three
+reset inputs are low together. While it lasts, every pulse closes both divided
+clocks until edge k+4, in phase or not, and no pulse sets
+``dfi_status_phase_error``. After scan mode the wait ends with the first pulse
+sampled once ``scan_mode`` is low. After a full reset it ends with the first
+pulse sampled at the fifth rising edge of clk_ddr after the first of the three
+resets is released, or later. A pulse that ends the wait in phase therefore
+removes the clk_cpu edge at k+2 and leaves clk_io unchanged. The L3 response
+bus takes no word at that edge and holds its output for one more clk_cpu
+period. The clk_cpu and clk_io logic leaves reset at the second rising edge of
+its own clock after that pulse, once its reset input is released.

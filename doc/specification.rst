@@ -47,8 +47,9 @@ into clk_ddr cycles with the phases taken into account::
 
    cycles(A to B) = ceil((T + phase(A) - phase(B)) / 2),   phase(p0) = 0, phase(p1) = 1
 
-The conversion is held in a precomputed table so that it stays off the issue
-path. The table below gives each constraint with the reset values.
+Every count is rounded up, tREFI included, and is at least one cycle. The
+conversion is held in a registered table so that it stays off the issue path.
+The table below gives each constraint with the reset values.
 
 .. list-table:: DRAM timing with the reset values
    :header-rows: 1
@@ -158,7 +159,7 @@ gives the units with their clocks and functions.
        return from the reorder buffer
    * - be_queue
      - clk_ddr
-     - ``BE_QUEUE_DEPTH`` entries (32, range 16 to 48) with address, direction,
+     - ``BE_QUEUE_DEPTH`` entries (16, range 16 to 48) with address, direction,
        buffer line, age and row-hit flag
    * - slack_monitor
      - clk_ddr
@@ -200,15 +201,23 @@ cycle after the divided clock's edge.
 
 The HC queue holds 16 entries in arrival order. Each entry carries an
 effective deadline (section 5) and a vector of older entries to the same line,
-computed at enqueue. The head is the oldest entry not yet issued.
+computed at enqueue. The head is the oldest entry not yet started.
 
-A pattern always includes the head. It adds up to three entries of the head's
-direction from the eight oldest, each in a bank group not yet in the pattern,
-and skips any entry that has an older unissued entry to the same line. The
-pattern issues its ACTs on p0 in cycles t, t+2, t+4 and t+6 and its RDA or WRA
-on p1 in cycles t+11, t+13, t+15 and t+17. A pattern of fewer bursts uses the
-first slots of this schedule. The bank timers can delay t but do not change the
-spacing. Responses return to the port in request order.
+A pattern always includes the head. From the waiting entries among the eight
+oldest in the queue it adds, for each bank group not yet in the pattern, the
+oldest entry of the head's direction, up to four bursts. An entry that has an
+older unissued entry to the same line is skipped. An HC request has started
+when its pattern is loaded into the pattern engine, in the cycle after the
+slack monitor starts the pattern.
+
+The pattern first precharges any row that BE left open in its banks. It then
+issues its ACTs in bank-group order and its RDA or WRA in the order of the
+ACTs, each command as soon as its own timing constraints allow. A bank timer
+that holds one ACT also holds the ACTs after it. With the reset timings and
+free banks, a full pattern issues its ACTs on p0 in cycles t, t+2, t+4 and t+6
+and its column commands on p1 in cycles t+11, t+13, t+15 and t+17. The next
+pattern can start once the current one has issued all its ACTs. Responses
+return to the port in request order.
 
 The address map places the bank group in line-address bits 1:0 and the bank in
 bits 3:2 by default, so a sequential HC stream touches all 16 banks before it
@@ -221,23 +230,35 @@ The BE queue holds ``BE_QUEUE_DEPTH`` entries with their age. Each entry's
 row-hit flag follows the open-row table in cmd_issue. The scheduler issues the
 oldest row hit first, and otherwise the oldest miss (PRE if a row is open, ACT,
 then RD or WR). It never passes an older BE request to the same line. Rows stay
-open after a BE access. BE has no latency or bandwidth guarantee.
+open after a BE access. A BE request has started when its column command has
+been issued, and it then leaves the queue. BE has no latency or bandwidth
+guarantee.
 
-The queue depth sets most of the area that can vary. It is 32 as planned and
-may be set between 16 and 48 after the first synthesis. The BE row-hit rate
-follows it and the HC guarantee does not.
+BE commands take the command slots that HC leaves free, also while a pattern
+runs. A BE PRE can take any free p0 slot, and a BE ACT a free p0 slot while no
+HC pattern is being started or activated. A BE RD can take a p1 slot while no
+HC column command waits, and a BE WR only while, in addition, no activated HC
+bank waits for its column command, so that the write-to-read turnaround never
+falls inside a pattern. No BE command goes to a bank whose HC column command
+is still to come.
+
+The queue depth sets most of the area that can vary. It is 16, chosen by trial
+synthesis (section 10.1). The BE row-hit rate follows the depth and the HC
+guarantee does not.
 
 4.3 Class decision and credit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack monitor starts an HC pattern in the next cycle when any of the
-following holds:
+The slack monitor starts an HC pattern in the next cycle when the current
+pattern has issued all its ACTs, no refresh drain is under way (section 4.4)
+and any of the following holds:
 
 a. The head's effective deadline less ``now`` is at most W (register
    ``w_service``).
-b. HC holds a full pattern's worth of requests (four, or as many as the oldest
-   eight can give) and the burst credit covers it.
-c. HC holds a request and BE has none eligible.
+b. The burst credit covers the bursts of the candidate pattern, which is as
+   full as the eight oldest entries allow (section 4.1).
+c. HC holds a request and BE has none eligible. A BE request is eligible
+   unless the guard window holds its bank.
 
 Otherwise BE issues its row hits and misses. The decision path (bank-timer
 select for the target banks, the 16-bit compare and the class select into
@@ -245,27 +266,37 @@ cmd_issue) is registered once and fits in one clk_ddr cycle, because an HC
 pattern must be able to start in the next cycle.
 
 The credit counts bursts. It gains one burst every ``credit_period`` cycles
-(5 by default, which is 4 bursts in 20 cycles), saturates at 8 and is charged
-one burst for every HC burst issued. It does not fall below zero.
+(5 by default, which is 4 bursts in 20 cycles) and saturates at 8. Every HC
+pattern, whichever condition started it, is charged its burst count when it is
+loaded. The credit does not fall below zero.
 
-A credit pattern falls due when the credit reaches the pattern's burst count.
-During the ``guard_window`` cycles (24 by default) before it falls due, BE
-issues no ACT and no command to a bank that holds one of the eight oldest HC
-entries, and cmd_issue precharges any row that BE left open in those banks.
-Section 6.1 shows that the pattern then starts at most 12 cycles late. While
-HC stays backlogged, the guard windows of successive credit patterns overlap,
-so BE serves only row hits in banks outside the next pattern.
+The guard window protects the banks of the next credit pattern. It is open
+while an HC request waits and the credit will cover a full pattern of four
+bursts within ``guard_window`` cycles (24 by default), or already does. In the
+window BE issues no command to a bank that holds one of the eight oldest
+waiting HC entries, and it opens a row in another bank only in the three
+cycles after an HC pattern's last ACT. cmd_issue precharges any row that BE
+left open in those banks in a free p0 slot, also while an earlier pattern
+runs. Section 6.1 shows that a credit pattern then starts at most 12 cycles
+late. While HC stays backlogged the window stays open, so BE then works in
+the other banks.
 
 4.4 Refresh
 ~~~~~~~~~~~
 
-Refresh is all-bank and falls due every tREFI (6,240 cycles) after the first
-refresh that follows reset. When it falls due, the current HC pattern or BE
-burst ends, PREA is issued if any row is open, and REF follows after tRP. No
-command is issued for tRFC (280 cycles) after the REF. Refresh is never
-postponed, so a window of W contains at most one refresh. A refresh is issued
-at most 52 cycles after it falls due, which covers the rest of a write pattern
-(17 cycles), its write recovery (23), tRP (11) and the decision (1).
+Refresh is all-bank. It falls due every tREFI (6,240 cycles), counted from the
+first REF after reset, so the due times do not drift when one REF is late. A
+drain begins 40 cycles before a refresh falls due. From then on no HC pattern
+starts and BE issues no command. A pattern that has already started
+completes, PREA is issued if a row is open, and REF is issued when the refresh
+falls due, never earlier. No command is issued for tRFC (280 cycles) after the
+REF. Refresh is never postponed, so a window of W contains at most one
+refresh.
+
+With nothing in flight the REF comes within 2 cycles of the due time. It comes
+at most 52 cycles after it, in the case where a write pattern started just
+before the drain waits for write recovery in the banks of the write pattern
+before it.
 
 5 Deadlines and W
 -----------------
@@ -290,9 +321,9 @@ no later than the cycle in which ``now`` equals its deadline.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 W bounds the time from the cycle in which condition (a) holds until the
-pattern's last column command. It is the sum of five parts, each taken at its
-worst, which bounds every order in which they can overlap. The table gives the
-parts in clk_ddr cycles with the reset values.
+pattern's last column command is on the DFI. It is the sum of six parts, each
+taken at its worst, which bounds every order in which they can overlap. The
+table gives the parts in clk_ddr cycles with the reset values.
 
 .. list-table:: Parts of W
    :header-rows: 1
@@ -311,18 +342,22 @@ parts in clk_ddr cycles with the reset values.
    * - Read-write turnaround
      - BE WR before an HC RD in the same bank group
      - 16
+   * - Refresh drain
+     - No pattern starts in the 40 cycles before a refresh falls due
+     - 40
    * - One refresh
-     - tRFC, with its PREA covered by the two parts above
+     - tRFC. The REF is at most 52 cycles late (section 4.4), which the first
+       three parts (53) cover, and its PREA is covered in the same way.
      - 280
    * - The pattern
-     - Decision register (1) plus first ACT to fourth column command,
-       3 x tRRD_S + tRCD = 17
-     - 18
+     - Decision and row request registers (2), first ACT to fourth column
+       command, 3 x tRRD_S + tRCD (17), and the DFI output register (1)
+     - 20
    * - Total
      -
-     - 351
+     - 393
 
-The reset value of ``w_service`` is 360, which leaves 9 cycles. With other
+The reset value of ``w_service`` is 400, which leaves 7 cycles. With other
 device timings W must be derived again from the same parts and written before
 traffic starts.
 
@@ -347,17 +382,19 @@ Let n be the largest number of HC requests that a requester keeps
 outstanding (at most 16). A new request can find n - 1 entries ahead of it.
 Its arrival lowers the head to the new deadline less (n - 1) x ``hc_step``,
 and the head is served in time only if that leaves at least W when the lowered
-deadline reaches the slack monitor. This takes at most 6 cycles after
-acceptance (up to 4 for the handoff, 1 to add the budget and 1 to lower the
-older entries). A set of budgets
-is feasible for that requester when every budget it uses satisfies::
+deadline reaches the slack monitor. The compare sees it 7 cycles after the
+cycle whose ``now`` is the stamp: 4 until the queue captures the request, 1 to
+add the budget, 1 to lower the older entries and 1 for the head-deadline
+register. A set of budgets is feasible for that requester when every budget
+it uses satisfies::
 
-   budget >= 6 + W + (n - 1) x hc_step,   and budget < 32,768
+   budget >= 7 + W + (n - 1) x hc_step,   and budget < 32,768
 
-The upper bound keeps the 16-bit compare exact. With the reset values a full
-queue needs 1,086 cycles, which ``budget2`` (2,000) and ``budget3`` (4,000)
-meet. ``budget1`` (1,000) is feasible for at most 14 outstanding requests and
-``budget0`` (400) only for a request that finds the queue empty.
+The upper bound keeps the 16-bit compare exact. With the reset values (W of
+400 and a step of 48) a full queue needs 1,127 cycles, which ``budget2``
+(2,000) and ``budget3`` (4,000) meet. ``budget1`` (1,000) is feasible for at
+most 13 outstanding requests and ``budget0`` (500) for at most 2, which suits
+a requester that keeps one or two urgent requests in flight.
 
 6 Bandwidth and latency
 -----------------------
@@ -365,13 +402,15 @@ meet. ``budget1`` (1,000) is feasible for at most 14 outstanding requests and
 6.1 HC bandwidth guarantee
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While the HC queue stays backlogged with a stream that spreads over the bank
-groups, alternating directions included, the column command of any HC burst
-and that of the 16th HC burst after it are at most 96 cycles apart, unless a
-refresh falls between them. Every 96-cycle window that begins after the first
-burst of the backlog therefore holds at least 16 HC bursts. This is the
-guarantee of four bursts per 24 cycles. The table shows the limits that set
-the distance over 16 bursts.
+While the HC queue stays backlogged with a stream in which no bank appears
+twice among any 16 consecutive requests, alternating directions included, the
+column command of any HC burst and that of the 16th HC burst after it are at
+most 96 cycles apart, unless a refresh falls between them. A stream of
+sequential lines under the default address map is such a stream. Streams that
+reuse a bank sooner are bound by tRC and write recovery instead. Every 96-cycle
+window that begins after the first burst of the backlog therefore holds at
+least 16 HC bursts. This is the guarantee of four bursts per 24 cycles. The
+table shows the limits that set the distance over 16 bursts.
 
 .. list-table:: Cycles over 16 HC bursts
    :header-rows: 1
@@ -393,13 +432,15 @@ the distance over 16 bursts.
    * - Guarantee
      - 96
 
-The late start follows from the guard window. A row that BE opened just
-before the window cannot close before tRAS, so the pattern's ACT comes at most
-26 + 11 - 24 - 1 = 12 cycles after the pattern falls due. A BE write in the
-pattern's banks before the window delays it by at most 34 - 24 - 1 = 9
-cycles, and a BE write to another bank in the window costs at most 4 cycles of
-turnaround. A late start below 20 cycles loses no credit, because the credit
-needs 20 cycles to climb from 4 to its limit of 8.
+The late start follows from the guard window. A row that BE opened in one of
+the pattern's banks just before the window cannot close before tRAS, so the
+pattern's ACT comes at most 26 + 11 - 24 - 1 = 12 cycles after the credit
+covers it. A BE write in those banks before the window delays it by at most
+34 - 24 - 1 = 9 cycles. In the window BE opens rows only in the three cycles
+after a pattern's last ACT, at least 11 cycles before the next pattern, so
+tFAW never holds that pattern's fourth ACT. A BE write to another bank costs
+at most 4 cycles of turnaround. A late start below 20 cycles loses no credit,
+because the credit needs 20 cycles to climb from 4 to its limit of 8.
 
 With alternating directions the turnaround sets the rate (reads in cycles 11
 and 13, writes in 19 and 21, the next reads in 33 and 35), and the credit,
@@ -437,7 +478,7 @@ output register at edge 8 at the latest. The cycles are allocated as follows.
      - 1
    * - Class decision register (condition c)
      - 1
-   * - Command select in cmd_issue
+   * - Pattern load and row request register in pattern_engine
      - 1
    * - DFI output register
      - 1
@@ -502,13 +543,20 @@ edge from 3 to 0. The gated clocks are high for half a clk_ddr period (625 ps).
 In constraints they are generated clocks of clk_ddr with edges 1, 2 and 5
 (clk_cpu) and 1, 2 and 9 (clk_io).
 
-A ``div_sync`` pulse sampled at edge k means that the count is 0 after edge k.
-If the count before k was 3, the divider is in phase and nothing changes.
-Otherwise the count is forced to 0, the sticky status output
-``dfi_status_phase_error`` is set, and both divider gates stay closed until
-edge k+4, where both divided clocks rise together. A divided period can
-therefore only lengthen. No domain reset touches the counter, so its phase is
-the cluster's and the I/O hub's, and the divided clocks need no output port.
+A ``div_sync`` pulse that finds the count out of phase forces it to 0, sets
+the sticky status output ``dfi_status_phase_error`` and holds both gate
+enables low until the new phase gives a clk_io edge, so a divided period can
+only lengthen. No domain reset touches the counter, so its phase is the
+cluster's and the I/O hub's, and the divided clocks need no output port.
+
+The count is unknown after power-up and after scan shift. A flag on the clk_ddr
+root, without reset, marks that state. It is set while ``scan_mode`` is high or
+all three reset inputs are asserted together, and cleared by the first
+``div_sync`` after neither holds. While it is set, every pulse holds the gates
+in the same way whether in phase or not, no pulse sets the status output, and
+the clk_cpu and clk_io synchronizers are held in reset. The status therefore
+never reports the arbitrary power-up count. The interface specification,
+section 10, gives the edges as the ports see them.
 
 clkgen exports ``cpu_phase`` and ``io_phase`` (the gate enables, high in the
 clk_ddr cycle that ends with a divided edge) and ``cpu_edge`` and ``io_edge``
@@ -598,15 +646,22 @@ flip-flops with asynchronous assertion and synchronous release, followed by two
 plain flip-flops in the same domain, so each consumer sees an assertion and a
 release that are synchronous to its clock. These are the only flip-flops with
 an asynchronous reset, because no ASAP7 scan flip-flop has one. All other
-flip-flops use a synchronous reset, except the pass-through stages and the
-divider counter, which have none. Copies re-timed into the other domains serve
-the queues and the front ends. In scan mode the asynchronous inputs are held
-inactive.
+flip-flops use a synchronous reset, except the pass-through stages, the
+divider counter and its flag, which have none. In scan mode the asynchronous
+inputs are held inactive.
 
-The clk_cpu and clk_io synchronizers stay in reset until the first
-``div_sync`` that follows scan mode or a time when all three reset inputs were
-asserted together. The behaviour of a reset of one domain alone, as each port
-sees it, is specified in the interface specification, section 9.
+The ready and response-valid registers of each port act on the first of the
+two plain flip-flops, one edge ahead of the rest of the domain, so that no
+transfer is taken and no response is shown while the logic behind the port is
+in reset. Copies re-timed into the other domains serve the queues and the
+front ends. A clk_ddr reset shorter than a divided period is held on the
+clk_ddr side until the next edge of each divided clock has sampled it, so
+neither front end can miss one.
+
+The clk_cpu and clk_io synchronizers are also held in reset while the divider
+waits for its first ``div_sync`` (section 7.2). The behaviour of a reset of one
+domain alone, as each port sees it, is specified in the interface
+specification, section 9.
 
 9 Memories
 ----------
@@ -647,44 +702,69 @@ Ten macros hold the data, all clocked by clk_ddr. The table lists them.
      - BE byte masks, 64 bits a line
 
 Each buffer is a pair of single-port SRAMs holding the low and high halves of
-64 lines. Its port is shared between the front-end side and the DFI side in
-fixed clk_ddr slots of the clk_cpu phase, so each side can move a full line in
-each clk_cpu period. This covers the DFI peak of one line every two cycles and
-the HC port's line in each clk_cpu cycle. The SRAMs have no write mask, and
-byte masks reach the DRAM as ``dfi_wrdata_mask``. The macros are instantiated
-behind wrapper modules, and their behavioural models are written for the
-project. Their pins are on M4 along the west edge, and they obstruct M1 to M4.
+64 lines. Its port is shared in fixed clk_ddr slots. The cycle after a clk_cpu
+edge belongs to the front-end side and the other cycle to the DFI side, so
+each side can move a full line in each clk_cpu period. The BE front end uses
+the cycle after a clk_io edge, which is also a front-end cycle and which every
+clk_io period contains, even one that ``div_sync`` has lengthened. This covers
+the DFI peak of one line every two cycles and the HC port's line in each
+clk_cpu cycle. Since the DFI side has one slot in two cycles and the SRAM
+outputs are registered, write data reaches the DFI 4 cycles after the write
+command at the earliest, which is the smallest ``dfi_wrlat``. The SRAMs have
+no write mask, and byte masks reach the DRAM as ``dfi_wrdata_mask``. The macros
+are instantiated behind wrapper modules, and their behavioural models are
+written for the project. Their pins are on M4 along the west edge, and they
+obstruct M1 to M4.
 
 10 Floorplan
 ------------
 
-10.1 Core size
-~~~~~~~~~~~~~~
+10.1 Size and core
+~~~~~~~~~~~~~~~~~~
+
+The BE queue depth sets most of the area that can vary, so it was set by
+trial synthesis of the full design against the plan of about 50,000 placed
+instances. The table gives the cell counts of the ORFS synthesis in ASAP7,
+both taken before placement.
+
+.. list-table:: Cells after synthesis
+   :header-rows: 1
+   :widths: 40 30
+
+   * - ``BE_QUEUE_DEPTH``
+     - Cells
+   * - 32
+     - 69,127
+   * - 16
+     - 60,356
+
+Both counts exceed the plan. Within the accepted range of 16 to 48, a depth of
+16 comes nearest to it, so ``BE_QUEUE_DEPTH`` is 16.
 
 The core is a rectangle 1.2 times wider than tall, sized for 52% utilization
-of standard cells and macros. Until the first synthesis gives the cell area,
-the size rests on an estimate of 7,000 um2 of cells. The macros take
-8 x 1,556.1 + 2 x 234.1 = 12,917 um2. The table gives the derivation.
+of standard cells and macros. The macros take 8 x 1,556.1 + 2 x 234.1 =
+12,917 um2. The floorplan script computes the size from the synthesized
+netlist as the table shows. The height is a whole number of rows, and the
+width takes up the rounding.
 
-.. list-table:: Core size (estimate)
+.. list-table:: Core size
    :header-rows: 1
    :widths: 60 30
 
    * - Item
      - Value
-   * - Cells (estimate) plus macros
-     - 19,917 um2
+   * - Cells (7,812 um2) and macros after synthesis
+     - 20,729 um2
    * - Core area at 52%
-     - 38,302 um2
-   * - Height, sqrt(area / 1.2), rounded to 662 rows of 0.27 um
-     - 178.74 um
-   * - Width, rounded to 3,970 sites of 0.054 um
-     - 214.38 um
+     - 39,863 um2
+   * - Height, sqrt(area / 1.2), rounded to 675 rows of 0.27 um
+     - 182.250 um
+   * - Width, area / height, rounded to 4,051 sites of 0.054 um
+     - 218.754 um
+   * - Die, with a margin of 2.16 um on each side
+     - 223.074 x 186.570 um
    * - Utilization, aspect ratio
-     - 51.98%, 1.199
-
-The first synthesis replaces the estimate, and the floorplan script computes
-the size from the synthesized area by the same rule.
+     - 51.99%, 1.200
 
 10.2 Macro placement
 ~~~~~~~~~~~~~~~~~~~~
@@ -709,7 +789,7 @@ pairs. The table lists each row from west to east.
      - u_be_wbuf_lo (MY), u_be_wbuf_hi (R0), u_be_mask (MY), u_be_rob_lo (MY),
        u_be_rob_hi (R0)
 
-A row of four SRAMs and a register file is 141.4 um wide, which leaves 73.0 um
+A row of four SRAMs and a register file is 141.4 um wide, which leaves 77.4 um
 for the two pair channels, the gap by the register file, the halos and the
 west and east edge strips. A pair channel holds about 1,000 flip-flops and 500
 muxes (estimate), about 13 um wide at 60% density. Halos are 2 um on the
@@ -719,13 +799,14 @@ placed by script from queries of their instance names.
 10.3 Bands and the pass-through bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two macro rows take 93.6 um of the height, which leaves 85.1 um for three
-bands. The north band holds the HC port registers, hc_frontend and hc_queue,
-about 25 um. The middle band holds slack_monitor, pattern_engine and the clock
-root, about 25 um. The south band holds be_queue, be_scheduler, cmd_issue and
-dfi_datapath, with the DFI registers on the south edge, about 35 um. These
-heights rest on the cell estimate and follow the first synthesis. be_frontend
-stands at the west end of the south band, next to the BE write pair.
+The two macro rows take 93.6 um of the height, which leaves 88.7 um for three
+bands. The middle band holds slack_monitor, pattern_engine and the clock root
+and takes 12% of the core height (21.9 um). The rest is shared 55 to 45
+between the south band, which holds be_queue, be_scheduler, cmd_issue and
+dfi_datapath with the DFI registers on the south edge (36.7 um), and the north
+band, which holds the HC port registers, hc_frontend and hc_queue (30.0 um).
+be_frontend stands at the west end of the south band, next to the BE write
+pair.
 
 The first pass-through stage stands at the west edge and the second at the
 east edge. The 544 wires between them run on M6, the horizontal layer above
@@ -754,43 +835,50 @@ follow from the port table of the interface specification.
    * - North
      - ``hc_`` (608 in, 517 out)
      - 1,125
-     - 214.4 um
-     - 0.191 um
+     - 223.1 um
+     - 0.198 um
      - 0.144 um
    * - West
      - ``be_`` (318 in, 261 out), ``l3_rsp_in``
      - 1,123
-     - 178.7 um
-     - 0.159 um
+     - 186.6 um
+     - 0.166 um
      - 0.144 um
    * - South
      - ``dfi_`` (258 in, 338 out), ``clk_ddr``, ``div_sync``, three resets
      - 601
-     - 214.4 um
-     - 0.357 um
+     - 223.1 um
+     - 0.371 um
      - 0.288 um
    * - East
      - ``l3_rsp_out``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 579
-     - 178.7 um
-     - 0.309 um
+     - 186.6 um
+     - 0.322 um
      - 0.144 and 0.288 um
 
-The block has 3,428 signal pins. The north and west edges offer less than
-four tracks (0.192 um) per pin, so their pins take three tracks (0.144 um),
-which fills 162 um of each edge. On the west edge the ``be_`` pins take the
-lower 83.4 um next to the BE pair, and ``l3_rsp_in`` takes 78.3 um above them.
-The ``l3_rsp_out`` pins stand at the same heights on the east edge, at the same
-pitch, so the bus runs straight. The south and east edges use six tracks
-(0.288 um) for the remaining pins.
+The block has 3,428 signal pins. The north edge offers just over four tracks
+(0.192 um) per pin and the west edge fewer, so their pins take three tracks
+(0.144 um), which fills 162 um of each edge. On the west edge the ``be_`` pins
+take the lower 83.4 um next to the BE pair, and ``l3_rsp_in`` takes 78.3 um
+above them. The ``l3_rsp_out`` pins stand at the same heights on the east edge,
+at the same pitch, so the bus runs straight. The south and east edges use six
+tracks (0.288 um) for the remaining pins.
 
 11 Port timing
 --------------
 
 Each input and output on the four data interfaces is registered at the block
-edge. Port delays count from the mean clock arrival at the port registers, so
-the insertion delay does not enter the budget. The table gives each
+edge. A few inputs also reach control registers through one 2:1 choice. The
+request valid and command inputs (``hc_req_valid``, ``hc_req_cmd``,
+``be_req_valid``, ``be_req_write``) feed the ready registers and the clock-gate
+enables of the port registers, so that ready can fall right after a
+configuration packet and stay high between the two beats of a BE write.
+``be_rsp_ready`` feeds the load enable of the BE response registers. These
+paths are timed within the same input budget. Port delays count from the mean
+clock arrival at the port registers, so the insertion delay does not enter the
+budget. The table gives each
 interface's delays and what remains of the period after the delay and the
 setup uncertainty. For an input this covers the path from the pin to the port
 register, and for an output the clock-to-output delay and the path to the pin.

@@ -91,7 +91,7 @@ module cfg_regs (
       dfi_rden      <= 4'd6;
       map_bg_pos    <= 5'd0;
       map_ba_pos    <= 5'd2;
-      budget0       <= 16'd400;
+      budget0       <= 16'd500;
       budget1       <= 16'd1000;
       budget2       <= 16'd2000;
       budget3       <= 16'd4000;
