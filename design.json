@@ -74,7 +74,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -86,7 +86,8 @@
       "+test=div_sync",
       "+test=refresh_slack",
       "+test=long_init",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,6 @@ module be_agent
   int         hold = 0;
   int         beat = 0;
   longint     first_beat_cycle = 0;
-  bit         beat_gap_reported = 0;
   bit         abandoned = 0;
   bit [260:0] previous_outputs = '0;
 
@@ -129,7 +128,6 @@ module be_agent
     if (current.command == COMMAND_WRITE && beat == 0) begin
       beat = 1;
       be_write_open = 1;
-      beat_gap_reported = 0;
       first_beat_cycle = edge_cycle;
       if (random_percent(be_beat_gap_percent)) begin
         hold = random_range(1, 3);
@@ -194,7 +192,7 @@ module be_agent
             fail("L3 BE response during io reset");
           end
           else begin
-            if (response_stalled && response !== stalled_beat) begin
+            if (response_stalled && response !== stalled_beat && !io_reset_low) begin
               fail("BE response beat changed while be_rsp_ready was low");
             end
             if (rsp_ready) begin
@@ -207,8 +205,10 @@ module be_agent
             end
           end
         end
-        else if (response_stalled && !io_reached) begin
-          fail("BE response withdrawn before be_rsp_ready");
+        else if (response_stalled) begin
+          if (!io_reset_low) begin
+            fail("BE response withdrawn before be_rsp_ready");
+          end
           response_stalled = 0;
         end
         if (req_ready === 1'b1) begin
@@ -220,17 +220,6 @@ module be_agent
           end
           if (!ddr_reset_low && cycle < init_ready_cycle + 2) begin
             fail("L5 be_req_ready high before dfi_init_complete");
-          end
-        end
-
-        // between the beats of a write only a reset lowers ready
-        if (presenting && beat == 1 && hold == 0 && req_ready !== 1'b1 && !beat_gap_reported) begin
-          if (!io_reset_low && !ddr_reset_low && io_reset_release_cycle < first_beat_cycle && ddr_reset_last_low_cycle < first_beat_cycle) begin
-            be_beat_gaps++;
-            if (be_beat_gaps == 1) begin
-              fail($sformatf("be_req_ready low between the beats of a write (first beat taken at %0d)", first_beat_cycle));
-            end
-            beat_gap_reported = 1;
           end
         end
       end

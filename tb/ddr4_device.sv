@@ -510,6 +510,7 @@ module ddr4_device
       if (ddr_reset_last_low_cycle < write_bursts[number].command_cycle) begin
         fail($sformatf("dfi_wrdata_en missing for the write at cycle %0d", write_bursts[number].command_cycle));
       end
+      location_undefined[write_bursts[number].location] = 1;
       close_write_command(write_bursts[number].location);
       write_bursts.delete(number);
     end
@@ -585,8 +586,7 @@ module ddr4_device
     #(period_ns * 0.2);
     if (ddr_checks_enabled) begin
 
-      // restart after ddr reset, with the DRAM initialized again if the PHY
-      // drops dfi_init_complete
+      // restart after ddr reset, PHY initializing again when asked
       if (ddr_reset_low) begin
         refresh_grid_valid = 0;
         refresh_next_due = FOREVER;
@@ -608,7 +608,7 @@ module ddr4_device
       read_data();
       initialization();
 
-      // refresh never postponed, and the restart sequence not held back
+      // refresh and restart deadlines
       if (!ddr_reset_low && !refresh_late_reported) begin
         if (refresh_grid_valid && cycle > refresh_due + refresh_slip() + 2 && cycle > refresh_due_alternate + refresh_slip() + 2) begin
           fail($sformatf("B2 refresh due at %0d not issued within %0d cycles", refresh_due, refresh_slip()));

@@ -18,9 +18,6 @@ module hc_throughput
   localparam int WINDOW_BURSTS   = 16;
   localparam int REFRESH_MARGIN  = 64;
 
-  // a backlog that begins with credit has its first burst within 48 cycles
-  localparam int WARMUP_CYCLES   = 64;
-
   bit     recording = 0;
   longint start_cycle = 0;
   byte    flags [$];
@@ -75,25 +72,27 @@ module hc_throughput
   // ----------------------------------------------------------------------------
 
   // A cycle qualifies when HC stays backlogged, BE has requests pending and
-  // no refresh, with its precharge and tRFC, is near. The span of 16
-  // consecutive HC bursts runs from the first column command to the last plus
-  // 2 for its data, over qualifying cycles only, and may not exceed 96. A
-  // 96-cycle window that qualifies, after a backlog has run long enough for
-  // its first burst, must also hold 16 HC bursts. Returns the largest span.
+  // no refresh, with its precharge and tRFC, is near. The column commands of
+  // an HC burst and of the 16th HC burst after it may be at most 96 cycles
+  // apart over qualifying cycles. A 96-cycle window must hold 16 HC bursts
+  // when it and the stretch back to the last burst before it qualify, which
+  // is the same guarantee seen from the window. Returns the largest distance.
   function automatic longint evaluate(string review);
     int     length;
     int     qualify_sum [$];
     int     burst_sum [$];
     int     burst_count [$];
     bit     excluded [$];
+    longint last_burst_before [$];
+    longint previous_burst;
     int     refresh_cycles_ddr;
     longint worst;
+    longint worst_start;
     longint windows;
-    longint spans;
+    longint distances;
     longint first;
     longint last;
-    longint span;
-    longint worst_start;
+    longint distance;
     int     bursts;
     int     shortfalls;
     recording = 0;
@@ -128,11 +127,21 @@ module hc_throughput
       burst_sum.push_back(burst_sum[t] + burst_count[t]);
     end
 
+    // last burst before each cycle
+    previous_burst = -1;
+    for (int t = 0; t < length; t++) begin
+      last_burst_before.push_back(previous_burst);
+      if (burst_count[t] > 0) begin
+        previous_burst = t;
+      end
+    end
+
     // 96-cycle windows
     windows = 0;
     shortfalls = 0;
-    for (int t = WARMUP_CYCLES; t + WINDOW_CYCLES <= length; t++) begin
-      if (qualify_sum[t + WINDOW_CYCLES] - qualify_sum[t - WARMUP_CYCLES] != WINDOW_CYCLES + WARMUP_CYCLES) begin
+    for (int t = 0; t + WINDOW_CYCLES <= length; t++) begin
+      first = last_burst_before[t];
+      if (first < 0 || qualify_sum[t + WINDOW_CYCLES] - qualify_sum[first] != t + WINDOW_CYCLES - first) begin
         continue;
       end
       windows++;
@@ -145,37 +154,38 @@ module hc_throughput
       end
     end
 
-    // spans of 16 consecutive bursts
+    // distance from a burst to the 16th after it
     worst = 0;
     worst_start = 0;
-    spans = 0;
-    for (int i = 0; i + WINDOW_BURSTS - 1 < hc_burst_cycles.size(); i++) begin
+    distances = 0;
+    for (int i = 0; i + WINDOW_BURSTS < hc_burst_cycles.size(); i++) begin
       first = hc_burst_cycles[i] - start_cycle;
-      last = hc_burst_cycles[i + WINDOW_BURSTS - 1] - start_cycle;
+      last = hc_burst_cycles[i + WINDOW_BURSTS] - start_cycle;
       if (first < 0 || last >= length) begin
         continue;
       end
       if (qualify_sum[last + 1] - qualify_sum[first] != last - first + 1) begin
         continue;
       end
-      spans++;
-      span = last - first + 2;
-      if (span > worst) begin
-        worst = span;
+      distances++;
+      distance = last - first;
+      if (distance > worst) begin
+        worst = distance;
         worst_start = hc_burst_cycles[i];
       end
-      if (span > WINDOW_CYCLES) begin
+      if (distance > WINDOW_CYCLES) begin
         shortfalls++;
         if (shortfalls <= 5) begin
-          fail($sformatf("%s 16 HC bursts from cycle %0d span %0d cycles", review, hc_burst_cycles[i], span));
+          fail($sformatf("%s the 16th HC burst after the one at cycle %0d comes %0d cycles later", review, hc_burst_cycles[i], distance));
         end
       end
     end
-    if (windows < 100 || spans < 100) begin
-      fail($sformatf("%s only %0d backlogged windows and %0d spans without refresh, too few to judge", review, windows, spans));
+    if (windows < 100 || distances < 100) begin
+      fail($sformatf("%s only %0d backlogged windows and %0d burst distances without refresh, too few to judge",
+                     review, windows, distances));
     end
-    note($sformatf("%s %0d backlogged 96-cycle windows, %0d spans of 16 HC bursts, largest span %0d cycles from cycle %0d",
-                   review, windows, spans, worst, worst_start));
+    note($sformatf("%s %0d backlogged 96-cycle windows, %0d distances over 16 HC bursts, largest %0d cycles from cycle %0d",
+                   review, windows, distances, worst, worst_start));
     return worst;
   endfunction
 

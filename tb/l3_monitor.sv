@@ -29,7 +29,7 @@ module l3_monitor
 
     // output moves only on clk_cpu edges, through every reset
     if (edges_known >= 3 && !cpu_edge_now && rsp_out !== previous_out) begin
-      fail("L4 l3_rsp_out changed between clk_cpu edges");
+      fail("L1 L4 l3_rsp_out changed between clk_cpu edges");
     end
     previous_out = rsp_out;
 
@@ -37,7 +37,7 @@ module l3_monitor
     if (cpu_phase_next) begin
       if (edges_known >= 3) begin
         if (rsp_out !== sent[0]) begin
-          fail("L4 l3_rsp_out is not l3_rsp_in two clk_cpu edges later");
+          fail("L1 L4 l3_rsp_out is not l3_rsp_in two clk_cpu edges later");
         end
         words_checked++;
       end

@@ -24,7 +24,7 @@ package skylark_tb_pkg;
   localparam int STATE_ERROR       = 2;
   localparam int STATE_ABANDONED   = 3;
 
-  // PHY read latency from dfi_rddata_en to dfi_rddata_valid, in cycles
+  // PHY read latency, cycles from dfi_rddata_en to dfi_rddata_valid
   localparam int PHY_READ_LATENCY = 5;
 
   localparam longint NEVER   = -64'sd1000000000;
@@ -83,12 +83,11 @@ package skylark_tb_pkg;
   // ----------------------------------------------------------------------------
 
   real    period_ns = 1.25;
-  string  test_name = "";
   longint cycle = 0;
   int     failures = 0;
   bit     finished = 0;
 
-  // reset inputs as driven, and the cycles of their last edges
+  // reset inputs and their edges
   bit     ddr_reset_low = 1;
   bit     cpu_reset_low = 1;
   bit     io_reset_low  = 1;
@@ -99,9 +98,8 @@ package skylark_tb_pkg;
   longint cpu_reset_release_cycle = NEVER;
   longint io_reset_assert_cycle = 0;
   longint io_reset_release_cycle = NEVER;
-  int     ddr_reset_count = 0;
 
-  // outputs are judged only once the power-on reset has acted
+  // judgement after the power-on reset
   bit     ddr_checks_enabled = 0;
   bit     port_checks_enabled = 0;
 
@@ -141,13 +139,17 @@ package skylark_tb_pkg;
   longint dfi_writes = 0;
   longint dfi_precharges = 0;
   longint dfi_refreshes = 0;
-  bit     region_split = 0;
   longint refresh_next_due = FOREVER;
-  bit     be_write_open = 0;
   bit     log_activates = 0;
   longint activate_log [$];
-  longint hc_burst_cycles [$];
   longint refresh_cycles [$];
+
+  // HC and BE bursts told apart by row in throughput runs
+  bit     region_split = 0;
+  longint hc_burst_cycles [$];
+
+  // BE write with its first beat taken
+  bit     be_write_open = 0;
 
   // ----------------------------------------------------------------------------
   // Reporting
@@ -164,7 +166,7 @@ package skylark_tb_pkg;
     $display("cycle %0d: %s", cycle, message);
   endfunction
 
-  // event trace over a window of cycles, set by +trace_from and +trace_to
+  // trace window
   longint trace_from = FOREVER;
   longint trace_to = -1;
 
@@ -304,7 +306,7 @@ package skylark_tb_pkg;
   // Address map
   // ----------------------------------------------------------------------------
 
-  // A location is {bg[1:0], ba[1:0], row[15:0], col[6:0]}.
+  // location {bg[1:0], ba[1:0], row[15:0], col[6:0]}
   function automatic bit [26:0] make_location(int bg, int ba, int row, int column);
     bit [26:0] location;
     location[26:25] = bg[1:0];
@@ -393,19 +395,16 @@ package skylark_tb_pkg;
     bit         applied;
     int         applied_version;
     longint     column_cycle;
-    bit         read_claimed;
     int         tag;
   } request_t;
 
   request_t requests [$];
 
+  // requests by location, oldest first
   int location_writes [bit [26:0]][$];
   int location_reads [bit [26:0]][$];
 
-  // directed tests mark requests with a tag to find them again
-  int     tag_next = 0;
-
-  // stimulus handed to the agents
+  // stimulus for the agents
   typedef struct {
     int         command;
     bit [26:0]  address;
@@ -419,11 +418,11 @@ package skylark_tb_pkg;
   stimulus_t hc_stimulus [$];
   stimulus_t be_stimulus [$];
 
-  // outstanding requests of each port, oldest first
+  // outstanding requests, oldest first
   int hc_outstanding [$];
   int be_outstanding [$];
 
-  // counts used by the throughput monitor
+  // counts
   longint hc_accepted_total = 0;
   longint be_accepted_total = 0;
   longint hc_issued_total = 0;
@@ -433,17 +432,15 @@ package skylark_tb_pkg;
   longint error_responses = 0;
   longint reads_checked = 0;
   longint config_early_accepts = 0;
-  longint be_beat_gaps = 0;
   longint writes_applied = 0;
 
-  // last accepted request of each port, for directed tests
+  // last acceptance of each port
   int hc_last_accepted = -1;
   int be_last_accepted = -1;
   bit hc_agent_busy = 0;
   bit be_agent_busy = 0;
 
-  // requests accepted while a configuration packet was pending, and the HC
-  // requests each packet had to wait for
+  // configuration packets pending
   int config_overtaken [$];
   int config_waits_for [int][$];
 
@@ -473,7 +470,6 @@ package skylark_tb_pkg;
     request.applied = 0;
     request.applied_version = 0;
     request.column_cycle = FOREVER;
-    request.read_claimed = 0;
     request.tag = stimulus.tag;
     if (port == PORT_HC && (stimulus.command == COMMAND_READ || stimulus.command == COMMAND_WRITE)) begin
       request.deadline = accept_cycle + budget(stimulus.budget_select);
@@ -567,6 +563,12 @@ package skylark_tb_pkg;
   bit [511:0] memory [bit [26:0]];
   int         memory_version [bit [26:0]];
   int         pending_write_commands [bit [26:0]];
+  longint     last_write_command [bit [26:0]];
+
+  // A write burst cut by a ddr reset leaves its line undefined, and reads of
+  // that line are no longer judged.
+  bit         location_undefined [bit [26:0]];
+  longint     undefined_reads = 0;
 
   typedef struct {
     longint     cycle;
@@ -668,6 +670,7 @@ package skylark_tb_pkg;
     int version;
     version = version_of(location) + 1;
     memory_version[location] = version;
+    last_write_command[location] = cycle;
     if (!pending_write_commands.exists(location)) begin
       pending_write_commands[location] = 0;
     end
@@ -683,21 +686,20 @@ package skylark_tb_pkg;
   // Deadlines
   // ----------------------------------------------------------------------------
 
-  longint hc_burst_classes_known = 0;
   int     deadline_tolerance = 2;
   bit     deadlines_enforced = 0;
   string  deadline_review = "B2";
   longint deadlines_checked = 0;
   longint deadline_worst_margin = FOREVER;
 
-  // A deadline is held where the budget covers the handoff, W and one step
-  // for every HC request that may still be ahead of it.
+  // A deadline is held where the budget covers the 6 cycles to the slack
+  // monitor, W and one step for every HC request that may still be ahead.
   function automatic bit deadline_feasible(int select, int ahead);
-    return budget(select) >= 5 + config_value[CFG_W_SERVICE] + config_value[CFG_HC_STEP] * ahead
+    return budget(select) >= 6 + config_value[CFG_W_SERVICE] + config_value[CFG_HC_STEP] * ahead
            && budget(select) < 32768;
   endfunction
 
-  // directed cases tag their requests with the review case they cover
+  // review cases of directed requests
   localparam int TAG_B2   = 2;
   localparam int TAG_R5_3 = 3;
   localparam int TAG_O3   = 4;
@@ -827,7 +829,7 @@ package skylark_tb_pkg;
       if (id >= match) begin
         break;
       end
-      if (requests[id].port != requests[match].port || requests[id].applied) begin
+      if (requests[id].port != requests[match].port || requests[id].applied || location_undefined.exists(location)) begin
         continue;
       end
       if (requests[id].state == STATE_OUTSTANDING || requests[id].state == STATE_DONE) begin
@@ -855,9 +857,13 @@ package skylark_tb_pkg;
       end
       return;
     end
-    if (!pending_write_commands.exists(location) || pending_write_commands[location] == 0) begin
-      fail($sformatf("%s acknowledged with no write command to its location on the DFI", describe(id)));
+    if (pending_write_commands.exists(location) && pending_write_commands[location] > 0) begin
+      return;
     end
+    if (location_undefined.exists(location) && last_write_command[location] > requests[id].accept_cycle) begin
+      return;
+    end
+    fail($sformatf("%s acknowledged with no write command to its location on the DFI", describe(id)));
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -903,6 +909,10 @@ package skylark_tb_pkg;
     location = requests[id].location;
     found = -1;
     same_data = 0;
+    if (location_undefined.exists(location)) begin
+      undefined_reads++;
+      return;
+    end
     reads_checked++;
     if (read_log.exists(location)) begin
       foreach (read_log[location][i]) begin
@@ -934,10 +944,8 @@ package skylark_tb_pkg;
       return;
     end
     read_log[location][found].claimed = 1;
-    requests[id].read_claimed = 1;
     requests[id].column_cycle = read_log[location][found].cycle;
     if (requests[id].port == PORT_HC) begin
-      hc_burst_classes_known++;
       check_deadline(id);
     end
   endfunction

@@ -22,7 +22,10 @@ package skylark_traffic_pkg;
   int hc_mode = TRAFFIC_NONE;
   int be_mode = TRAFFIC_NONE;
 
-  // HC stream
+  // HC stream, generating in the first hc_duty_on cycles of every
+  // hc_duty_on + hc_duty_off when hc_duty_off is set
+  int hc_duty_on = 0;
+  int hc_duty_off = 0;
   int hc_budget_select = 3;
   int hc_budget_random = 0;
   int hc_write_percent = 50;
@@ -142,6 +145,9 @@ package skylark_traffic_pkg;
     int        pick;
     bit [26:0] location;
     select = hc_budget_random ? random_range(0, 3) : hc_budget_select;
+    if (hc_duty_off > 0 && cycle % (hc_duty_on + hc_duty_off) >= hc_duty_on) begin
+      return;
+    end
     case (hc_mode)
       TRAFFIC_STREAM: begin
         if (hc_run_left == 0) begin

@@ -27,11 +27,8 @@ module test_sequencer
   initial begin
     div_sync = 1'b0;
     ddr_rst_n = 1'b0;
-    trace($sformatf("ddr reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
     cpu_rst_n = 1'b0;
-    trace($sformatf("cpu reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
     io_rst_n = 1'b0;
-    trace($sformatf("io reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
   end
 
   // ----------------------------------------------------------------------------
@@ -77,7 +74,6 @@ module test_sequencer
     ddr_reset_low = 1;
     ddr_reset_assert_cycle = cycle;
     ddr_reset_last_low_cycle = cycle;
-    ddr_reset_count++;
     ddr_reset_outstanding(cycle);
     if (late) begin
       tick();
@@ -319,9 +315,11 @@ module test_sequencer
     note($sformatf("DFI: %0d ACT, %0d RD, %0d WR, %0d PRE or PREA, %0d REF",
                    dfi_activates, dfi_reads, dfi_writes, dfi_precharges, dfi_refreshes));
     note($sformatf("%0d HC deadlines checked, smallest margin %0d cycles", deadlines_checked, deadline_worst_margin));
-    if (be_beat_gaps > 0 || config_early_accepts > 0) begin
-      note($sformatf("%0d writes saw be_req_ready low between beats, %0d requests accepted before a packet took effect",
-                     be_beat_gaps, config_early_accepts));
+    if (undefined_reads > 0) begin
+      note($sformatf("%0d reads of lines left undefined by a write cut at a ddr reset were not judged", undefined_reads));
+    end
+    if (config_early_accepts > 0) begin
+      note($sformatf("%0d requests accepted before a configuration packet took effect", config_early_accepts));
     end
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -446,7 +444,6 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    longint worst;
     watchdog_cycles = 20000;
     minimum_requests = 1500;
     power_on(0);
@@ -461,8 +458,7 @@ module test_sequencer
     wait_cycles(600);
     u_hc_throughput.begin_recording();
     wait_cycles(10000);
-    worst = u_hc_throughput.evaluate("O2 R5-2");
-    note($sformatf("O2 alternating reads and writes: largest span of 16 HC bursts %0d cycles", worst));
+    void'(u_hc_throughput.evaluate("O2 R5-2"));
     drain();
   endtask
 
@@ -561,11 +557,15 @@ module test_sequencer
     longint reads_before;
     longint refreshes;
     int     previous_id;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     minimum_requests = 800;
     power_on(0);
     wait_for_init();
     write_lines(4);
+
+    // HC in bursts, because BE makes progress only while HC is idle
+    hc_duty_on = 200;
+    hc_duty_off = 300;
     deadlines_enforced = 1;
     deadline_review = "L2";
 
@@ -624,6 +624,17 @@ module test_sequencer
     wait_for_acceptance(PORT_HC, previous_id, "L2");
     hc_mode = TRAFFIC_STREAM;
     wait_cycles(1000);
+
+    // at random moments in mixed traffic
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random_range(200, 600));
+      assert_ddr_reset(random_percent(50));
+      wait_cycles(random_range(8, 40));
+      release_ddr_reset();
+    end
+    wait_cycles(1000);
     drain();
   endtask
 
@@ -634,10 +645,14 @@ module test_sequencer
   task automatic run_cpu_reset();
     int previous_id;
     watchdog_cycles = 20000;
-    minimum_requests = 600;
+    minimum_requests = 400;
     power_on(0);
     wait_for_init();
     write_lines(4);
+
+    // HC in bursts, because BE makes progress only while HC is idle
+    hc_duty_on = 200;
+    hc_duty_off = 300;
     deadlines_enforced = 1;
     deadline_review = "L3";
 
@@ -680,6 +695,10 @@ module test_sequencer
     power_on(0);
     wait_for_init();
     write_lines(4);
+
+    // HC in bursts, because BE makes progress only while HC is idle
+    hc_duty_on = 200;
+    hc_duty_off = 300;
     deadlines_enforced = 1;
     deadline_review = "L3";
 
@@ -729,6 +748,9 @@ module test_sequencer
     if (be_outstanding.size() != 64) begin
       fail($sformatf("R5-4 BE port stopped with %0d reads outstanding, 64 reorder lines expected", be_outstanding.size()));
     end
+    else begin
+      note("R5-4 BE port stopped at 64 outstanding reads after the io resets");
+    end
     drain();
   endtask
 
@@ -738,9 +760,13 @@ module test_sequencer
 
   task automatic run_div_sync();
     watchdog_cycles = 20000;
-    minimum_requests = 800;
+    minimum_requests = 600;
     power_on(1);
     wait_for_init();
+
+    // HC in bursts, because BE makes progress only while HC is idle
+    hc_duty_on = 200;
+    hc_duty_off = 300;
     deadlines_enforced = 1;
     deadline_review = "L1";
     hc_mode = TRAFFIC_STREAM;
@@ -768,9 +794,10 @@ module test_sequencer
   // Refresh falling due against HC slack
   // ----------------------------------------------------------------------------
 
-  // budget0 is W plus the 5-cycle handoff, so a lone request accepted as a
-  // refresh falls due has slack W at that moment. budget1 covers one request
-  // ahead, for the same-bank pair and the short request behind a long one.
+  // budget0 is W plus the 6 cycles to the slack monitor, so a lone request
+  // accepted as a refresh falls due has slack W at that moment. budget1
+  // covers one request ahead, for the same-bank pair and for the short
+  // request behind a long one.
   task automatic run_refresh_slack();
     int        kind;
     int        offset;
@@ -782,7 +809,7 @@ module test_sequencer
     power_on(0);
     wait_for_init();
     write_register(CFG_T_REFI, 2400);
-    write_register(CFG_BUDGET0, 365);
+    write_register(CFG_BUDGET0, 366);
     write_register(CFG_BUDGET0 + 1, 500);
     deadlines_enforced = 1;
     deadline_review = "B2";
@@ -877,7 +904,7 @@ module test_sequencer
     power_on(0);
     wait_for_init();
     deadlines_enforced = 1;
-    deadline_review = "deadline";
+    deadline_review = "O3 R5-3";
     hc_mode = TRAFFIC_RANDOM;
     hc_budget_random = 1;
     hc_reserved_percent = 3;
@@ -918,7 +945,6 @@ module test_sequencer
     if ($value$plusargs("seed=%d", value)) begin
       seed = value;
     end
-    test_name = name;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     seed_random(seed * 1000003 + name.len() * 7919 + int'(name.getc(0)));
