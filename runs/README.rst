@@ -1,0 +1,62 @@
+==========
+Run record
+==========
+
+1 Runs
+------
+
+Each run below was made on this repository at the commit given, with the
+thread count pinned. Figures are from the flow's own reports. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty unless a row says otherwise.
+
+.. list-table:: Runs of the flow
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Decided
+   * - S1
+     - b0e34de
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,475
+     - BE_QUEUE_DEPTH 32 gives 69,127 cells, too far above the planned 50,000
+   * - S2
+     - b0e34de+
+     - synthesis, floorplan, power grid, scan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,410
+     - BE_QUEUE_DEPTH 16, 60,356 cells, core 218.754 x 182.250 um
+   * - P1
+     - b0e34de+
+     - global and detailed placement
+     - -12.8
+     - -0.062
+     - n/a
+     - n/a
+     - n/a
+     - 22,187
+     - placed timing within 5% of the clk_ddr period; 68,888 instances at 56%
+
+Area is the synthesized cell and macro area, or the placed design area from P1 on. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+
+2 Records
+---------
+
+* `Synthesis and queue depth <s1_s2_sizing.rst>`_
