@@ -55,3 +55,27 @@ scheme = "reset"
 from   = ["ddr_rst_n", "cpu_rst_n", "io_rst_n"]
 modes  = ["func"]
 reason = "each domain reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+# ------------------------------------------------------------------------------
+# Port drivers, loads and the ports the locked budgets leave out
+# ------------------------------------------------------------------------------
+
+# Every port is driven and loaded as the specification derives: a BUFx4 of
+# the neighbouring block and 2.3 fF of pin and 10 um of wire.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 2.3
+
+# The chip's divider sync pulse comes from a register on the clk_ddr root.
+[[timing.port]]
+name     = "div_sync"
+modes    = ["func"]
+input_ns = [0.0, 0.625]
+
+# In shift mode every port is timed against scan_clk with 4 ns each side.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
