@@ -208,8 +208,10 @@ module cmd_issue (
           end
         end
         STATE_DRAIN: begin
-          if (pattern_idle & ~hc_select & quiet) begin
-            state <= (|bank_open) ? STATE_PREA : STATE_REF;
+          if (pattern_idle & ~hc_select & quiet & (|bank_open)) begin
+            state <= STATE_PREA;
+          end else if (pattern_idle & ~hc_select & quiet) begin
+            state <= STATE_REF;
           end
         end
         STATE_PREA: begin
