@@ -218,6 +218,9 @@ module be_agent
           if (ddr_reached) begin
             fail("L2 be_req_ready high during ddr reset");
           end
+          if (!io_reset_low && (sync_waiting || last_io_edge_cycle <= sync_end_cycle + 4)) begin
+            fail("L1 be_req_ready high before the first div_sync after a full reset let clk_io leave reset");
+          end
           if (!ddr_reset_low && cycle < init_ready_cycle + 2) begin
             fail("L5 be_req_ready high before dfi_init_complete");
           end

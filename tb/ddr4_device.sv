@@ -56,10 +56,9 @@ module ddr4_device
   longint refresh_busy_until;
 
   // Refresh falls due on a grid of tREFI from the first REF after reset. It
-  // is issued at most the rest of a write pattern (17 cycles), its write
-  // recovery, tRP and the decision cycle after it falls due, which is 52
-  // cycles with the reset values.
-  localparam int PATTERN_REST = 17;
+  // is issued at most the rest of a write pattern (17 cycles with the reset
+  // values), its write recovery, tRP and the decision cycle after it falls
+  // due, which is 52 cycles with the reset values.
   bit     refresh_grid_valid;
   longint refresh_due;
   longint refresh_due_alternate;
@@ -137,8 +136,16 @@ module ddr4_device
     return longint'((timing(index) + 1) / 2);
   endfunction
 
+  function automatic longint pattern_rest();
+    longint activates;
+    longint columns;
+    activates = 3 * ((timing_upper(CFG_T_RRD_S) + 1) / 2);
+    columns = 3 * ((timing_upper(CFG_T_CCD_S) + 1) / 2);
+    return (activates > columns ? activates : columns) + timing_upper(CFG_T_RCD) / 2;
+  endfunction
+
   function automatic longint refresh_slip();
-    return PATTERN_REST + (timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WR) + 2) / 2 + (timing_upper(CFG_T_RP) + 1) / 2 + 1;
+    return pattern_rest() + (timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WR) + 2) / 2 + (timing_upper(CFG_T_RP) + 1) / 2 + 1;
   endfunction
 
   function automatic void check_gap(longint now, longint earlier, int need, string name, string review);

@@ -17,6 +17,7 @@ module divider_reference
   bit     status_reported = 0;
   int     count_before = 0;
   bit     gates_open = 0;
+  longint joint_release_edge = FOREVER;
 
   always @(posedge clk_ddr) begin
     #(period_ns * 0.1);
@@ -27,6 +28,17 @@ module divider_reference
       ddr_reset_last_low_cycle = cycle;
       status_set_cycle = FOREVER;
       status_reported = 0;
+    end
+
+    // The wait for a first pulse begins while all three resets are low. It
+    // ends only with a pulse from the fifth clk_ddr edge after the first of
+    // them is released, because the joint reset passes a synchronizer.
+    if (ddr_reset_low && cpu_reset_low && io_reset_low) begin
+      sync_waiting = 1;
+      joint_release_edge = FOREVER;
+    end
+    else if (sync_waiting && joint_release_edge == FOREVER) begin
+      joint_release_edge = cycle;
     end
 
     // divided edges at this clk_ddr edge
@@ -43,15 +55,21 @@ module divider_reference
       io_edge_count++;
     end
 
-    // The pulse sampled at this edge sets the count to 0. Out of phase, both
-    // gates stay shut until the new phase next gives a clk_io edge.
+    // The pulse sampled at this edge sets the count to 0. Out of phase, or
+    // while the divider waits for its first pulse, both gates stay shut until
+    // the new phase next gives a clk_io edge. Only an out-of-phase pulse
+    // outside the wait sets the status.
     if (div_sync) begin
-      if (!divider_known || count_before != 3) begin
+      if (sync_waiting || count_before != 3) begin
         divider_closed_until = cycle + 4;
-        if (divider_known && !ddr_reset_low && status_set_cycle == FOREVER) begin
+        if (!sync_waiting && !ddr_reset_low && status_set_cycle == FOREVER) begin
           status_set_cycle = cycle;
           status_reported = 0;
         end
+      end
+      if (sync_waiting && cycle >= joint_release_edge + 4) begin
+        sync_waiting = 0;
+        sync_end_cycle = cycle;
       end
       divider_count = 0;
       divider_known = 1;

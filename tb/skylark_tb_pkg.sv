@@ -75,7 +75,7 @@ package skylark_tb_pkg;
   localparam int CFG_DEFAULT [CFG_COUNT] = '{
     22, 16, 22, 22, 52, 74, 4, 8, 4, 8,
     34, 4, 12, 12, 24, 560, 12480, 4, 6, 0,
-    2, 400, 1000, 2000, 4000, 360, 48, 5, 24
+    2, 500, 1000, 2000, 4000, 400, 48, 5, 24
   };
 
   // ----------------------------------------------------------------------------
@@ -112,6 +112,8 @@ package skylark_tb_pkg;
 
   // reference divider
   bit     divider_known = 0;
+  bit     sync_waiting = 1;
+  longint sync_end_cycle = NEVER;
   int     divider_count = 0;
   longint divider_closed_until = 0;
   bit     cpu_edge_now = 0;
@@ -126,8 +128,11 @@ package skylark_tb_pkg;
   // A port holds ready low from the third edge of its clock after a reset
   // that affects it is asserted, and requests taken before then are dropped.
   // A response launched at the edge after that already reflects the reset.
+  // The port's own reset acts one edge sooner: edge 1 can still launch a
+  // response, and ready and response valid are low from edge 2.
   localparam int RESET_REACH_EDGES = 3;
   localparam int RESET_ANSWER_EDGES = 4;
+  localparam int RESET_OWN_EDGES = 2;
   longint ddr_reset_cpu_mark = 0;
   longint ddr_reset_io_mark = 0;
   longint cpu_reset_mark = 0;
@@ -278,6 +283,14 @@ package skylark_tb_pkg;
       return;
     end
     masked = int'(value & ((32'h1 << CFG_WIDTH[index]) - 1));
+
+    // values taken in place of those below the range
+    if (index == CFG_DFI_WRLAT && masked < 4) begin
+      masked = 4;
+    end
+    if ((index == CFG_DFI_RDEN || index == CFG_CREDIT_PERIOD) && masked == 0) begin
+      masked = 1;
+    end
     config_previous = config_value;
     config_value[index] = masked;
   endfunction
@@ -692,10 +705,12 @@ package skylark_tb_pkg;
   longint deadlines_checked = 0;
   longint deadline_worst_margin = FOREVER;
 
-  // A deadline is held where the budget covers the 6 cycles to the slack
+  // A deadline is held where the budget covers the 7 cycles to the slack
   // monitor, W and one step for every HC request that may still be ahead.
+  localparam int SLACK_COMPARE_CYCLES = 7;
+
   function automatic bit deadline_feasible(int select, int ahead);
-    return budget(select) >= 6 + config_value[CFG_W_SERVICE] + config_value[CFG_HC_STEP] * ahead
+    return budget(select) >= SLACK_COMPARE_CYCLES + config_value[CFG_W_SERVICE] + config_value[CFG_HC_STEP] * ahead
            && budget(select) < 32768;
   endfunction
 

@@ -18,6 +18,7 @@ package skylark_traffic_pkg;
   localparam int TRAFFIC_ALTERNATE = 2;
   localparam int TRAFFIC_ROW_HITS  = 3;
   localparam int TRAFFIC_RANDOM    = 4;
+  localparam int TRAFFIC_GROUPS    = 5;
 
   int hc_mode = TRAFFIC_NONE;
   int be_mode = TRAFFIC_NONE;
@@ -36,7 +37,9 @@ package skylark_traffic_pkg;
   int hc_run_write = 0;
   int hc_reserved_percent = 0;
 
-  // BE stream
+  // BE stream. TRAFFIC_GROUPS keeps one row open in every bank and moves to
+  // another bank group with each request, so that a backlog of row hits is
+  // limited by tCCD_S alone.
   int be_write_percent = 30;
   int be_partial_mask_percent = 20;
   int be_hold_percent = 0;
@@ -219,6 +222,13 @@ package skylark_traffic_pkg;
         be_run_left--;
         location = make_location(be_run_bank / 4, be_run_bank % 4, be_run_row, be_run_column);
         be_run_column = (be_run_column + 1) % 128;
+        command = random_percent(be_write_percent) ? COMMAND_WRITE : COMMAND_READ;
+        stimulus = make_stimulus(command, location, 0, be_partial_mask_percent);
+      end
+      TRAFFIC_GROUPS: begin
+        be_run_bank = (be_run_bank + 5) % 16;
+        be_run_column = (be_run_column + 1) % 128;
+        location = make_location(be_run_bank / 4, be_run_bank % 4, 32776, be_run_column);
         command = random_percent(be_write_percent) ? COMMAND_WRITE : COMMAND_READ;
         stimulus = make_stimulus(command, location, 0, be_partial_mask_percent);
       end

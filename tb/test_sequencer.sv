@@ -93,7 +93,7 @@ module test_sequencer
     trace($sformatf("cpu reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
     cpu_reset_low = 1;
     cpu_reset_assert_cycle = cycle;
-    cpu_reset_mark = cpu_edge_count + RESET_REACH_EDGES;
+    cpu_reset_mark = cpu_edge_count + RESET_OWN_EDGES;
     if (late) begin
       tick();
     end
@@ -112,7 +112,7 @@ module test_sequencer
     trace($sformatf("io reset asserted, clk_cpu edge %0d, clk_io edge %0d", cpu_edge_count, io_edge_count));
     io_reset_low = 1;
     io_reset_assert_cycle = cycle;
-    io_reset_mark = io_edge_count + RESET_REACH_EDGES;
+    io_reset_mark = io_edge_count + RESET_OWN_EDGES;
     if (late) begin
       tick();
     end
@@ -382,6 +382,8 @@ module test_sequencer
   // Idle latency of a lone read and a lone write
   // ----------------------------------------------------------------------------
 
+  localparam int IDLE_ACT_LIMIT = 8;
+
   task automatic run_idle();
     longint worst;
     longint latency;
@@ -430,6 +432,9 @@ module test_sequencer
       wait_cycles(100);
     end
     $display("FIGURE hc_idle_act_cycles %0d", worst);
+    if (worst > IDLE_ACT_LIMIT) begin
+      fail($sformatf("B3 lone HC request reached its ACT %0d cycles after acceptance, limit %0d", worst, IDLE_ACT_LIMIT));
+    end
 
     // lone BE accesses
     be_push(COMMAND_WRITE, be_region_location(), 0);
@@ -467,13 +472,26 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   // Odd device timings exercise the phase conversion. tRRD_S, tCCD_S and tRCD
-  // stay within the fixed pattern schedule, and W and the step are derived
-  // again from these timings.
+  // are above the spacing of a pattern with the reset values, so the pattern
+  // engine must stretch its schedule. W and the step are derived again from
+  // these timings. W is 403 cycles, the 401 of its parts and 2 more because
+  // the REF can now come 58 cycles late, and the step is 47.
   localparam int CONFIG_VALUES [CFG_COUNT] = '{
-    23, 17, 23, 23, 53, 77, 3, 9, 4, 9,
+    23, 17, 25, 23, 53, 77, 5, 11, 5, 9,
     35, 5, 13, 13, 25, 561, 4001, 5, 7, 0,
-    2, 600, 1100, 2000, 4000, 370, 50, 5, 26
+    2, 600, 1100, 2000, 4000, 430, 50, 5, 26
   };
+
+  // A wider pattern for the end of the run (W 411 cycles, step 48), with a
+  // write latency that uses the last write delay stages and a long read
+  // latency.
+  localparam int WIDE_RRD_S = 7;
+  localparam int WIDE_CCD_S = 7;
+  localparam int WIDE_RCD   = 27;
+  localparam int WIDE_FAW   = 41;
+  localparam int WIDE_W     = 440;
+  localparam int WIDE_WRLAT = 14;
+  localparam int WIDE_RDEN  = 12;
 
   task automatic run_config();
     bit [26:0] address;
@@ -484,6 +502,16 @@ module test_sequencer
     wait_for_init();
     deadlines_enforced = 1;
     deadline_review = "O4";
+
+    // values below their range, taken as the smallest legal one
+    write_register(CFG_DFI_WRLAT, 2);
+    write_register(CFG_DFI_RDEN, 0);
+    write_register(CFG_CREDIT_PERIOD, 0);
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(800);
+    stop_traffic();
+    wait_until_idle(8000);
 
     // every register, then indices that are not listed
     for (int index = 0; index < CFG_COUNT; index++) begin
@@ -546,6 +574,31 @@ module test_sequencer
     hc_mode = TRAFFIC_RANDOM;
     be_mode = TRAFFIC_RANDOM;
     wait_cycles(3000);
+    stop_traffic();
+    wait_until_idle(8000);
+
+    // wider pattern spacing with HC backlogged against BE
+    write_register(CFG_T_RRD_S, WIDE_RRD_S);
+    write_register(CFG_T_CCD_S, WIDE_CCD_S);
+    write_register(CFG_T_RCD, WIDE_RCD);
+    write_register(CFG_T_FAW, WIDE_FAW);
+    write_register(CFG_W_SERVICE, WIDE_W);
+    write_register(CFG_DFI_WRLAT, WIDE_WRLAT);
+    write_register(CFG_DFI_RDEN, WIDE_RDEN);
+    hc_mode = TRAFFIC_STREAM;
+    hc_budget_select = 3;
+    hc_write_percent = 50;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 40;
+    wait_cycles(2000);
+
+    // HC in bursts, so that BE row hits pile up and then leave back to back
+    // over all bank groups
+    hc_duty_on = 200;
+    hc_duty_off = 300;
+    be_mode = TRAFFIC_GROUPS;
+    be_write_percent = 20;
+    wait_cycles(2500);
     drain();
   endtask
 
@@ -758,6 +811,23 @@ module test_sequencer
   // div_sync and ddr reset at each divider count
   // ----------------------------------------------------------------------------
 
+  // All three resets together in traffic. The divider then waits for a
+  // pulse from the fifth clk_ddr edge after the release, and every pulse
+  // until then holds both divided clocks without setting the status.
+  task automatic full_reset(int pulse_edge);
+    assert_ddr_reset(0);
+    assert_cpu_reset(0);
+    assert_io_reset(0);
+    wait_cycles(20);
+    release_ddr_reset();
+    release_cpu_reset();
+    release_io_reset();
+    wait_cycles(pulse_edge - 1);
+    div_sync = 1'b1;
+    tick();
+    div_sync = 1'b0;
+  endtask
+
   task automatic run_div_sync();
     watchdog_cycles = 20000;
     minimum_requests = 600;
@@ -787,6 +857,39 @@ module test_sequencer
       release_ddr_reset();
       wait_cycles(800);
     end
+
+    // Out-of-phase pulses while BE writes stream alone. A pulse at count 0
+    // leaves a lengthened clk_io period with one front-end buffer slot only,
+    // and the write beat taken at its start must still land.
+    hc_mode = TRAFFIC_NONE;
+    be_mode = TRAFFIC_ROW_HITS;
+    be_write_percent = 90;
+    be_beat_gap_percent = 0;
+    be_response_ready_percent = 100;
+    for (int i = 0; i < 32; i++) begin
+      wait_cycles(random_range(16, 40));
+      pulse_div_sync(i % 4 == 3 ? 2 : 0);
+    end
+    hc_mode = TRAFFIC_STREAM;
+    be_mode = TRAFFIC_RANDOM;
+    be_response_ready_percent = 90;
+    wait_cycles(400);
+
+    // full reset with a pulse one edge too early, then an out-of-phase pulse
+    // that ends the wait without setting the status
+    full_reset(4);
+    wait_cycles(40);
+    pulse_div_sync(1);
+    wait_cycles(800);
+
+    // full reset with the first pulse that ends the wait, then an in-phase
+    // pulse with no effect and an out-of-phase one that sets the status
+    full_reset(5);
+    wait_cycles(40);
+    pulse_div_sync(3);
+    wait_cycles(40);
+    pulse_div_sync(2);
+    wait_cycles(800);
     drain();
   endtask
 
@@ -794,7 +897,7 @@ module test_sequencer
   // Refresh falling due against HC slack
   // ----------------------------------------------------------------------------
 
-  // budget0 is W plus the 6 cycles to the slack monitor, so a lone request
+  // budget0 is W plus the 7 cycles to the slack monitor, so a lone request
   // accepted as a refresh falls due has slack W at that moment. budget1
   // covers one request ahead, for the same-bank pair and for the short
   // request behind a long one.
@@ -804,12 +907,12 @@ module test_sequencer
     int        first;
     longint    due;
     bit [26:0] location;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     minimum_requests = 1000;
     power_on(0);
     wait_for_init();
     write_register(CFG_T_REFI, 2400);
-    write_register(CFG_BUDGET0, 366);
+    write_register(CFG_BUDGET0, SLACK_COMPARE_CYCLES + CFG_DEFAULT[CFG_W_SERVICE]);
     write_register(CFG_BUDGET0 + 1, 500);
     deadlines_enforced = 1;
     deadline_review = "B2";
@@ -854,11 +957,59 @@ module test_sequencer
       end
     end
 
+    refresh_after_short_interval();
+
     // saturated HC with feasible budgets
     hc_mode = TRAFFIC_STREAM;
     hc_budget_select = 2;
     wait_cycles(3000);
     drain();
+  endtask
+
+  // A long tRAS lets BE rows opened just before a drain make the REF late.
+  // The interval after that REF is then shorter than its lateness plus tRFC,
+  // so the next REF must wait for tRFC to end.
+  localparam int LONG_T_RAS   = 120;
+  localparam int SHORT_T_REFI = 570;
+
+  task automatic refresh_after_short_interval();
+    longint due;
+    longint refreshes;
+    longint late_ref;
+    longint held_ref;
+    int     usual_refi;
+    usual_refi = config_value[CFG_T_REFI];
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_T_RAS, LONG_T_RAS);
+    be_mode = TRAFFIC_RANDOM;
+    be_write_percent = 30;
+    while (refresh_next_due == FOREVER || refresh_next_due < cycle + 150 || refresh_next_due > cycle + 160) begin
+      tick();
+    end
+    due = refresh_next_due;
+    refreshes = dfi_refreshes;
+    hc_push_config(CFG_T_REFI, SHORT_T_REFI);
+    wait_until_hc_idle(2000);
+
+    // the usual interval once the short one has been loaded at the due time
+    while (cycle <= due + 8 || dfi_refreshes == refreshes) begin
+      tick();
+    end
+    late_ref = refresh_cycles[$];
+    hc_push_config(CFG_T_REFI, usual_refi);
+    wait_until_hc_idle(2000);
+    while (dfi_refreshes < refreshes + 2) begin
+      tick();
+    end
+    held_ref = refresh_cycles[$];
+    note($sformatf("B2 REF %0d cycles after its due time, the next %0d cycles after it", late_ref - due, held_ref - late_ref));
+    if (due + (SHORT_T_REFI + 1) / 2 >= late_ref + (config_value[CFG_T_RFC] + 1) / 2) begin
+      fail($sformatf("B2 REF only %0d cycles late, so tRFC held no REF in the short interval", late_ref - due));
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_T_RAS, CFG_DEFAULT[CFG_T_RAS]);
   endtask
 
   // ----------------------------------------------------------------------------
