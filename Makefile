@@ -107,3 +107,36 @@ flow-ci: place check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# ------------------------------------------------------------------------------
+# Back end, own checks and protocol models
+# ------------------------------------------------------------------------------
+
+-include flow/backend.mk
+include scripts/checks.mk
+-include model/model.mk
+
+# ------------------------------------------------------------------------------
+# Tests and sign-off
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/skylark_dmc.toml
+
+.PHONY: test test-function test-early signoff
+
+# The test command of CI: the function checks, the flow through placement,
+# the early sign-off run on the placed database and the floorplan check.
+test: test-function flow-ci test-early
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/function -j $(NUM_CORES)
+
+test-early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb \
+	  --out build/signoff/early -j $(NUM_CORES)
+
+# The whole sign-off from a clean checkout, with the project's own checks.
+signoff: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	$(MAKE) checks
