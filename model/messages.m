@@ -78,6 +78,7 @@ var
   drop_seen      : array [class_t] of boolean;
   ddr_seen       : array [class_t] of boolean;
   quiet          : boolean;
+  checked        : class_t;
 
 -- ------------------------------------------------------------------------------
 -- Helpers
@@ -262,7 +263,7 @@ begin
     order_count[c] := order_count[c] + 1;
 
     if ddr_reset then
-      -- ports not yet told of the clk_ddr reset
+      -- accepted before the front end saw the clk_ddr reset
       if c = BE & kind = WRITE then
         e.front := F_ERROR_BEAT;
       else
@@ -328,7 +329,7 @@ end;
 
 ruleset kind: kind_t; location: location_id do
   rule "hc accept"
-    !quiet & port_ready(HC, kind) & (uses_line(kind) | location = 0)
+    checked = HC & !quiet & port_ready(HC, kind) & (uses_line(kind) | location = 0)
   ==>
   begin
     accept(HC, kind, location);
@@ -337,7 +338,7 @@ end;
 
 ruleset kind: kind_t; location: location_id do
   rule "be accept"
-    !quiet & uses_line(kind) & port_ready(BE, kind)
+    checked = BE & !quiet & uses_line(kind) & port_ready(BE, kind)
   ==>
   begin
     accept(BE, kind, location);
@@ -536,7 +537,7 @@ end;
 
 ruleset c: class_t do
   rule "front reset asserted"
-    !quiet & !front_reset[c]
+    c = checked & !quiet & !front_reset[c]
   ==>
   begin
     front_reset[c] := true;
@@ -557,7 +558,9 @@ ruleset c: class_t do
   end;
 end;
 
--- clk_ddr side drops unstarted entries and rebuilds the free lists
+-- The clk_ddr side drops unstarted entries and returns every line that no started
+-- command holds. Freeing only the dropped entries' lines would leak the lines of the
+-- lost handoff register and of completions still waiting for their response.
 ruleset c: class_t do
   rule "front reset seen"
     front_reset[c] & !drop_seen[c]
@@ -633,7 +636,7 @@ end;
 -- each front end answers everything outstanding with an error
 ruleset c: class_t do
   rule "ddr reset seen"
-    ddr_reset & !ddr_seen[c] & !front_reset[c]
+    c = checked & ddr_reset & !ddr_seen[c] & !front_reset[c]
   ==>
   begin
     ddr_seen[c] := true;
@@ -656,7 +659,7 @@ ruleset c: class_t do
 end;
 
 rule "ddr reset released"
-  ddr_reset & forall c: class_t do ddr_seen[c] | front_reset[c] end
+  ddr_reset & (ddr_seen[checked] | front_reset[checked])
 ==>
 begin
   ddr_reset := false;
@@ -699,8 +702,11 @@ rule "drained"
 begin
 end;
 
+-- one run for each port, the other port idle
+ruleset port: class_t do
 startstate
 begin
+  checked := port;
   quiet := false;
   ddr_reset := false;
   config_wait := false;
@@ -737,6 +743,7 @@ begin
     end;
   end;
 end;
+end;
 
 -- ------------------------------------------------------------------------------
 -- Properties
@@ -771,6 +778,39 @@ invariant "every queued request is in the queue"
   forall c: class_t do forall r: request_id do
     (request[c][r].stage = S_QUEUED | request[c][r].stage = S_STARTED) ->
       exists i: queue_index do i < queue_count[c] & queue[c][i] = r end
+  end end;
+
+cover "two queued requests to one line"
+  exists c: class_t do
+    queue_count[c] = DEPTH
+    & uses_line(request[c][queue[c][0]].kind) & uses_line(request[c][queue[c][1]].kind)
+    & request[c][queue[c][0]].location = request[c][queue[c][1]].location
+  end;
+
+cover "pattern of two bursts"
+  queue_count[HC] = DEPTH & forall i: queue_index do request[HC][queue[HC][i]].stage = S_STARTED end;
+
+cover "packet behind a request"
+  queue_count[HC] = DEPTH & request[HC][queue[HC][1]].kind = CONFIG;
+
+cover "burst started across a front-end reset"
+  exists c: class_t do exists r: request_id do
+    front_reset[c] & request[c][r].stage = S_STARTED
+  end end;
+
+cover "read data discarded"
+  exists c: class_t do exists r: request_id do
+    request[c][r].stage = S_INFLIGHT & request[c][r].discard
+  end end;
+
+cover "error response after a clk_ddr reset"
+  exists c: class_t do exists r: request_id do
+    request[c][r].front = F_ERROR & request[c][r].kind = READ
+  end end;
+
+cover "every line of a buffer held"
+  exists c: class_t do exists b: buffer_t do
+    forall l: line_id do !buffer[c][b][l].free end
   end end;
 
 liveness "outstanding requests drain"
