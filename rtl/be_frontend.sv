@@ -217,7 +217,7 @@ module be_frontend #(
 
   assign request_done  = port_read || (port_valid && port_second);
   assign request_error = port_second ? write_error : port_error;
-  assign hand_next     = request_done && !request_error && !ddr_rst;
+  assign hand_next     = request_done && !request_error && !ddr_rst && !io_rst;
 
   clock_gate u_hand_gate (
     .clk         (clk_io),

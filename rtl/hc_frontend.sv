@@ -169,7 +169,7 @@ module hc_frontend (
 
   // A ddr reset in the last half of the port cycle also stops the handoff,
   // so a short reset pulse never lets a stale line reach the new queue
-  assign hand_next = port_valid && !port_error && !ddr_rst && (port_cmd != CMD_RESERVED);
+  assign hand_next = port_valid && !port_error && !ddr_rst && !cpu_rst && (port_cmd != CMD_RESERVED);
 
   clock_gate u_hand_gate (
     .clk         (clk_cpu),
@@ -278,7 +278,9 @@ module hc_frontend (
   logic [5:0] cfg_applied;
   logic       cfg_answered;
 
-  assign toggle_change = cfg_done_toggle != toggle_seen;
+  // A toggle change seen during a ddr reset is the register file's reset,
+  // not an applied packet, so it answers nothing.
+  assign toggle_change = (cfg_done_toggle != toggle_seen) && !ddr_rst;
   assign cfg_issue     = port_valid && !port_error && !ddr_rst && (port_cmd == CMD_CONFIG);
 
   always_ff @(posedge clk_cpu) begin
