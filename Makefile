@@ -60,7 +60,7 @@ $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.inputs
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Floorplan
-$(FLOW_DIR)/floorplan.inputs: $(SCRIPTS)/floorplan.tcl scripts/check_floorplan.tcl FORCE
+$(FLOW_DIR)/floorplan.inputs: $(SCRIPTS)/floorplan.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.inputs

@@ -55,8 +55,8 @@ set synth_area [expr {$synth_area / ($dbu * $dbu)}]
 # ------------------------------------------------------------------------------
 
 # The synthesized cells and macros fill 52% of the core, which is 1.2 times
-# wider than tall. Placement may add cells up to 68% of the core, the most at
-# which a block of this kind was seen to route.
+# wider than tall. Placement and repair may raise that to 68% at most, the
+# limit kept for routing.
 set core_width  [microns [expr {[lindex $core 2] - [lindex $core 0]}]]
 set core_height [microns [expr {[lindex $core 3] - [lindex $core 1]}]]
 set aspect      [expr {$core_width / $core_height}]

@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive threshold]} {
+    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+      error "register $name is a $master, which has no scan twin here"
+    }
     continue
   }
   if {![dict exists $domain_of $name]} {
@@ -69,8 +72,9 @@ foreach inst [$block getInsts] {
   [$twin findITerm SE] connect $scan_enable
   dict set scan_flops $name [dict get $domain_of $name]
 }
+# Four reset synchronizers of two asynchronous stages each
 if {[llength $kept] != 8} {
-  error "expected the 8 asynchronous synchronizer stages, found [llength $kept]"
+  error "found [llength $kept] asynchronous synchronizer stages, not 8"
 }
 global_connect
 puts "Replaced [dict size $scan_flops] flip-flops by scan flip-flops, kept [llength $kept]"
@@ -143,9 +147,13 @@ foreach clock $domains {
     # every stage, since SDFH has no Q.
     set previous [$block findNet "scan_in\[$chain_index\]"]
     foreach name $order {
-      set flop [$block findInst $name]
+      set flop   [$block findInst $name]
+      set output [$flop findITerm QN]
       [$flop findITerm SI] connect $previous
-      set previous [[$flop findITerm QN] getNet]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "${name}_scan_link"]
+      }
+      set previous [$output getNet]
     }
 
     # scan_out is gated by scan_en, so it stays low in functional operation.
