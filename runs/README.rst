@@ -53,10 +53,26 @@ uncertainty unless a row says otherwise.
      - n/a
      - 22,187
      - placed timing within 5% of the clk_ddr period; 68,888 instances at 56%
+   * - P2
+     - 9655688
+     - placement (make flow-ci), global-route estimate
+     - +52.4
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - 22,125
+     - routability mode off; 68,354 instances at 55.6%; all clocks met at the slow corner
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
+
+The pictures are written by the placement stage and scaled to 600 pixels
+wide by the picture script of the project (``klayout -zz -r`` with
+``IN``, ``OUT`` and ``WIDTH`` set). ``place_p2.png`` shows the units in colour
+and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
+
 
 * `Synthesis and queue depth <s1_s2_sizing.rst>`_

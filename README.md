@@ -12,7 +12,7 @@ a 544-bit L3 response bus through two register stages.
 The design is **not signed off**. The sign-off status of each target is given
 below, and every open item is listed in `signoff/pending`.
 
-![Placement of skylark_dmc, run P1](runs/place_p1.png)
+![Placement of skylark_dmc, run P2: HC front end green, HC queue yellow, BE front end cyan, BE queue magenta, command issue red, DFI datapath dark green, buffer logic dark magenta, L3 pass-through blue](runs/place_p2.png)
 
 ## Targets and results
 
