@@ -251,7 +251,7 @@ module be_agent
       be_agent_busy = presenting;
 
       // drive for the coming clk_io edge
-      if (presenting && hold == 0) begin
+      if (presenting && hold == 0 && !(beat == 1 && be_second_beat_held)) begin
         req_valid = 1'b1;
         if (beat == 0) begin
           req_write = current.command == COMMAND_WRITE;

@@ -153,15 +153,22 @@ package skylark_tb_pkg;
   bit     region_split = 0;
   longint hc_burst_cycles [$];
 
-  // BE write with its first beat taken
+  // BE write with its first beat taken, and its second beat held back
   bit     be_write_open = 0;
+  bit     be_second_beat_held = 0;
 
   // ----------------------------------------------------------------------------
   // Reporting
   // ----------------------------------------------------------------------------
 
+  // directed case under way, named in every failure it meets
+  string  directed_case = "";
+
   function automatic void fail(string message);
     failures++;
+    if (directed_case != "") begin
+      message = {directed_case, " ", message};
+    end
     if (failures <= 25) begin
       $display("BENCH FAIL cycle %0d: %s", cycle, message);
     end
@@ -509,9 +516,16 @@ package skylark_tb_pkg;
   endfunction
 
   // Outstanding requests of a port become abandoned when its domain is reset:
-  // no response is owed, and the DFI may still finish what was started.
+  // no response is owed, and the DFI may still finish what was started. A
+  // pattern loaded just after a REF waits for tRFC before its first ACT, so
+  // its window counts from the end of tRFC.
   function automatic void abandon_port(int port, longint reset_cycle);
-    int ids [$];
+    int     ids [$];
+    longint window_start;
+    window_start = reset_cycle;
+    if (refresh_cycles.size() > 0 && refresh_cycles[$] + (config_value[CFG_T_RFC] + 1) / 2 > window_start) begin
+      window_start = refresh_cycles[$] + (config_value[CFG_T_RFC] + 1) / 2;
+    end
     if (port == PORT_HC) begin
       ids = hc_outstanding;
       hc_outstanding.delete();
@@ -522,7 +536,7 @@ package skylark_tb_pkg;
     end
     foreach (ids[i]) begin
       requests[ids[i]].state = STATE_ABANDONED;
-      requests[ids[i]].stale_after = reset_cycle + STALE_WINDOW;
+      requests[ids[i]].stale_after = window_start + STALE_WINDOW;
       if (requests[ids[i]].command == COMMAND_CONFIG) begin
         config_answered();
       end
@@ -588,6 +602,7 @@ package skylark_tb_pkg;
     int         version;
     bit [511:0] data;
     bit         claimed;
+    string      review;
   } read_record_t;
 
   read_record_t read_log [bit [26:0]][$];
@@ -659,8 +674,10 @@ package skylark_tb_pkg;
         if (best < 0) begin
           unmatched++;
           if (unmatched <= 5) begin
+            directed_case = read_log[location][r].review;
             fail($sformatf("L3 read burst at cycle %0d to location %h with no read request owed a command (stale or repeated DFI command)",
                            command_cycle, location));
+            directed_case = "";
           end
         end
         else begin
@@ -676,6 +693,7 @@ package skylark_tb_pkg;
     record.version = version_of(location);
     record.data = data;
     record.claimed = 0;
+    record.review = directed_case;
     read_log[location].push_back(record);
   endfunction
 

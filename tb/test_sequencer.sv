@@ -341,6 +341,444 @@ module test_sequencer
   end
 
   // ----------------------------------------------------------------------------
+  // Directed cases from the protocol models
+  // ----------------------------------------------------------------------------
+
+  task automatic begin_case(string name);
+    directed_case = name;
+    note($sformatf("%s directed case begins", name));
+  endtask
+
+  task automatic end_case();
+    note($sformatf("%s directed case ends", directed_case));
+    directed_case = "";
+  endtask
+
+  function automatic void push_held(int port, int command, bit [26:0] location, int select, int hold);
+    stimulus_t stimulus;
+    stimulus = make_stimulus(command, location, select, port == PORT_HC ? hc_partial_mask_percent : be_partial_mask_percent);
+    stimulus.hold = hold;
+    if (port == PORT_HC) begin
+      hc_stimulus.push_back(stimulus);
+    end
+    else begin
+      be_stimulus.push_back(stimulus);
+    end
+  endfunction
+
+  task automatic wait_for_total(int port, longint total);
+    longint waited;
+    waited = 0;
+    while ((port == PORT_HC ? hc_accepted_total : be_accepted_total) < total) begin
+      tick();
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("%s port stopped at %0d accepted requests, %0d expected",
+                       port == PORT_HC ? "HC" : "BE", port == PORT_HC ? hc_accepted_total : be_accepted_total, total));
+        return;
+      end
+    end
+  endtask
+
+  // every request of the port from first on answered without error
+  function automatic void expect_answered(int port, int first, string what);
+    for (int id = first; id < requests.size(); id++) begin
+      if (requests[id].port == port && requests[id].state != STATE_DONE) begin
+        fail($sformatf("%s %s ended in state %0d, a normal response expected", what, describe(id), requests[id].state));
+      end
+    end
+  endfunction
+
+  // HC reads and writes cut by a cpu reset at every step from the handoff
+  // register to a response waiting for its slot. Lost lines would stop the
+  // port once fewer than 16 are left.
+  task automatic case_c1();
+    longint target;
+    int     first;
+    begin_case("C1");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int i = 0; i < 80; i++) begin
+      target = hc_accepted_total + 4;
+      for (int j = 0; j < 4; j++) begin
+        hc_push(j == 3 && i % 2 ? COMMAND_WRITE : COMMAND_READ, hc_region_location(), 2, 0);
+      end
+      wait_for_total(PORT_HC, target);
+      wait_cycles(i % 40);
+      assert_cpu_reset(i % 2);
+      wait_cycles(12);
+      hc_stimulus.delete();
+      release_cpu_reset();
+      wait_cycles(8);
+    end
+    first = requests.size();
+    for (int i = 0; i < 96; i++) begin
+      hc_push(i % 3 == 2 ? COMMAND_WRITE : COMMAND_READ, hc_region_location(), 2, 0);
+    end
+    wait_until_idle(8000);
+    expect_answered(PORT_HC, first, "after the cpu resets");
+    end_case();
+  endtask
+
+  // A cpu reset with one to three HC reads queued behind BE row hits, then a
+  // backlog of 32 reads
+  task automatic case_c2_hc();
+    longint target;
+    int     first;
+    begin_case("C2");
+    stop_traffic();
+    wait_until_idle(8000);
+    be_mode = TRAFFIC_ROW_HITS;
+    for (int queued = 1; queued <= 3; queued++) begin
+      target = hc_accepted_total + queued;
+      for (int j = 0; j < queued; j++) begin
+        hc_push(COMMAND_READ, hc_region_location(), 3, 0);
+      end
+      wait_for_total(PORT_HC, target);
+      wait_cycles(4);
+      assert_cpu_reset(0);
+      wait_cycles(20);
+      hc_stimulus.delete();
+      release_cpu_reset();
+      first = requests.size();
+      for (int j = 0; j < 32; j++) begin
+        hc_push(COMMAND_READ, hc_region_location(), 2, 0);
+      end
+      wait_until_hc_idle(4000);
+      expect_answered(PORT_HC, first, $sformatf("with %0d HC reads queued at the cpu reset,", queued));
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    end_case();
+  endtask
+
+  // P1 answered, cpu reset, P2 and a read in the first cycle after it
+  task automatic case_c4();
+    int first;
+    begin_case("C4");
+    stop_traffic();
+    wait_until_idle(8000);
+    be_mode = TRAFFIC_ROW_HITS;
+    for (int count = 0; count < 4; count++) begin
+      hc_push_config(CFG_BUDGET0, 20000);
+      wait_until_hc_idle(3000);
+      wait_for_count(count);
+      assert_cpu_reset(count % 2);
+      wait_cycles(20);
+      first = requests.size();
+      hc_push_config(CFG_BUDGET0, 470 + 4 * count);
+      hc_push(COMMAND_READ, hc_region_location(), 0, 0);
+      release_cpu_reset();
+      wait_until_hc_idle(3000);
+      for (int id = first; id < requests.size(); id++) begin
+        if (requests[id].port == PORT_HC && requests[id].command == COMMAND_READ && !requests[id].deadline_checked) begin
+          fail($sformatf("%s deadline not judged", describe(id)));
+        end
+      end
+      expect_answered(PORT_HC, first, "after P1 and a cpu reset,");
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_BUDGET0, CFG_DEFAULT[CFG_BUDGET0]);
+    end_case();
+  endtask
+
+  // A packet waiting behind writes meets a ddr reset. It must be answered
+  // with an error and leave budget0 at its default, which a lone read
+  // against BE row hits then shows through its deadline.
+  task automatic case_c3();
+    int first;
+    int packet;
+    begin_case("C3");
+    stop_traffic();
+    wait_until_idle(8000);
+    deadlines_enforced = 1;
+    be_mode = TRAFFIC_ROW_HITS;
+    for (int delay = 0; delay < 4; delay++) begin
+      first = requests.size();
+      for (int j = 0; j < 6; j++) begin
+        hc_push(COMMAND_WRITE, hc_region_location(), 3, 0);
+      end
+      hc_push_config(CFG_BUDGET0, 16000);
+      while (hc_last_accepted < first || requests[hc_last_accepted].command != COMMAND_CONFIG) begin
+        tick();
+        if (cycle > watchdog_cycles) begin
+          return;
+        end
+      end
+      packet = hc_last_accepted;
+      wait_cycles(delay);
+      if (requests[packet].state != STATE_OUTSTANDING) begin
+        fail($sformatf("packet %0d answered %0d cycles after acceptance with six writes ahead", packet, delay));
+      end
+      assert_ddr_reset(delay % 2);
+      wait_cycles(20);
+      hc_stimulus.delete();
+      release_ddr_reset();
+      wait_cycles(400);
+      if (requests[packet].state != STATE_ERROR) begin
+        fail($sformatf("packet %0d cut by the ddr reset ended in state %0d, an error response expected", packet, requests[packet].state));
+      end
+      first = requests.size();
+      hc_push(COMMAND_READ, hc_region_location(), 0, 0);
+      wait_until_hc_idle(3000);
+      if (hc_last_accepted >= first && !requests[hc_last_accepted].deadline_checked) begin
+        fail($sformatf("%s deadline not judged", describe(hc_last_accepted)));
+      end
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    end_case();
+  endtask
+
+  // BE reads outstanding at a ddr reset, then a write and a read of one
+  // line from the first cycle after release
+  task automatic case_c5();
+    bit [26:0] location;
+    int        first;
+    begin_case("C5");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int j = 0; j < 4; j++) begin
+        be_push(COMMAND_READ, be_region_location(), 0);
+      end
+      wait_for_total(PORT_BE, be_accepted_total + 1 + gap % 2);
+      wait_cycles(2 * gap);
+      assert_ddr_reset(gap % 2);
+      wait_cycles(20);
+      be_stimulus.delete();
+      location = be_region_location();
+      push_held(PORT_BE, COMMAND_WRITE, location, 0, gap);
+      push_held(PORT_BE, COMMAND_READ, location, 0, 0);
+      first = requests.size();
+      release_ddr_reset();
+      wait_until_idle(4000);
+      expect_answered(PORT_BE, first, "after a ddr reset with BE reads outstanding,");
+    end
+    end_case();
+  endtask
+
+  // BE write whose second beat comes after a ddr reset
+  task automatic case_c7();
+    bit [26:0] location;
+    int        first;
+    int        cut;
+    longint    waited;
+    begin_case("C7");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int k = 0; k < 3; k++) begin
+      location = be_region_location();
+      be_push(COMMAND_WRITE, location, 0);
+      wait_until_idle(2000);
+      first = requests.size();
+      be_second_beat_held = 1;
+      be_push(COMMAND_WRITE, location, 0);
+      waited = 0;
+      while (!be_write_open && waited < 2000) begin
+        tick();
+        waited++;
+      end
+      if (!be_write_open) begin
+        fail("first beat of the write not accepted");
+      end
+      wait_cycles(4 * k);
+      assert_ddr_reset(k % 2);
+      wait_cycles(20);
+      release_ddr_reset();
+      wait_cycles(8 + 40 * k);
+      be_second_beat_held = 0;
+      wait_until_idle(4000);
+      cut = -1;
+      for (int id = first; id < requests.size(); id++) begin
+        if (requests[id].port == PORT_BE && requests[id].command == COMMAND_WRITE) begin
+          cut = id;
+          break;
+        end
+      end
+      if (cut < 0) begin
+        fail("second beat of the cut write not accepted after the ddr reset");
+      end
+      else begin
+        if (requests[cut].state != STATE_ERROR) begin
+          fail($sformatf("%s cut by a ddr reset ended in state %0d, an error response expected", describe(cut), requests[cut].state));
+        end
+        if (requests[cut].applied) begin
+          fail($sformatf("%s cut by a ddr reset was written at cycle %0d", describe(cut), requests[cut].column_cycle));
+        end
+      end
+      first = requests.size();
+      be_push(COMMAND_READ, location, 0);
+      be_push(COMMAND_WRITE, location, 0);
+      be_push(COMMAND_READ, location, 0);
+      wait_until_idle(4000);
+      expect_answered(PORT_BE, first, "after the cut write,");
+      for (int id = first; id < requests.size(); id++) begin
+        if (requests[id].port == PORT_BE && requests[id].command == COMMAND_WRITE && !requests[id].applied) begin
+          fail($sformatf("%s never written", describe(id)));
+        end
+      end
+    end
+    end_case();
+  endtask
+
+  // Every reorder line used again, one read at a time and then in a stream
+  // with slow responses. Each line holds other data than its last reader's.
+  task automatic case_c6();
+    int first;
+    begin_case("C6");
+    first = requests.size();
+    for (int i = 0; i < 72; i++) begin
+      be_push(COMMAND_READ, be_region_location(), 0);
+      wait_until_idle(2000);
+    end
+    be_response_ready_percent = 40;
+    for (int i = 0; i < 160; i++) begin
+      be_push(COMMAND_READ, be_region_location(), 0);
+    end
+    wait_until_idle(8000);
+    be_response_ready_percent = 100;
+    expect_answered(PORT_BE, first, "reorder line reuse,");
+    end_case();
+  endtask
+
+  // A BE row left open in the bank of an HC read, first on an idle bank and
+  // then with the HC read arriving as BE activates the bank
+  task automatic case_c11();
+    int bank_group;
+    int bank;
+    begin_case("C11");
+    for (int gap = 0; gap < 8; gap++) begin
+      bank_group = gap % 4;
+      bank = gap / 2;
+      be_push(COMMAND_READ, make_location(bank_group, bank, 32768 + random_range(0, 4095), random_range(0, 127)), 0);
+      wait_until_idle(2000);
+      hc_push(COMMAND_READ, make_location(bank_group, bank, random_range(16, 4095), random_range(0, 127)), 0, 0);
+      wait_until_idle(2000);
+      be_push(COMMAND_READ, make_location(bank_group, bank, 32768 + random_range(0, 4095), random_range(0, 127)), 0);
+      push_held(PORT_HC, COMMAND_READ, make_location(bank_group, bank, random_range(16, 4095), random_range(0, 127)), 0, gap);
+      wait_until_idle(2000);
+      be_push(COMMAND_WRITE, make_location(bank_group, bank, 32768 + random_range(0, 4095), random_range(0, 127)), 0);
+      push_held(PORT_HC, COMMAND_WRITE, make_location(bank_group, bank, random_range(16, 4095), random_range(0, 127)), 0, gap);
+      wait_until_idle(2000);
+    end
+    end_case();
+  endtask
+
+  // Two BE requests to one bank, the second handed off 0 to 7 clk_io cycles
+  // after the first, so that it meets the activate or precharge of the first
+  task automatic case_c8();
+    int        bank_group;
+    int        bank;
+    int        row;
+    bit [26:0] location;
+    begin_case("C8");
+    bank_group = random_range(0, 3);
+    bank = random_range(0, 3);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int gap = 0; gap < 8; gap++) begin
+        for (int other_row = 0; other_row < 2; other_row++) begin
+          if (pass == 1) begin
+            bank_group = random_range(0, 3);
+            bank = random_range(0, 3);
+          end
+          row = 32768 + random_range(0, 4094);
+          location = make_location(bank_group, bank, row, random_range(0, 127));
+          be_push(COMMAND_READ, location, 0);
+          location = make_location(bank_group, bank, row + other_row, random_range(0, 127));
+          push_held(PORT_BE, other_row ? COMMAND_WRITE : COMMAND_READ, location, 0, gap);
+          push_held(PORT_BE, COMMAND_READ, location, 0, gap % 3);
+          wait_until_idle(2000);
+        end
+      end
+    end
+    end_case();
+  endtask
+
+  // A BE row opened before the drain, with row hits to it arriving until
+  // after the drain has begun, so that they wait through the precharge-all
+  // and the refresh
+  task automatic case_c9();
+    int        bank_group;
+    int        bank;
+    int        row;
+    longint    due;
+    begin_case("C9");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int i = 0; i < 6; i++) begin
+      bank_group = random_range(0, 3);
+      bank = random_range(0, 3);
+      row = 32768 + random_range(0, 4095);
+      while (refresh_next_due == FOREVER || refresh_next_due < cycle + 60) begin
+        tick();
+      end
+      due = refresh_next_due;
+      while (cycle < due - 90 + 8 * i) begin
+        tick();
+      end
+      for (int j = 0; j < 15; j++) begin
+        push_held(PORT_BE, j % 3 == 1 ? COMMAND_WRITE : COMMAND_READ, make_location(bank_group, bank, row, j / 3), 0, 0);
+      end
+      wait_until_idle(4000);
+    end
+    end_case();
+  endtask
+
+  // An io reset with one to three BE reads queued behind an HC stream, then
+  // 32 reads back to back
+  task automatic case_c2_be();
+    longint target;
+    int     first;
+    begin_case("C2");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int queued = 1; queued <= 3; queued++) begin
+      hc_mode = TRAFFIC_STREAM;
+      wait_cycles(100);
+      target = be_accepted_total + queued;
+      for (int j = 0; j < queued; j++) begin
+        be_push(COMMAND_READ, be_region_location(), 0);
+      end
+      wait_for_total(PORT_BE, target);
+      wait_cycles(2);
+      assert_io_reset(queued % 2);
+      wait_cycles(40);
+      be_stimulus.delete();
+      hc_mode = TRAFFIC_NONE;
+      release_io_reset();
+      first = requests.size();
+      for (int j = 0; j < 32; j++) begin
+        be_push(COMMAND_READ, be_region_location(), 0);
+      end
+      wait_until_idle(6000);
+      expect_answered(PORT_BE, first, $sformatf("with %0d BE reads queued at the io reset,", queued));
+    end
+    end_case();
+  endtask
+
+  // HC read of bank group 1, write to line X in bank group 0, read of X and
+  // two more reads, so that a credit pattern could pair four reads past the
+  // write
+  task automatic case_c10();
+    bit [26:0] location;
+    begin_case("C10");
+    be_mode = TRAFFIC_ROW_HITS;
+    wait_cycles(300);
+    for (int i = 0; i < 8; i++) begin
+      location = make_location(0, random_range(0, 3), random_range(16, 4095), random_range(0, 127));
+      hc_push(COMMAND_READ, make_location(1, random_range(0, 3), random_range(16, 4095), random_range(0, 127)), 3, 0);
+      hc_push(COMMAND_WRITE, location, 3, 0);
+      hc_push(COMMAND_READ, location, 3, 0);
+      hc_push(COMMAND_READ, make_location(2, random_range(0, 3), random_range(16, 4095), random_range(0, 127)), 3, 0);
+      hc_push(COMMAND_READ, make_location(3, random_range(0, 3), random_range(16, 4095), random_range(0, 127)), 3, 0);
+      wait_until_hc_idle(3000);
+    end
+    end_case();
+  endtask
+
+  // ----------------------------------------------------------------------------
   // Workload: HC backlog against BE row hits
   // ----------------------------------------------------------------------------
 
@@ -391,7 +829,7 @@ module test_sequencer
     int     previous_id;
     int     command;
     string  direction;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 40000;
     minimum_requests = 10;
     power_on(0);
     wait_for_init();
@@ -441,6 +879,8 @@ module test_sequencer
     wait_until_idle(2000);
     be_push(COMMAND_READ, be_region_location(), 0);
     wait_until_idle(2000);
+    case_c6();
+    case_c11();
     drain();
   endtask
 
@@ -456,6 +896,7 @@ module test_sequencer
     region_split = 1;
     deadlines_enforced = 1;
     deadline_review = "O2";
+    case_c10();
     hc_mode = TRAFFIC_ALTERNATE;
     hc_budget_select = 3;
     be_mode = TRAFFIC_ROW_HITS;
@@ -610,7 +1051,7 @@ module test_sequencer
     longint reads_before;
     longint refreshes;
     int     previous_id;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     minimum_requests = 800;
     power_on(0);
     wait_for_init();
@@ -688,6 +1129,9 @@ module test_sequencer
       release_ddr_reset();
     end
     wait_cycles(1000);
+    case_c3();
+    case_c5();
+    case_c7();
     drain();
   endtask
 
@@ -697,7 +1141,7 @@ module test_sequencer
 
   task automatic run_cpu_reset();
     int previous_id;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     minimum_requests = 400;
     power_on(0);
     wait_for_init();
@@ -732,6 +1176,9 @@ module test_sequencer
       hc_mode = TRAFFIC_STREAM;
     end
     wait_cycles(800);
+    case_c1();
+    case_c2_hc();
+    case_c4();
     drain();
   endtask
 
@@ -743,7 +1190,7 @@ module test_sequencer
     int     previous_id;
     longint accepted;
     longint still;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 50000;
     minimum_requests = 600;
     power_on(0);
     wait_for_init();
@@ -782,6 +1229,7 @@ module test_sequencer
       be_mode = TRAFFIC_ROW_HITS;
     end
     wait_cycles(600);
+    case_c2_be();
 
     // every reorder line free again: with responses held, the port stops at
     // exactly 64 outstanding reads
@@ -907,7 +1355,7 @@ module test_sequencer
     int        first;
     longint    due;
     bit [26:0] location;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     minimum_requests = 1000;
     power_on(0);
     wait_for_init();
@@ -957,6 +1405,7 @@ module test_sequencer
       end
     end
 
+    case_c9();
     refresh_after_short_interval();
 
     // saturated HC with feasible budgets
@@ -1056,6 +1505,7 @@ module test_sequencer
     wait_for_init();
     deadlines_enforced = 1;
     deadline_review = "O3 R5-3";
+    case_c8();
     hc_mode = TRAFFIC_RANDOM;
     hc_budget_random = 1;
     hc_reserved_percent = 3;
