@@ -219,7 +219,94 @@ run or script that covers it. Runs are named by their plusarg, for example
      - All runs, because the DDR4 model checks each timing in tCK.
        ``+test=random`` mixes the phase pairs.
 
-2 Figures found consistent
+2 Protocol model counterexamples
+--------------------------------
+
+The protocol models (specification, section 16) failed on each case below
+before the rule in the third column was adopted. Each case is a directed case
+in the testbench run named in the last column.
+
+.. list-table:: Model counterexamples
+   :header-rows: 1
+   :widths: 7 37 32 24
+
+   * - Id
+     - Failing case
+     - Fix in the design
+     - Covered by
+   * - C1
+     - cpu reset while an HC read waits in the handoff register, or after its
+       data arrived but before its response. Its line is never freed.
+     - A cpu or io reset orphans every held line of its class, and each
+       returns when dropped or when its done bit is set.
+     - ``+test=cpu_reset``, 40 resets, then 64 free lines in each HC buffer
+   * - C2
+     - io reset with one to three BE reads queued. The front end's count of
+       handed-off requests restarts at zero while ``be_q_freed`` keeps
+       counting, so ready stays low or the queue overflows.
+     - The count is not reset by the front end's own reset. Dropped entries
+       count in ``be_q_freed`` and ``hc_q_freed``. Open: a request taken at
+       the second edge of the reset is counted but never handed off, so each
+       such reset loses one queue entry until a clk_ddr reset.
+     - ``+test=io_reset``, then 32 reads back to back (the same for cpu
+       reset and HC)
+   * - C3
+     - Packet waiting when a clk_ddr reset clears the completion toggle. The
+       front end sees the change before the reset and answers the packet as
+       applied.
+     - A toggle change must count only while the clk_ddr reset is low, read
+       from the clk_ddr register. The RTL does not yet apply this condition,
+       so the case is open.
+     - ``+test=ddr_reset``, response with ``hc_rsp_error`` = 1 and
+       ``budget0`` back at its reset value
+   * - C4
+     - Packet applied, cpu reset, second packet. A toggle copy reset with
+       clk_cpu answers the second packet at once.
+     - The toggle copy has no reset, and a packet waits for the next change
+       after its acceptance.
+     - ``+test=cpu_reset``, ready low until the packet takes effect and the
+       next deadline uses the new budget
+   * - C5
+     - BE read outstanding, clk_ddr reset, a write and a read to one line
+       right after release. The old error response frees the new read's line.
+     - Error responses free no line.
+     - ``+test=ddr_reset``, gap after release swept
+   * - C6
+     - BE read answered, the next read takes the same reorder line and is
+       answered at once with the old data.
+     - A line's done bit is clear whenever the line is taken.
+     - ``+test=random``, data checked
+   * - C7
+     - First beat of a BE write taken, clk_ddr reset, second beat after
+       release handed off on a line that the reset freed.
+     - The second beat is taken and answered with an error, writing nothing.
+     - ``+test=ddr_reset``, old data read back
+   * - C8
+     - BE read enqueued in the cycle in which its bank is activated or
+       precharged keeps a stale row-hit flag.
+     - The new entry's flag follows the command of its capture cycle, and a
+       BE column command needs an open bank in the table.
+     - ``+test=random``, gap of 0 to 7 clk_io cycles swept, DDR4 timing
+       checker
+   * - C9
+     - BE row hits pending when a refresh falls due. The PREA closes the row
+       and a burst goes to a closed bank.
+     - Every ACT, PRE, PREA and auto-precharge updates the row-hit flags.
+     - ``+test=refresh_slack``, DDR4 timing checker
+   * - C10
+     - HC read, HC write to line X, HC read of X, credit pattern due. The two
+       reads pair and pass the write.
+     - A pattern skips an entry with an older waiting entry to the same line.
+     - ``+test=alternate``, BE saturated, data checked
+   * - C11
+     - BE leaves a row open in the bank of an HC read to another row, also
+       when the read arrives as BE activates that bank. The HC ACT goes to
+       an open bank.
+     - A pattern precharges rows that BE left open before any ACT, and no
+       BE ACT is issued while a pattern is activating.
+     - ``+test=workload``, DDR4 timing checker
+
+3 Figures found consistent
 --------------------------
 
 The first review also recomputed the macro area, core size, cell estimate, pin

@@ -680,7 +680,11 @@ resource, or states that the order is free.
      - Issued to the DRAM and answered in arrival order. A read returns the
        line with all earlier HC writes to it applied, byte by byte as masked.
        Two requests to one line do not share a pattern, since they share a
-       bank group.
+       bank group. Two reads of one line are also served in arrival order.
+   * - Two addresses of one class that decode to one location
+     - Ordered as two requests to one line, because the queues compare the
+       decoded bank group, bank, row and column. This can happen only after a
+       map change.
    * - Two BE requests to one line
      - Issued to the DRAM in arrival order, answered in request order, with
        the same result as for HC.
@@ -722,10 +726,11 @@ resource, or states that the order is free.
      - In order. Earlier requests complete with the old values and later ones
        are accepted only after the packet takes effect.
    * - Configuration packet and BE requests
-     - The BE port is not held. A BE request decoded before the packet takes
-       effect keeps its decode, and BE commands issued after it use the new
-       timings. Changes of the map or the DRAM timings are meant for
-       initialization, with no request outstanding on either port.
+     - The order is free and the BE port is not held. A BE request accepted
+       while a packet is waiting may be decoded with either the old or the
+       new map, and keeps that decode. BE commands issued after the packet
+       takes effect use the new timings. The map and the DRAM timings must
+       therefore be changed only while no BE request is outstanding.
    * - Two configuration packets
      - Applied in order. The second is accepted only after the first has taken
        effect.
@@ -779,7 +784,9 @@ The table gives what each interface sees when one domain is reset alone.
    * - clk_cpu
      - Ready and response valid low. Unstarted HC requests and packets are
        dropped. A started pattern completes on the DFI and its read data is
-       discarded. No response is launched after edge 1.
+       discarded. No response is launched after edge 1. A packet that was
+       not answered may or may not have taken effect, so software must
+       write it again.
      - Not affected.
      - Started HC patterns complete. Refresh continues.
      - Configuration registers keep their values. The L3 bus keeps passing
@@ -788,7 +795,9 @@ The table gives what each interface sees when one domain is reset alone.
      - Not affected.
      - Ready and response valid low. Unstarted BE requests are dropped, with a
        write cut between its beats. An issued BE burst completes and its read
-       data is discarded. No response beat is shown after edge 2.
+       data is discarded. No response beat is shown after edge 2. The next
+       beat taken after the reset is a first beat, so a requester that is not
+       reset with clk_io must restart a write that the reset cut.
      - Issued BE bursts complete. Rows BE left open are closed later as
        usual.
      - Not affected.

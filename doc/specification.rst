@@ -205,12 +205,25 @@ computed at enqueue. The head is the oldest entry not yet started.
 
 A pattern always includes the head. From the waiting entries among the eight
 oldest in the queue it adds, for each bank group not yet in the pattern, the
-oldest entry of the head's direction, up to four bursts. An entry that has an
+oldest entry of the head's direction, up to four bursts. Started entries
+that have not yet left the queue count among the eight. An entry that has an
 older unissued entry to the same line is skipped. An HC request has started
 when its pattern is loaded into the pattern engine, in the cycle after the
 slack monitor starts the pattern.
 
-The pattern first precharges any row that BE left open in its banks. It then
+Two entries are to one line when their decoded bank group, bank, row and
+column are equal, so two addresses that meet on one location after a map
+change are ordered as well. The check covers reads as well as writes, and two
+reads of one line are served in arrival order too. The same-line vector is
+masked by the entries still waiting each time it is used, so the bit of an
+entry that has started, even in the cycle of the new entry's enqueue, no
+longer holds anything back. An entry leaves the queue once it has started and
+every older entry has left. Each departure, dropped entries included, counts
+in ``hc_q_freed``, which the front end compares with its own count of
+requests handed off.
+
+The pattern first precharges any row that BE left open in its banks, and no
+pattern ACT goes to a bank that the open-row table shows open. It then
 issues its ACTs in bank-group order and its RDA or WRA in the order of the
 ACTs, each command as soon as its own timing constraints allow. A bank timer
 that holds one ACT also holds the ACTs after it. With the reset timings and
@@ -218,6 +231,11 @@ free banks, a full pattern issues its ACTs on p0 in cycles t, t+2, t+4 and t+6
 and its column commands on p1 in cycles t+11, t+13, t+15 and t+17. The next
 pattern can start once the current one has issued all its ACTs. Responses
 return to the port in request order.
+
+An HC ACT enters its row in the open-row table and marks the bank as owed an
+HC column command. cmd_issue issues no BE command to an owed bank, and the
+HC column command clears the mark while its auto-precharge closes the bank,
+so BE never uses a row that HC opened.
 
 The address map places the bank group in line-address bits 1:0 and the bank in
 bits 3:2 by default, so a sequential HC stream touches all 16 banks before it
@@ -227,9 +245,18 @@ uses one again.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The BE queue holds ``BE_QUEUE_DEPTH`` entries with their age. Each entry's
-row-hit flag follows the open-row table in cmd_issue. The scheduler issues the
+row-hit flag follows the open-row table in cmd_issue. A new entry takes its
+flag from the table as the table stands when the entry is captured. Each ACT,
+PRE, PREA and auto-precharge then updates the flags of every entry of its
+bank, the new entry included, in the cycle after it issues. A flag can
+therefore lag the table by one cycle, so cmd_issue issues a BE column command
+only to a bank that the table shows open. A stale flag costs a cycle and never
+reaches a closed bank or another row, because an ACT comes at least tRP after
+the precharge that cleared the flags of its bank. The scheduler issues the
 oldest row hit first, and otherwise the oldest miss (PRE if a row is open, ACT,
-then RD or WR). It never passes an older BE request to the same line. Rows stay
+then RD or WR). It never passes an older BE request to the same line, because
+two requests to one line share bank and row and are therefore both hits or
+both misses, so be_queue keeps no same-line vector. Rows stay
 open after a BE access. A BE request has started when its column command has
 been issued, and it then leaves the queue. BE has no latency or bandwidth
 guarantee.
@@ -310,9 +337,12 @@ the queue sets its deadline to the stamp plus the budget that
 ``hc_req_budget`` selects (``budget0`` to ``budget3``). When a request is
 enqueued, every older entry whose effective deadline is later than the new
 deadline minus ``hc_step`` times its distance is lowered to that value. The
-distance is the number of entries between the two plus one. The head
+distance is the number of entries taken between the two plus one, counting
+started entries and configuration packets. It is never smaller than the count
+of waiting entries alone, so the lowering errs on the early side. The head
 therefore carries the tightest deadline of the backlog. Deadlines are compared
-in 16-bit wrap-around arithmetic.
+as signed 16-bit differences, so the head is urgent when its deadline less
+``now`` is at most W.
 
 An HC request is served when its RDA or WRA is on the DFI. It must be served
 no later than the cycle in which ``now`` equals its deadline.
@@ -716,6 +746,28 @@ are instantiated behind wrapper modules, and their behavioural models are
 written for the project. Their pins are on M4 along the west edge, and they
 obstruct M1 to M4.
 
+Each buffer has a free list of 64 lines in buffers. A front end is offered
+free lines and takes one when it hands its request to the queue. The DFI
+side sets the line's done bit when the write data has been read out or the
+read data written. The front end frees the line when it gives the response,
+for writes as for reads. An HC line is freed with its response, a BE write
+line when its acknowledge is presented and a reorder-buffer line when the
+second beat of its response is presented. A free line has its done bit clear,
+so the bit is clear whenever the line is taken again, and a freed line is
+offered again no earlier than two cycles later. Error responses free no line,
+because the clk_ddr reset that causes them has already emptied every free
+list.
+
+A clk_cpu or clk_io reset marks every line that its class holds as orphaned.
+A dropped entry's line is freed as the entry leaves the queue, and any other
+orphaned line as soon as its done bit is set. The lines of started commands
+therefore return when their bursts complete, their read data being
+discarded, and no line stays held by a request that no longer exists.
+
+Read data of both classes pass through one in-order queue of 32 entries in
+dfi_datapath, which holds every read in flight. Each entry names the class and
+the line, and marks data to be discarded after a reset.
+
 10 Floorplan
 ------------
 
@@ -1107,3 +1159,86 @@ The table lists the targets and what measures each.
    * - Signals on M8 or M9
      - none
      - own script
+
+16 Protocol models
+------------------
+
+The ordering, ownership and reset rules of the two request classes were
+model-checked with rumur before the RTL was written, and a transaction-level
+reference model gives the outcome at the ports. ``make model`` runs all three
+outside CI. The table lists what each model covers.
+
+.. list-table:: Models
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Model
+     - Contents
+   * - messages
+     - Messages between each front end, its queue, the buffers and the DFI,
+       in every order that the three clock domains allow, with a reset of
+       each domain at any point
+   * - pipeline
+     - hc_queue, pattern_engine, be_queue with its scheduler, the open-row
+       table and the reorder buffer, stepped one clk_ddr cycle at a time
+   * - reference
+     - Port-level outcome of each request, used by the testbench as its
+       scoreboard
+
+Both Murphi models check ownership (a line has at most one owner and is taken
+only when free), data (no column command passes an older request of its class
+to the same line, and each response reads its own line), order (responses
+leave each port in request order, with errors exactly where the reset rules
+place them) and deadlock. A message that the receiving state does not expect
+is an error. The sizes are the smallest at which requests of one class meet on
+a line, a pattern can pass an older request and a reset meets started and
+unstarted work. The table gives them with the results.
+
+.. list-table:: Model sizes and results
+   :header-rows: 1
+   :widths: 14 50 16 10 10
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - messages
+     - 3 live requests a class, queue depth 2, 2 lines a buffer, 2 line
+       locations, response order of 2, one port a run
+     - 765,020
+     - 44 s
+     - no error
+   * - pipeline
+     - HC queue and window of 3, BE queue of 3, 2 bank groups of one bank,
+       2 rows, 2 lines a buffer, read latency 2, 3 requests a port
+     - 1,789,165
+     - 128 s
+     - no error
+   * - reference
+     - self-test
+     - 74 checks
+     - < 1 s
+     - 74 passed
+
+Each model leaves out the parts below, which the testbench covers instead.
+
+* messages checks the two ports in separate runs, since they share only the
+  read-data queue and the clk_ddr reset. It has no clock timing, bank groups,
+  byte masks or address map, a pattern holds at most two bursts, and a BE read
+  response is one transfer.
+* pipeline starts idle and takes 3 requests a port, so it does not cover a
+  queue refilled over a long run. Its window equals its queue, so the boundary
+  of the eight-entry window is left to the reference model. tRCD and tRP are 2
+  cycles, a refresh acts as a precharge, the slack monitor is a free input,
+  the guard window acts only with a due HC pattern, BE responses are never
+  held, and configuration packets, resets and the handoff are left out.
+* The reference model has no cycle timing.
+
+The rules that the models forced are stated where they belong: the same-line
+check, pattern precharge and HC activates in section 4.1, row-hit flags in
+section 4.2, deadline lowering in section 5.1, buffer lines and the read-data
+queue in section 9, and the port-level outcomes of resets and configuration
+packets in the interface specification, sections 7 to 9. Each counterexample
+that a model found is a directed testbench case, listed in the design review,
+section 2.
