@@ -245,18 +245,18 @@ in the testbench run named in the last column.
        handed-off requests restarts at zero while ``be_q_freed`` keeps
        counting, so ready stays low or the queue overflows.
      - The count is not reset by the front end's own reset. Dropped entries
-       count in ``be_q_freed`` and ``hc_q_freed``. Open: a request taken at
-       the second edge of the reset is counted but never handed off, so each
-       such reset loses one queue entry until a clk_ddr reset.
+       count in ``be_q_freed`` and ``hc_q_freed``. A request taken at the
+       second edge of the reset is neither counted nor handed off, since the
+       handoff needs the port's own reset low.
      - ``+test=io_reset``, then 32 reads back to back (the same for cpu
        reset and HC)
    * - C3
      - Packet waiting when a clk_ddr reset clears the completion toggle. The
        front end sees the change before the reset and answers the packet as
        applied.
-     - A toggle change must count only while the clk_ddr reset is low, read
-       from the clk_ddr register. The RTL does not yet apply this condition,
-       so the case is open.
+     - A toggle change counts only while the clk_ddr reset, read from the
+       clk_ddr hold register, is low, so the register file's reset answers
+       no packet.
      - ``+test=ddr_reset``, response with ``hc_rsp_error`` = 1 and
        ``budget0`` back at its reset value
    * - C4
