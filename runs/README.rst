@@ -76,3 +76,4 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 
 
 * `Synthesis and queue depth <s1_s2_sizing.rst>`_
+* `Placement, P1 and P2 <p1_p2_placement.rst>`_
