@@ -17,23 +17,33 @@ below, and every open item is listed in `signoff/pending`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure and the run that made it (runs are described in
-`runs/README.rst`).
+measured figure and the run that made it (the runs are described in the run
+record, section 1).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | placed WNS -12.8 ps, TNS -0.062 ns (slow corner) | P1 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | placed WNS 0 ps | P1 |
-| Placed instances | about 50,000 | 68,888 | P1 |
+| Clock, clk_ddr | 800 MHz | placed WNS +52.4 ps, ideal clocks, slow corner | P2 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | placed WNS +430 / +344 ps | P2 |
+| Placed instances | about 50,000 | 68,354 | P2 |
 | BE queue depth | 16 to 48 | 16 | S2 |
-| Utilization, start | 52% | 52.0% at floorplan, 56% after placement | S2, P1 |
-| Aspect ratio | 1.2:1 | 1.200 (core 218.754 x 182.250 um) | S2 |
+| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | P2 |
+| Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | P2 |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | P2 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | not measured yet | |
-| SLVT share | at most 28% | not measured yet | |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off function checks |
+| Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
+| Insertion delay, skew | 350 / 420 ps, 80 ps | not met: see below | CTS estimate |
+| SLVT share | at most 28% | 0% after placement | P2 |
 | Static IR drop | 2% per rail | not measured yet | |
 | Sign-off, both modes, both corners | SIGNOFF PASS | not run yet | |
+
+The clock tree has been built and routed globally in trial runs, but no
+routed database has reached sign-off yet. On the first tree, with parasitics
+estimated from placement at the slow corner, insertion delay was 479 ps on
+clk_ddr and 596 ps and 515 ps on clk_cpu and clk_io, and skew between
+clk_cpu and clk_ddr was 181 ps. These are estimates and misses, and stand in
+the pending list.
 
 ## Using the repository
 
