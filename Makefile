@@ -112,7 +112,7 @@ clean-flow:
 # Back end, own checks and protocol models
 # ------------------------------------------------------------------------------
 
--include flow/backend.mk
+include flow/backend.mk
 include scripts/checks.mk
 -include model/model.mk
 
