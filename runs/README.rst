@@ -63,6 +63,16 @@ uncertainty unless a row says otherwise.
      - n/a
      - 22,125
      - routability mode off; 68,354 instances at 55.6%; all clocks met at the slow corner
+   * - C1
+     - b0e34de+
+     - clock tree, hold repair, global route; detailed route not finished
+     - 0
+     - 0
+     - 0
+     - 0
+     - 27,390
+     - n/a
+     - trees unbalanced across clocks: 181 ps cross-clock skew, 11,586 hold buffers
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -77,3 +87,4 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 
 * `Synthesis and queue depth <s1_s2_sizing.rst>`_
 * `Placement, P1 and P2 <p1_p2_placement.rst>`_
+* `Clock tree and global route, trial run C1 <c1_clock_tree_route.rst>`_
