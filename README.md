@@ -45,6 +45,20 @@ clk_ddr and 596 ps and 515 ps on clk_cpu and clk_io, and skew between
 clk_cpu and clk_ddr was 181 ps. These are estimates and misses, and stand in
 the pending list.
 
+## Status
+
+Closed: the specification and its review, the protocol models, the full RTL
+at BE_QUEUE_DEPTH 16, the testbench with its figures, mutants and coverage,
+both modes' constraints, and the flow through placement with timing met at
+the slow corner on ideal clocks (run P2, commit 9655688). CI runs all of
+these and the early sign-off check on the placed database; a run on a clean
+clone took 42 minutes on eight threads, over the 20-minute aim.
+
+Open: the clock trees miss insertion delay and skew (run C1), the trial
+route has not converged, and no routed database has been through the whole
+sign-off, so timing with parasitics, power, IR drop, DRC, LVS, gate-level
+simulation and equivalence are not measured. RTL is not frozen.
+
 ## Using the repository
 
 The project needs these tools on the path: `signoff` (the sign-off command,
