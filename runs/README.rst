@@ -72,7 +72,7 @@ uncertainty unless a row says otherwise.
      - 0
      - 27,390
      - n/a
-     - trees unbalanced across clocks: 181 ps cross-clock skew, 11,586 hold buffers
+     - insertion over the limit on both estimates; 11,586 hold buffers at the input ports
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
