@@ -117,9 +117,11 @@ global route).
 4 Fix that follows
 ------------------
 
-Give the input ports a minimum delay that the neighbouring blocks'
-registers guarantee, which removes most hold buffers, and measure the tree
-on extracted parasitics before changing it. Route from the global-route
+The minimum input delay of 0 is the specification's bound (the sign-off
+limits allow no larger value), so the port hold margin has to come from the
+layout: port registers on an early branch of their clock, and hold repair
+with delay cells rather than chains of buffers. Measure the tree on
+extracted parasitics before changing it. Route from the global-route
 database of the second trial, whose tree matched clk_cpu to clk_ddr within
 56 ps on the M5 estimate. Not done in this run.
 
