@@ -42,7 +42,10 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_mode]
 }
 
+# The platform bars every xp67 cell, the HB delay cells among them. Hold
+# repair takes them back, since one HB4 does the work of four buffers.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 estimate_parasitics -placement
 
 puts "Hold in $mode mode before repair"

@@ -27,7 +27,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 # Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry the
 # power grid alone.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# M2 carries the rails and most pin access. Less global routing there leaves
+# the detailed router room around the pins.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
 
 pin_access
 set routed [catch {
