@@ -136,7 +136,8 @@ test-early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb \
 	  --out build/signoff/early -j $(NUM_CORES)
 
-# The whole sign-off from a clean checkout, with the project's own checks.
-signoff: finish
+# The whole sign-off from a clean checkout, with the hand-off views and the
+# project's own checks.
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	$(MAKE) checks
