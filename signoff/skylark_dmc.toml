@@ -47,6 +47,30 @@ stage  = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
 
 # ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_act_n_p1"]
+reason = "activates are issued on phase p0 only, and p1 carries column commands"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address_p0[16]"]
+reason = "RAS_n is low for every p0 command, and an activate's A16 is a row bit that the 8 Gb x8 device does not have"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address_p1[15]", "dfi_address_p1[13]", "dfi_address_p1[11]"]
+reason = "CAS_n is low for both column commands, and A13 and A11 carry no column bit of the x8 device"
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address_p1[2]", "dfi_address_p1[1]", "dfi_address_p1[0]"]
+reason = "every BL8 burst starts on a 64-byte line, so column bits C2 to C0 are zero"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 

@@ -234,6 +234,7 @@ module ddr4_device
     dfi_activates++;
     if (log_activates) begin
       activate_log.push_back(cycle);
+      activate_bank_log.push_back(bank);
     end
   endtask
 

@@ -147,6 +147,7 @@ package skylark_tb_pkg;
   longint refresh_next_due = FOREVER;
   bit     log_activates = 0;
   longint activate_log [$];
+  int     activate_bank_log [$];
   longint refresh_cycles [$];
 
   // HC and BE bursts told apart by row in throughput runs

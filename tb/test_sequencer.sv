@@ -758,6 +758,75 @@ module test_sequencer
     end_case();
   endtask
 
+  // A BE write to a closed row waits behind writes that hit the open row of
+  // its bank. They come closer together than write recovery, so no precharge
+  // can serve it, and no acknowledge behind it can be presented. The port
+  // must then stop once each write line holds one of these writes, and an io
+  // reset at that point finds all lines but one held by writes already on
+  // the DFI.
+  localparam int WRITE_LINES = 64;
+
+  task automatic held_write_lines(bit reset_after);
+    int        bank_group;
+    int        bank;
+    int        row;
+    int        held;
+    int        count;
+    int        most;
+    longint    waited;
+    stop_traffic();
+    be_beat_gap_percent = 0;
+    wait_until_idle(8000);
+    while (refresh_next_due == FOREVER || refresh_next_due < cycle + 1200) begin
+      tick();
+    end
+
+    // open row, the write that misses it, then hits
+    bank_group = random_range(0, 3);
+    bank = random_range(0, 3);
+    row = 32768 + random_range(0, 4094);
+    for (int column = 0; column < 4; column++) begin
+      be_push(COMMAND_WRITE, make_location(bank_group, bank, row, column), 0);
+    end
+    held = requests.size() + 4;
+    be_push(COMMAND_WRITE, make_location(bank_group, bank, row + 1, 0), 0);
+    for (int column = 4; column < WRITE_LINES + 12; column++) begin
+      be_push(COMMAND_WRITE, make_location(bank_group, bank, row, column), 0);
+    end
+
+    // most writes outstanding from the held one on, before it is answered
+    most = 0;
+    waited = 0;
+    while (waited < 3000 && (requests.size() <= held || requests[held].state == STATE_OUTSTANDING)) begin
+      tick();
+      waited++;
+      count = 0;
+      foreach (be_outstanding[i]) begin
+        if (be_outstanding[i] >= held) begin
+          count++;
+        end
+      end
+      if (count > most) begin
+        most = count;
+      end
+      if (reset_after && most == WRITE_LINES) begin
+        wait_cycles(12);
+        assert_io_reset(0);
+        wait_cycles(40);
+        be_stimulus.delete();
+        release_io_reset();
+        break;
+      end
+    end
+    if (most != WRITE_LINES) begin
+      fail($sformatf("R5-4 BE port stopped with %0d writes held behind a waiting write, %0d write lines expected", most, WRITE_LINES));
+    end
+    else begin
+      note($sformatf("R5-4 BE port stopped at %0d writes held behind a waiting write", most));
+    end
+    wait_until_idle(8000);
+  endtask
+
   // HC read of bank group 1, write to line X in bank group 0, read of X and
   // two more reads, so that a credit pattern could pair four reads past the
   // write
@@ -848,6 +917,7 @@ module test_sequencer
       command = i % 2 ? COMMAND_WRITE : COMMAND_READ;
       wait_cycles(i % 4);
       activate_log.delete();
+      activate_bank_log.delete();
       previous_id = hc_last_accepted;
       hc_push(command, hc_region_location(), 0, 0);
       wait_for_acceptance(PORT_HC, previous_id, "B3");
@@ -933,10 +1003,12 @@ module test_sequencer
   localparam int WIDE_W     = 440;
   localparam int WIDE_WRLAT = 14;
   localparam int WIDE_RDEN  = 12;
+  localparam int SHORT_RCD  = 5;
 
   task automatic run_config();
     bit [26:0] address;
     int        previous_id;
+    int        row;
     watchdog_cycles = 30000;
     minimum_requests = 600;
     power_on(0);
@@ -1040,6 +1112,21 @@ module test_sequencer
     be_mode = TRAFFIC_GROUPS;
     be_write_percent = 20;
     wait_cycles(2500);
+
+    // With a two-cycle tRCD the column of a lone HC read can follow its ACT
+    // by two cycles, so a BE read issued in between is the column just
+    // before it and holds it for tCCD_S.
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_T_RCD, SHORT_RCD);
+    row = 32768 + random_range(0, 4095);
+    for (int i = 0; i < 48; i++) begin
+      for (int j = 0; j < 6; j++) begin
+        be_push(COMMAND_READ, make_location(j % 2, 0, row, random_range(0, 127)), 0);
+      end
+      push_held(PORT_HC, COMMAND_READ, make_location(2 + i % 2, (i / 2) % 4, random_range(16, 4095), random_range(0, 127)), 3, i % 8);
+      wait_until_idle(2000);
+    end
     drain();
   endtask
 
@@ -1231,6 +1318,10 @@ module test_sequencer
     wait_cycles(600);
     case_c2_be();
 
+    // every write line held at an io reset, then all 64 free again
+    held_write_lines(1);
+    held_write_lines(0);
+
     // every reorder line free again: with responses held, the port stops at
     // exactly 64 outstanding reads
     stop_traffic();
@@ -1406,6 +1497,7 @@ module test_sequencer
     end
 
     case_c9();
+    urgent_reads();
     refresh_after_short_interval();
 
     // saturated HC with feasible budgets
@@ -1413,6 +1505,80 @@ module test_sequencer
     hc_budget_select = 2;
     wait_cycles(3000);
     drain();
+  endtask
+
+  // Reads with budget0 have slack W at the compare, so each starts on its
+  // slack alone, also once the reads themselves have used up a slow credit
+  // and while BE misses keep BE eligible. The ACT then follows the compare
+  // by the decision, load and DFI registers of the idle latency allocation,
+  // with its margin.
+  localparam int URGENT_READS       = 40;
+  localparam int URGENT_SPACING     = 8;
+  localparam int SLOW_CREDIT_PERIOD = 15;
+  localparam int URGENT_ACT_LIMIT   = SLACK_COMPARE_CYCLES + 3 + 2;
+
+  task automatic urgent_reads();
+    int        ids [$];
+    int        banks [$];
+    int        previous_id;
+    int        bank_group;
+    int        bank;
+    longint    latency;
+    longint    worst;
+    bit [26:0] location;
+    begin_case("W");
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_CREDIT_PERIOD, SLOW_CREDIT_PERIOD);
+    while (refresh_next_due == FOREVER || refresh_next_due < cycle + 500
+           || cycle < refresh_cycles[$] + (config_value[CFG_T_RFC] + 1) / 2 + 16) begin
+      tick();
+    end
+    log_activates = 1;
+    activate_log.delete();
+    activate_bank_log.delete();
+
+    // BE misses in one bank, HC reads over the eight banks of groups 2 and 3
+    for (int k = 0; k < URGENT_READS; k++) begin
+      while (be_stimulus.size() < 4) begin
+        be_push(COMMAND_READ, make_location(0, 1, 32768 + random_range(0, 4095), random_range(0, 127)), 0);
+      end
+      bank_group = 2 + k % 2;
+      bank = (k / 2) % 4;
+      location = make_location(bank_group, bank, random_range(16, 4095), random_range(0, 127));
+      previous_id = hc_last_accepted;
+      hc_push(COMMAND_READ, location, 0, 0);
+      wait_for_acceptance(PORT_HC, previous_id, "W");
+      ids.push_back(hc_last_accepted);
+      banks.push_back(location_bank(location));
+      wait_cycles(URGENT_SPACING - 2);
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    log_activates = 0;
+
+    worst = 0;
+    foreach (ids[k]) begin
+      latency = -1;
+      foreach (activate_log[j]) begin
+        if (activate_log[j] >= requests[ids[k]].accept_cycle && activate_bank_log[j] == banks[k]) begin
+          latency = activate_log[j] - requests[ids[k]].accept_cycle;
+          break;
+        end
+      end
+      if (latency < 0) begin
+        fail($sformatf("no ACT for %s", describe(ids[k])));
+      end
+      else if (latency > URGENT_ACT_LIMIT) begin
+        fail($sformatf("%s with slack W reached its ACT %0d cycles after acceptance, limit %0d", describe(ids[k]), latency, URGENT_ACT_LIMIT));
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    note($sformatf("W %0d reads with slack W, latest ACT %0d cycles after acceptance", ids.size(), worst));
+    write_register(CFG_CREDIT_PERIOD, CFG_DEFAULT[CFG_CREDIT_PERIOD]);
+    end_case();
   endtask
 
   // A long tRAS lets BE rows opened just before a drain make the REF late.
