@@ -5,10 +5,11 @@
 
 VIEWS_DIR := build/views
 
-.PHONY: cts route finish views
+.PHONY: cts route eco finish views
 
 cts:    $(FLOW_DIR)/cts.odb
 route:  $(FLOW_DIR)/route.odb
+eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 views:  $(VIEWS_DIR)/skylark_dmc_slow.lib
 
@@ -29,6 +30,15 @@ $(FLOW_DIR)/route.inputs: $(SCRIPTS)/route.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.inputs
 	$(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/route.log
+
+# Hold repair on the routed database, from its own extracted parasitics.
+# Its detailed route has not been seen to finish, so finish reads the routed
+# database itself.
+$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
+	$(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
 
 # Fill, final database and GDS
 $(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE

@@ -73,8 +73,18 @@ uncertainty unless a row says otherwise.
      - 27,390
      - n/a
      - insertion over the limit on both estimates; 11,586 hold buffers at the input ports
+   * - R1
+     - 4bb4342
+     - GDS, views and the whole sign-off run
+     - +15.0
+     - 0
+     - -59.1
+     - 0
+     - 0
+     - 22,917
+     - routed clean with 5,855 hold buffers; sign-off fails hold, slew and clock slew; clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1: the final design area without fill). WNS and hold of R1 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -88,3 +98,9 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Synthesis and queue depth <s1_s2_sizing.rst>`_
 * `Placement, P1 and P2 <p1_p2_placement.rst>`_
 * `Clock tree and global route, trial run C1 <c1_clock_tree_route.rst>`_
+* `First full pass to GDS and sign-off, R1 <r1_first_pass.rst>`_
+
+``route_r1.png`` is the routed database of R1 drawn by
+``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
+scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
+written by ``signoff run --record``; later sign-off runs are held to it.

@@ -1,0 +1,125 @@
+# ==============================================================================
+# eco.tcl
+# Repairs on the routed database with extracted parasitics
+# ==============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+source [file dirname [info script]]/clocks.tcl
+
+# Only the fast corner is loaded, as in the hold stage after the tree. With
+# both, the repair inserted 495 hold buffers instead of 176, and the
+# incremental global router did not converge on their nets.
+suppress_message STA 1212
+foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*]] {
+  read_liberty $library
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+file mkdir $flow_dir/reports
+
+read_db $flow_dir/route.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/route.spef
+read_spef $flow_dir/route.spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# Scan enable and the chain inputs stay free. The SI hold checks of the
+# func mode are then the same paths that the shift mode times.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+
+puts "Hold of the routed layout before repair"
+report_hold default
+report_check_types -max_slew -max_capacitance -violators
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# Each instance's place and cell before repair, to find the nets it touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+
+# Scan outputs
+# The last flip-flop of each chain drove its port directly. Each port gets
+# a buffer beside its pin, as every other output has.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net   [$bterm getNet]
+  set index [regsub -all {[^0-9]} [$bterm getName] ""]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_$index
+}
+
+# Hold alone. Slew repair and a split of the overloaded clk_cpu branch net
+# tripled the hold buffers, and the incremental router did not finish
+# their nets within half an hour.
+repair_timing -hold -hold_margin 5 -verbose
+detailed_placement
+
+# The wires of every net on a new, moved or resized instance are removed, so
+# that the routers connect them afresh.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Rerouting [dict size $touched] nets"
+
+estimate_parasitics -placement
+puts "Hold after repair, new nets estimated"
+report_hold default
+
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
+global_connect
+
+detailed_route \
+  -output_drc      $flow_dir/reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose         1
+
+check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+write_db $flow_dir/eco.odb

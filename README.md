@@ -12,52 +12,58 @@ a 544-bit L3 response bus through two register stages.
 The design is **not signed off**. The sign-off status of each target is given
 below, and every open item is listed in `signoff/pending`.
 
-![Placement of skylark_dmc, run P2: HC front end green, HC queue yellow, BE front end cyan, BE queue magenta, command issue red, DFI datapath dark green, buffer logic dark magenta, L3 pass-through blue](runs/place_p2.png)
+![Routed layout of skylark_dmc, run R1: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r1.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (the runs are described in the run
-record, section 1).
+record, section 1). R1 is the first pass to GDS: the routed database of
+commit 4bb4342 with the whole sign-off run on it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | placed WNS +52.4 ps, ideal clocks, slow corner | P2 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | placed WNS +430 / +344 ps | P2 |
-| Placed instances | about 50,000 | 68,354 | P2 |
+| Clock, clk_ddr | 800 MHz | setup slack +15.0 ps at SS, extracted | R1 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R1 |
+| Hold, both modes | 0 ps at SS, TT and FF | -59.1 ps at FF, 86 endpoints in func | R1 |
+| Placed instances | about 50,000 | 74,520 before fill (68,157 placed, then clock tree and hold buffers) | R1 |
 | BE queue depth | 16 to 48 | 16 | S2 |
-| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | P2 |
-| Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | P2 |
-| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | P2 |
+| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R1 |
+| Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | R1 |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R1 |
+| Insertion delay, clk_ddr | at most 350 ps | 407 ps at SS, extracted | R1 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | 442 / 380 ps at SS | R1 |
+| Skew within each clock | at most 80 ps | clk_ddr 91, clk_cpu 143, clk_io 59 ps at SS | R1 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 96, clk_io 82 ps at SS | R1 |
+| SLVT share | at most 28% | 0% | R1 |
+| Static IR drop | 2% per rail | passed (sign-off check ir) | R1 |
+| DRC, LVS, routing | clean | passed | R1 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off function checks |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off function checks |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Insertion delay, skew | 350 / 420 ps, 80 ps | not met: see below | CTS estimate |
-| SLVT share | at most 28% | 0% after placement | P2 |
-| Static IR drop | 2% per rail | not measured yet | |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not run yet | |
-
-The clock tree has been built and routed globally in a trial run (C1), but
-no routed database has reached sign-off yet. With parasitics estimated from
-placement at the slow corner, the latest insertion delay on clk_ddr was
-479 ps by the project's clock script and 402 ps with clock wires taken on
-M5, against 350 ps. These are estimates and misses, and stand in the
-pending list.
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks (structure since listed) | R1 |
 
 ## Status
 
-Closed: the specification and its review, the protocol models, the full RTL
-at BE_QUEUE_DEPTH 16, the testbench with its figures, mutants and coverage,
-both modes' constraints, and the flow through placement with timing met at
-the slow corner on ideal clocks (run P2, commit 9655688). CI runs all of
-these and the early sign-off check on the placed database; a run on a clean
-clone took 42 minutes on eight threads, over the 20-minute aim.
+The design is **not signed off**. Run R1 took the full design through
+routing to GDS and the whole sign-off run. Routing, DRC, LVS, equivalence,
+gate-level simulation, power, IR drop and setup at both corners passed.
+Hold misses by 59.1 ps at FF on paths into scan inputs, 55 data pins and 14
+register clock pins are over their slew limits, the scan outputs have no
+port buffer, and the clock trees miss insertion delay and skew. Every miss
+stands in `signoff/pending` with its figure.
 
-Open: the clock trees miss insertion delay on both estimates (run C1), the trial
-route has not converged, and no routed database has been through the whole
-sign-off, so timing with parasitics, power, IR drop, DRC, LVS, gate-level
-simulation and equivalence are not measured. RTL is not frozen.
+A scripted stage, `make eco`, repairs hold and adds the scan output
+buffers on the routed database from its own extracted parasitics. Its
+detailed route of the changed nets did not converge in the session (run
+record, R1 section 5), so `make finish` still reads the routed database and
+no repaired database has been through sign-off. Insertion delay, skew and
+the clock pin slew need a new clock tree.
+
+RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Using the repository
 
@@ -79,6 +85,11 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
+| `make cts route finish` | clock tree and hold repair, routing, fill, GDS and extracted timing |
+| `make eco` | hold repair and scan output buffers on the routed database (not yet seen to finish) |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes |
+| `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
+| `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
 | `make model` | the Murphi protocol models (outside CI) |
 
 ## Layout of the repository
