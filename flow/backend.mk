@@ -34,10 +34,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.inputs
 # Hold repair on the routed database, from its own extracted parasitics.
 # Its detailed route has not been seen to finish, so finish reads the routed
 # database itself.
-$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
+	env EXTRACT_DB=$< EXTRACT_SPEF=$(FLOW_DIR)/route.spef $(OPENROAD) $(SCRIPTS)/extract.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/extract_route.log
 	$(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
 
 # Fill, final database and GDS

@@ -203,7 +203,9 @@ six limits at SS and two at FF, as the table shows.
 
 The misses of slack, electrical and clocks are repaired on the routed
 database by a scripted stage, ``eco`` (section 5). The constant outputs are
-listed in the sign-off configuration with their reasons. Insertion delay
+listed in the sign-off configuration with their reasons, and the structure
+check then passed on the final netlist of R1 (``signoff run --only
+structure``, 7 of 7 items, 8 constant outputs listed). Insertion delay
 and skew need a new tree: smaller leaf clusters (the tree builder's
 diameter of 50 um leaves nets of 30 flip-flops over 60 ps at TT), the
 L3 pass-through stages on branches of their own, and the split of the
@@ -249,16 +251,26 @@ not finish, as the table shows. Each was stopped by hand.
      - 949
      - incremental global route in 2 minutes; detailed router at 276,219
        violations and 25 GB after 30% of its first pass
+   * - the same, parasitics extracted in a session of their own
+     - 176 hold buffers, 16 port buffers
+     - 949
+     - detailed router at 8,938 violations and 23 GB after 30% of its first
+       pass, at the pace of a route from scratch; stopped to end the session
 
 The split of the clk_cpu branch net moved the latency of 19 leaves and
 brought new hold misses, so the hold buffers tripled, and the incremental
 global router did not converge on that many nets near the crowded west
-and north edges. In both forms that reached it, the detailed router did not
-keep the existing wires: its violations rose past those of a route from
-scratch within the first pass. Why it discards them was not found in the
-session. The committed stage is the last form, as ``make eco``, outside the
-chain that ``make finish`` follows, so the final database of R1 carries no
-repair.
+and north edges.
+
+The violations of the detailed router came from the stage itself: it
+extracted parasitics in the session that then routed, and extraction
+rewrites the wires it reads (OpenROAD issue "extract_parasitics corrupts
+the routing it measures"). With the parasitics taken from a session of
+their own (``extract.tcl``), the first pass found 8,938 violations at 30%
+instead of 276,219, but it still visits the whole block like a route from
+scratch, about 75 minutes with the passes that follow. The committed stage
+is this last form, as ``make eco``, outside the chain that ``make finish``
+follows, so the final database of R1 carries no repair.
 
 6 Not checked
 -------------

@@ -26,9 +26,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Extracted parasitics
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/route.spef
+# The parasitics come from a session of their own. Extraction here would
+# rewrite the routed wires, and the detailed router then found hundreds of
+# thousands of violations in them.
 read_spef $flow_dir/route.spef
 
 set ::clock_tree_built 1

@@ -42,7 +42,7 @@ commit 4bb4342 with the whole sign-off run on it.
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off function checks |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks (structure since listed) | R1 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, structure; structure passes since the constant outputs are listed | R1 |
 
 ## Status
 
@@ -55,10 +55,10 @@ port buffer, and the clock trees miss insertion delay and skew. Every miss
 stands in `signoff/pending` with its figure.
 
 A scripted stage, `make eco`, repairs hold and adds the scan output
-buffers on the routed database from its own extracted parasitics. Its
-detailed route of the changed nets did not converge in the session (run
-record, R1 section 5), so `make finish` still reads the routed database and
-no repaired database has been through sign-off. Insertion delay, skew and
+buffers on the routed database, with parasitics extracted in a session of
+their own. Its detailed route takes as long as a route from scratch and was
+not run to the end (run record, R1 section 5), so `make finish` still reads
+the routed database and no repaired database has been through sign-off. Insertion delay, skew and
 the clock pin slew need a new clock tree.
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
@@ -86,7 +86,7 @@ Other targets:
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
 | `make cts route finish` | clock tree and hold repair, routing, fill, GDS and extracted timing |
-| `make eco` | hold repair and scan output buffers on the routed database (not yet seen to finish) |
+| `make eco` | hold repair and scan output buffers on the routed database (not run to the end yet) |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
