@@ -26,6 +26,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
+The routed block of run R1 misses these limits, with 407 ps on clk_ddr and
+442 ps on clk_cpu at SS, and its views carry those figures.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -135,13 +137,14 @@ is far from the block, so the chip's HC path needs repeaters to fit in
 7 Power
 -------
 
-VDD and VSS are block pins on M9, vertical straps 0.5 um wide with a VDD and a
-VSS strap every 10.8 um across the block. The chip's grid connects to them from
+VDD and VSS are block pins on M9, vertical straps 1.6 um wide with a VDD and a
+VSS strap every 21.6 um across the block. The chip's grid connects to them from
 above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
-the two add. The block draws about 50 mW at the typical corner (34.4 mW for
-the macros and about 15 mW for the cells, an estimate until the workload's
-activity gives the figure).
+the two add. The block draws 79.8 mW at the typical corner with the
+activity of the testbench's workload run (sign-off power check of run R1),
+of which 34.4 mW are the macros' figures of the specification. The static
+drop at that power passed the sign-off check.
 
 8 Scan
 ------
@@ -150,8 +153,8 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 east edge. A chain stays within one clock domain. In test, ``scan_mode`` is held
 high, ``scan_en`` is high during shift, and ``scan_clk`` clocks all registers.
 Only the ``shift`` mode is timed for test, with input and output delays of
-4,000 ps on scan_clk. The longest chain is about 800 flip-flops (estimate), so
-one pattern shifts in about 8 us.
+4,000 ps on scan_clk. The chains hold 786 or 787 flip-flops on clk_ddr, 681
+on clk_cpu and 644 or 645 on clk_io, so one pattern shifts in about 7.9 us.
 
 9 Hand-off views
 ----------------
@@ -165,7 +168,8 @@ The Makefile builds the views below from a clean checkout.
    * - View
      - Contents
    * - GDS
-     - Final layout with the macros' layouts referenced
+     - Final layout. The SRAM and register file cells are empty, because the
+       kit ships no layout for them, and must be replaced by the chip's
    * - LEF
      - Abstract with the signal pins on M4 and M5, power pins on M9 and
        obstructions over the block
