@@ -196,7 +196,11 @@ The project's own checks were run on the final database of R1 and its
 extracted parasitics (``make checks``). The floorplan and scan check, the
 SLVT share (0%), the scan shift through all 16 chains of the placed
 netlist and the four-state simulation passed. The clock figures missed
-six limits at SS and two at FF, as the table shows.
+six limits at SS and two at FF, as the table shows. ``make checks-faults``
+was then run on the same database, and each of the five checks failed on
+its planted fault (a rotated macro and a broken chain for the floorplan
+check, four delay cells ahead of one clk_ddr flip-flop, SLVT cells over the
+share, a scan enable tied low in chain 5, a status flag without its reset).
 
 4 Fix that follows
 ------------------
