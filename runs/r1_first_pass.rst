@@ -198,9 +198,10 @@ SLVT share (0%), the scan shift through all 16 chains of the placed
 netlist and the four-state simulation passed. The clock figures missed
 six limits at SS and two at FF, as the table shows. ``make checks-faults``
 was then run on the same database, and each of the five checks failed on
-its planted fault (a rotated and moved macro, a pin on the wrong edge and a broken chain for the floorplan
-check, four delay cells ahead of one clk_ddr flip-flop, SLVT cells over the
-share, a scan enable tied low in chain 5, a status flag without its reset).
+its planted fault: a rotated and moved macro, a pin on the wrong edge and
+a broken chain for the floorplan check, four delay cells ahead of one
+clk_ddr flip-flop, SLVT cells over the share, a scan enable tied low in
+chain 5, and a status flag without its reset.
 
 4 Fix that follows
 ------------------

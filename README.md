@@ -76,9 +76,10 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks lock, design, bench and mutants, the flow through
-placement, `signoff run --early` on the placed database and the floorplan and
-scan check.
+It runs the sign-off checks lock, design, bench, mutants and coverage, the
+flow through placement, `signoff run --early` on the placed database and the
+floorplan and scan check. On a clean clone of commit 5c68c97 it passed in 33
+minutes on eight threads, over the 20-minute aim.
 
 Other targets:
 
