@@ -269,7 +269,7 @@ and north edges.
 
 The violations of the detailed router came from the stage itself: it
 extracted parasitics in the session that then routed, and extraction
-rewrites the wires it reads (OpenROAD issue "extract_parasitics corrupts
+rewrites the wires it reads (OpenROAD bug report "extract_parasitics corrupts
 the routing it measures"). With the parasitics taken from a session of
 their own (``extract.tcl``), the first pass found 8,938 violations at 30%
 instead of 276,219, but it still visits the whole block like a route from
