@@ -58,8 +58,8 @@ A scripted stage, `make eco`, repairs hold and adds the scan output
 buffers on the routed database, with parasitics extracted in a session of
 their own. Its detailed route takes as long as a route from scratch and was
 not run to the end (run record, R1 section 5), so `make finish` still reads
-the routed database and no repaired database has been through sign-off. Insertion delay, skew and
-the clock pin slew need a new clock tree.
+the routed database and no repaired database has been through sign-off.
+Insertion delay, skew and the clock pin slew need a new clock tree.
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test,
