@@ -217,6 +217,39 @@ L3 pass-through stages on branches of their own, and the split of the
 upper clk_cpu levels that the ECO does by hand. That needs a pass from the
 tree onward and was not run.
 
+One part of it was tried on the placed database of R1: the tree stage
+alone, with leaf clusters of at most 20 sinks and 30 um instead of 32 and
+50 um, in a scratch folder (trial T1, not committed). The table compares
+the tree stage's own estimates (placement parasitics, clock wires on M5,
+SS) of R1 and T1. The tree of T1 was not repaired, routed or extracted.
+
+.. list-table:: Clock estimates of the tree stage, R1 against trial T1 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - R1
+     - T1
+   * - clk_ddr latest insertion, skew
+     - 403.9, 57.4
+     - 394.0, 45.7
+   * - clk_cpu latest insertion, skew
+     - 449.8, 135.8
+     - 407.8, 84.0
+   * - clk_io latest insertion, skew
+     - 396.7, 47.0
+     - 403.7, 68.0
+   * - clk_ddr against clk_cpu, skew
+     - 66.1
+     - 81.9
+   * - clk_ddr against clk_io, skew
+     - 45.9
+     - 67.4
+
+Smaller clusters halve the worst clk_cpu skew and bring its insertion
+under 420 ps on the estimate, but clk_ddr stays about 45 ps over 350 ps and
+the skews against clk_ddr grow. The clk_ddr insertion needs a shallower
+tree from the root, not smaller leaves alone.
+
 5 Repair on the routed database
 -------------------------------
 
