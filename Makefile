@@ -39,7 +39,8 @@ define content_stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: FORCE synth floorplan pdn scan place check-floorplan check-floorplan-fault flow-ci clean-flow
+.PHONY: FORCE synth floorplan pdn scan place check-floorplan check-floorplan-quick \
+        check-floorplan-fault flow-ci clean-flow
 
 synth:     $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -76,18 +77,22 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.inputs
 	$(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/pdn.log
 
 # Scan
-$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.inputs
 	$(OPENROAD) $(SCRIPTS)/scan.tcl 2>&1 | tee $(FLOW_DIR)/logs/scan.log
 
 # Placement
-$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place.inputs
 	$(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/place.log
+
+# CI's placement: no timing, no repair
+$(FLOW_DIR)/place_quick.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place.inputs
+	env PLACE_QUICK=1 $(OPENROAD) $(SCRIPTS)/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/place_quick.log
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -97,13 +102,17 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	env CHECK_DB=$< SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 $(OPENROAD) scripts/check_floorplan.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
+check-floorplan-quick: $(FLOW_DIR)/place_quick.odb
+	env CHECK_DB=$< SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_quick.log
+
 # The check must fail on a placed database with planted faults.
 check-floorplan-fault: $(FLOW_DIR)/place.odb
 	env CHECK_DB=$< FAULT_DB=$(FLOW_DIR)/fault.odb $(OPENROAD) tests/cases/check_floorplan_faults.tcl
 	! env CHECK_DB=$(FLOW_DIR)/fault.odb SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_fault.log
 
-flow-ci: place check-floorplan
+flow-ci: check-floorplan-quick
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -124,16 +133,19 @@ SIGNOFF_CONFIG := signoff/skylark_dmc.toml
 
 .PHONY: test test-function test-early signoff
 
-# The test command of CI: the function checks, the flow through placement,
-# the early sign-off run on the placed database and the floorplan check.
+# The test command of CI: the function checks, and beside them the flow
+# through a placement without timing, its floorplan check and the early
+# sign-off run on it. Run with -j2, each side takes its own threads.
+FUNCTION_CORES ?= $(NUM_CORES)
+
 test: test-function flow-ci test-early
 
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/function -j $(NUM_CORES)
+	  --out build/signoff/function -j $(FUNCTION_CORES)
 
-test-early: $(FLOW_DIR)/place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.odb \
+test-early: $(FLOW_DIR)/place_quick.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place_quick.odb \
 	  --out build/signoff/early -j $(NUM_CORES)
 
 # The whole sign-off from a clean checkout, with the hand-off views and the

@@ -8,10 +8,13 @@ Skylark-DMC design review
 The plan was reviewed against the requirements before design work. The review
 worked concrete cases through it step by step and recomputed its budgets, and a
 second review read it again for faults of the same kind. Every case below
-failed in the plan as it then stood. The table gives the failing case, its
-severity, the fix now in the design (or the reason for none) and the testbench
-run or script that covers it. Runs are named by their plusarg, for example
-``+test=workload``. The figures of the fixes are derived in the specification.
+failed in the plan as it then stood. The first review's cases are numbered by
+kind (O for ordinary operation, L for limits, errors and mode changes, B for
+budgets), and the second review's cases are S1 to S6. The table gives the
+failing case, its severity, the fix now in the design (or the reason for none)
+and the testbench run or script that covers it. Runs are named by their
+plusarg, for example ``+test=workload``. The figures of the fixes are derived
+in the specification.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -28,7 +31,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        so HC gets 16 bursts in 600 to 1,700 cycles instead of 96.
      - serious
      - HC credit forces patterns at a fixed rate whatever the slack. The
-       credit is now counted in bursts (R5-2).
+       credit is now counted in bursts (S2).
      - ``+test=workload`` with BE saturated and the largest budgets.
        ``hc_pattern_cycles`` at most 24 and an assertion that every
        backlogged 96-cycle window without refresh holds 16 HC bursts.
@@ -49,7 +52,7 @@ run or script that covers it. Runs are named by their plusarg, for example
      - serious
      - On enqueue every older entry's effective deadline is lowered to the new
        deadline less one step for each position between them. The step is now
-       48 cycles (R5-3).
+       48 cycles (S3).
      - ``+test=refresh_slack``, with the deadline assertion on all HC
        requests
    * - O4
@@ -140,7 +143,7 @@ run or script that covers it. Runs are named by their plusarg, for example
      - minor
      - ``hc_idle_act_cycles`` is the larger of a lone read and a lone write.
      - ``+test=idle`` with both
-   * - R5-1
+   * - S1
      - Sequential HC reads with long deadlines and BE row hits pending. BE
        reopens a bank of the next credit pattern and writes to it one cycle
        before the pattern falls due, which delays its ACT by over 30 cycles.
@@ -156,7 +159,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        cycles.
      - ``+test=workload`` with BE write hits in the next pattern's banks just
        before each credit pattern, and the 16-burst assertion
-   * - R5-2
+   * - S2
      - HC alternates reads and writes to sequential lines, so with the default
        map the reads lie in bank groups 0 and 2 and the writes in 1 and 3.
        Each pattern holds two bursts but is charged a whole credit, which
@@ -168,7 +171,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        which is as full as the eight oldest entries allow. A two-burst read
        and a two-burst write pattern fit in 22 cycles.
      - ``+test=alternate`` with the 16-burst assertion
-   * - R5-3
+   * - S3
      - Write H with a long budget, then write N to another row of the same
        bank with deadline D, while a refresh uses W in full. H's deadline is
        lowered only to D - 24, but N's column command must follow H's by at
@@ -182,7 +185,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        backlog takes one compare per entry.
      - ``+test=refresh_slack`` with this pair and a refresh that uses W in
        full
-   * - R5-4
+   * - S4
      - A reset input falls just before a clk_ddr edge in mid-traffic. Its
        synchronizer asserts at once into synchronous logic, so some queue
        valid bits see the flush on that edge and some free-list bits do not.
@@ -198,7 +201,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        each clk_ddr phase in traffic, checking that each buffer line is
        allocated once after release. The clock-domain crossing check of
        sign-off.
-   * - R5-5
+   * - S5
      - A REF is issued and a clk_ddr reset alone follows a few cycles later.
        Recovery waits only tRC before PREA and REF, while the DRAM is busy
        until tRFC ends, so both commands are illegal.
@@ -207,7 +210,7 @@ run or script that covers it. Runs are named by their plusarg, for example
        the larger of tRC and tRFC, before PREA. REF follows after tRP.
      - ``+test=ddr_reset`` with a reset just after a REF, checked by the DDR4
        timing checker
-   * - R5-6
+   * - S6
      - Timers count whole clk_ddr cycles while commands use both phases. A
        read on p1 followed after tRTP by a precharge on p0 is 11 tCK apart
        where 12 are required, and the reverse phase choice breaks tRCD.

@@ -660,12 +660,82 @@ from that model).
 
 Insertion delay is at most 350 ps on clk_ddr and 420 ps on clk_cpu and clk_io.
 Skew is at most 80 ps within each clock and between clk_ddr and each divided
-clock at flip-flops on paths between them. The trees are built to one common
-insertion target below 350 ps, so that the divided trees, whose limit is
-higher, do not drift from clk_ddr by more than the cross-clock skew limit. The
-gate delay of the divider is balanced by the matched buffer on clk_ddr. The
-project's own scripts measure these figures from the routed database at the
-slow and fast corners.
+clock at flip-flops on paths between them. Each figure is taken at the
+flip-flop clock pins, every flip-flop of the clock included. The SRAM clock
+pins and the functional clock gates are left out, because the SRAMs are
+clocked early on purpose (see below) and the gates are taps inside the tree.
+The project's own scripts measure the
+figures from the routed database at the slow and fast corners, with nominal
+delays.
+
+Every clock starts at the ``clk_ddr`` pin and passes the scan multiplexer.
+clk_ddr then passes its matched buffer (BUFx12), and each divided clock its
+divider gate (ICGx4), which stand side by side at the centre of the block, so
+that the three trees start from one point and at one level. The tree builder
+builds each tree below its root cell. The table gives the latency budget per
+level at the slow corner on placement estimates, beside the median clk_ddr
+flip-flop behind a functional clock gate in run R1, extracted. The budgets sum
+to 320 ps for clk_ddr and 390 ps for the divided clocks, which leaves 30 ps for
+the difference between estimates and extraction.
+
+.. list-table:: Clock latency budget per level, slow corner
+   :header-rows: 1
+   :widths: 34 26 13 13 14
+
+   * - Level
+     - Cells in run R1
+     - R1, ps
+     - clk_ddr, ps
+     - Divided, ps
+   * - Pin to the scan multiplexer output
+     - port driver, AO22x2
+     - 82.0
+     - 80
+     - 80
+   * - Root cell
+     - BUFx12 or ICGx4
+     - 38.9
+     - 40
+     - 40
+   * - Trunk to the functional clock gates
+     - two BUFx24
+     - 69.7
+     - 60
+     - 70
+   * - Functional clock gate
+     - ICGx3
+     - 37.6
+     - 40
+     - 40
+   * - Branches below the gate
+     - two BUFx24
+     - 71.5
+     - 60
+     - 90
+   * - Leaf buffer and its net
+     - BUFx24, 32 flip-flops
+     - 71.4
+     - 40
+     - 70
+   * - Total
+     -
+     - 371.2
+     - 320
+     - 390
+
+The pin, the scan multiplexer and the root cell take 121 ps before any tree
+buffer, and they are fixed by the RTL. The leaf is where R1 lost most against
+the budget, since its clusters held 32 flip-flops over up to 50 um. Leaf
+clusters are therefore at most 20 flip-flops within 30 um, and a net of more
+than twelve leaf buffers is split into groups of about six.
+
+The SRAMs are clocked about two tree levels ahead of the flip-flops around
+them. Each SRAM input is driven straight from a flip-flop and needs 50 ps of
+hold, while the read data, with over 200 ps from clock to output, has the time
+to spare. Each SRAM clock pin therefore gets a buffer of its own, fed from the
+nearest tree net three levels above the leaves, which gives a designed offset
+of 50 to 70 ps ahead of the mean flip-flop arrival of clk_ddr at the slow
+corner.
 
 8 Resets
 --------
@@ -795,28 +865,29 @@ Both counts exceed the plan. Within the accepted range of 16 to 48, a depth of
 
 The core is a rectangle 1.2 times wider than tall, sized for 52% utilization
 of standard cells and macros. The macros take 8 x 1,556.1 + 2 x 234.1 =
-12,917 um2. The floorplan script computes the size from the synthesized
-netlist as the table shows. The height is a whole number of rows, and the
-width takes up the rounding.
+12,917 um2. The outline was derived once from the netlist of the frozen RTL,
+as the table shows, and is fixed as numbers in the floorplan script: a later
+netlist keeps it, and the script reports its utilization against it. The
+height is a whole number of rows, and the width takes up the rounding.
 
-.. list-table:: Core size
+.. list-table:: Core size, from the synthesis of the frozen RTL
    :header-rows: 1
    :widths: 60 30
 
    * - Item
      - Value
-   * - Cells (7,812 um2) and macros after synthesis
-     - 20,729 um2
+   * - Cells (7,746.3 um2) and macros after synthesis
+     - 20,663.3 um2
    * - Core area at 52%
-     - 39,863 um2
-   * - Height, sqrt(area / 1.2), rounded to 675 rows of 0.27 um
-     - 182.250 um
-   * - Width, area / height, rounded to 4,051 sites of 0.054 um
-     - 218.754 um
+     - 39,737.1 um2
+   * - Height, sqrt(area / 1.2), rounded to 674 rows of 0.27 um
+     - 181.980 um
+   * - Width, area / height, rounded to 4,044 sites of 0.054 um
+     - 218.376 um
    * - Die, with a margin of 2.16 um on each side
-     - 223.074 x 186.570 um
+     - 222.696 x 186.300 um (41,488.3 um2)
    * - Utilization, aspect ratio
-     - 51.99%, 1.200
+     - 52.00%, 1.200
 
 10.2 Macro placement
 ~~~~~~~~~~~~~~~~~~~~

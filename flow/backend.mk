@@ -5,10 +5,12 @@
 
 VIEWS_DIR := build/views
 
-.PHONY: cts route eco finish views
+.PHONY: cts grt grt-hold route eco finish views
 
-cts:    $(FLOW_DIR)/cts.odb
-route:  $(FLOW_DIR)/route.odb
+cts:      $(FLOW_DIR)/cts.odb
+grt:      $(FLOW_DIR)/grt.odb
+grt-hold: $(FLOW_DIR)/grt_hold.odb
+route:    $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 views:  $(VIEWS_DIR)/skylark_dmc_slow.lib
@@ -24,17 +26,44 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.inputs
 	env HOLD_MODE=func $(OPENROAD) $(SCRIPTS)/hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/hold_func.log
 	env HOLD_MODE=shift $(OPENROAD) $(SCRIPTS)/hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/hold_shift.log
 
-# Routing
+# Global route with electrical and setup repair
+$(FLOW_DIR)/grt.inputs: $(SCRIPTS)/global_route.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl \
+                        $(FUNC_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.inputs
+	$(OPENROAD) $(SCRIPTS)/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/global_route.log
+
+# Hold repair on global-route parasitics, one corner and mode a session, each
+# reading the database that the one before it wrote
+GRT_HOLD_MARGIN := 15
+
+$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_hold.inputs
+	set -e; input=grt.odb; \
+	for step in func:fast shift:fast func:slow shift:slow; do \
+	  mode=$${step%:*}; corner=$${step#*:}; output=grt_hold_$${mode}_$$corner.odb; \
+	  env HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$$input HOLD_OUTPUT=$$output \
+	    HOLD_MARGIN=$(GRT_HOLD_MARGIN) $(OPENROAD) $(SCRIPTS)/grt_hold.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/grt_hold_$${mode}_$$corner.log; \
+	  input=$$output; \
+	done; \
+	cp $(FLOW_DIR)/$$input $@
+
+# Detailed route
 $(FLOW_DIR)/route.inputs: $(SCRIPTS)/route.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.inputs
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 	$(OPENROAD) $(SCRIPTS)/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/route.log
 
-# Hold repair on the routed database, from its own extracted parasitics.
-# Its detailed route has not been seen to finish, so finish reads the routed
-# database itself.
-$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) FORCE
+# Repairs on the routed database from its own extracted parasitics, one
+# corner and mode a session. Where nothing fails, the routed database passes
+# on unchanged.
+$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clocks.tcl \
+                        $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
@@ -46,7 +75,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 $(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/finish.inputs
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.inputs
 	$(OPENROAD) $(SCRIPTS)/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/finish.log
 
 $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb

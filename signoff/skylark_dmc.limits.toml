@@ -90,3 +90,13 @@ max    = 24
 [[goal]]
 figure = "bench_hc_idle_act_cycles"
 max    = 8
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of the frozen RTL at 52% starting utilization, 1.2:1, within 2%
+[[goal]]
+figure = "die_area_um2"
+min    = 40660
+max    = 42320

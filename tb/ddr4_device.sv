@@ -170,12 +170,12 @@ module ddr4_device
     if (bank_state[bank] != BANK_ACTIVE) begin
       return;
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RAS), $sformatf("tRAS bank %0d", bank), "R5-6");
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RAS), $sformatf("tRAS bank %0d", bank), "S6");
     if (bank_read_time[bank] > bank_activate_time[bank]) begin
-      check_gap(now, bank_read_time[bank], timing(CFG_T_RTP), $sformatf("tRTP bank %0d", bank), "R5-6");
+      check_gap(now, bank_read_time[bank], timing(CFG_T_RTP), $sformatf("tRTP bank %0d", bank), "S6");
     end
     if (bank_write_time[bank] > bank_activate_time[bank]) begin
-      check_gap(now, bank_write_time[bank], timing(CFG_T_CWL) + 4 + timing(CFG_T_WR), $sformatf("tWR bank %0d", bank), "R5-6");
+      check_gap(now, bank_write_time[bank], timing(CFG_T_CWL) + 4 + timing(CFG_T_WR), $sformatf("tWR bank %0d", bank), "S6");
     end
     bank_state[bank] = BANK_IDLE;
     bank_ready_time[bank] = now + timing(CFG_T_RP);
@@ -211,18 +211,18 @@ module ddr4_device
       fail($sformatf("L2 ACT to bank %0d which is %s", bank, bank_state[bank] == BANK_ACTIVE ? "open" : "closing"));
     end
     if (now < bank_ready_time[bank]) begin
-      fail($sformatf("R5-6 tRP violated: ACT to bank %0d %0d tCK early", bank, bank_ready_time[bank] - now));
+      fail($sformatf("S6 tRP violated: ACT to bank %0d %0d tCK early", bank, bank_ready_time[bank] - now));
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RC), $sformatf("tRC bank %0d", bank), "R5-6");
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RC), $sformatf("tRC bank %0d", bank), "S6");
     for (int g = 0; g < 4; g++) begin
       if (g == group) begin
-        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_L), "tRRD_L", "R5-6");
+        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_L), "tRRD_L", "S6");
       end
       else begin
-        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_S), "tRRD_S", "R5-6");
+        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_S), "tRRD_S", "S6");
       end
     end
-    check_gap(now, activate_history[0], timing(CFG_T_FAW), "tFAW", "R5-6");
+    check_gap(now, activate_history[0], timing(CFG_T_FAW), "tFAW", "S6");
     for (int i = 0; i < 3; i++) begin
       activate_history[i] = activate_history[i + 1];
     end
@@ -248,25 +248,25 @@ module ddr4_device
       fail($sformatf("L2 %s to bank %0d which is not open", write ? "WR" : "RD", bank));
       return;
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RCD), $sformatf("tRCD bank %0d", bank), "R5-6");
+    check_gap(now, bank_activate_time[bank], timing(CFG_T_RCD), $sformatf("tRCD bank %0d", bank), "S6");
     for (int g = 0; g < 4; g++) begin
       if (g == group) begin
-        check_gap(now, group_column_time[g], timing(CFG_T_CCD_L), "tCCD_L", "R5-6");
+        check_gap(now, group_column_time[g], timing(CFG_T_CCD_L), "tCCD_L", "S6");
       end
       else begin
-        check_gap(now, group_column_time[g], timing(CFG_T_CCD_S), "tCCD_S", "R5-6");
+        check_gap(now, group_column_time[g], timing(CFG_T_CCD_S), "tCCD_S", "S6");
       end
     end
     if (write) begin
-      check_gap(now, any_read_time, timing(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), "read to write", "R5-6");
+      check_gap(now, any_read_time, timing(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), "read to write", "S6");
     end
     else begin
       for (int g = 0; g < 4; g++) begin
         if (g == group) begin
-          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_L), "tWTR_L", "R5-6");
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_L), "tWTR_L", "S6");
         end
         else begin
-          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_S), "tWTR_S", "R5-6");
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_S), "tWTR_S", "S6");
         end
       end
     end
@@ -347,7 +347,7 @@ module ddr4_device
         fail($sformatf("REF with bank %0d %s", b, bank_state[b] == BANK_ACTIVE ? "open" : "closing"));
       end
       else if (now < bank_ready_time[b]) begin
-        fail($sformatf("R5-6 tRP violated: REF %0d tCK after precharge of bank %0d", now - bank_ready_time[b] + timing(CFG_T_RP), b));
+        fail($sformatf("S6 tRP violated: REF %0d tCK after precharge of bank %0d", now - bank_ready_time[b] + timing(CFG_T_RP), b));
       end
     end
 
@@ -418,20 +418,20 @@ module ddr4_device
       fail($sformatf("L2 %s during ddr reset", name));
     end
     if (now < refresh_busy_until) begin
-      fail($sformatf("R5-5 %s during tRFC, %0d tCK after REF", name, now - refresh_busy_until + timing(CFG_T_RFC)));
+      fail($sformatf("S5 %s during tRFC, %0d tCK after REF", name, now - refresh_busy_until + timing(CFG_T_RFC)));
     end
     if (row_command && phase != 0) begin
-      fail($sformatf("R5-6 row command %s on phase p1", name));
+      fail($sformatf("S6 row command %s on phase p1", name));
     end
     if (!row_command && phase != 1) begin
-      fail($sformatf("R5-6 column command %s on phase p0", name));
+      fail($sformatf("S6 column command %s on phase p0", name));
     end
     if (restart_step == 1) begin
       if (name != "PREA") begin
         fail($sformatf("L2 %s after ddr reset before the precharge-all", name));
       end
       if (cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RC) || cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC)) begin
-        fail($sformatf("R5-5 precharge-all %0d cycles after ddr reset, before 64 plus the larger of tRC and tRFC", cycle - ddr_reset_release_cycle));
+        fail($sformatf("S5 precharge-all %0d cycles after ddr reset, before 64 plus the larger of tRC and tRFC", cycle - ddr_reset_release_cycle));
       end
       restart_precharge_cycle = cycle;
       restart_step = 2;

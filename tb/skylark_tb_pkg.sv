@@ -734,21 +734,21 @@ package skylark_tb_pkg;
   endfunction
 
   // review cases of directed requests
-  localparam int TAG_B2   = 2;
-  localparam int TAG_R5_3 = 3;
-  localparam int TAG_O3   = 4;
-  localparam int TAG_O4   = 5;
-  localparam int TAG_L5   = 6;
-  localparam int TAG_L3   = 7;
+  localparam int TAG_B2 = 2;
+  localparam int TAG_S3 = 3;
+  localparam int TAG_O3 = 4;
+  localparam int TAG_O4 = 5;
+  localparam int TAG_L5 = 6;
+  localparam int TAG_L3 = 7;
 
   function automatic string review_of(int tag);
     case (tag)
-      TAG_B2:   return "B2";
-      TAG_R5_3: return "R5-3";
-      TAG_O3:   return "O3";
-      TAG_O4:   return "O4";
-      TAG_L5:   return "L5";
-      default:  return deadline_review;
+      TAG_B2:  return "B2";
+      TAG_S3:  return "S3";
+      TAG_O3:  return "O3";
+      TAG_O4:  return "O4";
+      TAG_L5:  return "L5";
+      default: return deadline_review;
     endcase
   endfunction
 

@@ -819,10 +819,10 @@ module test_sequencer
       end
     end
     if (most != WRITE_LINES) begin
-      fail($sformatf("R5-4 BE port stopped with %0d writes held behind a waiting write, %0d write lines expected", most, WRITE_LINES));
+      fail($sformatf("S4 BE port stopped with %0d writes held behind a waiting write, %0d write lines expected", most, WRITE_LINES));
     end
     else begin
-      note($sformatf("R5-4 BE port stopped at %0d writes held behind a waiting write", most));
+      note($sformatf("S4 BE port stopped at %0d writes held behind a waiting write", most));
     end
     wait_until_idle(8000);
   endtask
@@ -880,7 +880,7 @@ module test_sequencer
       pulse_div_sync(3);
       wait_cycles(400);
     end
-    worst = u_hc_throughput.evaluate("O1 R5-1");
+    worst = u_hc_throughput.evaluate("O1 S1");
     $display("FIGURE hc_pattern_cycles %0d", (worst + 3) / 4);
     drain();
   endtask
@@ -974,7 +974,7 @@ module test_sequencer
     wait_cycles(600);
     u_hc_throughput.begin_recording();
     wait_cycles(10000);
-    void'(u_hc_throughput.evaluate("O2 R5-2"));
+    void'(u_hc_throughput.evaluate("O2 S2"));
     drain();
   endtask
 
@@ -1338,10 +1338,10 @@ module test_sequencer
       accepted = be_accepted_total;
     end
     if (be_outstanding.size() != 64) begin
-      fail($sformatf("R5-4 BE port stopped with %0d reads outstanding, 64 reorder lines expected", be_outstanding.size()));
+      fail($sformatf("S4 BE port stopped with %0d reads outstanding, 64 reorder lines expected", be_outstanding.size()));
     end
     else begin
-      note("R5-4 BE port stopped at 64 outstanding reads after the io resets");
+      note("S4 BE port stopped at 64 outstanding reads after the io resets");
     end
     drain();
   endtask
@@ -1474,9 +1474,9 @@ module test_sequencer
         0: hc_push(COMMAND_READ, location, 0, TAG_B2);
         1: hc_push(COMMAND_WRITE, location, 0, TAG_B2);
         2: begin
-          hc_push(COMMAND_WRITE, location, 3, TAG_R5_3);
+          hc_push(COMMAND_WRITE, location, 3, TAG_S3);
           location[22:7] = location[22:7] + 16'd1;
-          hc_push(COMMAND_WRITE, location, 1, TAG_R5_3);
+          hc_push(COMMAND_WRITE, location, 1, TAG_S3);
         end
         default: begin
           hc_push(COMMAND_READ, location, 3, TAG_O3);
@@ -1670,7 +1670,7 @@ module test_sequencer
     power_on(0);
     wait_for_init();
     deadlines_enforced = 1;
-    deadline_review = "O3 R5-3";
+    deadline_review = "O3 S3";
     case_c8();
     hc_mode = TRAFFIC_RANDOM;
     hc_budget_random = 1;

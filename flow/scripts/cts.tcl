@@ -101,8 +101,8 @@ clock_tree_synthesis \
   -root_buf                     BUFx24_ASAP7_75t_L \
   -buf_list                     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size         32 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size         20 \
+  -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -repair_clock_nets
 
@@ -131,8 +131,10 @@ place_root_cells
 
 # Where a domain's flip-flops lie along two edges, the lowest level of the
 # H-tree can join a dozen or more leaf buffers over 120 um and more, which
-# puts its leaves 50 to 100 ps behind the rest. Each such net is split into
-# groups of about six, each behind a buffer at its centre.
+# puts its leaves 50 to 100 ps behind the rest. A net of more than twelve
+# leaf buffers, however short, gave its flip-flops over 200 ps of slew in
+# run R1. Each such net is split into groups of about six, each behind a
+# buffer at its centre.
 set split_index 0
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
@@ -147,7 +149,7 @@ foreach net [$block getNets] {
   set ys   [lmap load $loads {lindex $load 2}]
   set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {$span < 120.0} continue
+  if {$span < 120.0 && [llength $loads] <= 12} continue
 
   set keyed  [lmap load $loads {list [expr {[lindex $load 1] + [lindex $load 2]}] {*}$load}]
   set loads  [lmap entry [lsort -integer -index 0 $keyed] {lrange $entry 1 end}]

@@ -43,7 +43,15 @@ unset_case_analysis [get_ports {scan_en scan_in*}]
 
 puts "Hold of the routed layout before repair"
 report_hold default
-report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
+  > $flow_dir/reports/eco_hold_before.rpt
+
+# A routed layout that meets hold passes on unchanged.
+if {[sta::worst_slack_cmd min] >= 0.0} {
+  puts "Hold is met on the routed layout, nothing to repair"
+  write_db $flow_dir/eco.odb
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -64,19 +72,6 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-
-# Scan outputs
-# The last flip-flop of each chain drove its port directly. Each port gets
-# a buffer beside its pin, as every other output has.
-foreach bterm [$block getBTerms] {
-  if {![string match scan_out* [$bterm getName]]} continue
-  set net   [$bterm getNet]
-  set index [regsub -all {[^0-9]} [$bterm getName] ""]
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name scan_out_buffer_$index -net_name scan_out_$index
-}
 
 # Hold alone. Slew repair and a split of the overloaded clk_cpu branch net
 # tripled the hold buffers, and the incremental router did not finish

@@ -6,7 +6,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clocks.tcl
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/eco.odb
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
 

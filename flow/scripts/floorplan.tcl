@@ -26,23 +26,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The core holds the synthesized cells and the macros at 52%, 1.2 times wider
-# than tall. Its height is a whole number of rows, and its width takes up the
-# rounding, so the utilization stays exact.
-set utilization  0.52
-set aspect_ratio 1.2
+# The outline is fixed at RTL freeze (specification, section Size and core):
+# the frozen netlist's cells and macros at 52%, 1.2 times wider than tall,
+# 674 rows high and 4,044 sites wide. A later netlist keeps this outline, and
+# its utilization is reported against it.
 set row_height   0.270
 set site_width   0.054
 set core_margin  2.160
+set core_rows    674
+set core_sites   4044
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%, die %.1f um2" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$die_width * $die_height}]]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

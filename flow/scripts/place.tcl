@@ -59,6 +59,26 @@ unset_case_analysis [get_ports scan_in*]
 remove_buffers
 buffer_ports -inputs -outputs
 
+# buffer_ports passes over the scan outputs, whose gates are constant in
+# functional mode. Each gets its BUFx4 like every other output, and no
+# output port that switches may be left on another kind of driver.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set index [regsub -all {[^0-9]} [$bterm getName] ""]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -buffer_name scan_out_buffer_$index -net_name scan_out_$index
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set drivers [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    [[$iterm getInst] getMaster] getName
+  }]
+  if {[llength $drivers] != 1 || ![regexp {^(BUF|TIE)} [lindex $drivers 0]]} {
+    error "output port [$bterm getName] is driven by {$drivers}, not by one buffer"
+  }
+}
+
 # One tie cell serves each constant load, beside it.
 foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
@@ -71,12 +91,29 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 
 # Routability mode stays off: on this floorplan it cost six minutes and made
 # the global route 6% longer, and both placements routed without overflow.
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# CI places without timing and without repair, for the floorplan check and
+# the early sign-off run, and writes a database of its own.
+set quick  [expr {[info exists ::env(PLACE_QUICK)] && $::env(PLACE_QUICK)}]
+set output [expr {$quick ? "place_quick" : "place"}]
+if {$quick} {
+  global_placement -density $::env(PLACE_DENSITY)
+} else {
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+}
+
+# The chains were stitched on a quick placement without timing, and the
+# timed placement moves their flip-flops apart: in run R1 the worst hold
+# paths were chain links across the block. Each domain's chains are stitched
+# again on the placed locations, before repair sees the links.
+source [file dirname [info script]]/chains.tcl
+restitch_chains $flow_dir/scan_chains.txt $flow_dir/scan_chains_$output.txt
 
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -placement
-repair_design
+if {!$quick} {
+  repair_design
+}
 
 detailed_placement
 optimize_mirroring
@@ -186,14 +223,14 @@ gui::show "
     incr group
   }
   gui::fit
-  save_image -resolution 0.2 $flow_dir/place.png
+  save_image -resolution 0.2 $flow_dir/$output.png
   gui::clear_highlights -1
   gui::set_display_controls Instances/* visible false
   gui::set_display_controls {Heat Maps/Estimated Congestion (RUDY)} visible true
-  save_image -resolution 0.2 $flow_dir/place_rudy.png
+  save_image -resolution 0.2 $flow_dir/${output}_rudy.png
 " false
 
-write_db $flow_dir/place.odb
+write_db $flow_dir/$output.odb
 
 # The shift constraints are read last, on top of the functional ones, only to
 # check their names.

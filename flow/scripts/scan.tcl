@@ -118,44 +118,13 @@ if {$assigned != $chain_count} {
 
 # Within a domain the flip-flops are cut into vertical stripes of equal count,
 # one a chain, and each stripe is walked as a snake over bands 5 um tall.
-set band_height [expr {5.0 * [$block getDbUnitsPerMicron]}]
+# The placement stage stitches them again in the same way on its locations.
+source [file dirname [info script]]/chains.tcl
 set chain_index 0
-set chain_file  [open $flow_dir/scan_chains.txt w]
-puts $chain_file "# chain domain length scan_in scan_out, then its flip-flops from scan_in"
+set chain_list  {}
 foreach clock $domains {
-  set located {}
-  foreach name [dict keys [dict filter $scan_flops value $clock]] {
-    lassign [[$block findInst $name] getLocation] x y
-    lappend located [list $name $x $y]
-  }
-  set located [lsort -integer -index 1 $located]
-  set stripes [dict get $chains_of $clock]
-  set size    [llength $located]
-
-  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set first [expr {$stripe * $size / $stripes}]
-    set last  [expr {($stripe + 1) * $size / $stripes - 1}]
-    set keyed {}
-    foreach entry [lrange $located $first $last] {
-      lassign $entry name x y
-      set band [expr {int($y / $band_height)}]
-      lappend keyed [list $name $band [expr {$band % 2 ? -$x : $x}]]
-    }
-    set order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}]
-
-    # scan_in drives the first SI, each QN the next SI. The chain inverts at
-    # every stage, since SDFH has no Q.
-    set previous [$block findNet "scan_in\[$chain_index\]"]
-    foreach name $order {
-      set flop   [$block findInst $name]
-      set output [$flop findITerm QN]
-      [$flop findITerm SI] connect $previous
-      if {[$output getNet] eq "NULL"} {
-        $output connect [odb::dbNet_create $block "${name}_scan_link"]
-      }
-      set previous [$output getNet]
-    }
-
+  set members [dict keys [dict filter $scan_flops value $clock]]
+  foreach order [chain_stripes $members [dict get $chains_of $clock]] {
     # scan_out is gated by scan_en, so it stays low in functional operation.
     set port_net [$block findNet "scan_out\[$chain_index\]"]
     set drivers  [lmap iterm [$port_net getITerms] {
@@ -166,19 +135,16 @@ foreach clock $domains {
       odb::dbInst_destroy $driver
     }
     set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain_index"]
-    [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $scan_enable
     [$gate findITerm Y] connect $port_net
+    connect_chain [$block findNet "scan_in\[$chain_index\]"] $order $gate
 
-    puts $chain_file "chain $chain_index $clock [llength $order] scan_in\[$chain_index\] scan_out\[$chain_index\]"
-    foreach name $order {
-      puts $chain_file "  $name"
-    }
+    lappend chain_list $chain_index $clock $order
     puts [format "Chain %2d  %-8s %5d flip-flops" $chain_index $clock [llength $order]]
     incr chain_index
   }
 }
-close $chain_file
+write_chain_list $flow_dir/scan_chains.txt $chain_list
 global_connect
 
 write_db $flow_dir/scan.odb

@@ -35,7 +35,7 @@ $cell setLocation [expr {$edge + $dbu}] [[$macro getBBox] yMin]
 
 # Scan chain cut
 set chain {}
-set file [open $::env(FLOW_DIR)/scan_chains.txt]
+set file [open $::env(FLOW_DIR)/scan_chains_place.txt]
 set in_chain 0
 while {[gets $file line] >= 0} {
   if {[regexp {^chain (\d+)} $line -> index]} {

@@ -1,0 +1,70 @@
+# ==============================================================================
+# grt_hold.tcl
+# Hold repair at global route, one corner and mode a session
+# ==============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+set mode         $::env(HOLD_MODE)
+set corner       $::env(HOLD_CORNER)
+source [file dirname [info script]]/clocks.tcl
+
+# One corner a session. With both loaded, a divided clock takes the slow
+# corner's latency up to its divider gate at the fast corner too.
+set process [dict get {slow SS fast FF} $corner]
+suppress_message STA 1212
+foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_2*]] {
+  read_liberty $library
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+read_db $flow_dir/$::env(HOLD_INPUT)
+set block [ord::get_db_block]
+file mkdir $flow_dir/reports
+
+set ::clock_tree_built 1
+read_sdc $::env([dict get {func SDC_FILE shift SHIFT_SDC_FILE} $mode])
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# Scan enable and the chain inputs stay free, as in every stage. In shift
+# mode scan_mode is freed too: held at 1, it would stop the clock at the
+# divider gates in OpenSTA and leave their registers untimed.
+unset_case_analysis [get_ports {scan_en scan_in*}]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_mode]
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# The global routes come from the guides in the database.
+estimate_parasitics -global_routing
+puts "Hold in $mode mode at the $corner corner before repair"
+report_hold default
+
+# The HB delay cells, which the platform bars with every xp67 cell, serve
+# hold repair alone.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# The margin covers the difference between these estimates and extraction
+# (see the run records).
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $flow_dir/reports/congestion_hold_${mode}_$corner.rpt
+global_connect
+
+estimate_parasitics -global_routing
+puts "Hold in $mode mode at the $corner corner after repair"
+report_hold default
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
+  > $flow_dir/reports/grt_hold_${mode}_$corner.rpt
+puts "Instances [llength [$block getInsts]]"
+
+write_db $flow_dir/$::env(HOLD_OUTPUT)
