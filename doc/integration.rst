@@ -159,30 +159,327 @@ on clk_cpu and 644 or 645 on clk_io, so one pattern shifts in about 7.9 us.
 9 Hand-off views
 ----------------
 
-The Makefile builds the views below from a clean checkout.
+``make views`` writes the views below into ``build/views/`` from the final
+database and then reads each of them back with the tool that uses it.
 
 .. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 24 76
+   :widths: 18 30 52
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Final layout. The SRAM and register file cells are empty, because the
-       kit ships no layout for them, and must be replaced by the chip's
+     - ``skylark_dmc.gds``
+     - Final layout with its filler cells. The SRAM and register file cells
+       are empty, because the kit ships no layout for them, and must be
+       replaced by the chip's
    * - LEF
-     - Abstract with the signal pins on M4 and M5, power pins on M9 and
-       obstructions over the block
-   * - Liberty
-     - Timing models at SS (0.63 V, 100 C) and FF, each written in a session
-       with one corner and from constraints without a driving cell on the
-       clock port
+     - ``skylark_dmc.lef``
+     - Abstract with the signal pins on their edges (M4 on the east and west
+       edges, M5 on the north and south edges) and VDD and VSS pins on M8
+       and M9. M1 to M7 are obstructed over the whole block, and M8 and M9
+       between the supply straps
+   * - Liberty, func
+     - ``skylark_dmc_slow.lib``, ``skylark_dmc_fast.lib``
+     - Timing models of the ``func`` mode at SS (0.63 V, 100 C) and FF
+   * - Liberty, shift
+     - ``skylark_dmc_shift_slow.lib``, ``skylark_dmc_shift_fast.lib``
+     - Timing models of the ``shift`` mode, with arcs on ``scan_clk``
    * - Netlist
-     - Final Verilog netlist with scan
+     - ``skylark_dmc.v``
+     - Final netlist with scan, without filler, tap and end cells
+   * - Netlist, physical
+     - ``skylark_dmc_physical.v``
+     - Every instance of the layout with its supply pins, for layout
+       comparison
    * - SPEF
-     - Extracted parasitics at each corner
+     - ``skylark_dmc_slow.spef``, ``skylark_dmc_fast.spef``
+     - Parasitics of the final layout. The kit has one set of extraction
+       rules, so both files hold the same extraction
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes
+     - ``skylark_dmc_func.sdc``, ``skylark_dmc_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes, as the block is signed
+       off with them
+
+Each model is written in a session with one corner's libraries and from its
+mode's constraints without the input driving cell. A Liberty cell cannot
+hold a clock generated inside it, so every arc of the func models is related
+to ``clk_ddr``, including those of the ``hc_``, ``l3_rsp_`` and ``be_`` pins,
+whose registers are on clk_cpu and clk_io. These arcs count from the
+clk_ddr edge that starts the divided period, in the phase that ``div_sync``
+sets. The chip must therefore time paths through the ``hc_`` and ``l3_rsp_``
+pins with a setup multiplier of 2 and paths through the ``be_`` pins with a
+multiplier of 4, each with a hold multiplier one less, so that hold stays at
+the launching edge. The models
+carry no clock uncertainty and no OCV derate, because write_timing_model
+sets the derates aside (section 9.1 gives what that leaves out). Each model
+also carries the block's clock insertion delay as its clock tree path. With
+an ideal clock at the chip the timer moves every check of the model by that
+delay, so the arcs hold as section 9.1 gives them only with a propagated
+clock.
+
+The shift models are separate libraries of the same cell, because a Liberty
+cell cannot hold the case analysis of ``scan_mode`` and ``scan_en`` that
+separates the two modes. The chip links them in its shift mode in place of
+the func models. In run R1 they carry arcs on 4 of the 16 ``scan_in`` pins
+and 7 of the 16 ``scan_out`` pins. On the block itself in the shift mode,
+OpenSTA finds no constrained path either from ``scan_in`` 0 to 3, 8 and 15
+or to ``scan_out`` 0 to 2 and 15, the pins that were probed. The path from
+``scan_in[8]`` to the SI pin of its first flip-flop, for example, is
+unconstrained although that flip-flop's clock pin receives scan_clk. The
+cause has not been found, so the other chains are not timed at the block's
+scan ports by these models.
+
+The views are read back as follows, and the views stage fails when any of
+them cannot be read:
+
+* KLayout reads the GDS and requires the top cell ``skylark_dmc`` with
+  shapes on M1 to M9 and V1 to V8, pin shapes, filler cells and the ten
+  macros.
+* OpenROAD reads the kit's technology, cell and macro LEFs and then the
+  abstract in a fresh session. It requires class BLOCK, every signal pin on
+  the boundary on M4 or M5, VDD and VSS on M8 and M9 and the obstructions
+  above. It then links each netlist against the cell LEFs and the SS
+  Liberty, compares its ports with the abstract's pins, and reads both SDC
+  files and both SPEF files on the logical netlist.
+* OpenSTA links each timing model under a top module that holds one
+  ``skylark_dmc`` and times every port from its clock pin. Each interface
+  of the mode must have setup, hold and clock-to-output arcs.
+
+``make read-views-fault`` cuts the abstract, the GDS and the slow model to
+half their length and expects each of the three reads to fail.
+
+9.1 Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The func models were compared with the block's own timing at the same
+corner. The block was timed in OpenROAD on the final database with its final
+parasitics and the func constraints without their port budgets and input
+driving cell, one corner in each session. Every data port was then given a
+zero input or output delay on the edge at the ``clk_ddr`` pin, and the clock
+uncertainty was set to zero, which is how write_timing_model measures its
+arcs. The model was timed in the same way in OpenSTA under the wrapper
+module, with a propagated clock. Both sides time a crossing from clk_ddr to
+a divided clock to the tightest pair of edges, 1,250 ps apart, and each
+output drives 2.3 fF.
+
+Setup is the worst time that an input must arrive before the clock edge at
+the pin, hold the worst time that it must stay after that edge, and clock to
+output the latest output arrival after the edge. A positive difference means
+that the model asks more of the chip than the block does. The block's own
+figure is also given without the 5% OCV derate of the func constraints.
+
+The first table gives the comparison at SS, from the final database of run
+R1 and the models written from it.
+
+.. list-table:: Timing models against the block at SS, run R1
+   :header-rows: 1
+   :widths: 22 18 12 12 14 22
+
+   * - Interface
+     - Figure
+     - Model (ps)
+     - Block (ps)
+     - Difference (ps)
+     - Block without derate (ps)
+   * - HC, north
+     - setup
+     - 157.0
+     - 283.4
+     - -126.4
+     - 248.2
+   * - HC, north
+     - hold
+     - 259.0
+     - 177.8
+     - 81.2
+     - 158.6
+   * - HC, north
+     - clock to output
+     - 560.6
+     - 475.7
+     - 85.0
+     - 453.0
+   * - BE, west
+     - setup
+     - 442.2
+     - 567.9
+     - -125.7
+     - 535.5
+   * - BE, west
+     - hold
+     - 256.2
+     - 170.4
+     - 85.8
+     - 154.3
+   * - BE, west
+     - clock to output
+     - 659.3
+     - 579.1
+     - 80.2
+     - 551.6
+   * - L3 pass-through
+     - setup
+     - 251.2
+     - 386.8
+     - -135.6
+     - 342.4
+   * - L3 pass-through
+     - hold
+     - 323.6
+     - 240.5
+     - 83.1
+     - 223.3
+   * - L3 pass-through
+     - clock to output
+     - 865.4
+     - 796.2
+     - 69.2
+     - 758.3
+   * - DFI, south
+     - setup
+     - -91.3
+     - -64.1
+     - -27.2
+     - -91.3
+   * - DFI, south
+     - hold
+     - 246.1
+     - 270.3
+     - -24.2
+     - 246.1
+   * - DFI, south
+     - clock to output
+     - 601.7
+     - 625.1
+     - -23.4
+     - 595.3
+   * - div_sync
+     - setup
+     - -49.5
+     - -19.6
+     - -29.9
+     - -49.5
+   * - div_sync
+     - hold
+     - 193.0
+     - 219.1
+     - -26.1
+     - 193.0
+
+The second table gives the same comparison at FF.
+
+.. list-table:: Timing models against the block at FF, run R1
+   :header-rows: 1
+   :widths: 22 18 12 12 14 22
+
+   * - Interface
+     - Figure
+     - Model (ps)
+     - Block (ps)
+     - Difference (ps)
+     - Block without derate (ps)
+   * - HC, north
+     - setup
+     - 24.0
+     - 92.6
+     - -68.6
+     - 81.0
+   * - HC, north
+     - hold
+     - 192.1
+     - 144.7
+     - 47.4
+     - 130.4
+   * - HC, north
+     - clock to output
+     - 347.8
+     - 297.2
+     - 50.7
+     - 283.0
+   * - BE, west
+     - setup
+     - 235.1
+     - 310.4
+     - -75.2
+     - 291.6
+   * - BE, west
+     - hold
+     - 164.7
+     - 116.6
+     - 48.1
+     - 103.9
+   * - BE, west
+     - clock to output
+     - 389.5
+     - 342.6
+     - 46.9
+     - 326.3
+   * - L3 pass-through
+     - setup
+     - 56.2
+     - 132.4
+     - -76.2
+     - 113.2
+   * - L3 pass-through
+     - hold
+     - 219.5
+     - 171.6
+     - 47.9
+     - 157.8
+   * - L3 pass-through
+     - clock to output
+     - 612.6
+     - 575.1
+     - 37.5
+     - 547.7
+   * - DFI, south
+     - setup
+     - -81.1
+     - -74.1
+     - -7.0
+     - -81.1
+   * - DFI, south
+     - hold
+     - 171.9
+     - 187.2
+     - -15.2
+     - 171.9
+   * - DFI, south
+     - clock to output
+     - 352.0
+     - 366.2
+     - -14.2
+     - 348.8
+   * - div_sync
+     - setup
+     - -73.9
+     - -56.2
+     - -17.7
+     - -73.9
+   * - div_sync
+     - hold
+     - 144.8
+     - 161.0
+     - -16.3
+     - 144.8
+
+On the clk_ddr interfaces (DFI and ``div_sync``) the models equal the
+block's timing without derate within 6.4 ps, so their whole difference is
+the OCV derate that they leave out. It makes the models optimistic by up to
+30 ps at SS and 18 ps at FF. On the interfaces of the divided clocks (HC, BE
+and L3) the models also differ from the block's timing without derate, by
+91 to 108 ps at SS and 57 to 65 ps at FF, always as if the port registers
+were clocked later. Their setup figures are therefore optimistic by up to
+136 ps at SS and 76 ps at FF, while hold and clock to output are
+pessimistic. The block's own
+clock latency at these registers is the same whether clk_cpu is declared or
+clk_ddr is propagated through the divider gate (229.4 ps at SS without
+parasitics at the register of ``hc_req_wdata[0]``), so the offset arises in
+the model. Its cause has not been traced. Until it is, the chip should keep
+the setup margin of the Block column for the ``hc_``, ``be_`` and
+``l3_rsp_`` pins.
 
 10 Status
 ---------

@@ -4,16 +4,18 @@
 # ==============================================================================
 
 VIEWS_DIR := build/views
+READ_DIR  := $(FLOW_DIR)/read_views
+STA       := sta -no_init -no_splash -exit
 
-.PHONY: cts grt grt-hold route eco finish views
+.PHONY: cts grt grt-hold route eco finish views read-views-fault
 
 cts:      $(FLOW_DIR)/cts.odb
 grt:      $(FLOW_DIR)/grt.odb
 grt-hold: $(FLOW_DIR)/grt_hold.odb
 route:    $(FLOW_DIR)/route.odb
-eco:    $(FLOW_DIR)/eco.odb
-finish: $(FLOW_DIR)/final.odb
-views:  $(VIEWS_DIR)/skylark_dmc_slow.lib
+eco:      $(FLOW_DIR)/eco.odb
+finish:   $(FLOW_DIR)/final.odb
+views:    $(READ_DIR)/views.read
 
 # Clock tree and setup repair, then hold at the fast corner, one mode a session
 $(FLOW_DIR)/cts.inputs: $(SCRIPTS)/cts.tcl $(SCRIPTS)/hold.tcl $(SCRIPTS)/clocks.tcl \
@@ -80,14 +82,54 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.inputs
 
 $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
-# Hand-off views, one session a corner
+# Hand-off views, one session a corner and mode
 $(FLOW_DIR)/views.inputs: $(SCRIPTS)/views.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 $(VIEWS_DIR)/skylark_dmc_slow.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/views.inputs
 	@mkdir -p $(VIEWS_DIR)
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/skylark_dmc.gds
-	env VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=fast $(OPENROAD) $(SCRIPTS)/views.tcl \
-	  2>&1 | tee $(FLOW_DIR)/logs/views_fast.log
-	env VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=slow $(OPENROAD) $(SCRIPTS)/views.tcl \
-	  2>&1 | tee $(FLOW_DIR)/logs/views_slow.log
+	for view in fast:shift fast:func slow:shift slow:func; do \
+	  env VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$${view%%:*} VIEW_MODE=$${view##*:} \
+	    $(OPENROAD) $(SCRIPTS)/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$${view/:/_}.log || exit 1; \
+	done
+
+# Read-back of every view with the tool that uses it, then the models against
+# the block's own timing at each corner
+$(READ_DIR)/views.read: $(VIEWS_DIR)/skylark_dmc_slow.lib $(SCRIPTS)/read_views.tcl \
+                       $(SCRIPTS)/read_gds.py $(SCRIPTS)/read_models.tcl $(SCRIPTS)/compare_models.tcl
+	@mkdir -p $(READ_DIR)
+	env VIEW_GDS=$(VIEWS_DIR)/skylark_dmc.gds klayout -zz -r $(SCRIPTS)/read_gds.py \
+	  2>&1 | tee $(READ_DIR)/gds.log
+	env VIEWS_DIR=$(VIEWS_DIR) READ_NETLIST=$(VIEWS_DIR)/skylark_dmc.v WRAPPER=$(READ_DIR)/wrapper.v \
+	  READ_SPEF="$(VIEWS_DIR)/skylark_dmc_slow.spef $(VIEWS_DIR)/skylark_dmc_fast.spef" \
+	  READ_SDC="$(VIEWS_DIR)/skylark_dmc_func.sdc $(VIEWS_DIR)/skylark_dmc_shift.sdc" \
+	  $(OPENROAD) $(SCRIPTS)/read_views.tcl 2>&1 | tee $(READ_DIR)/netlist.log
+	env VIEWS_DIR=$(VIEWS_DIR) READ_NETLIST=$(VIEWS_DIR)/skylark_dmc_physical.v \
+	  $(OPENROAD) $(SCRIPTS)/read_views.tcl 2>&1 | tee $(READ_DIR)/physical.log
+	for model in func:slow func:fast shift:shift_slow shift:shift_fast; do \
+	  env MODEL_MODE=$${model%%:*} MODEL_LIB=$(VIEWS_DIR)/skylark_dmc_$${model##*:}.lib \
+	    WRAPPER=$(READ_DIR)/wrapper.v FIGURES=$(READ_DIR)/model_$${model##*:}.txt \
+	    $(STA) $(SCRIPTS)/read_models.tcl 2>&1 | tee $(READ_DIR)/model_$${model##*:}.log || exit 1; \
+	done
+	for corner in slow fast; do \
+	  env VIEW_CORNER=$$corner FIGURES=$(READ_DIR)/model_$$corner.txt \
+	    COMPARISON=$(READ_DIR)/compare_$$corner.txt $(OPENROAD) $(SCRIPTS)/compare_models.tcl \
+	    2>&1 | tee $(READ_DIR)/compare_$$corner.log || exit 1; \
+	done
+	touch $@
+
+# A copy of the views with the abstract, the GDS and the slow model cut to
+# half their length must fail each read.
+read-views-fault: $(READ_DIR)/views.read
+	rm -rf $(READ_DIR)/fault
+	env VIEWS_DIR=$(VIEWS_DIR) FAULT_DIR=$(READ_DIR)/fault $(OPENROAD) tests/cases/read_views_fault.tcl
+	! env VIEW_GDS=$(READ_DIR)/fault/skylark_dmc.gds klayout -zz -r $(SCRIPTS)/read_gds.py \
+	  2>&1 | tee $(READ_DIR)/fault_gds.log
+	grep -q '^FAIL gds: ' $(READ_DIR)/fault_gds.log
+	! env VIEWS_DIR=$(READ_DIR)/fault READ_NETLIST=$(VIEWS_DIR)/skylark_dmc.v \
+	  $(OPENROAD) $(SCRIPTS)/read_views.tcl 2>&1 | tee $(READ_DIR)/fault_netlist.log
+	grep -q 'ERROR ODB-0292' $(READ_DIR)/fault_netlist.log
+	! env MODEL_MODE=func MODEL_LIB=$(READ_DIR)/fault/skylark_dmc_slow.lib WRAPPER=$(READ_DIR)/wrapper.v \
+	  FIGURES=$(READ_DIR)/fault_model.txt $(STA) $(SCRIPTS)/read_models.tcl 2>&1 | tee $(READ_DIR)/fault_model.log
+	grep -q '^Error: .*skylark_dmc_slow.lib line ' $(READ_DIR)/fault_model.log

@@ -83,6 +83,16 @@ uncertainty unless a row says otherwise.
      - 0
      - 22,917
      - routed clean with 5,855 hold buffers; sign-off fails hold, slew and clock slew; clock insertion and skew missed
+   * - V1
+     - 0dc2bd2+
+     - views of the R1 database, read back and compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the models had no arcs on the HC, BE and L3 pins; clk_ddr is now propagated through the divider gates for the model
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1: the final design area without fill). WNS and hold of R1 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -99,6 +109,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Placement, P1 and P2 <p1_p2_placement.rst>`_
 * `Clock tree and global route, trial run C1 <c1_clock_tree_route.rst>`_
 * `First full pass to GDS and sign-off, R1 <r1_first_pass.rst>`_
+* `Hand-off views read back, V1 <v1_views_readback.rst>`_
 
 ``route_r1.png`` is the routed database of R1 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and

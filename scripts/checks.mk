@@ -29,7 +29,8 @@ checks: check-floorplan check-clock-figures check-vt-share check-scan-shift chec
         check-mutant-equivalence
 
 checks-faults: check-floorplan-fault check-clock-figures-fault check-vt-share-fault \
-               check-scan-shift-fault check-four-state-fault check-mutant-equivalence-fault
+               check-scan-shift-fault check-four-state-fault check-mutant-equivalence-fault \
+               read-views-fault
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew

@@ -88,7 +88,7 @@ Other targets:
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
 | `make cts route finish` | clock tree and hold repair, routing, fill, GDS and extracted timing |
 | `make eco` | hold repair and scan output buffers on the routed database (not run to the end yet) |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes |
+| `make views` | hand-off views in `build/views/`: GDS, LEF, two netlists, SPEF at SS and FF, Liberty of both modes at SS and FF, SDC of both modes, each read back by the tool that uses it |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
 | `make model` | the Murphi protocol models (outside CI) |
