@@ -123,6 +123,7 @@ clean-flow:
 
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/analysis.mk
 -include model/model.mk
 
 # ------------------------------------------------------------------------------

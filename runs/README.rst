@@ -110,8 +110,11 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Clock tree and global route, trial run C1 <c1_clock_tree_route.rst>`_
 * `First full pass to GDS and sign-off, R1 <r1_first_pass.rst>`_
 * `Hand-off views read back, V1 <v1_views_readback.rst>`_
+* `Workload power and static IR drop of R1 <r1_analyses.rst>`_
 
 ``route_r1.png`` is the routed database of R1 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.
+``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off
+run of R1, drawn by ``scripts/ir_picture.py`` (target ``analysis-ir``).

@@ -21,12 +21,24 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.25
 
-# Setup after the hold repairs, which saw one corner at a time
+# Slew once more after the hold repairs: a chain of HB delay cells on a
+# long scan link left 13 pins over the limit at global route.
+estimate_parasitics -global_routing
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_route.rpt
+global_connect
+
+# Setup and hold after the repairs, which saw one corner at a time
 estimate_parasitics -global_routing
 puts "Timing before detailed route"
 report_setup_by_clock slow
+report_hold fast
 puts [format "Slew violations %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+report_check_types -max_slew -max_capacitance -violators > $flow_dir/reports/route_electrical.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas

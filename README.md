@@ -74,20 +74,23 @@ for `make model`.
 
 The test command, which CI runs, is:
 
-    make test
+    make -j2 test NUM_CORES=8 FUNCTION_CORES=6
 
-It runs the sign-off checks lock, design, bench, mutants and coverage, the
-flow through placement, `signoff run --early` on the placed database and the
-floorplan and scan check. On a clean clone of commit 5c68c97 it passed in 33
-minutes on eight threads, over the 20-minute aim.
+It runs the sign-off checks lock, design, bench, mutants and coverage on six
+threads, and beside them, on eight, the flow through a placement without
+timing or repair (`build/flow/place_quick.odb`), the floorplan and scan check
+on it and `signoff run --early` on it. The full placement, with timing and
+repair, is the `place` stage of the flow. On a clean clone of commit 5c68c97
+the former test command, which ran both in turn and the full placement,
+passed in 33 minutes on eight threads.
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
-| `make cts route finish` | clock tree and hold repair, routing, fill, GDS and extracted timing |
-| `make eco` | hold repair and scan output buffers on the routed database (not run to the end yet) |
+| `make cts grt grt-hold route` | clock tree with setup and hold repair, global route with electrical and setup repair, hold repair on global-route parasitics one corner and mode at a time, detailed route |
+| `make eco finish` | hold check on the routed database with extracted parasitics and repair where it fails, then fill, GDS and the final database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, two netlists, SPEF at SS and FF, Liberty of both modes at SS and FF, SDC of both modes, each read back by the tool that uses it |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
