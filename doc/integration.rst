@@ -6,12 +6,76 @@ Skylark-DMC integration notes
 -------
 
 ``skylark_dmc`` is one flat hard block with ten SRAM macros. Its die measures
-223.074 by 186.570 um (core 218.754 by 182.250 um), sized from the synthesized
-netlist. It has 3,428 signal pins, routes signals on M1 to M7 and uses M8 and
-M9 for power only, so no chip signal can cross it on those layers. The HC port
-is on the north edge, the BE port and the L3 bus input on the west edge, the
-DFI, clock and resets on the south edge, and the L3 bus output and scan pins on
-the east edge. Two instances are used on the chip, one per memory channel.
+222.696 by 186.300 um (core 218.376 by 181.980 um), fixed at RTL freeze from
+the synthesized netlist. It has 3,428 signal pins, routes signals on M1 to M7
+and uses M8 and M9 for power only, so no chip signal can cross it on those
+layers. Two instances are used on the chip, one per memory channel.
+
+The pins sit on the routing tracks of their layer at a pitch of at least
+0.048 um, M5 on the north and south edges and M4 on the west and east edges.
+Each group takes the span of its edge given in the table, measured from the
+south-west corner of the die, and its buses follow in the order of the
+interface specification, bit 0 first. The abstract (LEF view) gives each
+pin's exact place.
+
+.. list-table:: Pin map
+   :header-rows: 1
+   :widths: 12 10 22 56
+
+   * - Edge
+     - Layer
+     - Span (um)
+     - Pins
+   * - north
+     - M5
+     - 4.45 to 109.12
+     - HC requests (``hc_req_*``), 609 pins
+   * - north
+     - M5
+     - 113.57 to 218.24
+     - HC responses (``hc_rsp_*``), 516 pins
+   * - west
+     - M4
+     - 5.59 to 87.56
+     - BE port (``be_*``), 579 pins
+   * - west
+     - M4
+     - 93.15 to 158.36
+     - L3 response bus input (``l3_rsp_in``), 544 pins
+   * - east
+     - M4
+     - 93.15 to 158.36
+     - L3 response bus output (``l3_rsp_out``), 544 pins, opposite its input
+   * - east
+     - M4
+     - 14.90 to 55.89
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, 34 pins
+   * - south
+     - M5
+     - 4.45 to 93.53
+     - DFI write data, mask and enable, 289 pins
+   * - south
+     - M5
+     - 93.53 to 104.67
+     - DFI phase 0 command, init and status, 26 pins
+   * - south
+     - M5
+     - 104.67 to 118.03
+     - ``div_sync``, ``ddr_rst_n``, ``clk_ddr``, ``scan_clk``, ``cpu_rst_n``,
+       ``io_rst_n``
+   * - south
+     - M5
+     - 118.03 to 129.16
+     - DFI phase 1 command and ``dfi_rddata_en``, 24 pins
+   * - south
+     - M5
+     - 129.16 to 218.24
+     - DFI read data and valid, 257 pins
+
+The DFI pins face the PHY, which abuts the south edge. The PHY's pins must
+follow the order of this edge, or the chip needs a routing channel between
+the two blocks. The DFI budgets of section 6 (450 ps output, 550 ps input)
+count the PHY's own path from its pin to its first register.
 
 2 Clocks
 --------
