@@ -220,8 +220,39 @@ Only the ``shift`` mode is timed for test, with input and output delays of
 4,000 ps on scan_clk. The chains hold 786 or 787 flip-flops on clk_ddr, 681
 on clk_cpu and 644 or 645 on clk_io, so one pattern shifts in about 7.9 us.
 
-9 Hand-off views
-----------------
+9 L3 pass-through
+-----------------
+
+The 544-bit L3 response bus enters on the west edge and leaves on the east
+edge at the same height, 93.15 to 158.36 um from the south edge. It passes
+two register stages on clk_cpu, one beside each edge, so a word presented in
+one clk_cpu cycle appears on the output exactly two cycles later, in every
+cycle. The bus has no handshake and its registers no reset. The chip's L3
+side meets the
+input budget of 1,100 ps, and the I/O hub side receives the output with
+1,300 ps of the clk_cpu period used outside.
+
+Between the stages the 544 wires cross the macro field on M6, the
+horizontal layer above the macros' obstructions. The band holds 1,224 M6
+tracks, of which the power grid's vias under the M8 straps block about 9%,
+so the bus takes about half of the remaining M6 tracks there. No chip net
+can use M1 to M7 over the block in any case.
+
+10 SRAM models
+--------------
+
+The eight 64x256 SRAMs and two 64x64 register files are the kit's fakeram
+macros, with a typical-corner Liberty model only. The same model is read at
+SS and FF, derated by 10% early and late. Every figure that passes through a
+macro is therefore an estimate: setup and hold at the macro pins, the read
+paths that start at a macro, the macro power (34.4 mW by the specification's
+figures) and the IR drop, whose worst node is at the HC mask register file
+(section 7). The chip's own macros must replace the empty cells of the GDS
+and must meet the timing of these models, or the block must be timed again
+with their views.
+
+11 Hand-off views
+-----------------
 
 ``make views`` writes the views below into ``build/views/`` from the final
 database and then reads each of them back with the tool that uses it.
@@ -277,23 +308,25 @@ pins with a setup multiplier of 2 and paths through the ``be_`` pins with a
 multiplier of 4, each with a hold multiplier one less, so that hold stays at
 the launching edge. The models
 carry no clock uncertainty and no OCV derate, because write_timing_model
-sets the derates aside (section 9.1 gives what that leaves out). Each model
+sets the derates aside (section 11.1 gives what that leaves out). Each model
 also carries the block's clock insertion delay as its clock tree path. With
 an ideal clock at the chip the timer moves every check of the model by that
-delay, so the arcs hold as section 9.1 gives them only with a propagated
+delay, so the arcs hold as section 11.1 gives them only with a propagated
 clock.
 
 The shift models are separate libraries of the same cell, because a Liberty
 cell cannot hold the case analysis of ``scan_mode`` and ``scan_en`` that
 separates the two modes. The chip links them in its shift mode in place of
 the func models. In run R1 they carry arcs on 4 of the 16 ``scan_in`` pins
-and 7 of the 16 ``scan_out`` pins. On the block itself in the shift mode,
-OpenSTA finds no constrained path either from ``scan_in`` 0 to 3, 8 and 15
-or to ``scan_out`` 0 to 2 and 15, the pins that were probed. The path from
-``scan_in[8]`` to the SI pin of its first flip-flop, for example, is
-unconstrained although that flip-flop's clock pin receives scan_clk. The
-cause has not been found, so the other chains are not timed at the block's
-scan ports by these models.
+and 7 of the 16 ``scan_out`` pins. The other chains start or end at
+flip-flops behind the functional clock gates. With ``scan_mode`` held at 1 by
+case analysis, the gates' test enable is 1, and OpenSTA then passes no clock
+edge through them, so it leaves those flip-flops untimed in the shift mode
+(from ``scan_in[8]`` to the SI pin of ``u_dfi_datapath.captured_data[59]``,
+for example, on R1's final database). The sign-off run times them, and the
+flow's hold repair frees ``scan_mode`` for that reason, but write_timing_model
+is OpenSTA and writes no arc for them. The chip must time those scan ports
+from the block's shift SDC and netlist rather than from the shift models.
 
 The views are read back as follows, and the views stage fails when any of
 them cannot be read:
@@ -314,8 +347,8 @@ them cannot be read:
 ``make read-views-fault`` cuts the abstract, the GDS and the slow model to
 half their length and expects each of the three reads to fail.
 
-9.1 Timing models against the block
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+11.1 Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The func models were compared with the block's own timing at the same
 corner. The block was timed in OpenROAD on the final database with its final
@@ -545,7 +578,7 @@ the model. Its cause has not been traced. Until it is, the chip should keep
 the setup margin of the Block column for the ``hc_``, ``be_`` and
 ``l3_rsp_`` pins.
 
-10 Status
+12 Status
 ---------
 
 The sign-off status is given in the README.

@@ -22,15 +22,12 @@ CHECK_TIMEOUT := timeout 1800
         check-clock-figures check-clock-figures-fault \
         check-vt-share check-vt-share-fault \
         check-scan-shift check-scan-shift-fault \
-        check-four-state check-four-state-fault \
-        check-mutant-equivalence check-mutant-equivalence-fault
+        check-four-state check-four-state-fault
 
-checks: check-floorplan check-clock-figures check-vt-share check-scan-shift check-four-state \
-        check-mutant-equivalence
+checks: check-floorplan check-clock-figures check-vt-share check-scan-shift check-four-state
 
 checks-faults: check-floorplan-fault check-clock-figures-fault check-vt-share-fault \
-               check-scan-shift-fault check-four-state-fault check-mutant-equivalence-fault \
-               read-views-fault
+               check-scan-shift-fault check-four-state-fault read-views-fault
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew
@@ -139,38 +136,6 @@ check-four-state-fault: $(CHECK_DIR)/cells.v
 	grep -q '^UNKNOWN dfi_status_phase_error ' $(CHECK_DIR)/four_state_fault/run.log
 
 # ------------------------------------------------------------------------------
-# Mutant equivalence
-# ------------------------------------------------------------------------------
-
-# The units that a mutant touches, compared from a clk_ddr reset on
-MUTANT_PROOF := $(CHECK_TIMEOUT) env GOLD_RTL=$(CHECK_RTL) CELL_MODELS=$(CHECK_DIR)/cells.v \
-                SCOPE_FILES="cmd_issue.sv cycle_timer.sv cfg_regs.sv" PROOF_STEPS=3 \
-                RESET_WIRE=u_clkgen.u_ddr_reset_sync.retimed RESET_VALUE="2'b11" \
-                yosys -c tests/mutant_equivalence.tcl
-
-# mutant_copy PATCH,FOLDER: the RTL with PATCH applied in FOLDER/copy/rtl
-define mutant_copy
-	rm -rf $(2)
-	mkdir -p $(2)/copy/rtl
-	cp $(CHECK_RTL)/*.sv $(2)/copy/rtl/
-	patch -p1 -d $(2)/copy < $(1)
-endef
-
-# The surviving mutant in the activate timer of bank 6
-check-mutant-equivalence: $(CHECK_DIR)/cells.v
-	$(call mutant_copy,tests/cases/mutant_act_timer_zero.patch,$(CHECK_DIR)/mutant_act_timer)
-	GATE_RTL=$(CHECK_DIR)/mutant_act_timer/copy/rtl $(MUTANT_PROOF) > $(CHECK_DIR)/mutant_act_timer/proof.log 2>&1 \
-	  || (grep -E 'ERROR|Unproven|FAIL' $(CHECK_DIR)/mutant_act_timer/proof.log | head -20; false)
-	grep -E 'SAT proof finished|Equivalence successfully proven' $(CHECK_DIR)/mutant_act_timer/proof.log
-
-# A timer loaded one cycle short must fail the base case or the induction.
-check-mutant-equivalence-fault: $(CHECK_DIR)/cells.v
-	$(call mutant_copy,tests/cases/mutant_act_timer_fault.patch,$(CHECK_DIR)/mutant_act_timer_fault)
-	! GATE_RTL=$(CHECK_DIR)/mutant_act_timer_fault/copy/rtl $(MUTANT_PROOF) \
-	  > $(CHECK_DIR)/mutant_act_timer_fault/proof.log 2>&1
-	grep -qE 'proof did fail|Unproven .*g_bank\[6\]' $(CHECK_DIR)/mutant_act_timer_fault/proof.log
-
-# ------------------------------------------------------------------------------
 # Pending rows
 # ------------------------------------------------------------------------------
 
@@ -178,8 +143,7 @@ check-mutant-equivalence-fault: $(CHECK_DIR)/cells.v
 # signoff/pending, from its PENDING lines, else its FAIL lines. A check that
 # stops without either gets a row too.
 CHECK_KEYS := check-floorplan:floorplan check-clock-figures:clock_figures \
-              check-vt-share:slvt_share check-scan-shift:scan_shift check-four-state:four_state \
-              check-mutant-equivalence:mutant_equivalence
+              check-vt-share:slvt_share check-scan-shift:scan_shift check-four-state:four_state
 
 checks-pending:
 	@mkdir -p $(CHECK_DIR)

@@ -54,12 +54,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 set clocks {clk_ddr clk_cpu clk_io}
 set flop_of [dict create]
+set macro_pins {}
 foreach clock $clocks {
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     set inst [regsub {/[^/]+$} $name {}]
     if {[dict exists $macros $inst]} {
+      lappend macro_pins [list $name [get_property $pin arrival_max_rise]]
       continue
     }
     set early [get_property $pin arrival_min_rise]
@@ -103,6 +105,18 @@ foreach clock $clocks {
   }
   puts [format "%-9s %6d %9.1f %9.1f %9d %6.1f %6d  %s" \
     $clock [llength $members] $earliest $latest $limit $skew $skew_limit $result]
+}
+
+# SRAM clock pins
+# The SRAMs are clocked ahead of the flip-flops by design and are not judged.
+# Their arrivals are given against the mean clk_ddr flip-flop arrival.
+set ddr_late [lmap entry [dict values [dict filter $flop_of value "clk_ddr *"]] {lindex $entry 2}]
+set ddr_mean [expr {[tcl::mathop::+ {*}$ddr_late] / [llength $ddr_late]}]
+puts ""
+puts [format "SRAM clock pins, mean clk_ddr flip-flop arrival %.1f ps" $ddr_mean]
+foreach entry [lsort -unique -index 0 $macro_pins] {
+  lassign $entry name arrival
+  puts [format "  %-44s %7.1f ps, %6.1f ps ahead" $name $arrival [expr {$ddr_mean - $arrival}]]
 }
 
 # ------------------------------------------------------------------------------

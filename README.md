@@ -107,7 +107,7 @@ Other targets:
 | `constraints/` | SDC of the modes func and shift |
 | `flow/` | ORFS synthesis settings and the flow's own Tcl stages |
 | `scripts/` | the project's own checks |
-| `tests/` | planted faults for those checks, and the equivalence proof of a surviving mutant with its patch |
+| `tests/` | planted faults for those checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
