@@ -71,7 +71,7 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clo
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	env EXTRACT_DB=$< EXTRACT_SPEF=$(FLOW_DIR)/route.spef $(OPENROAD) $(SCRIPTS)/extract.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/extract_route.log
-	$(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
+	env ECO_LOG=$(FLOW_DIR)/logs/eco.log $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
 
 # Fill, final database and GDS
 $(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE

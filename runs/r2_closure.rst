@@ -124,3 +124,33 @@ needs three to five BUFx24 levels across the block. With leaves of 20
 flip-flops, clk_ddr still reaches about 395 ps on estimates against its
 limit of 350 ps. The specification's clocking section gives the budget per
 level beside R1's breakdown.
+
+5 Repair on the routed database
+-------------------------------
+
+The ``eco`` stage now stands between the detailed route and the final
+database. It extracts the routed database's parasitics in a session of its
+own, then times hold in the func mode at FF with those parasitics, the
+scan enable and chain inputs free so that every chain link keeps its hold
+check. Where hold is met, the routed database passes on unchanged. Where it
+is not, the stage repairs hold, removes the wires of every net on a new,
+moved or resized cell, routes them globally and runs the detailed router.
+
+In R1 that detailed route worked over the whole block. The router read a
+guide for every net, and its first pass found violations at the rate of a
+fresh route:
+
+.. code-block:: text
+
+   [INFO DRT-0157] Number of guides:     757373
+   Rerouting 949 nets
+
+The detailed router has no incremental mode, and its first pass routes every
+net within each window of the die again, whatever its state. The
+maintainers say as much in the OpenROAD issue thread "Does OR support si,
+power consumption analysis, and eco?" ("We do not have a traditional eco
+router. We have some work on incremental routing."). An ECO therefore costs
+one full detailed route, about 75 to 95 minutes here. The workaround is to
+repair before the detailed route, which R2 does at global route one corner
+and mode at a time, and to keep the ECO's repair for what the extracted
+parasitics still show.

@@ -80,12 +80,29 @@ repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 
 # The wires of every net on a new, moved or resized instance are removed, so
-# that the routers connect them afresh.
-set touched [dict create]
+# that the routers connect them afresh. A neighbour's pin can lose its
+# access point to a new cell (DRT-1231 on an untouched flip-flop's SI in run
+# R2), so the nets of every instance within 3 um of a changed one go too.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  lappend changed [$inst getBBox]
+}
+set reach [expr {3 * $dbu}]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set box  [$inst getBBox]
+  set near 0
+  foreach other $changed {
+    if {[$box xMin] - $reach < [$other xMax] && [$other xMin] < [$box xMax] + $reach
+        && [$box yMin] - $reach < [$other yMax] && [$other yMin] < [$box yMax] + $reach} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
@@ -107,10 +124,36 @@ report_hold default
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 global_connect
 
-detailed_route \
-  -output_drc      $flow_dir/reports/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose         1
+# Where the router still finds a pin without an access point, that pin's
+# net loses its wires too and the route starts again. The router names the
+# pin only in the log.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc      $flow_dir/reports/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose         1
+  } message]
+  if {!$failed} break
+  set log  [open $::env(ECO_LOG)]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "detailed route of the repair: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which has no net"
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "Rerouting the net of $pin"
+  }
+}
 
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
 if {![design_is_routed]} {
