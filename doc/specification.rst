@@ -733,9 +733,10 @@ The SRAMs are clocked about two tree levels ahead of the flip-flops around
 them. Each SRAM input is driven straight from a flip-flop and needs 50 ps of
 hold, while the read data, with over 200 ps from clock to output, has the time
 to spare. Each SRAM clock pin therefore gets a buffer of its own, fed from the
-nearest tree net three levels above the leaves, which gives a designed offset
-of 50 to 70 ps ahead of the mean flip-flop arrival of clk_ddr at the slow
-corner.
+nearest tree net three levels above the leaves. The designed offset is two
+tree levels, 50 to 70 ps ahead of the mean flip-flop arrival of clk_ddr at the
+slow corner. The run records give the measured arrival of each SRAM clock pin
+beside the flip-flop figures.
 
 8 Resets
 --------

@@ -68,10 +68,21 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clo
                         $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
+# Each round reads the database that the one before it wrote, until hold is
+# met or three rounds have run.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
-	env EXTRACT_DB=$< EXTRACT_SPEF=$(FLOW_DIR)/route.spef $(OPENROAD) $(SCRIPTS)/extract.tcl \
-	  2>&1 | tee $(FLOW_DIR)/logs/extract_route.log
-	env ECO_LOG=$(FLOW_DIR)/logs/eco.log $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco.log
+	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; \
+	for round in 1 2 3; do \
+	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \
+	    $(OPENROAD) $(SCRIPTS)/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_eco_$$round.log; \
+	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_INPUT=$$input \
+	    ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb \
+	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \
+	  input=eco_$$round.odb; \
+	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
+	done; \
+	test -f $(FLOW_DIR)/eco_met || { echo "hold is still missed after three rounds"; exit 1; }; \
+	cp $(FLOW_DIR)/$$input $@
 
 # Fill, final database and GDS
 $(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE

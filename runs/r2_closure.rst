@@ -125,8 +125,59 @@ flip-flops, clk_ddr still reaches about 395 ps on estimates against its
 limit of 350 ps. The specification's clocking section gives the budget per
 level beside R1's breakdown.
 
+3 Detailed route
+----------------
+
+The detailed route took 102 minutes on twelve threads, with a peak of
+31.5 GB. Its violations fell from 27,647 after the first pass (R1: 22,039)
+to 3,978, 2,906, 103 and 2, and one stayed to the 64th pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27647.
+   [INFO DRT-0199]   Number of violations = 3978.
+   [INFO DRT-0199]   Number of violations = 2906.
+   [INFO DRT-0199]   Number of violations = 103.
+   [INFO DRT-0267] cpu time = 17:47:28, elapsed time = 01:42:27, memory = 26982.46 (MB), peak = 31481.62 (MB)
+   violation type: Metal Spacing
+           srcs: inst:u_buffers.u_hc_rbuf_hi.u_macro net:u_buffers.u_hc_rbuf_hi.read_data\[244\]
+           bbox = (178.5110, 132.1020) - (178.5240, 132.1200) on Layer M2
+
+The one left is 13 by 18 nm of M2 between a read data wire and the
+obstruction of the SRAM ``u_hc_rbuf_hi`` at its pin. The SRAM's GDS cell is
+empty, since the kit ships no layout for it, so the layout's DRC sees no
+shape there. The last 50 passes spent about 15 minutes on it.
+
+4 Sign-off of the final database
+--------------------------------
+
 5 Repair on the routed database
 -------------------------------
+
+In R2 the stage found one endpoint at -0.7 ps in the func mode at FF with
+extracted parasitics, a chain link from ``u_dfi_datapath.captured_data[174]``
+to the scan input of ``u_cmd_issue.g_bank[0].u_act_timer.count[3]``, whose
+clocks arrive 56 ps apart. The global-route estimate had met it. One HB
+delay cell mended it:
+
+.. code-block:: text
+
+   hold  default all      WNS     -0.7 ps  TNS       -0.7 ps       1 failing
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   hold  default all      WNS      0.0 ps  TNS        0.0 ps       0 failing
+
+The first detailed route of the repair stopped after eight minutes:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_hc_frontend.hc_rsp_rdata\[220\]$_SDFF_PN0_/SI does not have access point
+
+That flip-flop was neither moved nor resized. The stage now removes the
+wires of every net within 3 um of a changed cell (256 nets here), and on a
+DRT-1231 it removes the wires of the named pin's net and routes again. The
+second attempt routed in 54 minutes: 381, 136, 133 and 3 violations, then
+the same M2 spacing at the SRAM pin as in section 3 to the 64th pass. The
+whole stage, with its extraction, took 80 minutes.
 
 The ``eco`` stage now stands between the detailed route and the final
 database. It extracts the routed database's parasitics in a session of its

@@ -18,7 +18,7 @@ read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
 read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 file mkdir $flow_dir/reports
 
-read_db $flow_dir/route.odb
+read_db $flow_dir/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -29,7 +29,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # The parasitics come from a session of their own. Extraction here would
 # rewrite the routed wires, and the detailed router then found hundreds of
 # thousands of violations in them.
-read_spef $flow_dir/route.spef
+read_spef $flow_dir/$::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -46,10 +46,12 @@ report_hold default
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
   > $flow_dir/reports/eco_hold_before.rpt
 
-# A routed layout that meets hold passes on unchanged.
+# A routed layout that meets hold passes on unchanged, and the rounds end.
 if {[sta::worst_slack_cmd min] >= 0.0} {
   puts "Hold is met on the routed layout, nothing to repair"
-  write_db $flow_dir/eco.odb
+  set marker [open $flow_dir/eco_met w]
+  close $marker
+  write_db $flow_dir/$::env(ECO_OUTPUT)
   exit
 }
 
@@ -77,6 +79,23 @@ global_route -start_incremental
 # tripled the hold buffers, and the incremental router did not finish
 # their nets within half an hour.
 repair_timing -hold -hold_margin 5 -verbose
+
+# Repair can pass over an endpoint: in run R2 a chain link straight from a
+# QN to an SI at -0.7 ps kept no buffer. Each endpoint still under the margin
+# gets a delay cell at its pin.
+set leftover 0
+foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_hold_${::env(ECO_ROUND)}_$leftover -net_name eco_hold_${::env(ECO_ROUND)}_$leftover
+  puts [format "Delay cell at %s, slack %.1f ps" [get_full_name $pin] [get_property $path slack]]
+  incr leftover
+}
 detailed_placement
 
 # The wires of every net on a new, moved or resized instance are removed, so
@@ -160,4 +179,4 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
-write_db $flow_dir/eco.odb
+write_db $flow_dir/$::env(ECO_OUTPUT)
