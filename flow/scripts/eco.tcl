@@ -55,6 +55,24 @@ if {[sta::worst_slack_cmd min] >= 0.0} {
   exit
 }
 
+# Each endpoint under a margin of 5 ps gets a delay cell at its pin, chosen
+# from the extracted timing. repair_timing cannot serve here: it estimates
+# every net from placement again, and in run R2 it then passed over a chain
+# link at -0.7 ps that the extraction showed.
+set margin 5.0
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+    error "hold misses at output port [get_full_name $pin]"
+  }
+  lappend ends [list $pin [get_property $path slack]]
+}
+if {![llength $ends]} {
+  error "hold misses, but no endpoint lies under the margin"
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -75,26 +93,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Hold alone. Slew repair and a split of the overloaded clk_cpu branch net
-# tripled the hold buffers, and the incremental router did not finish
-# their nets within half an hour.
-repair_timing -hold -hold_margin 5 -verbose
-
-# Repair can pass over an endpoint: in run R2 a chain link straight from a
-# QN to an SI at -0.7 ps kept no buffer. Each endpoint still under the margin
-# gets a delay cell at its pin.
-set leftover 0
-foreach path [find_timing_paths -path_delay min -slack_max 5 -group_path_count 1000 \
-                -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+set index 0
+foreach entry $ends {
+  lassign $entry pin slack
+  set cell [expr {$slack > -10.0 ? "HB1xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $pin] \
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco_hold_${::env(ECO_ROUND)}_$leftover -net_name eco_hold_${::env(ECO_ROUND)}_$leftover
-  puts [format "Delay cell at %s, slack %.1f ps" [get_full_name $pin] [get_property $path slack]]
-  incr leftover
+    -buffer_name eco_hold_${::env(ECO_ROUND)}_$index -net_name eco_hold_${::env(ECO_ROUND)}_$index
+  puts [format "%s at %s, slack %.1f ps" $cell [get_full_name $pin] $slack]
+  incr index
 }
 detailed_placement
 
