@@ -90,8 +90,10 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R1 misses these limits, with 407 ps on clk_ddr and
-442 ps on clk_cpu at SS, and its views carry those figures.
+The routed block of run R2 misses these limits. Its latest flip-flop clock
+arrivals are 441, 468 and 453 ps at SS and 294, 312 and 300 ps at FF on
+clk_ddr, clk_cpu and clk_io, measured from the ``clk_ddr`` pin with
+extracted parasitics, and its views carry those figures.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -205,9 +207,11 @@ VDD and VSS are block pins on M9, vertical straps 1.6 um wide with a VDD and a
 VSS strap every 21.6 um across the block. The chip's grid connects to them from
 above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
-the two add. The block draws 79.8 mW at the typical corner with the
-activity of the testbench's workload run (sign-off power check of run R1),
-of which 34.4 mW are the macros' figures of the specification. The static
+the two add. The block draws 81.5 mW at the typical corner with the
+activity of the testbench's workload run (sign-off power check of run R2;
+79.8 mW in R1), of which 34.4 mW are the macros' figures of the
+specification. The project's own analysis of R1 by clock domain, with the
+activity of the same run, is in the run record of R1's analyses. The static
 drop at that power passed the sign-off check.
 
 8 Scan
@@ -368,9 +372,10 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R1 and the models written from it.
+R2 before its second repair round and the models written from it (record V1
+gives the same comparison for run R1).
 
-.. list-table:: Timing models against the block at SS, run R1
+.. list-table:: Timing models against the block at SS, run R2
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -382,92 +387,92 @@ R1 and the models written from it.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 157.0
-     - 283.4
-     - -126.4
-     - 248.2
+     - 114.5
+     - 274.0
+     - -159.4
+     - 238.8
    * - HC, north
      - hold
-     - 259.0
-     - 177.8
-     - 81.2
-     - 158.6
+     - 262.8
+     - 146.0
+     - 116.8
+     - 130.0
    * - HC, north
      - clock to output
-     - 560.6
-     - 475.7
-     - 85.0
-     - 453.0
+     - 580.9
+     - 463.2
+     - 117.7
+     - 441.1
    * - BE, west
      - setup
-     - 442.2
-     - 567.9
-     - -125.7
-     - 535.5
+     - 304.9
+     - 453.2
+     - -148.2
+     - 427.1
    * - BE, west
      - hold
-     - 256.2
-     - 170.4
-     - 85.8
-     - 154.3
+     - 247.0
+     - 132.4
+     - 114.6
+     - 116.7
    * - BE, west
      - clock to output
-     - 659.3
-     - 579.1
-     - 80.2
-     - 551.6
+     - 656.8
+     - 546.6
+     - 110.1
+     - 520.6
    * - L3 pass-through
      - setup
-     - 251.2
-     - 386.8
-     - -135.6
-     - 342.4
+     - 23.8
+     - 181.6
+     - -157.8
+     - 148.1
    * - L3 pass-through
      - hold
-     - 323.6
-     - 240.5
-     - 83.1
-     - 223.3
+     - 232.7
+     - 122.7
+     - 110.0
+     - 99.8
    * - L3 pass-through
      - clock to output
-     - 865.4
-     - 796.2
-     - 69.2
-     - 758.3
+     - 779.0
+     - 670.9
+     - 108.1
+     - 638.9
    * - DFI, south
      - setup
-     - -91.3
-     - -64.1
-     - -27.2
-     - -91.3
+     - -38.3
+     - -22.8
+     - -15.5
+     - -38.3
    * - DFI, south
      - hold
-     - 246.1
-     - 270.3
-     - -24.2
-     - 246.1
+     - 241.6
+     - 262.8
+     - -21.1
+     - 241.6
    * - DFI, south
      - clock to output
-     - 601.7
-     - 625.1
-     - -23.4
-     - 595.3
-   * - div_sync
+     - 604.6
+     - 628.2
+     - -23.5
+     - 598.3
+   * - ``div_sync``
      - setup
-     - -49.5
-     - -19.6
-     - -29.9
-     - -49.5
-   * - div_sync
+     - 16.4
+     - 52.6
+     - -36.2
+     - 16.4
+   * - ``div_sync``
      - hold
-     - 193.0
-     - 219.1
-     - -26.1
-     - 193.0
+     - 194.3
+     - 222.1
+     - -27.8
+     - 194.3
 
 The second table gives the same comparison at FF.
 
-.. list-table:: Timing models against the block at FF, run R1
+.. list-table:: Timing models against the block at FF, run R2
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -479,104 +484,103 @@ The second table gives the same comparison at FF.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 24.0
-     - 92.6
-     - -68.6
-     - 81.0
+     - 18.9
+     - 105.7
+     - -86.8
+     - 97.5
    * - HC, north
      - hold
-     - 192.1
-     - 144.7
-     - 47.4
-     - 130.4
+     - 181.0
+     - 111.6
+     - 69.5
+     - 98.4
    * - HC, north
      - clock to output
-     - 347.8
-     - 297.2
-     - 50.7
-     - 283.0
+     - 365.4
+     - 293.7
+     - 71.8
+     - 279.7
    * - BE, west
      - setup
-     - 235.1
-     - 310.4
-     - -75.2
-     - 291.6
+     - 157.5
+     - 249.9
+     - -92.4
+     - 234.7
    * - BE, west
      - hold
-     - 164.7
-     - 116.6
-     - 48.1
-     - 103.9
+     - 168.5
+     - 99.4
+     - 69.1
+     - 87.4
    * - BE, west
      - clock to output
-     - 389.5
-     - 342.6
-     - 46.9
-     - 326.3
+     - 396.1
+     - 327.9
+     - 68.1
+     - 312.3
    * - L3 pass-through
      - setup
-     - 56.2
-     - 132.4
-     - -76.2
-     - 113.2
-   * - L3 pass-through
-     - hold
-     - 219.5
-     - 171.6
+     - -50.9
      - 47.9
-     - 157.8
+     - -98.8
+     - 27.7
+   * - L3 pass-through
+     - hold
+     - 174.5
+     - 107.0
+     - 67.5
+     - 91.9
    * - L3 pass-through
      - clock to output
-     - 612.6
-     - 575.1
-     - 37.5
-     - 547.7
+     - 489.4
+     - 423.7
+     - 65.6
+     - 403.6
    * - DFI, south
      - setup
-     - -81.1
-     - -74.1
-     - -7.0
-     - -81.1
+     - -50.9
+     - -41.5
+     - -9.4
+     - -50.9
    * - DFI, south
      - hold
-     - 171.9
-     - 187.2
-     - -15.2
-     - 171.9
+     - 169.0
+     - 182.6
+     - -13.6
+     - 169.0
    * - DFI, south
      - clock to output
-     - 352.0
-     - 366.2
-     - -14.2
-     - 348.8
-   * - div_sync
+     - 359.6
+     - 374.2
+     - -14.6
+     - 356.4
+   * - ``div_sync``
      - setup
-     - -73.9
-     - -56.2
-     - -17.7
-     - -73.9
-   * - div_sync
+     - -44.1
+     - -23.0
+     - -21.1
+     - -44.1
+   * - ``div_sync``
      - hold
      - 144.8
-     - 161.0
-     - -16.3
+     - 162.1
+     - -17.3
      - 144.8
 
 On the clk_ddr interfaces (DFI and ``div_sync``) the models equal the
-block's timing without derate within 6.4 ps, so their whole difference is
-the OCV derate that they leave out. It makes the models optimistic by up to
-30 ps at SS and 18 ps at FF. On the interfaces of the divided clocks (HC, BE
-and L3) the models also differ from the block's timing without derate, by
-91 to 108 ps at SS and 57 to 65 ps at FF, always as if the port registers
-were clocked later. Their setup figures are therefore optimistic by up to
-136 ps at SS and 76 ps at FF, while hold and clock to output are
-pessimistic. The block's own
-clock latency at these registers is the same whether clk_cpu is declared or
-clk_ddr is propagated through the divider gate (229.4 ps at SS without
-parasitics at the register of ``hc_req_wdata[0]``), so the offset arises in
-the model. Its cause has not been traced. Until it is, the chip should keep
-the setup margin of the Block column for the ``hc_``, ``be_`` and
-``l3_rsp_`` pins.
+block's timing without derate, so their difference is the OCV derate that
+they leave out. It makes the models optimistic by up to 36 ps at SS and 21 ps
+at FF. On the interfaces of the divided clocks (HC, BE and L3) the models
+also differ from the block's timing without derate, by 122 to 140 ps at SS
+and 77 to 86 ps at FF, always as if the port registers were clocked later.
+Their setup figures are therefore optimistic by up to 159 ps at SS and 99 ps
+at FF, while hold and clock to output are pessimistic. R1's models showed
+the same pattern, 91 to 108 ps at SS. The block's own clock latency at these
+registers is the same whether clk_cpu is declared or clk_ddr is propagated
+through the divider gate (229.4 ps at SS without parasitics at the register
+of ``hc_req_wdata[0]``, run R1), so the offset arises in the model. Its cause
+has not been traced. Until it is, the chip should keep the setup margin of
+the Block column for the ``hc_``, ``be_`` and ``l3_rsp_`` pins.
 
 12 Status
 ---------

@@ -93,8 +93,28 @@ uncertainty unless a row says otherwise.
      - n/a
      - n/a
      - the models had no arcs on the HC, BE and L3 pins; clk_ddr is now propagated through the divider gates for the model
+   * - T3
+     - e219981 with a trial cts.tcl
+     - clock tree on R2's placement, reset synchronizers beside the root cells
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clk_cpu skew estimate 133 to 99 ps, but clk_ddr against clk_cpu 67 to 98 ps; not taken
+   * - R2
+     - e219981, route f762cae, eco 474523f
+     - GDS, views and the whole sign-off run, one eco round
+     - +9.6
+     - 0
+     - -1.1
+     - 0
+     - 1
+     - 23,372
+     - hold -1.1 ps on one chain link and one M2 spacing at an SRAM pin; slew, port buffers, DRC and LVS clean; clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1: the final design area without fill). WNS and hold of R1 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1 and R2 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -109,10 +129,11 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Placement, P1 and P2 <p1_p2_placement.rst>`_
 * `Clock tree and global route, trial run C1 <c1_clock_tree_route.rst>`_
 * `First full pass to GDS and sign-off, R1 <r1_first_pass.rst>`_
+* `Closure pass to GDS and sign-off, R2 <r2_closure.rst>`_
 * `Hand-off views read back, V1 <v1_views_readback.rst>`_
 * `Workload power and static IR drop of R1 <r1_analyses.rst>`_
 
-``route_r1.png`` is the routed database of R1 drawn by
+``route_r1.png`` and ``route_r2.png`` are the routed databases of R1 and R2 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.

@@ -1,6 +1,6 @@
-==================================
+=====================================
 Closure pass to GDS and sign-off, R2
-==================================
+=====================================
 
 1 Run
 -----
@@ -151,6 +151,79 @@ shape there. The last 50 passes spent about 15 minutes on it.
 4 Sign-off of the final database
 --------------------------------
 
+The whole sign-off run (``signoff run --record``, ten jobs) on the final
+database after the first eco round took 66 minutes. It ended SIGNOFF FAIL
+with 24 checks passed: lock, size, structure, placement, design, crossings,
+bench, equiv, coverage, grid, LVS, parasitics, corners, macros, power
+(81.5 mW at TT), gatesim, IR drop, DRC, mutants, rtl, exceptions,
+constrained, sdc and goals (die area 41,488 um2). The table gives the rest.
+
+.. list-table:: Checks that did not pass on R2
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - hold -1.1 ps at FF in func and shift, 1 of 26,092 endpoints; setup
+       met with 9.6 ps at SS
+     - the chain link of section 5, which the first eco round passed over
+   * - clocks
+     - 1 of 11,887 register clock pins over 60 ps of slew at TT, 112.2 ps
+       at ``u_hc_frontend.hc_rsp_rdata[19]`` (R1: 14 pins, up to 214.7 ps);
+       port skew passed
+     - the tree builder hung this flip-flop on a branch net of the gated
+       ``rdata_clk`` subtree with 12 loads and 43 fF, not on a leaf
+   * - routing
+     - one M2 spacing violation, 13 by 18 nm
+     - the detailed router's last violation (section 3), at the obstruction
+       of an SRAM whose GDS cell is empty
+   * - electrical
+     - nothing fails under it
+     - R1's pending row was still listed; it is removed
+
+The worst paths of each mode and corner, as the sign-off run timed them,
+are given below (ps).
+
+.. list-table:: Worst paths of R2 by mode and corner
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - func, SS
+     - +9.6
+     - ``u_be_scheduler.be_cmd_ba[1]`` to ``u_cmd_issue.g_bank[6].u_act_timer.count[1]``
+     - +24.5
+     - ``u_be_frontend.write_row[8]`` to ``u_be_frontend.be_hand_col[4]``
+   * - func, TT
+     - +280.0
+     - ``div_sync`` to ``u_clkgen.phase_hold``
+     - +12.1
+     - ``u_dfi_datapath.captured_data[174]`` to the SI of ``count[3]``
+   * - func, FF
+     - +351.5
+     - ``div_sync`` to ``u_clkgen.phase_hold``
+     - -1.1
+     - the same
+   * - shift, SS
+     - +5,080.6
+     - ``be_rsp_ready`` to the ``u_be_frontend.u_rdata_gate`` enable
+     - +24.0
+     - ``scan_in[4]`` to ``u_cmd_issue.open_row[247]``
+   * - shift, TT
+     - +5,291.6
+     - the same
+     - +12.1
+     - ``captured_data[174]`` to the SI of ``count[3]``
+   * - shift, FF
+     - +5,404.7
+     - the same
+     - -1.1
+     - the same
+
 5 Repair on the routed database
 -------------------------------
 
@@ -205,3 +278,139 @@ one full detailed route, about 75 to 95 minutes here. The workaround is to
 repair before the detailed route, which R2 does at global route one corner
 and mode at a time, and to keep the ECO's repair for what the extracted
 parasitics still show.
+
+6 Clock figures
+---------------
+
+The project's clock script measured the final database with its extracted
+parasitics (``make checks``), nominal delays, at every flip-flop clock pin
+of each clock, the reset synchronizers' included and the SRAMs and clock
+gates left out. The table gives R2 beside R1.
+
+.. list-table:: Clock figures from extracted parasitics (ps)
+   :header-rows: 1
+
+   * - Figure
+     - clk_ddr
+     - clk_cpu
+     - clk_io
+     - Limit
+   * - Earliest / latest, SS, R2
+     - 326.0 / 441.0
+     - 334.1 / 467.5
+     - 333.2 / 453.2
+     - latest 350, 420, 420
+   * - Skew within the clock, SS, R2 (R1)
+     - 115.0 (91.4)
+     - 133.4 (142.9)
+     - 120.0 (58.8)
+     - 80
+   * - Skew against clk_ddr, SS, R2 (R1)
+     - n/a
+     - 81.5 (95.5)
+     - 93.0 (82.4)
+     - 80
+   * - Earliest / latest, FF, R2
+     - 204.5 / 294.3
+     - 207.2 / 311.5
+     - 208.7 / 299.9
+     - latest 350, 420, 420
+   * - Skew within the clock, FF, R2 (R1)
+     - 89.7 (74.8)
+     - 104.4 (111.7)
+     - 91.2 (48.6)
+     - 80
+   * - Skew against clk_ddr, FF, R2
+     - n/a
+     - 70.0
+     - 72.3
+     - 80
+
+The extracted figures are 40 to 60 ps later than the tree stage's estimates
+of section 2, where R1's were about 15 ps later: the latest clk_ddr
+flip-flop went from 396.1 ps estimated to 441.0 ps extracted. Eight limits
+miss at SS and three at FF, and they stand as pending rows. The cross-clock
+skew passes at FF. The clock pin slew and the port-register skew of the
+sign-off run are given in section 4.
+
+The SRAM clock pins arrive as the next table gives, against the mean
+clk_ddr flip-flop arrival (388.7 ps at SS, 248.8 ps at FF). Six of the ten
+are 30 to 70 ps ahead at SS, as the taps intend; the HC write buffers are
+30 ps ahead, and the HC read buffers, whose tap net lies farther from the
+root, arrive 12 ps after the mean at SS and 23 ps after it at FF. Their
+input hold and read paths are met in the sign-off run.
+
+.. list-table:: SRAM clock arrivals, R2 (ps)
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - Ahead of the mean, SS
+     - FF
+     - Ahead of the mean, FF
+   * - ``u_be_mask`` rclk
+     - 318.7
+     - 70.0
+     - 196.0
+     - 52.8
+   * - ``u_be_wbuf_lo`` / ``_hi``
+     - 322.0 / 321.0
+     - 66.7 / 67.7
+     - 204.1 / 203.2
+     - 44.7 / 45.6
+   * - ``u_be_rob_lo`` / ``_hi``
+     - 350.6 / 346.1
+     - 38.1 / 42.6
+     - 227.3 / 223.5
+     - 21.5 / 25.3
+   * - ``u_hc_mask`` rclk
+     - 337.7
+     - 51.1
+     - 212.4
+     - 36.4
+   * - ``u_hc_wbuf_lo`` / ``_hi``
+     - 358.7 / 359.1
+     - 30.0 / 29.6
+     - 235.1 / 235.5
+     - 13.7 / 13.3
+   * - ``u_hc_rbuf_lo`` / ``_hi``
+     - 400.6 / 401.1
+     - -11.9 / -12.4
+     - 271.3 / 271.8
+     - -22.5 / -23.0
+
+7 Project checks
+----------------
+
+``make checks`` on R2's final database: the floorplan and scan check passed
+(core 218.38 x 181.98 um, aspect 1.200, 52.0% at synthesis and 55.6%
+placed; 16 chains of 786 or 787, 681 and 644 or 645 flip-flops), the SLVT
+share is 0.03% (limit 28%), the scan shift through all 16 chains of the
+placed netlist passed with no wrong bit, and the four-state simulation
+passed (control outputs known in all 600 cycles after reset). The clock
+figures failed as section 6 gives. ``make checks-faults`` was then run on
+the same database and views, and each of the six checks (floorplan, clock
+figures, SLVT share, scan shift, four-state and the views' read-back) failed
+on its planted fault, as it must (exit status 0).
+
+8 Second eco round and what was not done
+----------------------------------------
+
+After the sign-off run, the eco stage's second round was run on the first
+round's database with freshly extracted parasitics (commit fd269a8). It
+found the same chain link at -1.1 ps and put an HB1 delay cell at the SI
+pin of ``count[3]``, the only endpoint under its 5 ps margin, and rerouted
+235 nets. That round's detailed route was still running when this record
+was written, so no database with the delay cell has been extracted, checked
+or signed off. The routing violation at the SRAM pin is not addressed by it.
+
+Not done in R2: the clock trunk built by script and the early branch for
+the input port registers (the specification's latency budget stands
+against R2's figures, which miss it); hold repair after global route with a
+margin derived from measured differences (15 ps was chosen, and the
+estimate of -53.0 ps against the extraction's -1.1 ps after repair shows
+the margin held for all but one endpoint); the workload power by clock
+domain and the IR maps were made on R1 (runs/r1_analyses.rst) and not
+repeated on R2; ``make signoff`` was not run as one command from a clean
+checkout, since the flow takes about four hours and R2's stages were run
+one by one.

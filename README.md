@@ -12,54 +12,79 @@ a 544-bit L3 response bus through two register stages.
 The design is **not signed off**. The sign-off status of each target is given
 below, and every open item is listed in `signoff/pending`.
 
-![Routed layout of skylark_dmc, run R1: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r1.png)
+![Routed layout of skylark_dmc, run R2: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r2.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (the runs are described in the run
-record, section 1). R1 is the first pass to GDS: the routed database of
-commit 4bb4342 with the whole sign-off run on it.
+record, section 1). R2 is the closure pass: the flow of commit e219981 from
+the floorplan on, routed, repaired on the routed database and put through
+the whole sign-off run; its figures come from the final database of that
+run. The sinks of each clock figure are every flip-flop clock pin of the
+clock, the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +15.0 ps at SS, extracted | R1 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R1 |
-| Hold, both modes | 0 ps at SS, TT and FF | -59.1 ps at FF, 86 endpoints in func | R1 |
-| Placed instances | about 50,000 | 74,520 before fill (68,157 placed, then clock tree and hold buffers) | R1 |
+| Clock, clk_ddr | 800 MHz | setup slack +9.6 ps at SS, extracted | R2 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R2 |
+| Hold, both modes | 0 ps at SS, TT and FF | -1.1 ps at FF on one chain link, in func and shift; +24.5 ps at SS, +12.1 ps at TT | R2 |
+| Placed instances | about 50,000 | 68,185 placed; 78,000 before fill with the clock tree and 8,700 hold cells | R2 |
 | BE queue depth | 16 to 48 | 16 | S2 |
-| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R1 |
-| Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | R1 |
-| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R1 |
-| Insertion delay, clk_ddr | at most 350 ps | 407 ps at SS, extracted | R1 |
-| Insertion delay, clk_cpu / clk_io | at most 420 ps | 442 / 380 ps at SS | R1 |
-| Skew within each clock | at most 80 ps | clk_ddr 91, clk_cpu 143, clk_io 59 ps at SS | R1 |
-| Skew against clk_ddr | at most 80 ps | clk_cpu 96, clk_io 82 ps at SS | R1 |
-| SLVT share | at most 28% | 0% | R1 |
-| Static IR drop | 2% per rail | passed (sign-off check ir) | R1 |
-| DRC, LVS, routing | clean | passed | R1 |
+| Die area | 40,660 to 42,320 um2 | 41,488.3 um2 (222.696 x 186.300 um) | R2 |
+| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R2 |
+| Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | R2 |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R2 |
+| Insertion delay, clk_ddr | at most 350 ps | 441 ps at SS, extracted | R2 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | 468 / 453 ps at SS | R2 |
+| Skew within each clock | at most 80 ps | clk_ddr 115, clk_cpu 133, clk_io 120 ps at SS | R2 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 82, clk_io 93 ps at SS; 70 and 72 ps at FF | R2 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off check electrical) | R2 |
+| SLVT share | at most 28% | 0.03% | R2 |
+| Static IR drop | 2% per rail | passed (sign-off check ir); 1.96% worst in R1's maps | R2, R1 |
+| Clock pin slew at TT | at most 60 ps | 1 of 11,887 pins over, 112.2 ps | R2 |
+| Power, workload run | reported | 81.5 mW at TT (sign-off check power) | R2 |
+| DRC, LVS, routing | clean | DRC and LVS passed; routing: one M2 spacing at an SRAM pin | R2 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off function checks |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, clocks, structure; structure passes since the constant outputs are listed | R1 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; slack, clocks, routing open (see Status) | R2 |
 
 ## Status
 
-The design is **not signed off**. Run R1 took the full design through
-routing to GDS and the whole sign-off run. Routing, DRC, LVS, equivalence,
-gate-level simulation, power, IR drop and setup at both corners passed.
-Hold misses by 59.1 ps at FF on paths into scan inputs, 55 data pins and 14
-register clock pins are over their slew limits, the scan outputs have no
-port buffer, and the clock trees miss insertion delay and skew. Every miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off**. Run R2 took the full design from the fixed
+floorplan through routing, one repair round on the routed database, GDS, the
+hand-off views and the whole sign-off run. Setup (+9.6 ps at SS), slew,
+capacitance and port buffers, DRC, LVS, IR drop, power, equivalence,
+gate-level simulation, crossings and the function checks passed. Two items
+failed by a small margin, and both are listed in `signoff/pending`:
 
-A scripted stage, `make eco`, repairs hold and adds the scan output
-buffers on the routed database, with parasitics extracted in a session of
-their own. Its detailed route takes as long as a route from scratch and was
-not run to the end (run record, R1 section 5), so `make finish` still reads
-the routed database and no repaired database has been through sign-off.
-Insertion delay, skew and the clock pin slew need a new clock tree.
+- Hold misses by 1.1 ps at FF in both modes on one chain link,
+  `u_dfi_datapath.captured_data[174]` to the scan input of
+  `u_cmd_issue.g_bank[0].u_act_timer.count[3]`, whose clocks arrive 56 ps
+  apart. In R1 hold missed by 59.1 ps on 86 endpoints.
+- The routing check finds one M2 spacing violation of 13 by 18 nm between a
+  read data wire and the obstruction of the SRAM `u_hc_rbuf_hi`, which the
+  detailed router left through 64 passes. The SRAM's GDS cell is empty, so
+  the layout's DRC passes.
+
+The clocks check finds one register clock pin over the 60 ps slew limit at
+TT (112.2 ps at `u_hc_frontend.hc_rsp_rdata[19]`, which the tree builder
+hung on a branch net of its gated subtree); R1 had 14 pins up to 214.7 ps.
+Port skew at the port registers passed. The whole sign-off run ended
+SIGNOFF FAIL with 24 checks passed, slack, clocks and routing open on the
+items above, and electrical failing only because its R1 row in
+`signoff/pending` was still there (nothing fails under it, and the row is
+now removed).
+
+The eco stage (`make eco`, in the chain to `make finish`) now runs in
+rounds on the routed database, each with freshly extracted parasitics, and
+places a delay cell at every endpoint under 5 ps. Its second round on R2,
+which puts an HB1 at the failing scan input, was still routing when this
+commit was made, and no repaired database with it has been through
+sign-off. Clock insertion delay and skew miss their limits, as the table
+gives, after three tree designs (run record R2, section 2).
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test,
