@@ -86,6 +86,22 @@ commit was made, and no repaired database with it has been through
 sign-off. Clock insertion delay and skew miss their limits, as the table
 gives, after three tree designs (run record R2, section 2).
 
+## Release 1.0
+
+Release 1.0 is **not signed off**. Its candidate is run R2 on the flow of
+commit e219981 (route f762cae, eco 474523f), recorded in commit e1868f9;
+`make signoff` has not been run on it as one command from a clean checkout,
+and `signoff run --release` was not run, since items are open. Open, with
+the best figure and its cause:
+
+| Item | Best figure | Cause |
+|---|---|---|
+| Hold at FF | -1.1 ps on one chain link (R2) | the first eco round passed over it; the second round's delay cell has not been signed off |
+| Clock pin slew at TT | 112.2 ps on 1 of 11,887 pins (R2) | one flip-flop on a branch net of a gated subtree |
+| Routing | one M2 spacing, 13 by 18 nm, at an SRAM pin (R2) | the detailed router's last violation |
+| Clock insertion delay | 441 / 468 / 453 ps at SS (R2), limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels |
+| Clock skew | 115 / 133 / 120 ps within, 82 / 93 ps against clk_ddr at SS (R2) | gated subtrees and far clusters the tree builder does not balance |
+
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test,
 written in its commit.
