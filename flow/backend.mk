@@ -64,24 +64,31 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 # Repairs on the routed database from its own extracted parasitics, one
 # corner and mode a session. Where nothing fails, the routed database passes
 # on unchanged.
-$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clocks.tcl \
+$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
+                        $(SCRIPTS)/clocks.tcl \
                         $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
-# Each round reads the database that the one before it wrote, until hold is
-# met or three rounds have run.
+# Each round reads the database that the one before it wrote, with the
+# router's violations of the stage before, until hold, the clock slew target
+# and the router's rules are met or three rounds have run.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
-	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; \
+	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
 	for round in 1 2 3; do \
 	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \
 	    $(OPENROAD) $(SCRIPTS)/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_eco_$$round.log; \
+	  env ECO_INPUT=$$input ECO_SPEF=eco_$$round.spef \
+	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
+	    $(OPENROAD) $(SCRIPTS)/clock_pins.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_pins_$$round.log; \
 	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_INPUT=$$input \
-	    ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb \
+	    ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb ECO_DRC_INPUT=$$drc \
+	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \
-	  input=eco_$$round.odb; \
+	  test -f $(FLOW_DIR)/eco_$$round.odb; \
+	  input=eco_$$round.odb; drc=eco_drc_$$round.rpt; \
 	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
 	done; \
-	test -f $(FLOW_DIR)/eco_met || { echo "hold is still missed after three rounds"; exit 1; }; \
+	test -f $(FLOW_DIR)/eco_met || { echo "the eco stage still has misses after three rounds"; exit 1; }; \
 	cp $(FLOW_DIR)/$$input $@
 
 # Fill, final database and GDS

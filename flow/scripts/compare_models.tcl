@@ -44,7 +44,7 @@ close $target
 set ::clock_tree_built 1
 read_sdc $compare_sdc
 set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
+set_clock_latency -source 0 [get_clocks clk_ddr]
 set_clock_uncertainty 0 [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -131,7 +131,7 @@ Other targets:
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
 | `make cts grt grt-hold route` | clock tree with setup and hold repair, global route with electrical and setup repair, hold repair on global-route parasitics one corner and mode at a time, detailed route |
-| `make eco finish` | hold check on the routed database with extracted parasitics and repair where it fails, then fill, GDS and the final database |
+| `make eco finish` | rounds on the routed database: hold at FF and clock pin slew at TT on its extracted parasitics and the detailed router's violations, each repaired where it fails; then fill, GDS and the final database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, two netlists, SPEF at SS and FF, Liberty of both modes at SS and FF, SDC of both modes, each read back by the tool that uses it |
 | `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
