@@ -210,9 +210,12 @@ and the chip must hold its drop to those pins within its share, because
 the two add. The block draws 81.5 mW at the typical corner with the
 activity of the testbench's workload run (sign-off power check of run R2;
 79.8 mW in R1), of which 34.4 mW are the macros' figures of the
-specification. The project's own analysis of R1 by clock domain, with the
-activity of the same run, is in the run record of R1's analyses. The static
-drop at that power passed the sign-off check.
+specification. The project's own analysis of R2 by clock domain, with the
+activity of the same run and the macro read outputs left without activity,
+gives 49.5 mW at SS and 53.4 mW at TT (run record R3, section 3). The static
+drop at the sign-off power passed the sign-off check: 1.96% on VDD and
+1.95% on VSS at worst, at the HC mask register file (run record R3,
+section 4).
 
 8 Scan
 ------
@@ -372,8 +375,8 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R2 before its second repair round and the models written from it (record V1
-gives the same comparison for run R1).
+R2 and the models written from it. Record V1 gives an earlier comparison
+for run R1, made with the fault described below.
 
 .. list-table:: Timing models against the block at SS, run R2
    :header-rows: 1
@@ -388,57 +391,57 @@ gives the same comparison for run R1).
    * - HC, north
      - setup
      - 114.5
-     - 274.0
-     - -159.4
-     - 238.8
+     - 155.9
+     - -41.3
+     - 114.5
    * - HC, north
      - hold
      - 262.8
-     - 146.0
-     - 116.8
-     - 130.0
+     - 285.5
+     - -22.7
+     - 262.8
    * - HC, north
      - clock to output
      - 580.9
-     - 463.2
-     - 117.7
-     - 441.1
+     - 602.7
+     - -21.8
+     - 574.0
    * - BE, west
      - setup
      - 304.9
-     - 453.2
-     - -148.2
-     - 427.1
+     - 337.1
+     - -32.2
+     - 304.9
    * - BE, west
      - hold
      - 247.0
-     - 132.4
-     - 114.6
-     - 116.7
+     - 269.3
+     - -22.3
+     - 247.0
    * - BE, west
      - clock to output
      - 656.8
-     - 546.6
-     - 110.1
-     - 520.6
+     - 683.5
+     - -26.7
+     - 650.9
    * - L3 pass-through
      - setup
      - 23.8
-     - 181.6
-     - -157.8
-     - 148.1
+     - 63.5
+     - -39.7
+     - 23.8
    * - L3 pass-through
      - hold
      - 232.7
-     - 122.7
-     - 110.0
-     - 99.8
+     - 262.1
+     - -29.5
+     - 232.7
    * - L3 pass-through
      - clock to output
      - 779.0
-     - 670.9
-     - 108.1
-     - 638.9
+     - 810.4
+     - -31.4
+     - 771.8
    * - DFI, south
      - setup
      - -38.3
@@ -485,57 +488,57 @@ The second table gives the same comparison at FF.
    * - HC, north
      - setup
      - 18.9
-     - 105.7
-     - -86.8
-     - 97.5
+     - 31.1
+     - -12.1
+     - 18.9
    * - HC, north
      - hold
      - 181.0
-     - 111.6
-     - 69.5
-     - 98.4
+     - 198.3
+     - -17.3
+     - 181.0
    * - HC, north
      - clock to output
      - 365.4
-     - 293.7
-     - 71.8
-     - 279.7
+     - 380.4
+     - -15.0
+     - 362.3
    * - BE, west
      - setup
      - 157.5
-     - 249.9
-     - -92.4
-     - 234.7
+     - 176.5
+     - -19.0
+     - 157.5
    * - BE, west
      - hold
      - 168.5
-     - 99.4
-     - 69.1
-     - 87.4
+     - 184.5
+     - -16.0
+     - 168.5
    * - BE, west
      - clock to output
      - 396.1
-     - 327.9
-     - 68.1
-     - 312.3
+     - 413.1
+     - -17.0
+     - 393.4
    * - L3 pass-through
      - setup
      - -50.9
-     - 47.9
-     - -98.8
-     - 27.7
+     - -26.7
+     - -24.2
+     - -50.9
    * - L3 pass-through
      - hold
      - 174.5
-     - 107.0
-     - 67.5
-     - 91.9
+     - 193.8
+     - -19.2
+     - 174.5
    * - L3 pass-through
      - clock to output
      - 489.4
-     - 423.7
-     - 65.6
-     - 403.6
+     - 510.5
+     - -21.1
+     - 486.2
    * - DFI, south
      - setup
      - -50.9
@@ -567,20 +570,24 @@ The second table gives the same comparison at FF.
      - -17.3
      - 144.8
 
-On the clk_ddr interfaces (DFI and ``div_sync``) the models equal the
-block's timing without derate, so their difference is the OCV derate that
-they leave out. It makes the models optimistic by up to 36 ps at SS and 21 ps
-at FF. On the interfaces of the divided clocks (HC, BE and L3) the models
-also differ from the block's timing without derate, by 122 to 140 ps at SS
-and 77 to 86 ps at FF, always as if the port registers were clocked later.
-Their setup figures are therefore optimistic by up to 159 ps at SS and 99 ps
-at FF, while hold and clock to output are pessimistic. R1's models showed
-the same pattern, 91 to 108 ps at SS. The block's own clock latency at these
-registers is the same whether clk_cpu is declared or clk_ddr is propagated
-through the divider gate (229.4 ps at SS without parasitics at the register
-of ``hc_req_wdata[0]``, run R1), so the offset arises in the model. Its cause
-has not been traced. Until it is, the chip should keep the setup margin of
-the Block column for the ``hc_``, ``be_`` and ``l3_rsp_`` pins.
+On every interface the models' setup and hold equal the block's timing
+without derate, and their clock to output lies 3 to 8 ps above it, a small
+pessimism whose cause was not traced. The rest of each difference is therefore the 5% OCV
+derate of the func constraints, which the models leave out. It makes the
+models optimistic by up to 41 ps at SS (HC setup) and 24 ps at FF (L3
+setup), so the chip must apply its own OCV derate to the models' arcs, or
+keep the margins of the Block column.
+
+The first comparison of R2, written before this one, showed a further
+offset of 108 to 159 ps on the HC, BE and L3 interfaces, as if their port
+registers were clocked later in the model. The offset came from the
+comparison script and not from the models. It set the source latency of
+every clock to zero, and for the generated clocks clk_cpu and clk_io that
+removed their latency from the ``clk_ddr`` pin to the divider gates, which
+the models carry. The script now zeroes the source latency of clk_ddr
+only. The tables above are R2's final database and models, compared again
+with the corrected script (``compare_models.tcl`` of commit 5fa3891, one
+corner a session).
 
 12 Status
 ---------

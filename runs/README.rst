@@ -113,8 +113,18 @@ uncertainty unless a row says otherwise.
      - 1
      - 23,372
      - hold -1.1 ps on one chain link and one M2 spacing at an SRAM pin; slew, port buffers, DRC and LVS clean; clock insertion and skew missed
+   * - R3
+     - R2's route, eco 5fa3891
+     - one eco round with clock buffers, delay cells and a marker blockage; checks of the second round
+     - n/a
+     - n/a
+     - -5.0
+     - n/a
+     - 196
+     - n/a
+     - worst clock pin slew at TT 112.2 to 56.6 ps on its own extraction; 196 router violations after trunk nets were rerouted; stopped, no sign-off run
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1 and R2 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1 and R2 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. R3's hold is the eco stage's own figure at FF on its extraction of the first round's database, and its DRC the detailed router's violations. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -132,10 +142,12 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Closure pass to GDS and sign-off, R2 <r2_closure.rst>`_
 * `Hand-off views read back, V1 <v1_views_readback.rst>`_
 * `Workload power and static IR drop of R1 <r1_analyses.rst>`_
+* `Eco trial R3 and analyses of R2's final database <r3_closure.rst>`_
 
 ``route_r1.png`` and ``route_r2.png`` are the routed databases of R1 and R2 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off
-run of R1, drawn by ``scripts/ir_picture.py`` (target ``analysis-ir``).
+run of R1, and ``ir_vdd_r2.png`` and ``ir_vss_r2.png`` those of R2, drawn
+by ``scripts/ir_picture.py`` (target ``analysis-ir``).

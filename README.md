@@ -41,8 +41,8 @@ clock, the SRAM clock pins and clock gates left out.
 | Skew against clk_ddr | at most 80 ps | clk_cpu 82, clk_io 93 ps at SS; 70 and 72 ps at FF | R2 |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off check electrical) | R2 |
 | SLVT share | at most 28% | 0.03% | R2 |
-| Static IR drop | 2% per rail | passed (sign-off check ir); 1.96% worst in R1's maps | R2, R1 |
-| Clock pin slew at TT | at most 60 ps | 1 of 11,887 pins over, 112.2 ps | R2 |
+| Static IR drop | 2% per rail | 1.96% VDD, 1.95% VSS worst, at the HC mask register file (sign-off check ir; maps in run record R3) | R2 |
+| Clock pin slew at TT | at most 60 ps | 1 of 11,887 pins over, 112.2 ps (R2, sign-off); worst 56.6 ps after the eco trial's clock buffers (R3, own extraction, not signed off) | R2, R3 |
 | Power, workload run | reported | 81.5 mW at TT (sign-off check power) | R2 |
 | DRC, LVS, routing | clean | DRC and LVS passed; routing: one M2 spacing at an SRAM pin | R2 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
@@ -78,13 +78,20 @@ items above, and electrical failing only because its R1 row in
 `signoff/pending` was still there (nothing fails under it, and the row is
 now removed).
 
-The eco stage (`make eco`, in the chain to `make finish`) now runs in
-rounds on the routed database, each with freshly extracted parasitics, and
-places a delay cell at every endpoint under 5 ps. Its second round on R2,
-which puts an HB1 at the failing scan input, was still routing when this
-commit was made, and no repaired database with it has been through
-sign-off. Clock insertion delay and skew miss their limits, as the table
-gives, after three tree designs (run record R2, section 2).
+The eco stage (`make eco`, in the chain to `make finish`) runs in rounds
+on the routed database, each with freshly extracted parasitics. A round
+now lists hold endpoints at FF, register clock pins over 55 ps of slew at
+TT and the detailed router's last violations, and repairs each: a delay
+cell at each hold endpoint under 5 ps, a clock buffer of its own at the
+driver of each listed clock pin's net, and a blockage at each router marker
+beside a macro. Trial R3 ran this stage on R2's routed database (run
+record R3). Its first round took the worst register clock pin slew at TT
+from 112.2 to 56.6 ps, but rerouting 2,692 nets, clock trunks among them,
+left 196 router violations and a 5.0 ps hold miss, and the second round
+was stopped before routing for lack of time. R3 has no sign-off run, and
+R2 stays the best signed-off database. Clock insertion delay and skew miss
+their limits, as the table gives, after three tree designs (run record R2,
+section 2).
 
 ## Release 1.0
 
@@ -96,9 +103,9 @@ the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Hold at FF | -1.1 ps on one chain link (R2) | the first eco round passed over it; the second round's delay cell has not been signed off |
-| Clock pin slew at TT | 112.2 ps on 1 of 11,887 pins (R2) | one flip-flop on a branch net of a gated subtree |
-| Routing | one M2 spacing, 13 by 18 nm, at an SRAM pin (R2) | the detailed router's last violation |
+| Hold at FF | -1.1 ps on one chain link (R2) | R2's first eco round passed over it; trial R3 repaired it but its reroute made a 5.0 ps miss elsewhere |
+| Clock pin slew at TT | 112.2 ps on 1 of 11,887 pins (R2) | one flip-flop on a branch net of a gated subtree; the eco stage's clock buffer met it in trial R3 (56.6 ps), not signed off |
+| Routing | one M2 spacing, 13 by 18 nm, at an SRAM pin (R2) | the detailed router's last violation; trial R3's eco reroute of clock trunk nets left 196 |
 | Clock insertion delay | 441 / 468 / 453 ps at SS (R2), limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels |
 | Clock skew | 115 / 133 / 120 ps within, 82 / 93 ps against clk_ddr at SS (R2) | gated subtrees and far clusters the tree builder does not balance |
 
