@@ -124,8 +124,10 @@ about an hour, with the sign-off run after it, did not fit the time left.
 The database is therefore not a candidate for sign-off.
 
 Next, from this: the neighbour rule must leave nets with a non-default rule
-(the clock trunks) alone, or the clock buffers must be placed where no trunk
-pin lies within 3 um. The DRT-1231 retry restarts the whole detailed route
+(the clock trunks, 47 nets in R2's routed database, each of the trunk nets
+named above among them) alone. The eco stage now does so for the nets of
+neighbours; the nets of new, moved or resized cells still all lose their
+wires. That change has not been run yet. The DRT-1231 retry restarts the whole detailed route
 each time (three attempts here), so the pins that it names in one run
 should lose their wires before the first attempt of the next.
 

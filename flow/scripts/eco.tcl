@@ -232,13 +232,17 @@ detailed_placement
 # The wires of every net on a new, moved or resized instance are removed, so
 # that the routers connect them afresh. A neighbour's pin can lose its
 # access point to a new cell (DRT-1231 on an untouched flip-flop's SI in run
-# R2), so the nets of every instance within 3 um of a changed one go too.
+# R2), so the nets of every instance within 3 um of a changed one go too,
+# except nets with a non-default rule: in run R3 the clock trunks rerouted
+# that way could not be fitted again beside the rails (196 violations left).
 set changed {}
+set changed_names [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed [$inst getBBox]
+  dict set changed_names $name 1
 }
 set reach [expr {3 * $dbu}]
 set touched [dict create]
@@ -253,9 +257,11 @@ foreach inst [$block getInsts] {
     }
   }
   if {!$near} continue
+  set own [dict exists $changed_names [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
+    if {!$own && [$net getNonDefaultRule] ne "NULL"} continue
     dict set touched [$net getName] $net
   }
 }
