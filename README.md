@@ -89,7 +89,9 @@ record R3). Its first round took the worst register clock pin slew at TT
 from 112.2 to 56.6 ps, but rerouting 2,692 nets, clock trunks among them,
 left 196 router violations and a 5.0 ps hold miss, and the second round
 was stopped before routing for lack of time. R3 has no sign-off run, and
-R2 stays the best signed-off database. Clock insertion delay and skew miss
+R2 stays the best signed-off database. Since R3 the stage leaves the wires
+of clock trunk nets (those with a non-default rule) on cells near a change
+in place; that version has not been run. Clock insertion delay and skew miss
 their limits, as the table gives, after three tree designs (run record R2,
 section 2).
 
