@@ -71,16 +71,17 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clo
 
 # Each round reads the database that the one before it wrote, with the
 # router's violations of the stage before, until hold, the clock slew target
-# and the router's rules are met or three rounds have run.
+# and the router's rules are met. Three rounds repair; a fourth only checks
+# the third's database and fails where a miss is left.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \
 	    $(OPENROAD) $(SCRIPTS)/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_eco_$$round.log; \
 	  env ECO_INPUT=$$input ECO_SPEF=eco_$$round.spef \
 	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/clock_pins.tcl 2>&1 | tee $(FLOW_DIR)/logs/clock_pins_$$round.log; \
-	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_INPUT=$$input \
+	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_LAST_ROUND=4 ECO_INPUT=$$input \
 	    ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb ECO_DRC_INPUT=$$drc \
 	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \

@@ -97,13 +97,20 @@ if {[sta::worst_slack_cmd min] >= 0.0 && ![llength $clock_pins] && !$drc_count} 
   exit
 }
 puts "[llength $clock_pins] register clock pins over the slew target, $drc_count router violations"
+if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_ROUND) >= $::env(ECO_LAST_ROUND)} {
+  error "misses remain after the last repair round: hold as reported above,\
+    [llength $clock_pins] clock pins over the slew target, $drc_count router violations"
+}
 
-# A register clock pin over the slew target gets a clock buffer of its own,
-# placed at the driver of its net, so that the buffer drives the long wire.
+# A register clock pin over the slew target gets a clock buffer beside it.
 # In run R2 the one such pin was a flip-flop that the tree builder hung on a
-# branch net, 60 um from the branch buffer. Its clock then comes one buffer
-# later, as at its neighbours behind leaf buffers, and the paths that it
-# captures need more hold margin than the others.
+# branch net, 60 um from the branch buffer; the others lie 70 to 100 um from
+# the buffer of their leaf net. The slew there comes from the long wire, not
+# from the driver: a BUFx12 at the driver of each pin's net (trials R3 and
+# R5) left such pins at 56 to 63 ps, since the global router of the round
+# put the new nets on M2 to M4 where the tree had used M4 to M6. Their clock
+# then comes one buffer later, and the paths that they capture need more
+# hold margin than the others.
 set clock_margin 20.0
 set clock_flops {}
 foreach entry $clock_pins {
@@ -155,14 +162,24 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # A router violation between a net and a macro's obstruction gets a
-# blockage on its layer over the marker, 50 nm larger on each side and
-# outside the macro, so that the net's new route keeps clear of that spot.
+# blockage on its layer along the whole side of the macro that the marker
+# lies beside, 30 nm wide and outside the macro. It shuts only the track
+# next to the edge: a via on the next track, 36 nm further out, keeps 19 nm
+# to the blockage, over the M2 spacing of 18 nm.
 # In run R2 the detailed router left one such M2 spacing violation through
 # 64 passes and an eco round: a via from M3 to M2 beside the pin edge of an
-# SRAM, 13 nm from the macro's M2 obstruction. A blockage of 0.1 um along
-# the whole pin edge of every macro was tried first; the router then left
-# about 500 violations after eleven passes, and that run was stopped.
-set grow [expr {round(0.05 * $dbu)}]
+# SRAM, 13 nm from the macro's M2 obstruction, at the foot of an M3 wire
+# that runs 12 um along the edge on the track next to it. A blockage over
+# the marker only (50 nm larger on each side) moved that via down the same
+# track to the next spot (trial R4). A blockage of 0.1 um along the pin edge
+# of every macro, with the nets of every cell within 3 um rerouted, left
+# about 500 violations after eleven passes (trial R3). With the M2 strip
+# alone (trial R5, first round) the router put the same via on the same
+# track 8 um lower, shorting the strip: the net comes down from its pin on
+# M4 to the M3 track next to the edge and runs along it, so the via that
+# makes the marker stands on that track. The strip is therefore drawn on the
+# routing layer above the marker's too, which shuts the track itself.
+set strip [expr {round(0.03 * $dbu)}]
 foreach {record kind srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
     {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)$} \
     $text] {
@@ -176,42 +193,69 @@ foreach {record kind srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
     }
   }
   if {$macro eq "NULL"} continue
-  set box  [$macro getBBox]
-  set left   [expr {round($x0 * $dbu) - $grow}]
-  set bottom [expr {round($y0 * $dbu) - $grow}]
-  set right  [expr {round($x1 * $dbu) + $grow}]
-  set top    [expr {round($y1 * $dbu) + $grow}]
-  # Clip to the side of the macro that the marker lies on
-  if {$right > [$box xMin] && $left < [$box xMin]} {
-    set right [$box xMin]
-  } elseif {$left < [$box xMax] && $right > [$box xMax]} {
-    set left [$box xMax]
+  set box [$macro getBBox]
+  set x [expr {round(($x0 + $x1) / 2.0 * $dbu)}]
+  set y [expr {round(($y0 + $y1) / 2.0 * $dbu)}]
+  # The side nearest to the marker's centre
+  set sides [list \
+    [list [expr {abs($x - [$box xMin])}] left] \
+    [list [expr {abs($x - [$box xMax])}] right] \
+    [list [expr {abs($y - [$box yMin])}] bottom] \
+    [list [expr {abs($y - [$box yMax])}] top]]
+  set side [lindex [lsort -integer -index 0 $sides] 0 1]
+  switch $side {
+    left   { set rect [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]] }
+    right  { set rect [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]] }
+    bottom { set rect [list [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] }
+    top    { set rect [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]] }
   }
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   if {$tech_layer eq "NULL"} {
     error "router marker on unknown layer $layer"
   }
-  odb::dbObstruction_create $block $tech_layer $left $bottom $right $top
-  puts [format "%s blockage at %.3f %.3f %.3f %.3f beside %s (%s)" $layer \
-    [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
-    [expr {double($right) / $dbu}] [expr {double($top) / $dbu}] [$macro getName] $kind]
+  set layers [list $tech_layer]
+  set cut [$tech_layer getUpperLayer]
+  if {$cut ne "NULL" && [$cut getUpperLayer] ne "NULL"} {
+    lappend layers [$cut getUpperLayer]
+  }
+  lassign $rect left bottom right top
+  foreach tech_layer $layers {
+    odb::dbObstruction_create $block $tech_layer {*}$rect
+    puts [format "%s blockage at %.3f %.3f %.3f %.3f along the %s side of %s (%s on %s)" \
+      [$tech_layer getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+      [expr {double($right) / $dbu}] [expr {double($top) / $dbu}] $side [$macro getName] $kind $layer]
+  }
 }
 
-set index 0
+# The listed pins of one clock net share one buffer, placed at their centre,
+# so that the long wire ends at the buffer's input and the buffer drives
+# only short wires to the flip-flops.
+set groups [dict create]
 foreach entry $clock_pins {
   lassign $entry pin slew
-  set net    [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  if {[llength $driver] != 1} {
-    error "the clock net of [get_full_name $pin] has [llength $driver] drivers"
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+}
+set index 0
+dict for {net_name entries} $groups {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry pin slew
+    lappend pins $pin
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  set x [expr {$sum_x / [llength $pins] / $dbu}]
+  set y [expr {$sum_y / [llength $pins] / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
     -buffer_name eco_clock_${::env(ECO_ROUND)}_$index -net_name eco_clock_${::env(ECO_ROUND)}_$index
-  puts [format "BUFx12 for %s at the driver of its net, slew %.1f ps at TT" \
-    [get_full_name $pin] $slew]
+  foreach entry $entries {
+    lassign $entry pin slew
+    puts [format "BUFx4 at %.1f %.1f on %s for %s, slew %.1f ps at TT" $x $y $net_name \
+      [get_full_name $pin] $slew]
+  }
   incr index
 }
 
@@ -227,46 +271,87 @@ foreach entry $ends {
   puts [format "%s at %s, slack %.1f ps" $cell [get_full_name $pin] $slack]
   incr index
 }
+# Only new and resized cells move: every other placed cell is locked while
+# the placer legalizes. In run R3 legalization moved 13 cells that had not
+# changed, and each of them cost its nets' wires.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
-# The wires of every net on a new, moved or resized instance are removed, so
-# that the routers connect them afresh. A neighbour's pin can lose its
-# access point to a new cell (DRT-1231 on an untouched flip-flop's SI in run
-# R2), so the nets of every instance within 3 um of a changed one go too,
-# except nets with a non-default rule: in run R3 the clock trunks rerouted
-# that way could not be fitted again beside the rails (196 violations left).
+# Nets to route: every net on a new, moved or resized instance, every net
+# in the router's violations, and every net with a wire on M1, V1 or M2
+# within 50 nm of a new or moved cell, since such a wire now crosses the
+# cell's pins or stands too close to them.
 set changed {}
-set changed_names [dict create]
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now  [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
   lappend changed [$inst getBBox]
-  dict set changed_names $name 1
-}
-set reach [expr {3 * $dbu}]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set box  [$inst getBBox]
-  set near 0
-  foreach other $changed {
-    if {[$box xMin] - $reach < [$other xMax] && [$other xMin] < [$box xMax] + $reach
-        && [$box yMin] - $reach < [$other yMax] && [$other yMin] < [$box yMax] + $reach} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} continue
-  set own [dict exists $changed_names [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    if {!$own && [$net getNonDefaultRule] ne "NULL"} continue
     dict set touched [$net getName] $net
   }
 }
 foreach net [dict values $drc_nets] {
   dict set touched [$net getName] $net
+}
+set clear [expr {round(0.05 * $dbu)}]
+set near_layers {M1 V1 M2}
+proc overlaps_changed {x0 y0 x1 y1} {
+  upvar 1 changed changed clear clear
+  foreach box $changed {
+    if {$x0 < [$box xMax] + $clear && [$box xMin] - $clear < $x1
+        && $y0 < [$box yMax] + $clear && [$box yMin] - $clear < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+set path_itr  [odb::dbWirePathItr]
+set path      [odb::dbWirePath]
+set path_item [odb::dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $path_itr begin $wire
+  set hit 0
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_item]} {
+      set shape [$path_item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer ni $near_layers} continue
+      set b [$shape getBox]
+      if {[overlaps_changed [$b xMin] [$b yMin] [$b xMax] [$b yMax]]} {
+        set hit 1
+        break
+      }
+    }
+  }
+  if {$hit} {
+    dict set touched [$net getName] $net
+    incr crossing
+  }
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
@@ -274,7 +359,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "Rerouting [dict size $touched] nets"
+puts "Rerouting [dict size $touched] nets, $crossing of them for wires at a new or moved cell"
 
 estimate_parasitics -placement
 puts "Hold after repair, new nets estimated"
@@ -283,35 +368,106 @@ report_hold default
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 global_connect
 
-# Where the router still finds a pin without an access point, that pin's
-# net loses its wires too and the route starts again. The router names the
-# pin only in the log.
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route \
-      -output_drc      $flow_dir/reports/eco_drc_$::env(ECO_ROUND).rpt \
-      -droute_end_iter 64 \
-      -verbose         1
-  } message]
-  if {!$failed} break
-  set log  [open $::env(ECO_LOG)]
-  set text [read $log]
-  close $log
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || ![llength $pins]} {
-    error "detailed route of the repair: $message"
+# Every net to route needs guides of the global router; without them the
+# detailed router leaves it unrouted.
+foreach net [dict values $touched] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![llength [$net getGuides]]} {
+    error "net [$net getName] has no global-route guides"
   }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 names $pin, which has no net"
+}
+
+# The detailed router reroutes nets beside the ones it is given, the clock
+# trunks among them, and in run R3 it could not fit those again (196
+# violations left after 64 passes). Every other routed net is therefore held
+# for the route: its wire is taken off the net and kept, and the same shapes
+# stand as the net's special wiring, which the router leaves alone and
+# routes around. Afterwards the special shapes go and each net gets its own
+# wire back, so that the held nets keep their routes to the nanometre.
+set held {}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_item]} {
+      set shape [$path_item cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        set b [$shape getBox]
+        odb::dbSBox_create $swire [$shape getTechLayer] \
+          [$b xMin] [$b yMin] [$b xMax] [$b yMax] NONE
+      }
+      incr held_shapes
     }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "Rerouting the net of $pin"
   }
+  $wire detach
+  $net setSpecial
+  # Their guides would name pins that the router no longer connects
+  # (DRT-0218). They are kept and given back afterwards: a net held in one
+  # round and rerouted in the next has no other guides, since the
+  # incremental global router routes only nets whose pins changed (trial
+  # R6's second round left seven such nets unrouted).
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $net clearGuides
+  lappend held [list $net $wire $guides]
+}
+puts "Holding [llength $held] routed nets as $held_shapes special shapes"
+
+# The router stopped with signal 11 in dbITerm::setAccessPoint, as it wrote
+# its access points back (drt::io::Writer::updateDbAccessPoints), on a
+# database read from the routed .odb whose access points it had written
+# before. With those cleared first, it computes and writes them afresh.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 8} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}
+
+set failed [catch {
+  detailed_route \
+    -output_drc      $flow_dir/reports/eco_drc_$::env(ECO_ROUND).rpt \
+    -droute_end_iter 64 \
+    -verbose         1
+} message]
+
+foreach entry $held {
+  lassign $entry net wire guides
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested jumper term
+    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $restored setIsJumper $jumper
+    $restored setIsConnectedToTerm $term
+  }
+}
+puts "[llength $held] held nets have their own wires and guides again"
+if {$failed} {
+  error "detailed route of the repair: $message"
 }
 
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
