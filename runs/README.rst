@@ -123,8 +123,48 @@ uncertainty unless a row says otherwise.
      - 196
      - n/a
      - worst clock pin slew at TT 112.2 to 56.6 ps on its own extraction; 196 router violations after trunk nets were rerouted; stopped, no sign-off run
+   * - R4
+     - R2's route, eco b0daf6a
+     - first eco round, detailed route stopped in its second attempt
+     - n/a
+     - n/a
+     - -0.7
+     - n/a
+     - 5,199
+     - n/a
+     - keeping trunk wires took the rerouted nets only from 2,692 to 2,688; DRT-1231 again; stopped for the held route
+   * - R5
+     - R2's route, held route (first version)
+     - one eco round, checks and repairs of the second
+     - n/a
+     - n/a
+     - -5.4
+     - n/a
+     - 2
+     - n/a
+     - 52 nets rerouted, 2 violations on the SRAM edge net; BUFx12 at the clock net's driver left 9 pins at 55.3 to 63.3 ps; stopped
+   * - R6
+     - R2's route, held route with guides cleared
+     - two eco rounds
+     - n/a
+     - n/a
+     - 0.0
+     - n/a
+     - 0
+     - n/a
+     - round 1: 33 nets, 1 short; round 2: 12 nets, 0 violations, but 7 nets left unrouted for lack of guides; stopped
+   * - R7
+     - R2's route, eco b9db39e
+     - three eco rounds, GDS, views and the whole sign-off run
+     - +9.5
+     - 0
+     - +5.2
+     - 0
+     - 10 / 1
+     - R2's and 7 cells
+     - hold, clock pin slew and R2's M2 spacing met; routing check 9 corner spacing violations and 1 short with the eco's blockage, DRC 1 M3 corner marker; clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1 and R2 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. R3's hold is the eco stage's own figure at FF on its extraction of the first round's database, and its DRC the detailed router's violations. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1, R2 and R7 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. R7's DRC gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -143,6 +183,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Hand-off views read back, V1 <v1_views_readback.rst>`_
 * `Workload power and static IR drop of R1 <r1_analyses.rst>`_
 * `Eco trial R3 and analyses of R2's final database <r3_closure.rst>`_
+* `Eco trials R4 to R6 and run R7: routing only the changed nets <r4_r7_closure.rst>`_
 
 ``route_r1.png`` and ``route_r2.png`` are the routed databases of R1 and R2 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
