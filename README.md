@@ -104,7 +104,7 @@ are open. Open, with the best figure and its cause:
 | DRC | 1 M3 corner spacing marker (R7); R2 passed | a clock net of the eco stage's second round lands on M3 14 nm corner to corner from a held net's via |
 | Routing | 9 corner spacing violations and 1 short with the eco stage's own blockage (R7); R2: one M2 spacing | the eco stage's router did not report corner spacing against held nets; its blockage strips stay in the database |
 | Clock insertion delay | 441 / 468 / 453 ps at SS (R2; R7 441 / 472 / 453), limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels |
-| Clock skew | 115 / 133 / 120 ps within, 82 / 93 ps against clk_ddr at SS (R2) | gated subtrees and far clusters the tree builder does not balance |
+| Clock skew | 115 / 131 / 121 ps within, 81 / 93 ps against clk_ddr at SS (R7; R2 115 / 133 / 120 and 82 / 93) | gated subtrees and far clusters the tree builder does not balance |
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test,
