@@ -180,6 +180,7 @@ global_route -start_incremental
 # makes the marker stands on that track. The strip is therefore drawn on the
 # routing layer above the marker's too, which shuts the track itself.
 set strip [expr {round(0.03 * $dbu)}]
+set strips {}
 foreach {record kind srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
     {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)$} \
     $text] {
@@ -220,7 +221,7 @@ foreach {record kind srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
   }
   lassign $rect left bottom right top
   foreach tech_layer $layers {
-    odb::dbObstruction_create $block $tech_layer {*}$rect
+    lappend strips [odb::dbObstruction_create $block $tech_layer {*}$rect]
     puts [format "%s blockage at %.3f %.3f %.3f %.3f along the %s side of %s (%s on %s)" \
       [$tech_layer getName] [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
       [expr {double($right) / $dbu}] [expr {double($top) / $dbu}] $side [$macro getName] $kind $layer]
@@ -377,53 +378,19 @@ foreach net [dict values $touched] {
   }
 }
 
-# The detailed router reroutes nets beside the ones it is given, the clock
-# trunks among them, and in run R3 it could not fit those again (196
-# violations left after 64 passes). Every other routed net is therefore held
-# for the route: its wire is taken off the net and kept, and the same shapes
-# stand as the net's special wiring, which the router leaves alone and
-# routes around. Afterwards the special shapes go and each net gets its own
-# wire back, so that the held nets keep their routes to the nanometre.
-set held {}
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_item]} {
-      set shape [$path_item cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        set b [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] \
-          [$b xMin] [$b yMin] [$b xMax] [$b yMax] NONE
-      }
-      incr held_shapes
-    }
-  }
-  $wire detach
-  $net setSpecial
-  # Their guides would name pins that the router no longer connects
-  # (DRT-0218). They are kept and given back afterwards: a net held in one
-  # round and rerouted in the next has no other guides, since the
-  # incremental global router routes only nets whose pins changed (trial
-  # R6's second round left seven such nets unrouted).
-  set guides {}
-  foreach guide [$net getGuides] {
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  lappend held [list $net $wire $guides]
-}
-puts "Holding [llength $held] routed nets as $held_shapes special shapes"
+# Every other net keeps its routed wire, and the router works on the whole
+# block with all of them in view. On a routed block it first routes only the
+# nets without a wire, in two passes over every window (about 18 minutes
+# each on twelve threads), and then repairs its violations window by window,
+# where it may reroute a neighbour too.
+# Run R7 held the other nets as special wiring instead, which the router
+# leaves alone: it routed in 16 minutes, but it does not check corner
+# spacing against special wiring, and R7's routed database kept nine corner
+# spacing violations between rerouted and held nets that the router had not
+# reported. Trial R8b held only the nets farther than 100 nm from a
+# rerouted net: the router then found 608 violations in its first pass on
+# wires that the route stage had left clean, 594 of them line-end rules
+# against special wiring.
 
 # The router stopped with signal 11 in dbITerm::setAccessPoint, as it wrote
 # its access points back (drt::io::Writer::updateDbAccessPoints), on a
@@ -446,28 +413,47 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-set failed [catch {
-  detailed_route \
-    -output_drc      $flow_dir/reports/eco_drc_$::env(ECO_ROUND).rpt \
-    -droute_end_iter 64 \
-    -verbose         1
-} message]
-
-foreach entry $held {
-  lassign $entry net wire guides
-  $net destroySWires
-  $net clearSpecial
-  $wire attach $net
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested jumper term
-    set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $term
+# A routed net whose pin the router finds no access point for stops the
+# route in its first pass (DRT-1231 on the SI pin of the unchanged flip-flop
+# u_hc_frontend.hc_rsp_rdata[220] in runs R2 to R4 and trial R8a). The net
+# of each such pin loses its wire, and the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    detailed_route \
+      -output_drc      $flow_dir/reports/eco_drc_$::env(ECO_ROUND).rpt \
+      -droute_end_iter 64 \
+      -verbose         1
+  } message]
+  if {!$failed} break
+  set log  [open $::env(ECO_LOG)]
+  set text [read $log]
+  close $log
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "detailed route of the repair: $message"
+  }
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which has no net"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      puts "Rerouting [$net getName], the net of $pin"
+    }
+    if {![llength [$net getGuides]]} {
+      error "net [$net getName] of $pin has no global-route guides"
+    }
   }
 }
-puts "[llength $held] held nets have their own wires and guides again"
-if {$failed} {
-  error "detailed route of the repair: $message"
+
+# The blockage strips served the route only. Left in the database, a strip
+# that overlapped the end of a neighbour's wire at the macro's corner was a
+# short at sign-off in run R7.
+foreach obstruction $strips {
+  odb::dbObstruction_destroy $obstruction
 }
 
 check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
