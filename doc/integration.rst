@@ -90,10 +90,10 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R2 misses these limits. Its latest flip-flop clock
-arrivals are 441, 468 and 453 ps at SS and 294, 312 and 300 ps at FF on
-clk_ddr, clk_cpu and clk_io, measured from the ``clk_ddr`` pin with
-extracted parasitics, and its views carry those figures.
+The routed block of run R8 misses these limits, as R2 did. Its latest
+flip-flop clock arrivals are 441, 468 and 453 ps at SS and 294, 312 and
+300 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the ``clk_ddr``
+pin with extracted parasitics, and its views carry those figures.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -208,14 +208,14 @@ VSS strap every 21.6 um across the block. The chip's grid connects to them from
 above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
 the two add. The block draws 81.5 mW at the typical corner with the
-activity of the testbench's workload run (sign-off power check of run R2;
-79.8 mW in R1), of which 34.4 mW are the macros' figures of the
+activity of the testbench's workload run (sign-off power check of run R8,
+as R2; 79.8 mW in R1), of which 34.4 mW are the macros' figures of the
 specification. The project's own analysis of R2 by clock domain, with the
 activity of the same run and the macro read outputs left without activity,
 gives 49.5 mW at SS and 53.4 mW at TT (run record R3, section 3). The static
 drop at the sign-off power passed the sign-off check: 1.96% on VDD and
-1.95% on VSS at worst, at the HC mask register file (run record R3,
-section 4).
+1.95% on VSS at worst, at the HC mask register file (run R8, as R2; the
+maps of R2 are in run record R3, section 4).
 
 8 Scan
 ------
@@ -375,10 +375,10 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R2 and the models written from it. Record V1 gives an earlier comparison
+R8 and the models written from it. Record V1 gives an earlier comparison
 for run R1, made with the fault described below.
 
-.. list-table:: Timing models against the block at SS, run R2
+.. list-table:: Timing models against the block at SS, run R8
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -390,92 +390,92 @@ for run R1, made with the fault described below.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 114.5
-     - 155.9
+     - 114.9
+     - 156.2
      - -41.3
-     - 114.5
+     - 114.9
    * - HC, north
      - hold
-     - 262.8
-     - 285.5
+     - 262.9
+     - 285.6
      - -22.7
-     - 262.8
+     - 262.9
    * - HC, north
      - clock to output
-     - 580.9
-     - 602.7
+     - 580.6
+     - 602.4
      - -21.8
-     - 574.0
+     - 573.7
    * - BE, west
      - setup
-     - 304.9
-     - 337.1
+     - 304.7
+     - 336.9
      - -32.2
-     - 304.9
+     - 304.7
    * - BE, west
      - hold
-     - 247.0
-     - 269.3
+     - 246.9
+     - 269.1
      - -22.3
-     - 247.0
+     - 246.9
    * - BE, west
      - clock to output
-     - 656.8
-     - 683.5
+     - 656.7
+     - 683.4
      - -26.7
-     - 650.9
+     - 650.8
    * - L3 pass-through
      - setup
-     - 23.8
-     - 63.5
+     - 24.1
+     - 63.8
      - -39.7
-     - 23.8
+     - 24.1
    * - L3 pass-through
      - hold
-     - 232.7
-     - 262.1
+     - 232.4
+     - 261.8
      - -29.5
-     - 232.7
+     - 232.4
    * - L3 pass-through
      - clock to output
-     - 779.0
-     - 810.4
+     - 778.6
+     - 810.0
      - -31.4
-     - 771.8
+     - 771.4
    * - DFI, south
      - setup
-     - -38.3
-     - -22.8
+     - -38.2
+     - -22.7
      - -15.5
-     - -38.3
+     - -38.2
    * - DFI, south
      - hold
-     - 241.6
-     - 262.8
+     - 241.5
+     - 262.6
      - -21.1
-     - 241.6
+     - 241.5
    * - DFI, south
      - clock to output
-     - 604.6
-     - 628.2
-     - -23.5
-     - 598.3
+     - 604.5
+     - 628.1
+     - -23.6
+     - 598.2
    * - ``div_sync``
      - setup
-     - 16.4
-     - 52.6
-     - -36.2
-     - 16.4
+     - 16.8
+     - 52.9
+     - -36.1
+     - 16.8
    * - ``div_sync``
      - hold
-     - 194.3
-     - 222.1
+     - 193.9
+     - 221.7
      - -27.8
-     - 194.3
+     - 193.9
 
 The second table gives the same comparison at FF.
 
-.. list-table:: Timing models against the block at FF, run R2
+.. list-table:: Timing models against the block at FF, run R8
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -487,58 +487,58 @@ The second table gives the same comparison at FF.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 18.9
-     - 31.1
+     - 18.7
+     - 30.8
      - -12.1
-     - 18.9
+     - 18.7
    * - HC, north
      - hold
-     - 181.0
-     - 198.3
+     - 180.9
+     - 198.1
      - -17.3
-     - 181.0
+     - 180.9
    * - HC, north
      - clock to output
-     - 365.4
-     - 380.4
+     - 365.3
+     - 380.3
      - -15.0
-     - 362.3
+     - 362.2
    * - BE, west
      - setup
-     - 157.5
-     - 176.5
+     - 157.1
+     - 176.1
      - -19.0
-     - 157.5
+     - 157.1
    * - BE, west
      - hold
-     - 168.5
-     - 184.5
+     - 168.7
+     - 184.8
      - -16.0
-     - 168.5
+     - 168.7
    * - BE, west
      - clock to output
-     - 396.1
-     - 413.1
+     - 396.3
+     - 413.3
      - -17.0
-     - 393.4
+     - 393.6
    * - L3 pass-through
      - setup
-     - -50.9
-     - -26.7
-     - -24.2
-     - -50.9
+     - -50.7
+     - -26.6
+     - -24.1
+     - -50.7
    * - L3 pass-through
      - hold
-     - 174.5
-     - 193.8
+     - 174.4
+     - 193.6
      - -19.2
-     - 174.5
+     - 174.4
    * - L3 pass-through
      - clock to output
-     - 489.4
-     - 510.5
+     - 489.2
+     - 510.3
      - -21.1
-     - 486.2
+     - 486.0
    * - DFI, south
      - setup
      - -50.9
@@ -547,31 +547,31 @@ The second table gives the same comparison at FF.
      - -50.9
    * - DFI, south
      - hold
-     - 169.0
-     - 182.6
-     - -13.6
-     - 169.0
+     - 168.8
+     - 182.4
+     - -13.7
+     - 168.8
    * - DFI, south
      - clock to output
      - 359.6
      - 374.2
      - -14.6
-     - 356.4
+     - 356.3
    * - ``div_sync``
      - setup
-     - -44.1
-     - -23.0
-     - -21.1
-     - -44.1
+     - -43.9
+     - -22.9
+     - -21.0
+     - -43.9
    * - ``div_sync``
      - hold
-     - 144.8
-     - 162.1
+     - 144.6
+     - 161.9
      - -17.3
-     - 144.8
+     - 144.6
 
 On every interface the models' setup and hold equal the block's timing
-without derate, and their clock to output lies 3 to 8 ps above it, a small
+without derate, and their clock to output lies 3 to 7 ps above it, a small
 pessimism whose cause was not traced. The rest of each difference is therefore the 5% OCV
 derate of the func constraints, which the models leave out. It makes the
 models optimistic by up to 41 ps at SS (HC setup) and 24 ps at FF (L3
@@ -585,9 +585,10 @@ comparison script and not from the models. It set the source latency of
 every clock to zero, and for the generated clocks clk_cpu and clk_io that
 removed their latency from the ``clk_ddr`` pin to the divider gates, which
 the models carry. The script now zeroes the source latency of clk_ddr
-only. The tables above are R2's final database and models, compared again
-with the corrected script (``compare_models.tcl`` of commit 5fa3891, one
-corner a session).
+only. The tables above compare R8's final database and models with the
+corrected script (``compare_models.tcl`` of commit 5fa3891, one corner a
+session, run by the views stage of commit a143b85). R2's tables, made the
+same way, differed from R8's by at most 0.4 ps in any figure.
 
 12 Status
 ---------

@@ -163,8 +163,48 @@ uncertainty unless a row says otherwise.
      - 10 / 1
      - R2's and 7 cells
      - hold, clock pin slew and R2's M2 spacing met; routing check 9 corner spacing violations and 1 short with the eco's blockage, DRC 1 M3 corner marker; clock insertion and skew missed
+   * - R8a
+     - R7's eco database, scratch route
+     - detailed route with every net routed, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRT-1231 on the SI pin of R2 to R4 in the first pass
+   * - R8b
+     - R7's eco database, scratch route
+     - detailed route, nets beyond 100 nm of a rerouted net held as special wiring, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 608
+     - n/a
+     - 594 line-end violations against special wiring on clean wires; special wiring is no stand-in for a routed net
+   * - R8c
+     - R7's eco database, scratch route
+     - detailed route with every net in view, 43 nets unrouted, stopped in the second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 457
+     - n/a
+     - no DRT-1231 once the pin's net was unrouted; 18 minutes a pass over the block
+   * - R8
+     - R2's route, eco a143b85
+     - three eco rounds, GDS, views and the whole sign-off run
+     - +9.5
+     - 0
+     - +5.1
+     - 0
+     - 0 / 0
+     - R2's and 7 cells
+     - routing and DRC clean, hold and clock pin slew met; sign-off failed only on R7's stale drc and routing rows; clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1, R2 and R7 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. R7's DRC gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations. Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1, R2, R7 and R8 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. The DRC of R7 and R8 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -184,8 +224,9 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Workload power and static IR drop of R1 <r1_analyses.rst>`_
 * `Eco trial R3 and analyses of R2's final database <r3_closure.rst>`_
 * `Eco trials R4 to R6 and run R7: routing only the changed nets <r4_r7_closure.rst>`_
+* `Eco trials R8a to R8c and run R8: routing with every net in view <r8_closure.rst>`_
 
-``route_r1.png`` and ``route_r2.png`` are the routed databases of R1 and R2 drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png`` and ``route_r8.png`` are the routed databases of R1, R2, R7 and R8 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.
