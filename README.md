@@ -63,7 +63,8 @@ small items: hold -1.1 ps at FF on one chain link, one register clock pin at
 
 Run R8 took R2's routed database through the eco stage of commit a143b85
 (run record R8). Each round reroutes only the nets that it changed (33 and
-10 nets in R8's two rounds) and routes them with every other net in view.
+10 nets in R8's two rounds), and the net of a pin that the router finds no
+access point for (one in round 1), with every other net in view.
 Run R7 had held the other nets as special wiring instead, against which the
 detailed router does not check corner spacing, and left nine such
 violations and a short with a blockage strip of its own (run record R4 to
@@ -123,7 +124,8 @@ timing or repair (`build/flow/place_quick.odb`), the floorplan and scan check
 on it and `signoff run --early` on it. The full placement, with timing and
 repair, is the `place` stage of the flow. On a clean clone of commit 5c68c97
 the former test command, which ran both in turn and the full placement,
-passed in 33 minutes on eight threads.
+passed in 33 minutes on eight threads. A clean clone of commit 6709288 passed `.ci/run`, with an empty
+HOME, in 17.2 minutes.
 
 Other targets:
 
