@@ -150,7 +150,20 @@ test-early: $(FLOW_DIR)/place_quick.odb
 	  --out build/signoff/early -j $(NUM_CORES)
 
 # The whole sign-off from a clean checkout, with the hand-off views and the
-# project's own checks.
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
-	$(MAKE) checks
+# project's own checks. Once the final database is written, the sign-off run
+# goes beside the views and the checks, which follow each other on
+# SIDE_CORES threads; the sign-off run takes the other threads.
+SIDE_CORES    := 4
+SIGNOFF_CORES := $(shell n=$$(( $(NUM_CORES) - $(SIDE_CORES) )); [ $$n -ge 2 ] && echo $$n || echo 2)
+
+.PHONY: signoff signoff-run signoff-side
+
+signoff: finish
+	$(MAKE) -j2 signoff-run signoff-side
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+signoff-side:
+	$(MAKE) views NUM_CORES=$(SIDE_CORES)
+	$(MAKE) checks NUM_CORES=$(SIDE_CORES)

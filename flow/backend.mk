@@ -40,11 +40,18 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.inputs
 # reading the database that the one before it wrote
 GRT_HOLD_MARGIN := 15
 
-$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/clocks.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/clocks.tcl \
+                             $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
+# Register clock pins over the clock slew target get their buffers first, so
+# that the hold repair sees the clock arrivals that they move.
 $(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_hold.inputs
-	set -e; input=grt.odb; \
+	set -e; rm -f $(FLOW_DIR)/grt_clock.odb; \
+	env CLOCK_INPUT=grt.odb CLOCK_OUTPUT=grt_clock.odb $(OPENROAD) $(SCRIPTS)/grt_clock.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/grt_clock.log; \
+	test -f $(FLOW_DIR)/grt_clock.odb; \
+	input=grt_clock.odb; \
 	for step in func:fast shift:fast func:slow shift:slow; do \
 	  mode=$${step%:*}; corner=$${step#*:}; output=grt_hold_$${mode}_$$corner.odb; \
 	  env HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$$input HOLD_OUTPUT=$$output \

@@ -52,10 +52,62 @@ check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# Each macro gets blockages on M2 and M3 along its pin side, 30 nm wide and
+# outside the macro, for the detailed route only. In run R2 the router left
+# one M2 spacing violation through all 64 passes: a via from M3 to M2 on the
+# track next to the pin edge of an SRAM, 13 nm from the macro's M2
+# obstruction, at the foot of an M3 wire that ran along that track. The
+# strips shut that track on both layers, as the eco stage's strips along
+# the same side did in run R8; a via on the next track, 36 nm out, keeps
+# 19 nm to the strip, over the M2 spacing of 18 nm.
+set dbu    [$block getDbUnitsPerMicron]
+set strip  [expr {round(0.03 * $dbu)}]
+set strips {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins  0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr pins
+  }
+  if {!$pins} {
+    error "macro [$inst getName] has no signal pins"
+  }
+  set x [expr {$sum_x / $pins}]
+  set y [expr {$sum_y / $pins}]
+  set box [$inst getBBox]
+  set sides [list \
+    [list [expr {abs($x - [$box xMin])}] left] \
+    [list [expr {abs($x - [$box xMax])}] right] \
+    [list [expr {abs($y - [$box yMin])}] bottom] \
+    [list [expr {abs($y - [$box yMax])}] top]]
+  set side [lindex [lsort -real -index 0 $sides] 0 1]
+  switch $side {
+    left   { set rect [list [expr {[$box xMin] - $strip}] [$box yMin] [$box xMin] [$box yMax]] }
+    right  { set rect [list [$box xMax] [$box yMin] [expr {[$box xMax] + $strip}] [$box yMax]] }
+    bottom { set rect [list [$box xMin] [expr {[$box yMin] - $strip}] [$box xMax] [$box yMin]] }
+    top    { set rect [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $strip}]] }
+  }
+  foreach layer {M2 M3} {
+    lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$rect]
+  }
+  puts [format "M2 and M3 strips at %.3f %.3f %.3f %.3f along the %s side of %s" \
+    {*}[lmap value $rect {expr {double($value) / $dbu}}] $side [$inst getName]]
+}
+
 detailed_route \
   -output_drc      $flow_dir/reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose         1
+
+foreach obstruction $strips {
+  odb::dbObstruction_destroy $obstruction
+}
 
 check_antennas -report_file $flow_dir/reports/route_antennas.rpt
 if {![design_is_routed]} {

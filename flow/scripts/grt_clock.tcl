@@ -1,0 +1,127 @@
+# ==============================================================================
+# grt_clock.tcl
+# Register clock pins over the clock slew target at TT, on global-route
+# parasitics, each with a clock buffer beside it, before hold repair
+# ==============================================================================
+
+# The clock slew limit of 60 ps holds at TT. In run R2 the routed layout had
+# nine register clock pins over the eco stage's target of 55 ps (worst
+# 112.2 ps), and each cost the eco stage a round of full-block detailed
+# routing. On R2's global-route parasitics the same nine pins read 57.5 to
+# 134.7 ps, each 0.4 to 22.5 ps above its extracted figure, and no other pin
+# read over 55 ps. Repaired here, their buffers and the clock arrival that
+# moves by one buffer are seen by the hold repair and the detailed route
+# that follow. The target of 50 ps leaves 10 ps below the limit.
+
+set platform_dir $::env(PLATFORM_DIR)
+set flow_dir     $::env(FLOW_DIR)
+set target       50.0
+set max_passes   3
+source [file dirname [info script]]/clocks.tcl
+
+suppress_message STA 1212
+foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*]] {
+  read_liberty $library
+}
+read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+
+read_db $flow_dir/$::env(CLOCK_INPUT)
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+file mkdir $flow_dir/reports
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.25
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Register clock pins over the target, worst first, and the worst slew
+proc clock_pins_over {target} {
+  set over  {}
+  set worst 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set worst [expr {max($worst, $slew)}]
+    incr count
+    if {$slew > $target} {
+      lappend over [list $pin $slew]
+    }
+  }
+  if {$count == 0} {
+    error "no register clock pins found"
+  }
+  return [list [lsort -real -decreasing -index 1 $over] $worst $count]
+}
+
+# insert_buffer legalizes a buffer for a single load through the detailed
+# placer, whose grid is built only by a placement command; without it the
+# session stops with signal 8 in dpl::Opendp::pointOffMacro. The database
+# is legal, so this moves no cell.
+detailed_placement
+
+set report [open $flow_dir/reports/grt_clock_pins.txt w]
+set index 0
+for {set pass 1} {1} {incr pass} {
+  estimate_parasitics -global_routing
+  lassign [clock_pins_over $target] over worst count
+  set line [format "Pass %d: clock slew at TT worst %.1f ps over %d register clock pins, %d over %.0f ps" \
+    $pass $worst $count [llength $over] $target]
+  puts $line
+  puts $report $line
+  if {![llength $over]} {
+    break
+  }
+  if {$pass > $max_passes} {
+    close $report
+    error "register clock pins over $target ps remain after $max_passes passes"
+  }
+
+  # The listed pins of one clock net share one BUFx4 at their centre, so
+  # that the long wire ends at the buffer's input and the buffer drives only
+  # short wires to the flip-flops.
+  set groups [dict create]
+  foreach entry $over {
+    lassign $entry pin slew
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+  }
+  global_route -start_incremental
+  dict for {net_name entries} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      lassign $entry pin slew
+      lappend pins $pin
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$sum_x / [llength $pins] / $dbu}]
+    set y [expr {$sum_y / [llength $pins] / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name grt_clock_$index -net_name grt_clock_$index
+    foreach entry $entries {
+      lassign $entry pin slew
+      set line [format "BUFx4 grt_clock_%d at %.1f %.1f on %s for %s, slew %.1f ps at TT" \
+        $index $x $y $net_name [get_full_name $pin] $slew]
+      puts $line
+      puts $report $line
+    }
+    incr index
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_clock_$pass.rpt
+  global_connect
+}
+close $report
+
+puts "Instances [llength [$block getInsts]]"
+write_db $flow_dir/$::env(CLOCK_OUTPUT)
