@@ -22,12 +22,15 @@ CHECK_TIMEOUT := timeout 1800
         check-clock-figures check-clock-figures-fault \
         check-vt-share check-vt-share-fault \
         check-scan-shift check-scan-shift-fault \
-        check-four-state check-four-state-fault
+        check-four-state check-four-state-fault \
+        check-mutant-equivalence check-mutant-equivalence-fault
 
-checks: check-floorplan check-clock-figures check-vt-share check-scan-shift check-four-state
+checks: check-floorplan check-clock-figures check-vt-share check-scan-shift check-four-state \
+        check-mutant-equivalence
 
 checks-faults: check-floorplan-fault check-clock-figures-fault check-vt-share-fault \
-               check-scan-shift-fault check-four-state-fault read-views-fault
+               check-scan-shift-fault check-four-state-fault check-mutant-equivalence-fault \
+               read-views-fault
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew
@@ -134,6 +137,34 @@ check-four-state-fault: $(CHECK_DIR)/cells.v
 	! $(CHECK_TIMEOUT) vvp -n $(CHECK_DIR)/four_state_fault/four_state.vvp 2>&1 \
 	  | tee $(CHECK_DIR)/four_state_fault/run.log
 	grep -q '^UNKNOWN dfi_status_phase_error ' $(CHECK_DIR)/four_state_fault/run.log
+
+# ------------------------------------------------------------------------------
+# Mutant equivalence
+# ------------------------------------------------------------------------------
+
+# The mutant that keeps a zero cycle count in the bank 6 activate timer is
+# compared with the design, with the configuration registers in scope.
+EQUIVALENCE_DIR := $(CHECK_DIR)/equivalence
+
+define mutant_copy
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/rtl
+	cp rtl/*.sv $(EQUIVALENCE_DIR)/rtl/
+	patch -p1 -d $(EQUIVALENCE_DIR)/rtl < tests/equivalence/act_timer_mutant.patch
+endef
+
+check-mutant-equivalence:
+	$(mutant_copy)
+	$(CHECK_TIMEOUT) yosys -q -l $(EQUIVALENCE_DIR)/act_timer_equiv.log tests/equivalence/act_timer_equiv.ys
+	$(CHECK_TIMEOUT) yosys -q -l $(EQUIVALENCE_DIR)/act_timer_first_cycle.log \
+	  tests/equivalence/act_timer_first_cycle.ys
+
+# Without the configuration registers the timer can be loaded with zero.
+check-mutant-equivalence-fault:
+	$(mutant_copy)
+	! $(CHECK_TIMEOUT) yosys -q -l $(EQUIVALENCE_DIR)/act_timer_control.log \
+	  tests/equivalence/act_timer_control.ys
+	grep -q 'unproven .equiv cells' $(EQUIVALENCE_DIR)/act_timer_control.log
 
 # ------------------------------------------------------------------------------
 # Pending rows
