@@ -203,6 +203,16 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - R2's and 7 cells
      - routing and DRC clean, hold and clock pin slew met; sign-off failed only on R7's stale drc and routing rows; clock insertion and skew missed
+   * - R8 sign-off
+     - a432daf (R8's final database)
+     - the whole sign-off run again, with the stale rows removed
+     - +9.5
+     - 0
+     - +5.1
+     - 0
+     - 0 / 0
+     - R2's and 7 cells
+     - SIGNOFF PASS, 29 checks passed, in 92 minutes on four jobs; the project's clock insertion and skew rows stay open
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1, R2, R7 and R8 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. The DRC of R7 and R8 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -231,5 +241,6 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off
-run of R1, and ``ir_vdd_r2.png`` and ``ir_vss_r2.png`` those of R2, drawn
-by ``scripts/ir_picture.py`` (target ``analysis-ir``).
+run of R1, ``ir_vdd_r2.png`` and ``ir_vss_r2.png`` those of R2, and
+``ir_vdd_r8.png`` and ``ir_vss_r8.png`` those of R8's passing sign-off run,
+drawn by ``scripts/ir_picture.py`` (target ``analysis-ir``).

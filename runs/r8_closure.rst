@@ -204,11 +204,36 @@ R7 471.7); which of R7's clock buffers had raised it was not traced. The
 views were written and read
 back, and the integration notes now give R8's model comparison.
 
-7 What was not done
+7 Sign-off again, power and IR drop
+-----------------------------------
+
+The whole sign-off run was repeated on the same final database with the
+two rows removed (``signoff run signoff/skylark_dmc.toml -j 4``, repository
+at commit a432daf, 92 minutes beside a detailed route of twelve threads):
+
+.. code-block:: text
+
+   SIGNOFF PASS skylark_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_hc_pattern_cycles=23 bench_hc_idle_act_cycles=6 synth_cells=59782 die_area_um2=41488
+   core_area_um2=39740 cell_area_um2=10291 wire_length_um=8.594e+05 power_mw=81.537 period_ns=1.25
+   setup_slack_ns=0.009532 hold_slack_ns=0.005145 timed_endpoints=55527 exceptions=7 excepted_endpoints=16
+
+The routing check took 3,931 s and found no violation, the DRC deck no
+marker, and every figure equals the first run's. The clock insertion and
+skew rows of ``signoff/pending`` are the project's own checks, which the
+sign-off run does not judge, so they do not appear in its verdict.
+
+The workload power by clock domain (``make analysis-power``, R8's final
+database and SPEF, the same activity as R3) came to 49.46 mW at SS and
+53.37 mW at TT, the figures of R2 to the second decimal, since the eco
+stage added seven cells. The drop maps of this sign-off run
+(``ir_vdd_r8.png``, ``ir_vss_r8.png``) put the worst drop of both rails,
+13.74 mV on VDD and 13.64 mV on VSS, at the HC mask register file
+(99.60, 130.56 um), and the next at the BE mask register file.
+
+8 What was not done
 -------------------
 
-* The whole sign-off run was not repeated with the two stale rows removed,
-  so R8 has no SIGNOFF PASS line, although nothing failed under the rows.
 * ``make signoff`` from a clean checkout was not run. By the stage times of
   R2 and R8 it takes about seven and a half hours on twelve threads, two
   of them in the eco stage's full passes. Repairs made before the detailed

@@ -9,8 +9,10 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-The design is **not signed off**. The sign-off status of each target is given
-below, and every open item is listed in `signoff/pending`.
+The whole sign-off run passes on the final database of run R8 (SIGNOFF
+PASS, both modes at SS and FF). The project's own clock insertion and skew
+targets are missed and listed in `signoff/pending`, and release 1.0 is not
+signed off (see Release 1.0).
 
 ![Routed layout of skylark_dmc, run R8: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r8.png)
 
@@ -49,37 +51,29 @@ clock gates left out.
 | DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed (R7: 1 DRC marker and 10 routing violations, all from the eco stage) | R8 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | sign-off function checks |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; of the four survivors one is shown equivalent (`make check-mutant-equivalence`) and three are listed with an argument in `tb/runs.txt` | sign-off function checks |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; drc and routing failed only on their stale pending rows from R7, now removed (see Status) | R8 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 29 passed (second sign-off run of R8's final database) | R8 |
 
 ## Status
 
-The design is **not signed off**. Run R2 took the full design from the fixed
-floorplan through routing, one repair round on the routed database, GDS, the
-hand-off views and the whole sign-off run, and ended SIGNOFF FAIL on three
-small items: hold -1.1 ps at FF on one chain link, one register clock pin at
-112.2 ps of slew at TT, and one M2 spacing violation beside an SRAM.
+Run R8 passes the whole sign-off run. It is R2's routed database (the flow
+of commit e219981 from the floorplan on, detailed route of commit f762cae)
+taken through the eco stage of commit a143b85, GDS and the hand-off views.
+The second sign-off run of its final database, with the repository at
+commit a432daf, ended:
 
-Run R8 took R2's routed database through the eco stage of commit a143b85
-(run record R8). Each round reroutes only the nets that it changed (33 and
-10 nets in R8's two rounds), and the net of a pin that the router finds no
-access point for (one in round 1), with every other net in view.
-Run R7 had held the other nets as special wiring instead, against which the
-detailed router does not check corner spacing, and left nine such
-violations and a short with a blockage strip of its own (run record R4 to
-R7). R8's third round found hold met, the worst register clock pin at
-45.9 ps at TT and no router violation. The whole sign-off run on R8's final
-database ended:
+    SIGNOFF PASS skylark_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-    SIGNOFF FAIL skylark_dmc (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults
-
-drc and routing failed only because their pending rows from R7 were still
-listed, and nothing failed under them: the DRC deck found no marker in the
-rules that it judges on the 88 of the die's 437 windows that it ran on, and the routing check found no violation, short or
-open. Both rows are removed. Every other check of the run passed, hold with
-+5.1 ps at FF and setup with +9.5 ps at SS. The whole run was not repeated
-with the rows removed, so SIGNOFF PASS has not been printed for R8.
+Hold is met with +5.1 ps at FF and setup with +9.5 ps at SS, the routing
+check found no violation, short or open, and the DRC deck no marker in the
+rules that it judges on the 88 of the die's 437 windows that it ran on (run
+record R8, sections 5 and 7). The eco stage made three rounds. Each
+reroutes only the nets that it changed (33 and 10 nets in R8), and the net
+of a pin that the router finds no access point for, with every other net
+in view. Run R7 had held the other nets as special wiring instead, against
+which the detailed router does not check corner spacing (run record R4 to
+R7).
 
 Clock insertion delay and skew miss their limits, as the table gives,
 after three tree designs (run record R2, section 2). They are the project's
