@@ -90,10 +90,12 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R8 misses these limits, as R2 did. Its latest
-flip-flop clock arrivals are 441, 468 and 453 ps at SS and 294, 312 and
-300 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the ``clk_ddr``
-pin with extracted parasitics, and its views carry those figures.
+The routed block of run R9 misses these limits, as R2 and R8 did. Its
+latest flip-flop clock arrivals are 447, 485 and 462 ps at SS and
+300, 326 and 307 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the
+``clk_ddr`` pin with extracted parasitics, and its views carry those
+figures. At SS the latest clk_cpu arrival is that of the clk_cpu reset
+synchronizer, 40 ps behind the other clk_cpu flip-flops.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -200,6 +202,12 @@ buffers each boundary net with a BUFx4 within 10 um of the edge. The HC cluster
 is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
+Inside the block, run R9 meets setup with +8.5 ps at SS and hold with only
++0.2 ps at FF, on the scan link from ``u_dfi_datapath.captured_data[174]``
+to a bank timer of ``u_cmd_issue`` (R8: +5.1 ps). The Liberty views carry
+no internal path, so a chip flow that times the block flat, with its
+netlist and SPEF, sees that link with no margin.
+
 7 Power
 -------
 
@@ -208,14 +216,15 @@ VSS strap every 21.6 um across the block. The chip's grid connects to them from
 above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
 the two add. The block draws 81.5 mW at the typical corner with the
-activity of the testbench's workload run (sign-off power check of run R8,
-as R2; 79.8 mW in R1), of which 34.4 mW are the macros' figures of the
-specification. The project's own analysis of R2 by clock domain, with the
+activity of the testbench's workload run (sign-off power check of run R9;
+81.5 mW in R2 and R8), of which 34.4 mW are the macros' figures of the
+specification. The project's own analysis of R9 by clock domain, with the
 activity of the same run and the macro read outputs left without activity,
-gives 49.5 mW at SS and 53.4 mW at TT (run record R3, section 3). The static
-drop at the sign-off power passed the sign-off check: 1.96% on VDD and
-1.95% on VSS at worst, at the HC mask register file (run R8, as R2; the
-maps of R2 are in run record R3, section 4).
+gives 49.5 mW at SS and 53.4 mW at TT (run record R9, section 5; R2's
+groups are in run record R3, section 3). The static drop at the sign-off
+power passed the sign-off check: 1.96% on VDD and 1.95% on VSS at worst, at
+the HC mask register file (run R9, as R2 and R8; the maps are
+``ir_vdd_r9.png`` and ``ir_vss_r9.png`` of the run record).
 
 8 Scan
 ------
@@ -375,10 +384,10 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R8 and the models written from it. Record V1 gives an earlier comparison
+R9 and the models written from it. Record V1 gives an earlier comparison
 for run R1, made with the fault described below.
 
-.. list-table:: Timing models against the block at SS, run R8
+.. list-table:: Timing models against the block at SS, run R9
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -390,92 +399,92 @@ for run R1, made with the fault described below.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 114.9
-     - 156.2
-     - -41.3
-     - 114.9
+     - 101.5
+     - 142.9
+     - -41.4
+     - 101.5
    * - HC, north
      - hold
-     - 262.9
-     - 285.6
-     - -22.7
-     - 262.9
+     - 267.6
+     - 290.8
+     - -23.1
+     - 267.6
    * - HC, north
      - clock to output
-     - 580.6
-     - 602.4
-     - -21.8
-     - 573.7
+     - 582.7
+     - 604.6
+     - -21.9
+     - 575.8
    * - BE, west
      - setup
-     - 304.7
-     - 336.9
+     - 292.3
+     - 324.5
      - -32.2
-     - 304.7
+     - 292.3
    * - BE, west
      - hold
-     - 246.9
-     - 269.1
-     - -22.3
-     - 246.9
+     - 254.8
+     - 277.3
+     - -22.5
+     - 254.8
    * - BE, west
      - clock to output
-     - 656.7
-     - 683.4
-     - -26.7
-     - 650.8
+     - 669.0
+     - 696.4
+     - -27.3
+     - 663.2
    * - L3 pass-through
      - setup
-     - 24.1
-     - 63.8
-     - -39.7
-     - 24.1
+     - 20.7
+     - 60.6
+     - -39.9
+     - 20.7
    * - L3 pass-through
      - hold
-     - 232.4
-     - 261.8
-     - -29.5
-     - 232.4
+     - 249.2
+     - 278.5
+     - -29.3
+     - 249.2
    * - L3 pass-through
      - clock to output
-     - 778.6
-     - 810.0
-     - -31.4
-     - 771.4
+     - 787.1
+     - 818.9
+     - -31.8
+     - 779.9
    * - DFI, south
      - setup
-     - -38.2
-     - -22.7
-     - -15.5
-     - -38.2
+     - -44.9
+     - -29.1
+     - -15.8
+     - -44.9
    * - DFI, south
      - hold
-     - 241.5
-     - 262.6
-     - -21.1
-     - 241.5
+     - 248.0
+     - 269.4
+     - -21.4
+     - 248.0
    * - DFI, south
      - clock to output
-     - 604.5
-     - 628.1
-     - -23.6
-     - 598.2
+     - 614.9
+     - 639.0
+     - -24.1
+     - 608.6
    * - ``div_sync``
      - setup
-     - 16.8
-     - 52.9
-     - -36.1
-     - 16.8
+     - 9.4
+     - 45.9
+     - -36.5
+     - 9.4
    * - ``div_sync``
      - hold
-     - 193.9
-     - 221.7
-     - -27.8
-     - 193.9
+     - 201.6
+     - 229.8
+     - -28.2
+     - 201.6
 
 The second table gives the same comparison at FF.
 
-.. list-table:: Timing models against the block at FF, run R8
+.. list-table:: Timing models against the block at FF, run R9
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -487,91 +496,91 @@ The second table gives the same comparison at FF.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 18.7
-     - 30.8
-     - -12.1
-     - 18.7
+     - 10.2
+     - 22.5
+     - -12.3
+     - 10.2
    * - HC, north
      - hold
-     - 180.9
-     - 198.1
-     - -17.3
-     - 180.9
+     - 187.4
+     - 204.9
+     - -17.5
+     - 187.4
    * - HC, north
      - clock to output
-     - 365.3
-     - 380.3
-     - -15.0
-     - 362.2
+     - 367.8
+     - 382.9
+     - -15.1
+     - 364.6
    * - BE, west
      - setup
-     - 157.1
-     - 176.1
+     - 146.0
+     - 165.0
      - -19.0
-     - 157.1
+     - 146.0
    * - BE, west
      - hold
-     - 168.7
-     - 184.8
-     - -16.0
-     - 168.7
+     - 174.2
+     - 190.3
+     - -16.1
+     - 174.2
    * - BE, west
      - clock to output
-     - 396.3
-     - 413.3
-     - -17.0
-     - 393.6
+     - 404.2
+     - 421.7
+     - -17.4
+     - 401.6
    * - L3 pass-through
      - setup
-     - -50.7
-     - -26.6
-     - -24.1
-     - -50.7
+     - -53.9
+     - -29.6
+     - -24.3
+     - -53.9
    * - L3 pass-through
      - hold
-     - 174.4
-     - 193.6
-     - -19.2
-     - 174.4
+     - 173.9
+     - 193.9
+     - -20.0
+     - 173.9
    * - L3 pass-through
      - clock to output
-     - 489.2
-     - 510.3
+     - 488.3
+     - 509.4
      - -21.1
-     - 486.0
+     - 485.1
    * - DFI, south
      - setup
-     - -50.9
-     - -41.5
-     - -9.4
-     - -50.9
+     - -56.6
+     - -46.9
+     - -9.7
+     - -56.6
    * - DFI, south
      - hold
-     - 168.8
-     - 182.4
-     - -13.7
-     - 168.8
+     - 174.3
+     - 188.3
+     - -13.9
+     - 174.3
    * - DFI, south
      - clock to output
-     - 359.6
-     - 374.2
-     - -14.6
-     - 356.3
+     - 367.5
+     - 382.5
+     - -15.0
+     - 364.3
    * - ``div_sync``
      - setup
-     - -43.9
-     - -22.9
-     - -21.0
-     - -43.9
+     - -50.3
+     - -28.9
+     - -21.4
+     - -50.3
    * - ``div_sync``
      - hold
-     - 144.6
-     - 161.9
-     - -17.3
-     - 144.6
+     - 151.2
+     - 168.8
+     - -17.6
+     - 151.2
 
 On every interface the models' setup and hold equal the block's timing
-without derate, and their clock to output lies 3 to 7 ps above it, a small
+without derate, and their clock to output lies 2.6 to 7.2 ps above it, a small
 pessimism whose cause was not traced. The rest of each difference is therefore the 5% OCV
 derate of the func constraints, which the models leave out. It makes the
 models optimistic by up to 41 ps at SS (HC setup) and 24 ps at FF (L3
@@ -585,10 +594,11 @@ comparison script and not from the models. It set the source latency of
 every clock to zero, and for the generated clocks clk_cpu and clk_io that
 removed their latency from the ``clk_ddr`` pin to the divider gates, which
 the models carry. The script now zeroes the source latency of clk_ddr
-only. The tables above compare R8's final database and models with the
+only. The tables above compare R9's final database and models with the
 corrected script (``compare_models.tcl`` of commit 5fa3891, one corner a
-session, run by the views stage of commit a143b85). R2's tables, made the
-same way, differed from R8's by at most 0.4 ps in any figure.
+session, run by the views stage of commit e5b1b02). R8's tables, made the
+same way, differed from R9's by up to 17 ps (L3 hold at SS). The cause
+was not traced beyond R9's new detailed route.
 
 12 Status
 ---------

@@ -9,12 +9,12 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-The whole sign-off run passes on the final database of run R8 (SIGNOFF
-PASS, both modes at SS and FF). The project's own clock insertion and skew
-targets are missed and listed in `signoff/pending`, and release 1.0 is not
-signed off (see Release 1.0).
+The whole sign-off run passes on the final databases of runs R8 and R9
+(SIGNOFF PASS, both modes at SS and FF). The project's own clock insertion
+and skew targets are missed and listed in `signoff/pending`, and release
+1.0 is not signed off (see Release 1.0).
 
-![Routed layout of skylark_dmc, run R8: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r8.png)
+![Routed layout of skylark_dmc, run R9: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r9.png)
 
 ## Targets and results
 
@@ -23,78 +23,87 @@ measured figure and the run that made it (the runs are described in the run
 record, section 1). R2 is the closure pass: the flow of commit e219981 from
 the floorplan on, routed, repaired on the routed database and put through
 the whole sign-off run. R8 is R2's routed database put through the eco
-stage of commit a143b85, GDS, the views and the whole sign-off run again;
-figures marked R8 come from its final database. The sinks of each clock
+stage of commit a143b85, GDS, the views and the whole sign-off run again.
+R9 is R2's global route put through the flow of commit f0c5d66 from there
+on, the flow of the current commit: clock pins and hold at global route,
+detailed route, an eco stage that found nothing to repair, GDS, the views,
+the whole sign-off run and the project's checks. Figures marked R8 or R9
+come from that run's final database. The sinks of each clock
 figure are every flip-flop clock pin of the clock, the SRAM clock pins and
 clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +9.5 ps at SS, extracted (R7: +9.5) | R8 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R8 |
-| Hold, both modes | 0 ps at SS, TT and FF | +5.1 ps at FF, +18.8 ps at SS, +14.7 ps at TT, in func and shift (R2: -1.1 ps at FF) | R8 |
+| Clock, clk_ddr | 800 MHz | setup slack +8.5 ps at SS, extracted (R8: +9.5) | R9 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R9 |
+| Hold, both modes | 0 ps at SS, TT and FF | +0.2 ps at FF, +20.2 ps at SS, +13.4 ps at TT, in func and shift, worst on one scan link across the block (R8: +5.1 ps at FF; R2: -1.1 ps) | R9 |
 | Placed instances | about 50,000 | 68,185 placed; 78,000 before fill with the clock tree and 8,700 hold cells | R2 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 41,488.3 um2 (222.696 x 186.300 um) | R2 |
 | Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R2 |
 | Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | R2 |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R2 |
-| Insertion delay, clk_ddr | at most 350 ps | 441 ps at SS, extracted (R2, R7: 441) | R8 |
-| Insertion delay, clk_cpu / clk_io | at most 420 ps | 468 / 453 ps at SS (R7: 472 / 453) | R8 |
-| Skew within each clock | at most 80 ps | clk_ddr 116, clk_cpu 128, clk_io 120 ps at SS; 90, 100, 91 ps at FF (R7: 115, 131, 121 at SS) | R8 |
-| Skew against clk_ddr | at most 80 ps | clk_cpu 82, clk_io 93 ps at SS; 70 and 72 ps at FF | R8 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off check electrical) | R8 |
-| SLVT share | at most 28% | 0.03% | R8 |
-| Static IR drop | 2% per rail | 13.7 mV (1.96%) VDD, 13.6 mV (1.95%) VSS worst, at the HC mask register file (sign-off check ir; R2's maps in run record R3) | R8 |
-| Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 45.9 ps on the eco stage's own extraction (R2: 1 pin at 112.2 ps) | R8 |
-| Power, workload run | reported | 81.5 mW at TT (sign-off check power; R7 81.5) | R8 |
-| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed (R7: 1 DRC marker and 10 routing violations, all from the eco stage) | R8 |
+| Insertion delay, clk_ddr | at most 350 ps | 447 ps at SS, extracted (best 441 in R2, R7 and R8) | R9 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | 485 / 462 ps at SS, clk_cpu at its reset synchronizer, the rest at most 445 ps (best 468 / 453 in R8) | R9 |
+| Skew within each clock | at most 80 ps | clk_ddr 115, clk_cpu 140, clk_io 123 ps at SS; 90, 112, 94 ps at FF (R8: 116, 128, 120 at SS; 90, 100, 91 at FF) | R9 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 79.5 ps (met), clk_io 92.7 ps at SS; 69 and 72 ps at FF (R8: 82 and 93 at SS) | R9 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off check electrical) | R8, R9 |
+| SLVT share | at most 28% | 0.03% | R9 |
+| Static IR drop | 2% per rail | 13.7 mV (1.96%) VDD, 13.6 mV (1.95%) VSS worst, at the HC mask register file (sign-off check ir; maps in run record R9) | R9 |
+| Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 46.7 ps on the eco stage's own extraction (R2: 1 pin at 112.2 ps) | R9 |
+| Power, workload run | reported | 81.5 mW at TT (sign-off check power); 49.5 mW at SS and 53.4 mW at TT by clock domain in the project's analysis | R9 |
+| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R8, R9 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; of the four survivors one is shown equivalent (`make check-mutant-equivalence`) and three are listed with an argument in `tb/runs.txt` | sign-off function checks |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 29 passed (second sign-off run of R8's final database) | R8 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 29 passed | R8 (second run), R9 |
 
 ## Status
 
-Run R8 passes the whole sign-off run. It is R2's routed database (the flow
-of commit e219981 from the floorplan on, detailed route of commit f762cae)
-taken through the eco stage of commit a143b85, GDS and the hand-off views.
-The second sign-off run of its final database, with the repository at
-commit a432daf, ended:
+Runs R8 and R9 pass the whole sign-off run. Both ended:
 
     SIGNOFF PASS skylark_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Hold is met with +5.1 ps at FF and setup with +9.5 ps at SS, the routing
-check found no violation, short or open, and the DRC deck no marker in the
-rules that it judges on the 88 of the die's 437 windows that it ran on (run
-record R8, sections 5 and 7). The eco stage made three rounds. Each
-reroutes only the nets that it changed (33 and 10 nets in R8), and the net
-of a pin that the router finds no access point for, with every other net
-in view. Run R7 had held the other nets as special wiring instead, against
-which the detailed router does not check corner spacing (run record R4 to
-R7).
+R9 is the flow of the current commit from R2's global route on (run
+record R9). Register clock pins over 50 ps at TT get their clock buffers
+on global-route parasitics, before the hold repair, and the detailed
+route keeps one track clear along each macro's pin side. The detailed
+route ended with no violation, and the eco stage's first round found hold,
+clock slew and the router's rules met and passed the database on, in 3.5
+minutes. The whole sign-off run, beside the views and the project's
+checks, took 67 minutes. Setup is met with +8.5 ps at SS. Hold is met with
+only +0.2 ps at FF, on the scan link from `u_dfi_datapath` to a bank timer
+of `u_cmd_issue` that missed by 0.7 ps in R2. The eco stage judges hold
+met at zero slack and left it so.
+
+R8 is R2's routed database through the eco stage of commit a143b85, whose
+three rounds made the same repairs on the routed database in 145 minutes
+(run record R8). It holds +5.1 ps of hold at FF and the best clock
+insertion figures. Its second sign-off run passed with the repository at
+commit a432daf.
 
 Clock insertion delay and skew miss their limits, as the table gives,
 after three tree designs (run record R2, section 2). They are the project's
-own checks (`make checks`), listed in `signoff/pending`; every other
-project check passed on R8 (floorplan and scan, SLVT share, scan shift
-through the 16 chains, four-state simulation).
+own checks (`make checks`), listed in `signoff/pending`. Every other
+project check passed on R9: floorplan and scan, SLVT share, scan shift
+through the 16 chains, four-state simulation and the mutant equivalence.
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Its candidate is run R8: R2's routed
-database (flow of commit e219981, route f762cae) through the eco stage of
-commit a143b85. `make signoff` has not been run as one command from a clean
-checkout. By the stage times of R2 and R8 it takes about seven and a half
-hours on twelve threads (3.4 hours to the detailed route, 2.4 hours for the
-eco stage, 1.5 hours for finish, views, the sign-off run and the checks),
-and `signoff run --release` was not run, since items are open. Open, with the best figure and its cause:
+Release 1.0 is **not signed off**. `make signoff` has not been run as one
+command from a clean checkout, and `signoff run --release` was not run,
+since items are open. By the stage times of R2 and R9 the release run
+takes about 4.3 hours on twelve threads (1 hour to global route, 2 hours
+to the end of the detailed route, 1.3 hours for the eco check, GDS, the
+sign-off run, the views and the checks), where the eco stage only checks.
+Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock insertion delay | 441 / 468 / 453 ps at SS (R2 and R8), limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels |
-| Clock skew | 116 / 128 / 120 ps within, 82 / 93 ps against clk_ddr at SS (R8; R2 115 / 133 / 120 and 82 / 93) | gated subtrees and far clusters the tree builder does not balance |
+| Clock insertion delay | 441 / 468 / 453 ps at SS (R8), limits 350 / 420 / 420; R9 447 / 485 / 462 | 121 ps before the first tree buffer and an H-tree of three to five levels; in R9 the clk_cpu reset synchronizer 40 ps behind the other clk_cpu flip-flops |
+| Clock skew | 115 / 128 / 120 ps within (R9, R8, R8), 79.5 / 92.7 ps against clk_ddr at SS (R9) | gated subtrees and far clusters the tree builder does not balance |
+| Hold margin at FF | +5.1 ps (R8); +0.2 ps in R9, the current flow | one scan link across the block, whose extracted hold slack lies about 15 ps below the global-route estimate |
 | Release run | not run | `make signoff` from a clean checkout of the release commit |
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
@@ -126,10 +135,10 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
-| `make cts grt grt-hold route` | clock tree with setup and hold repair, global route with electrical and setup repair, hold repair on global-route parasitics one corner and mode at a time, detailed route |
+| `make cts grt grt-hold route` | clock tree with setup and hold repair, global route with electrical and setup repair, a clock buffer for each group of register clock pins over 50 ps at TT on global-route parasitics, hold repair on global-route parasitics one corner and mode at a time, detailed route with blockage strips along the macros' pin sides |
 | `make eco finish` | rounds on the routed database: hold at FF and clock pin slew at TT on its extracted parasitics and the detailed router's violations, each repaired where it fails; then fill, GDS and the final database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, two netlists, SPEF at SS and FF, Liberty of both modes at SS and FF, SDC of both modes, each read back by the tool that uses it |
-| `make signoff` | everything from a clean checkout to GDS and the views, the whole sign-off run and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on `NUM_CORES` less four jobs beside the views and the project's own checks on four threads |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
 | `make model` | the Murphi protocol models (outside CI) |
 
