@@ -166,4 +166,4 @@ signoff-run:
 
 signoff-side:
 	$(MAKE) views NUM_CORES=$(SIDE_CORES)
-	$(MAKE) checks NUM_CORES=$(SIDE_CORES)
+	$(MAKE) -k checks NUM_CORES=$(SIDE_CORES)

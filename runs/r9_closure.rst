@@ -177,9 +177,76 @@ the pending misses only (ps, extracted, flip-flop clock pins):
    fast corner: skew 89.6, 111.7 and 94.2 ps, latest 299.7, 325.8 and
    307.4 ps; clk_cpu/clk_ddr 69.1 and clk_ddr/clk_io 72.3 ps
 
+The SRAM clock pins stand beside these figures as follows (ps, extracted,
+against the mean clk_ddr flip-flop arrival of 395.1 ps at SS and 254.2 ps
+at FF; a positive lead is a pin clocked before that mean).
+
+.. list-table:: SRAM clock arrivals of R9
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - Lead at SS
+     - FF
+     - Lead at FF
+   * - ``u_be_mask`` rclk
+     - 325.5
+     - 69.6
+     - 201.8
+     - 52.4
+   * - ``u_be_rob_hi`` clk
+     - 351.7
+     - 43.4
+     - 228.3
+     - 26.0
+   * - ``u_be_rob_lo`` clk
+     - 356.1
+     - 39.0
+     - 232.0
+     - 22.2
+   * - ``u_be_wbuf_hi`` clk
+     - 327.5
+     - 67.6
+     - 208.8
+     - 45.4
+   * - ``u_be_wbuf_lo`` clk
+     - 328.5
+     - 66.6
+     - 209.7
+     - 44.5
+   * - ``u_hc_mask`` rclk
+     - 342.7
+     - 52.4
+     - 216.6
+     - 37.7
+   * - ``u_hc_rbuf_hi`` clk
+     - 406.8
+     - -11.7
+     - 276.7
+     - -22.4
+   * - ``u_hc_rbuf_lo`` clk
+     - 406.4
+     - -11.3
+     - 276.3
+     - -22.0
+   * - ``u_hc_wbuf_hi`` clk
+     - 364.7
+     - 30.4
+     - 240.3
+     - 14.0
+   * - ``u_hc_wbuf_lo`` clk
+     - 363.6
+     - 31.5
+     - 239.2
+     - 15.0
+
 The two flip-flops of the clk_cpu reset synchronizer are the latest
 clk_cpu sinks at 485.1 ps, 40 ps behind the next (445.1 ps), against
-467.6 ps in R8; without them the clk_cpu skew at SS would be 100.1 ps. The
+467.6 ps in R8; without them the clk_cpu skew at SS would be 100.1 ps.
+Their clock path spends 100.8 ps from the repair buffer ``wire13855`` to
+the output of their leaf buffer ``clkbuf_leaf_80_clk_cpu_regs``, which
+drives only the two flip-flops, against 35 to 48 ps for each level above
+it, so a long wire ahead of that leaf buffer makes the difference. The
 cross-clock skew between clk_cpu and clk_ddr meets its limit in R9, so its
 pending row is removed. The workload power by clock domain came to
 49.46 mW at SS and 53.36 mW at TT (``make analysis-power``), the static
