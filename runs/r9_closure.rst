@@ -156,10 +156,15 @@ The table gives the worst paths as the run timed them.
      - as func
 
 Hold at FF passed with +0.2 ps, against +5.1 ps in R8, on the scan link
-that missed by 0.7 ps in R2: from ``u_dfi_datapath.captured_data[174]`` to
-a bank timer of ``u_cmd_issue``, across the block. The eco stage judges
-hold met at zero slack, so it passed R9's routed database without repair,
-and the link keeps no margin for the chip's own timing. The routing check
+that missed by 0.7 ps in R2: from ``u_dfi_datapath.captured_data[174]``
+to a bank timer of ``u_cmd_issue``, 5 um apart. The launching flip-flop
+hangs on the gated DFI capture clock, at 212.5 ps at FF, and the capturing
+one on the main clk_ddr tree, at 269.1 ps. The link's 54.8 ps of data delay
+covers that skew less the reconvergence credit, with no hold cell on it,
+since the hold repair at global route saw the link above its 15 ps margin.
+The eco stage judges hold met at zero slack, so it passed R9's routed
+database without repair, and the link keeps no margin for the chip's own
+timing. The routing check
 found no violation, short or open, the DRC deck no marker, and IR drop,
 power (81.53 mW at TT), electrical rules and clock slew passed as in R8.
 

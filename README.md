@@ -36,7 +36,7 @@ clock gates left out.
 |---|---|---|---|
 | Clock, clk_ddr | 800 MHz | setup slack +8.5 ps at SS, extracted (R8: +9.5) | R9 |
 | Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R9 |
-| Hold, both modes | 0 ps at SS, TT and FF | +0.2 ps at FF, +20.2 ps at SS, +13.4 ps at TT, in func and shift, worst on one scan link across the block (R8: +5.1 ps at FF; R2: -1.1 ps) | R9 |
+| Hold, both modes | 0 ps at SS, TT and FF | +0.2 ps at FF, +20.2 ps at SS, +13.4 ps at TT, in func and shift, worst on one scan link between two clk_ddr subtrees (R8: +5.1 ps at FF; R2: -1.1 ps) | R9 |
 | Placed instances | about 50,000 | 68,185 placed; 78,000 before fill with the clock tree and 8,700 hold cells | R2 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 41,488.3 um2 (222.696 x 186.300 um) | R2 |
@@ -103,7 +103,7 @@ Open, with the best figure and its cause:
 |---|---|---|
 | Clock insertion delay | 441 / 468 / 453 ps at SS (R8), limits 350 / 420 / 420; R9 447 / 485 / 462 | 121 ps before the first tree buffer and an H-tree of three to five levels; in R9 the clk_cpu reset synchronizer 40 ps behind the other clk_cpu flip-flops |
 | Clock skew | 115 / 128 / 120 ps within (R9, R8, R8), 79.5 / 92.7 ps against clk_ddr at SS (R9) | gated subtrees and far clusters the tree builder does not balance |
-| Hold margin at FF | +5.1 ps (R8); +0.2 ps in R9, the current flow | one scan link across the block, whose extracted hold slack lies about 15 ps below the global-route estimate |
+| Hold margin at FF | +5.1 ps (R8); +0.2 ps in R9, the current flow | a scan link of 5 um from a flip-flop on the gated DFI capture clock to one on the main clk_ddr tree, 56.6 ps later at FF, where extraction left the hold repair's 15 ps margin at global route used up |
 | Release run | not run | `make signoff` from a clean checkout of the release commit |
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
