@@ -262,8 +262,10 @@ integration notes.
 6 Stage times
 -------------
 
-The table gives each stage's time for the release run estimate, from R2
-up to global route and from R9 after it.
+The table gives each stage's time for the release run estimate, from a
+clean clone of commit cb5de91 up to global route (``make synth`` to
+``make grt``, twelve threads, global route beside a CI run) and from R9
+after it.
 
 .. list-table:: Stage times on twelve threads
    :header-rows: 1
@@ -272,11 +274,20 @@ up to global route and from R9 after it.
      - Time (minutes)
      - Run
    * - synthesis
-     - 3.5
-     - R2
-   * - floorplan, power grid, scan, placement, clock tree, global route
-     - 59
-     - R2
+     - 4.1
+     - clean clone
+   * - floorplan, power grid, scan
+     - 3.9
+     - clean clone
+   * - placement
+     - 15.4
+     - clean clone
+   * - clock tree with setup and hold repair
+     - 9.1
+     - clean clone
+   * - global route with repair
+     - 23.6
+     - clean clone
    * - clock pins and hold at global route
      - 13
      - R9
@@ -298,14 +309,19 @@ up to global route and from R9 after it.
 
 The whole flow was not run from a clean checkout. By the table above,
 ``make signoff`` takes about 4.3 hours on twelve threads where the eco
-stage only checks: 63 minutes to global route, 13 at global route, 105 to
+stage only checks: 56 minutes to global route, 13 at global route, 105 to
 116 in the detailed route, 8 for the eco check and ``make finish``, and 67
 for the sign-off run. A repair round of the eco stage would add 45 to 60
 minutes.
 
-* R9 starts from R2's global route. The scripts of the stages up to global
-  route have not changed since R2's commit e219981, but those stages were
-  not run again.
+* R9 starts from R2's global route, which a clean checkout does not give
+  again. The clean clone's synthesis and scan databases equal R2's, but
+  its placement turned two flip-flops of ``u_hc_frontend.hc_rsp_rdata``
+  the other way (the placement stage's inputs changed after R2's
+  placement was made, before commit e219981), and its global route then holds 74,491 instances
+  against R2's 74,335, with setup met at SS as in R2. The release run will
+  therefore route another database than R9's, and whether its eco stage
+  only checks is not known.
 * The hold margin of 0.2 ps at FF is not repaired: the eco stage's
   criterion is zero slack.
 * Clock insertion and skew remain missed (``signoff/pending``).

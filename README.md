@@ -97,6 +97,9 @@ since items are open. By the stage times of R2 and R9 the release run
 takes about 4.3 hours on twelve threads (1 hour to global route, 2 hours
 to the end of the detailed route, 1.3 hours for the eco check, GDS, the
 sign-off run, the views and the checks), where the eco stage only checks.
+A clean checkout does not give R2's global route again (two flip-flops of
+the placement turn the other way, run record R9, section 7), so the
+release run will route another database than R9's.
 Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
