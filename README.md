@@ -93,7 +93,7 @@ through the 16 chains, four-state simulation and the mutant equivalence.
 
 Release 1.0 is **not signed off**. `make signoff` has not been run as one
 command from a clean checkout, and `signoff run --release` was not run,
-since items are open. By the stage times of R2 and R9 the release run
+since items are open. By the stage times of a clean clone and of R9 the release run
 takes about 4.3 hours on twelve threads (1 hour to global route, 2 hours
 to the end of the detailed route, 1.3 hours for the eco check, GDS, the
 sign-off run, the views and the checks), where the eco stage only checks.
