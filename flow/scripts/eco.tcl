@@ -63,6 +63,22 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 
+# Pins over the slew target at SS, listed by the session of slew_pins.tcl
+set slew_pins {}
+set list [open $::env(ECO_SLEW_PINS)]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+    error "unparsed line in $::env(ECO_SLEW_PINS): $line"
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    error "pin $name of the slew list is not in the design"
+  }
+  lappend slew_pins [list $pin $slew]
+}
+close $list
+
 # Nets in the detailed router's last violations
 set drc_nets [dict create]
 set report [open $flow_dir/reports/$::env(ECO_DRC_INPUT)]
@@ -89,17 +105,19 @@ if {$drc_count && ![dict size $drc_nets]} {
 
 # A routed layout that meets hold and the clock slew target, with no router
 # violation, passes on unchanged, and the rounds end.
-if {[sta::worst_slack_cmd min] >= 0.0 && ![llength $clock_pins] && !$drc_count} {
-  puts "Hold, clock slew and the router's rules are met on the routed layout, nothing to repair"
+if {[sta::worst_slack_cmd min] >= 0.0 && ![llength $clock_pins] && ![llength $slew_pins] && !$drc_count} {
+  puts "Hold, slew, clock slew and the router's rules are met on the routed layout, nothing to repair"
   set marker [open $flow_dir/eco_met w]
   close $marker
   write_db $flow_dir/$::env(ECO_OUTPUT)
   exit
 }
-puts "[llength $clock_pins] register clock pins over the slew target, $drc_count router violations"
+puts "[llength $clock_pins] register clock pins and [llength $slew_pins] pins over their slew targets,\
+  $drc_count router violations"
 if {[info exists ::env(ECO_LAST_ROUND)] && $::env(ECO_ROUND) >= $::env(ECO_LAST_ROUND)} {
   error "misses remain after the last repair round: hold as reported above,\
-    [llength $clock_pins] clock pins over the slew target, $drc_count router violations"
+    [llength $clock_pins] clock pins and [llength $slew_pins] pins over their slew targets,\
+    $drc_count router violations"
 }
 
 # A register clock pin over the slew target gets a clock buffer beside it.
@@ -260,14 +278,58 @@ dict for {net_name entries} $groups {
   incr index
 }
 
+# The listed load pins of one net share one buffer halfway between the
+# driver and their centre. The slew there comes from a long wire, so the
+# buffer splits it. In run R10 the misses were a 130 um L3 wire
+# (320.6 ps) and a hold cell placed at its SRAM's origin, far from the pin
+# that it drove (332.4 ps).
+set groups [dict create]
+foreach entry $slew_pins {
+  lassign $entry pin slew
+  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
+}
+set index 0
+dict for {net_name entries} $groups {
+  set driver [[sta::sta_to_db_net [get_nets $net_name]] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "net $net_name over the slew target has no driving cell"
+  }
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    lassign $entry pin slew
+    lappend pins $pin
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+  set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_slew_${::env(ECO_ROUND)}_$index -net_name eco_slew_${::env(ECO_ROUND)}_$index
+  foreach entry $entries {
+    lassign $entry pin slew
+    puts [format "BUFx4 at %.1f %.1f on %s for %s, slew %.1f ps at SS" $x $y $net_name \
+      [get_full_name $pin] $slew]
+  }
+  incr index
+}
+
+# A delay cell stands at its pin, which for an SRAM lies on the macro's
+# edge, away from the macro's origin.
 set index 0
 foreach entry $ends {
   lassign $entry pin slack
   set cell [expr {$slack > -10.0 ? "HB1xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location [list $x $y] \
     -buffer_name eco_hold_${::env(ECO_ROUND)}_$index -net_name eco_hold_${::env(ECO_ROUND)}_$index
   puts [format "%s at %s, slack %.1f ps" $cell [get_full_name $pin] $slack]
   incr index
