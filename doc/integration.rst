@@ -90,12 +90,15 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R9 misses these limits, as R2 and R8 did. Its
-latest flip-flop clock arrivals are 447, 485 and 462 ps at SS and
-300, 326 and 307 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the
-``clk_ddr`` pin with extracted parasitics, and its views carry those
-figures. At SS the latest clk_cpu arrival is that of the clk_cpu reset
-synchronizer, 40 ps behind the other clk_cpu flip-flops.
+The routed block of run R11 misses these limits, as every run before it
+did. Its latest flip-flop clock arrivals are 440, 463 and 502 ps at SS and
+293, 306 and 344 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the
+``clk_ddr`` pin with extracted parasitics on the database of run R10, which
+R11 changed only by data-path cells, and its views carry those figures. At
+SS the latest clk_cpu arrival is that of the clk_cpu reset synchronizer,
+37 ps behind the other clk_cpu flip-flops, and the latest clk_io arrival
+that of the BE port's fill registers at the west edge, behind a leaf
+buffer whose input wire from the middle of the block takes over 100 ps.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -202,11 +205,16 @@ buffers each boundary net with a BUFx4 within 10 um of the edge. The HC cluster
 is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
-Inside the block, run R9 meets setup with +8.5 ps at SS and hold with only
-+0.2 ps at FF, on the scan link from ``u_dfi_datapath.captured_data[174]``
-to a bank timer of ``u_cmd_issue`` (R8: +5.1 ps). The Liberty views carry
-no internal path, so a chip flow that times the block flat, with its
-netlist and SPEF, sees that link with no margin.
+Inside the block, run R11 meets setup with +10.9 ps at SS and hold
+with +4.6 ps at FF. The Liberty views carry no internal path, so a
+chip flow that times the block flat, with its netlist and SPEF, sees the
+block's hold margin as it stands.
+
+Two output ports are over 320 ps of slew at SS with the views' load of
+2.3 fF (run R10): ``scan_out[10]`` at 428.6 ps and ``be_rsp_error`` at
+328.9 ps. No Liberty limit applies to a port, so neither the sign-off run
+nor the flow judges them. The chip's receiving buffer within 10 um of the
+edge must accept that slew.
 
 7 Power
 -------
@@ -216,15 +224,15 @@ VSS strap every 21.6 um across the block. The chip's grid connects to them from
 above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
 the two add. The block draws 81.5 mW at the typical corner with the
-activity of the testbench's workload run (sign-off power check of run R9;
-81.5 mW in R2 and R8), of which 34.4 mW are the macros' figures of the
-specification. The project's own analysis of R9 by clock domain, with the
-activity of the same run and the macro read outputs left without activity,
-gives 49.5 mW at SS and 53.4 mW at TT (run record R9, section 5; R2's
-groups are in run record R3, section 3). The static drop at the sign-off
-power passed the sign-off check: 1.96% on VDD and 1.95% on VSS at worst, at
-the HC mask register file (run R9, as R2 and R8; the maps are
-``ir_vdd_r9.png`` and ``ir_vss_r9.png`` of the run record).
+activity of the testbench's workload run (sign-off power check of run R11;
+81.5 mW in R2, R8, R9 and R10), of which 34.4 mW are the macros' figures of
+the specification. The project's own analysis of R10 by clock domain, with
+the activity of the same run and the macro read outputs left without
+activity, gives 49.4 mW at SS and 53.3 mW at TT (run record R10, section 3; R2's groups are in
+run record R3, section 3). The static drop at the sign-off power passed
+the sign-off check: 1.96% on VDD and 1.95% on VSS at worst, at the HC mask
+register file (runs R10 and R11, as R2, R8 and R9; the maps are
+``ir_vdd_r10.png`` and ``ir_vss_r10.png`` of the run record).
 
 8 Scan
 ------
@@ -384,10 +392,10 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R9 and the models written from it. Record V1 gives an earlier comparison
+R11 and the models written from it. Record V1 gives an earlier comparison
 for run R1, made with the fault described below.
 
-.. list-table:: Timing models against the block at SS, run R9
+.. list-table:: Timing models against the block at SS, run R11
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -399,92 +407,92 @@ for run R1, made with the fault described below.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 101.5
-     - 142.9
-     - -41.4
-     - 101.5
+     - 211.5
+     - 257.4
+     - -45.9
+     - 211.5
    * - HC, north
      - hold
-     - 267.6
-     - 290.8
-     - -23.1
-     - 267.6
+     - 260.4
+     - 282.5
+     - -22.1
+     - 260.4
    * - HC, north
      - clock to output
-     - 582.7
-     - 604.6
+     - 562.9
+     - 584.8
      - -21.9
-     - 575.8
+     - 557.0
    * - BE, west
      - setup
-     - 292.3
      - 324.5
-     - -32.2
-     - 292.3
+     - 357.3
+     - -32.8
+     - 324.5
    * - BE, west
      - hold
-     - 254.8
-     - 277.3
-     - -22.5
-     - 254.8
+     - 244.9
+     - 266.9
+     - -22.0
+     - 244.9
    * - BE, west
      - clock to output
-     - 669.0
-     - 696.4
-     - -27.3
-     - 663.2
+     - 681.0
+     - 707.7
+     - -26.7
+     - 674.0
    * - L3 pass-through
      - setup
-     - 20.7
-     - 60.6
-     - -39.9
-     - 20.7
+     - 19.8
+     - 55.5
+     - -35.7
+     - 19.8
    * - L3 pass-through
      - hold
-     - 249.2
-     - 278.5
-     - -29.3
-     - 249.2
+     - 265.2
+     - 286.3
+     - -21.1
+     - 265.2
    * - L3 pass-through
      - clock to output
-     - 787.1
-     - 818.9
-     - -31.8
-     - 779.9
+     - 738.2
+     - 768.0
+     - -29.8
+     - 731.4
    * - DFI, south
      - setup
-     - -44.9
-     - -29.1
-     - -15.8
-     - -44.9
+     - -35.0
+     - -19.8
+     - -15.2
+     - -35.0
    * - DFI, south
      - hold
-     - 248.0
-     - 269.4
-     - -21.4
-     - 248.0
+     - 236.6
+     - 257.9
+     - -21.2
+     - 236.6
    * - DFI, south
      - clock to output
-     - 614.9
-     - 639.0
-     - -24.1
-     - 608.6
+     - 603.6
+     - 627.2
+     - -23.6
+     - 597.3
    * - ``div_sync``
      - setup
-     - 9.4
-     - 45.9
-     - -36.5
-     - 9.4
+     - 20.3
+     - 56.0
+     - -35.8
+     - 20.3
    * - ``div_sync``
      - hold
-     - 201.6
-     - 229.8
-     - -28.2
-     - 201.6
+     - 188.7
+     - 216.3
+     - -27.5
+     - 188.7
 
 The second table gives the same comparison at FF.
 
-.. list-table:: Timing models against the block at FF, run R9
+.. list-table:: Timing models against the block at FF, run R11
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -496,88 +504,88 @@ The second table gives the same comparison at FF.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 10.2
-     - 22.5
-     - -12.3
-     - 10.2
+     - 73.7
+     - 88.3
+     - -14.6
+     - 73.7
    * - HC, north
      - hold
-     - 187.4
-     - 204.9
-     - -17.5
-     - 187.4
-   * - HC, north
-     - clock to output
-     - 367.8
-     - 382.9
-     - -15.1
-     - 364.6
-   * - BE, west
-     - setup
-     - 146.0
-     - 165.0
-     - -19.0
-     - 146.0
-   * - BE, west
-     - hold
-     - 174.2
+     - 175.4
      - 190.3
-     - -16.1
-     - 174.2
+     - -14.9
+     - 175.4
+   * - HC, north
+     - clock to output
+     - 341.6
+     - 355.8
+     - -14.2
+     - 338.9
+   * - BE, west
+     - setup
+     - 182.4
+     - 202.4
+     - -20.0
+     - 182.4
+   * - BE, west
+     - hold
+     - 160.2
+     - 175.5
+     - -15.3
+     - 160.2
    * - BE, west
      - clock to output
-     - 404.2
-     - 421.7
-     - -17.4
-     - 401.6
+     - 400.4
+     - 417.6
+     - -17.2
+     - 397.8
    * - L3 pass-through
      - setup
-     - -53.9
-     - -29.6
-     - -24.3
-     - -53.9
+     - -38.6
+     - -17.8
+     - -20.8
+     - -38.6
    * - L3 pass-through
      - hold
-     - 173.9
-     - 193.9
-     - -20.0
-     - 173.9
+     - 166.7
+     - 183.3
+     - -16.5
+     - 166.7
    * - L3 pass-through
      - clock to output
-     - 488.3
-     - 509.4
-     - -21.1
-     - 485.1
+     - 480.6
+     - 501.3
+     - -20.7
+     - 477.4
    * - DFI, south
      - setup
-     - -56.6
-     - -46.9
-     - -9.7
-     - -56.6
+     - -46.8
+     - -37.6
+     - -9.2
+     - -46.8
    * - DFI, south
      - hold
-     - 174.3
-     - 188.3
-     - -13.9
-     - 174.3
+     - 166.8
+     - 180.3
+     - -13.6
+     - 166.8
    * - DFI, south
      - clock to output
-     - 367.5
-     - 382.5
-     - -15.0
-     - 364.3
+     - 357.2
+     - 371.6
+     - -14.4
+     - 353.9
    * - ``div_sync``
      - setup
-     - -50.3
-     - -28.9
-     - -21.4
-     - -50.3
+     - -40.0
+     - -19.3
+     - -20.7
+     - -40.0
    * - ``div_sync``
      - hold
-     - 151.2
-     - 168.8
-     - -17.6
-     - 151.2
+     - 139.7
+     - 156.8
+     - -17.1
+     - 139.7
 
 On every interface the models' setup and hold equal the block's timing
 without derate, and their clock to output lies 2.6 to 7.2 ps above it, a small
@@ -594,11 +602,14 @@ comparison script and not from the models. It set the source latency of
 every clock to zero, and for the generated clocks clk_cpu and clk_io that
 removed their latency from the ``clk_ddr`` pin to the divider gates, which
 the models carry. The script now zeroes the source latency of clk_ddr
-only. The tables above compare R9's final database and models with the
+only. The tables above compare R11's final database and models with the
 corrected script (``compare_models.tcl`` of commit 5fa3891, one corner a
-session, run by the views stage of commit e5b1b02). R8's tables, made the
-same way, differed from R9's by up to 17 ps (L3 hold at SS). The cause
-was not traced beyond R9's new detailed route.
+session, run by the views stage of commit f7d2dc1). R10's tables, made the
+same way from the release run's database, differed from R11's by
+at most 5.5 ps (DFI clock to output at SS). R9's differed from R10's by up to 114.5 ps, on the HC input
+setup at SS (143 ps in R9, 257 ps in R10), and by 51 ps on the L3
+clock to output at SS. R10 routes another placement than R9 (run record
+R10, section 2), and the cause of the HC difference was not traced.
 
 12 Status
 ---------

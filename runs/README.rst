@@ -223,8 +223,28 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - R2's, with 7 clock buffers more and 5 hold buffers fewer
      - SIGNOFF PASS, 29 checks passed; the eco stage had nothing to repair; hold margin at FF only 0.2 ps; clock insertion and skew missed, clk_cpu against clk_ddr met
+   * - R10
+     - d66752d, clean checkout
+     - ``make signoff``: every stage, GDS, views, the whole sign-off run and the checks, 265.4 minutes
+     - +10.9
+     - 0
+     - +4.1
+     - 0
+     - 0 / 0
+     - 10,254 cells
+     - SIGNOFF FAIL on two pins over the slew limit at SS, a hold cell at an SRAM's origin and a 130 um L3 wire; the release run, not signed off
+   * - R11
+     - R10's route, eco f7d2dc1
+     - two eco rounds, GDS, views, the whole sign-off run and the checks
+     - +10.9
+     - 0
+     - +4.6
+     - 0
+     - 0 / 0
+     - R10's and 1 buffer
+     - SIGNOFF PASS, 28 checks passed; delay cells at their pins and one slew buffer; clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill). WNS and hold of R1, R2, R7, R8 and R9 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. The DRC of R7, R8 and R9 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -246,13 +266,14 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Eco trials R4 to R6 and run R7: routing only the changed nets <r4_r7_closure.rst>`_
 * `Eco trials R8a to R8c and run R8: routing with every net in view <r8_closure.rst>`_
 * `Run R9: clock pins and macro edges repaired ahead of the detailed route <r9_closure.rst>`_
+* `Runs R10 and R11: release run from a clean checkout, and its repair <r10_r11_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png`` and ``route_r9.png`` are the routed databases of R1, R2, R7, R8 and R9 drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png`` and ``route_r10.png`` are the routed databases of R1, R2, R7, R8, R9 and R10 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
 written by ``signoff run --record``; later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off
 run of R1, ``ir_vdd_r2.png`` and ``ir_vss_r2.png`` those of R2, and
 ``ir_vdd_r8.png`` and ``ir_vss_r8.png`` those of R8's passing sign-off run,
-``ir_vdd_r9.png`` and ``ir_vss_r9.png`` those of R9,
+``ir_vdd_r9.png`` and ``ir_vss_r9.png`` those of R9, ``ir_vdd_r10.png`` and ``ir_vss_r10.png`` those of R10,
 drawn by ``scripts/ir_picture.py`` (target ``analysis-ir``).
