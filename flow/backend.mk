@@ -72,13 +72,13 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 # corner and mode a session. Where nothing fails, the routed database passes
 # on unchanged.
 $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
-                        $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/clocks.tcl \
+                        $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/setup_cells.tcl $(SCRIPTS)/clocks.tcl \
                         $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 # Each round reads the database that the one before it wrote, with the
-# router's violations of the stage before, until hold, the slew targets and
-# the router's rules are met. Three rounds repair; a fourth only checks
+# router's violations of the stage before, until setup, hold, the slew
+# targets and the router's rules are met. Three rounds repair; a fourth only checks
 # the third's database and fails where a miss is left.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
@@ -91,10 +91,14 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	  env ECO_INPUT=$$input ECO_SPEF=eco_$$round.spef \
 	    ECO_SLEW_PINS=$(FLOW_DIR)/reports/eco_slew_pins_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/slew_pins.tcl 2>&1 | tee $(FLOW_DIR)/logs/slew_pins_$$round.log; \
+	  env ECO_INPUT=$$input ECO_SPEF=eco_$$round.spef \
+	    ECO_SETUP_CELLS=$(FLOW_DIR)/reports/eco_setup_cells_$$round.txt \
+	    $(OPENROAD) $(SCRIPTS)/setup_cells.tcl 2>&1 | tee $(FLOW_DIR)/logs/setup_cells_$$round.log; \
 	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_LAST_ROUND=4 ECO_INPUT=$$input \
 	    ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb ECO_DRC_INPUT=$$drc \
 	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
 	    ECO_SLEW_PINS=$(FLOW_DIR)/reports/eco_slew_pins_$$round.txt \
+	    ECO_SETUP_CELLS=$(FLOW_DIR)/reports/eco_setup_cells_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \
 	  test -f $(FLOW_DIR)/eco_$$round.odb; \
 	  input=eco_$$round.odb; drc=eco_drc_$$round.rpt; \

@@ -22,6 +22,26 @@ read_db $flow_dir/$::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# SLVT twins for setup at SS, listed by the session of setup_cells.tcl. The
+# swap keeps every outline and pin, so no wire changes.
+set setup_cells 0
+set list [open $::env(ECO_SETUP_CELLS)]
+foreach line [split [read $list] "\n"] {
+  if {[string trim $line] eq ""} continue
+  if {![regexp {^(\S+) (\S+)$} $line -> name master]} {
+    error "unparsed line in $::env(ECO_SETUP_CELLS): $line"
+  }
+  set inst [$block findInst $name]
+  set twin [[ord::get_db] findMaster $master]
+  if {$inst eq "NULL" || $twin eq "NULL"} {
+    error "setup swap $name to $master: no such instance or cell"
+  }
+  $inst swapMaster $twin
+  incr setup_cells
+}
+close $list
+puts "$setup_cells cells swapped to SLVT for setup at SS"
+
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
@@ -106,9 +126,13 @@ if {$drc_count && ![dict size $drc_nets]} {
 # A routed layout that meets hold and the clock slew target, with no router
 # violation, passes on unchanged, and the rounds end.
 if {[sta::worst_slack_cmd min] >= 0.0 && ![llength $clock_pins] && ![llength $slew_pins] && !$drc_count} {
-  puts "Hold, slew, clock slew and the router's rules are met on the routed layout, nothing to repair"
-  set marker [open $flow_dir/eco_met w]
-  close $marker
+  if {$setup_cells} {
+    puts "Hold, slew, clock slew and the router's rules are met, setup swaps only, no route"
+  } else {
+    puts "Setup, hold, slew, clock slew and the router's rules are met on the routed layout, nothing to repair"
+    set marker [open $flow_dir/eco_met w]
+    close $marker
+  }
   write_db $flow_dir/$::env(ECO_OUTPUT)
   exit
 }
