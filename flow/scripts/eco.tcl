@@ -32,6 +32,9 @@ foreach line [split [read $list] "\n"] {
     error "unparsed line in $::env(ECO_SETUP_CELLS): $line"
   }
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   set twin [[ord::get_db] findMaster $master]
   if {$inst eq "NULL" || $twin eq "NULL"} {
     error "setup swap $name to $master: no such instance or cell"
