@@ -243,8 +243,28 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - R10's and 1 buffer
      - SIGNOFF PASS, 28 checks passed; delay cells at their pins and one slew buffer; clock insertion and skew missed
+   * - R12
+     - de54e7a, clean checkout
+     - ``make signoff`` stopped in the first eco round, after 201 minutes
+     - -32.7
+     - -0.114
+     - +4.5
+     - 0
+     - 0
+     - n/a
+     - setup missed at SS on five pattern-engine registers behind delay cells of the hold repair at global route, which the eco stage did not judge; stopped, since sign-off would fail
+   * - R13
+     - R12's route, eco 94ed5eb
+     - two eco rounds; the second stopped on supply nets in the router's violations
+     - +12.4
+     - 0
+     - 0 failing
+     - 0
+     - 137
+     - n/a
+     - 59 cells swapped to SLVT took setup from -32.6 to +12.4 ps with no new wire; the route of the round left 137 M2 spacing violations, 117 against VDD or VSS; no sign-off run
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -267,6 +287,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Eco trials R8a to R8c and run R8: routing with every net in view <r8_closure.rst>`_
 * `Run R9: clock pins and macro edges repaired ahead of the detailed route <r9_closure.rst>`_
 * `Runs R10 and R11: release run from a clean checkout, and its repair <r10_r11_release.rst>`_
+* `Runs R12 and R13: second release run, and setup at SS <r12_r13_release.rst>`_
 
 ``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png`` and ``route_r10.png`` are the routed databases of R1, R2, R7, R8, R9 and R10 drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and

@@ -15,6 +15,11 @@ slew of two pins. Run R11 put R10's routed database through the repaired
 eco stage of commit f7d2dc1 and passes the whole sign-off run (SIGNOFF
 PASS, both modes at SS and FF). The project's own clock insertion and skew
 targets are missed and listed in `signoff/pending` (see Release 1.0).
+A second clean run, R12 of commit de54e7a, routed with setup missed at SS
+behind hold delay cells. The eco stage of commit 94ed5eb repairs that by
+SLVT swaps (R13, +12.4 ps), but its next round stopped on router
+violations against the supply nets, so the current flow has no passing
+run (run record R12 and R13).
 
 ![Routed layout of skylark_dmc, release run R10: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r10.png)
 
@@ -101,7 +106,7 @@ was not run. Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Release run | R10 failed on two slew pins, fixed in f7d2dc1 and shown on R10's routed database (R11) | `make signoff` from a clean checkout of the current commit not made |
+| Release run | R10 failed on two slew pins, fixed in f7d2dc1 and shown on R10's routed database (R11); R12 (de54e7a, clean) routed with setup at -32.7 ps at SS; R13 (eco of 94ed5eb on R12) met setup at +12.4 ps but stopped in its second round | the hold repair at global route sees one corner a session and put delay cells on setup paths; the eco stage passes supply nets of the router's violations to the guide check (`net VDD has no global-route guides`) |
 | Clock insertion delay | 440 ps on clk_ddr (R10), 463 on clk_cpu (R10) and 453 on clk_io (R8) at SS, limits 350 / 420 / 420; R10 clk_io 502 | 121 ps before the first tree buffer and an H-tree of three to five levels; long wires ahead of single leaf buffers (clk_cpu reset synchronizer, BE fill registers in R10) |
 | Clock skew | 115 / 128 / 120 ps within clk_ddr, clk_cpu, clk_io (R9, R8, R8), 79.5 / 92.7 ps against clk_ddr at SS (R9) | gated subtrees and far clusters the tree builder does not balance |
 | Hold margin at FF | +5.1 ps (R8); +4.6 ps in R11 | the eco stage repairs to 5 ps only where an endpoint misses, and judges hold met at zero slack |
@@ -137,7 +142,7 @@ Other targets:
 |---|---|
 | `make synth floorplan pdn scan place` | flow stages, each database in `build/flow/` |
 | `make cts grt grt-hold route` | clock tree with setup and hold repair, global route with electrical and setup repair, a clock buffer for each group of register clock pins over 50 ps at TT on global-route parasitics, hold repair on global-route parasitics one corner and mode at a time, detailed route with blockage strips along the macros' pin sides |
-| `make eco finish` | rounds on the routed database: hold at FF, clock pin slew at TT and signal slew at SS on its extracted parasitics and the detailed router's violations, each repaired where it fails; then fill, GDS and the final database |
+| `make eco finish` | rounds on the routed database: hold at FF, clock pin slew at TT, signal slew and setup at SS on its extracted parasitics and the detailed router's violations, each repaired where it fails (setup by swapping the LVT cells of the worst paths to their SLVT twins, which needs no new wire); then fill, GDS and the final database |
 | `make views` | hand-off views in `build/views/`: GDS, LEF, two netlists, SPEF at SS and FF, Liberty of both modes at SS and FF, SDC of both modes, each read back by the tool that uses it |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off run on `NUM_CORES` less four jobs beside the views and the project's own checks on four threads |
 | `make checks`, `make checks-faults` | the project's own checks, and each of them run on a planted fault |
