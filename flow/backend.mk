@@ -40,7 +40,8 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.inputs
 # reading the database that the one before it wrote
 GRT_HOLD_MARGIN := 15
 
-$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/clocks.tcl \
+$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/slvt_swap.tcl \
+                             $(SCRIPTS)/clocks.tcl \
                              $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
@@ -72,7 +73,8 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 # corner and mode a session. Where nothing fails, the routed database passes
 # on unchanged.
 $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
-                        $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/setup_cells.tcl $(SCRIPTS)/clocks.tcl \
+                        $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/setup_cells.tcl $(SCRIPTS)/slvt_swap.tcl \
+                        $(SCRIPTS)/clocks.tcl \
                         $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 

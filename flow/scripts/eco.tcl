@@ -118,6 +118,11 @@ foreach {line srcs} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     if {$net eq "NULL"} {
       error "net $name of $::env(ECO_DRC_INPUT) is not in the design"
     }
+    # Supply nets are the power grid's special wiring, which the router
+    # neither rips up nor routes; the signal net of the same marker is
+    # rerouted instead. In run R13 the second round stopped because VDD,
+    # named by a marker, had no global-route guides.
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     dict set drc_nets $name $net
   }
 }

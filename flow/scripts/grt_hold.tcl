@@ -51,6 +51,28 @@ report_hold default
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
+# The sessions at FF see setup at FF only, so their delay cells can take
+# the setup margin at SS: in run R12 four HB4xp67 of the FF session stood on
+# the worst path at SS, which missed by 32.6 ps after extraction and by
+# 27.5 ps on these estimates. The func session at SS therefore first swaps
+# the LVT cells of every path under 20 ps of setup at SS to their SLVT
+# twins, the same outline and pins, so no guide changes. The margin covers
+# R12's 5.2 ps between estimate and extraction, with the rest for the
+# detailed route's detours. Its own hold repair after the swaps keeps setup
+# at SS, which this session times.
+if {$mode eq "func" && $corner eq "slow"} {
+  source [file dirname [info script]]/slvt_swap.tcl
+  puts [format "Setup at SS before swaps: worst %.1f ps" [worst_slack -max]]
+  set swaps [swap_to_slvt 20.0]
+  puts [format "Setup at SS after swaps: worst %.1f ps, %d cells swapped to SLVT" \
+    [worst_slack -max] [dict size $swaps]]
+  set out [open $flow_dir/reports/grt_setup_cells.txt w]
+  dict for {name master} $swaps {
+    puts $out "$name $master"
+  }
+  close $out
+}
+
 # The margin covers the difference between these estimates and extraction
 # (see the run records).
 global_route -start_incremental

@@ -4,10 +4,10 @@
 # ==============================================================================
 
 # Setup binds at SS, where the eco stage's hold session (FF only) cannot see
-# it. The hold repair at global route saw one corner at a time, and its
-# delay cells can take setup margin that only the extraction shows. An LVT
-# cell and its SLVT twin have the same outline and pins, so a swap needs no
-# new wire, and the eco round applies the list without routing.
+# it. The hold repair at global route swaps cells for setup at SS on its
+# estimates already (grt_hold.tcl); this session repairs what the extraction
+# shows beyond them. A swap needs no new wire, and the eco round applies the
+# list without routing.
 
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
@@ -28,47 +28,8 @@ set_propagated_clock [all_clocks]
 
 puts [format "Setup at SS before swaps: worst %.1f ps" [worst_slack -max]]
 
-# Each pass swaps the LVT cells of the worst path to every endpoint under
-# the margin, worst endpoint first, and times again. Cells of the clock
-# network keep their flavour, since the tree's balance rests on it.
-set swaps [dict create]
-for {set pass 1} {$pass <= 10} {incr pass} {
-  set paths [find_timing_paths -path_delay max -slack_max $margin \
-               -group_path_count 100000 -endpoint_path_count 1]
-  if {![llength $paths]} break
-  # Paths go stale once the timer searches again, so the pass gathers its
-  # pins before any other query.
-  set pass_pins {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      lappend pass_pins [get_property $point pin]
-    }
-  }
-  set pass_cells [dict create]
-  foreach pin $pass_pins {
-    if {1} {
-      if {[llength [get_property $pin clocks]]} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {![llength $cell]} continue
-      set name [get_full_name $cell]
-      if {[dict exists $swaps $name]} continue
-      set master [get_property [get_lib_cells -of_objects $cell] name]
-      if {![regexp {^(.+)_ASAP7_75t_L$} $master -> base]} continue
-      dict set pass_cells $name ${base}_ASAP7_75t_SL
-    }
-  }
-  set count 0
-  dict for {name master} $pass_cells {
-    set twin [get_lib_cells -quiet */$master]
-    if {![llength $twin]} continue
-    replace_cell [get_cells $name] $twin
-    dict set swaps $name $master
-    incr count
-  }
-  puts [format "Pass %d: %d endpoints under %.0f ps, %d cells swapped, worst now %.1f ps" \
-    $pass [llength $paths] $margin $count [worst_slack -max]]
-  if {!$count} break
-}
+source [file dirname [info script]]/slvt_swap.tcl
+set swaps [swap_to_slvt $margin]
 
 set out [open $::env(ECO_SETUP_CELLS) w]
 dict for {name master} $swaps {
