@@ -51,15 +51,31 @@ report_hold default
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
+global_route -start_incremental
+
+# The margin covers the difference between these estimates and extraction
+# (see the run records).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $flow_dir/reports/congestion_hold_${mode}_$corner.rpt
+global_connect
+
+estimate_parasitics -global_routing
+
 # The sessions at FF see setup at FF only, so their delay cells can take
 # the setup margin at SS: in run R12 four HB4xp67 of the FF session stood on
 # the worst path at SS, which missed by 32.6 ps after extraction and by
-# 27.5 ps on these estimates. The func session at SS therefore first swaps
+# 27.5 ps on these estimates. The func session at SS therefore swaps
 # the LVT cells of every path under 20 ps of setup at SS to their SLVT
 # twins, the same outline and pins, so no guide changes. The margin covers
 # R12's 5.2 ps between estimate and extraction, with the rest for the
-# detailed route's detours. Its own hold repair after the swaps keeps setup
-# at SS, which this session times.
+# detailed route's detours. The swaps come after the session's hold repair:
+# made before it, they leave the estimates marked stale and the repair
+# stops (EST-0104, inconsistent parasitics state), also after a new
+# estimate or inside the incremental route. A faster cell lowers hold
+# slack; the shift session at SS after this one and the eco stage's hold
+# session at FF time it again.
 if {$mode eq "func" && $corner eq "slow"} {
   source [file dirname [info script]]/slvt_swap.tcl
   puts [format "Setup at SS before swaps: worst %.1f ps" [worst_slack -max]]
@@ -72,15 +88,6 @@ if {$mode eq "func" && $corner eq "slow"} {
   }
   close $out
 }
-
-# The margin covers the difference between these estimates and extraction
-# (see the run records).
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $flow_dir/reports/congestion_hold_${mode}_$corner.rpt
-global_connect
 
 estimate_parasitics -global_routing
 puts "Hold in $mode mode at the $corner corner after repair"
