@@ -41,6 +41,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.inputs
 GRT_HOLD_MARGIN := 15
 
 $(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/slvt_swap.tcl \
+                             $(SCRIPTS)/pin_groups.tcl \
                              $(SCRIPTS)/clocks.tcl \
                              $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
@@ -74,6 +75,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 # on unchanged.
 $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
                         $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/setup_cells.tcl $(SCRIPTS)/slvt_swap.tcl \
+                        $(SCRIPTS)/pin_groups.tcl \
                         $(SCRIPTS)/clocks.tcl \
                         $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)

@@ -6,6 +6,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/pin_groups.tcl
 
 # Only the fast corner is loaded, as in the hold stage after the tree. With
 # both, the repair inserted 495 hold buffers instead of 176, and the
@@ -278,28 +279,16 @@ foreach {record kind srcs x0 y0 x1 y1 layer} [regexp -all -inline -line \
   }
 }
 
-# The listed pins of one clock net share one buffer, placed at their centre,
-# so that the long wire ends at the buffer's input and the buffer drives
-# only short wires to the flip-flops.
-set groups [dict create]
-foreach entry $clock_pins {
-  lassign $entry pin slew
-  dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
-}
+# The listed pins of one clock net that lie together share one buffer,
+# placed at their centre, so that the long wire ends at the buffer's input
+# and the buffer drives only short wires to the flip-flops (pin_groups.tcl).
 set index 0
-dict for {net_name entries} $groups {
+foreach group [clock_pin_groups $clock_pins $dbu 20.0] {
+  lassign $group net_name x y entries
   set pins {}
-  set sum_x 0.0
-  set sum_y 0.0
   foreach entry $entries {
-    lassign $entry pin slew
-    lappend pins $pin
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    lappend pins [lindex $entry 0]
   }
-  set x [expr {$sum_x / [llength $pins] / $dbu}]
-  set y [expr {$sum_y / [llength $pins] / $dbu}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
     -buffer_name eco_clock_${::env(ECO_ROUND)}_$index -net_name eco_clock_${::env(ECO_ROUND)}_$index
   foreach entry $entries {

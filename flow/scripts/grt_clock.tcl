@@ -18,6 +18,7 @@ set flow_dir     $::env(FLOW_DIR)
 set target       50.0
 set max_passes   3
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/pin_groups.tcl
 
 suppress_message STA 1212
 foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*]] {
@@ -84,28 +85,16 @@ for {set pass 1} {1} {incr pass} {
     error "register clock pins over $target ps remain after $max_passes passes"
   }
 
-  # The listed pins of one clock net share one BUFx4 at their centre, so
-  # that the long wire ends at the buffer's input and the buffer drives only
-  # short wires to the flip-flops.
-  set groups [dict create]
-  foreach entry $over {
-    lassign $entry pin slew
-    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $entry
-  }
+  # The listed pins of one clock net that lie together share one BUFx4 at
+  # their centre, so that the long wire ends at the buffer's input and the
+  # buffer drives only short wires to the flip-flops (pin_groups.tcl).
   global_route -start_incremental
-  dict for {net_name entries} $groups {
+  foreach group [clock_pin_groups $over $dbu 20.0] {
+    lassign $group net_name x y entries
     set pins {}
-    set sum_x 0.0
-    set sum_y 0.0
     foreach entry $entries {
-      lassign $entry pin slew
-      lappend pins $pin
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      lappend pins [lindex $entry 0]
     }
-    set x [expr {$sum_x / [llength $pins] / $dbu}]
-    set y [expr {$sum_y / [llength $pins] / $dbu}]
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
       -buffer_name grt_clock_$index -net_name grt_clock_$index
     foreach entry $entries {
