@@ -475,6 +475,29 @@ foreach net [dict values $touched] {
 # wires that the route stage had left clean, 594 of them line-end rules
 # against special wiring.
 
+# The clock nets carry the tree builder's non-default rules (CTS_NDR_*,
+# double spacing: 36 nm on M1 to M3 against the technology's 18 nm), under
+# which the route stage routed them. Read back in this stage, the router
+# flagged their unchanged shapes: in R14's first round 137 Metal Spacing
+# markers on M1 to M3 (R13: the same 137), each on one of 47 clock nets
+# with such a rule, against a VDD or VSS rail (117) or one of 10 signal
+# nets beside them, left through all 64 passes. The one read in full lies
+# 18 nm from the rail, the technology's spacing; those on M1, where no
+# wire runs, are pin or via shapes. Rerouted (run R3), such nets came back
+# beside the rails with the same markers. A net that keeps its wire
+# therefore loses its rule for this route only, so the router judges it by
+# the technology's rules; a net that is rerouted keeps its rule. The rules
+# are restored before the database is written.
+set held_rules [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} continue
+  dict set held_rules [$net getName] [list $net $rule]
+  $net setNonDefaultRule NULL
+}
+puts "[dict size $held_rules] nets that keep their wires are routed without their non-default rule"
+
 # The router stopped with signal 11 in dbITerm::setAccessPoint, as it wrote
 # its access points back (drt::io::Writer::updateDbAccessPoints), on a
 # database read from the routed .odb whose access points it had written
@@ -530,6 +553,11 @@ for {set attempt 1} {1} {incr attempt} {
       error "net [$net getName] of $pin has no global-route guides"
     }
   }
+}
+
+foreach {name entry} $held_rules {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
 }
 
 # The blockage strips served the route only. Left in the database, a strip
