@@ -6,11 +6,11 @@ skylark_dmc,core_area_um2,39740.1
 skylark_dmc,die_area_um2,41488.3
 skylark_dmc,excepted_endpoints,16
 skylark_dmc,exceptions,7
-skylark_dmc,hold_slack_ns,-0.001087
+skylark_dmc,hold_slack_ns,0.005565
 skylark_dmc,max_delays_ns,1.25
 skylark_dmc,period_ns,1.25
 skylark_dmc,power_mw,81.5367
-skylark_dmc,setup_slack_ns,0.009566
+skylark_dmc,setup_slack_ns,0.040412
 skylark_dmc,synth_cells,59782
 skylark_dmc,timed_endpoints,55527
 skylark_dmc,wire_length_um,859368
