@@ -263,8 +263,18 @@ uncertainty unless a row says otherwise.
      - 137
      - n/a
      - 59 cells swapped to SLVT took setup from -32.6 to +12.4 ps with no new wire; the route of the round left 137 M2 spacing violations, 117 against VDD or VSS; no sign-off run
+   * - R14
+     - e096a72 to the route, 13b92f4 from the eco stage, one clean clone
+     - ``make signoff``: every stage, two eco rounds, GDS, views, the checks and the whole sign-off run, run again after the slack record was renewed
+     - +40.4
+     - 0
+     - +5.6
+     - 0
+     - 0 / 0
+     - 10,358 cells
+     - SIGNOFF PASS, 28 checks passed (first run: record only failed, on the setup figure that the SLVT swaps at global route had raised); clock insertion and skew missed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -288,11 +298,12 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Run R9: clock pins and macro edges repaired ahead of the detailed route <r9_closure.rst>`_
 * `Runs R10 and R11: release run from a clean checkout, and its repair <r10_r11_release.rst>`_
 * `Runs R12 and R13: second release run, and setup at SS <r12_r13_release.rst>`_
+* `Run R14: third release run <r14_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png`` and ``route_r10.png`` are the routed databases of R1, R2, R7, R8, R9 and R10 drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png`` and ``route_r14.png`` are the routed databases of R1, R2, R7, R8, R9, R10 and R14 (its final database) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
-scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 as
-written by ``signoff run --record``; later sign-off runs are held to it.
+scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 and R2 as
+written by ``signoff run --record``, with the slack figures renewed from R14; later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off
 run of R1, ``ir_vdd_r2.png`` and ``ir_vss_r2.png`` those of R2, and
 ``ir_vdd_r8.png`` and ``ir_vss_r8.png`` those of R8's passing sign-off run,

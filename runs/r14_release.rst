@@ -185,3 +185,109 @@ the database on:
 
 Finishing placed 464,855 fill cells (543,420 instances) and wrote the
 final database at 16:56.
+
+4 Sign-off of R14
+-----------------
+
+The sign-off run beside the views and the project's checks (``make
+signoff``, from 16:56 to 17:24) passed every check but one:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed
+           fail setup_slack_ns: 0.040412, recorded as 0.009566 (within 0.025)
+   SIGNOFF FAIL skylark_dmc (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` held the slack figures of R2. Setup at SS had moved
+from +9.6 to +40.4 ps, more than 2% of the 1.25 ns period, by the SLVT
+swaps at global route. As the sign-off command asks after a change that
+moves a figure, ``signoff run --only slack --record`` (its own ``--out``,
+5.6 minutes) renewed the three slack figures from the same database
+(setup +40.4 ps, hold +5.6 ps), and the whole sign-off run was made again
+on twelve jobs from 17:35 to 18:01:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS skylark_dmc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the project's working
+folder; ``signoff lock`` passes in the main checkout. The routing check
+notes that it holds nets with a non-default rule to the LEF's spacing, as
+the eco stage's route now does for the nets that keep their wires.
+
+.. list-table:: Worst paths of R14 by mode and corner, second sign-off run (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - func, SS
+     - +40.4
+     - ``u_be_scheduler.be_cmd_bg[0]`` to ``u_cmd_issue.g_bank[5].u_pre_timer.count[5]``
+     - +20.5
+     - ``u_be_frontend.write_col[4]`` to ``u_be_frontend.be_hand_col[4]``
+   * - func, TT
+     - +278.7
+     - ``div_sync`` to ``u_clkgen.phase_hold``
+     - +13.4
+     - as at SS
+   * - func, FF
+     - +350.5
+     - ``div_sync`` to ``u_clkgen.phase_hold``
+     - +5.6
+     - ``u_dfi_datapath.captured_data[163]`` to the SRAM ``u_buffers.u_be_rob_hi.u_macro``
+   * - shift, SS
+     - +5,078.4
+     - ``be_rsp_ready`` to ``u_be_frontend.u_rdata_gate``
+     - +20.5
+     - as func at SS
+   * - shift, FF
+     - +5,395.9
+     - ``be_rsp_ready`` to ``u_be_frontend.u_rdata_gate``
+     - +5.6
+     - ``u_be_frontend.write_col[4]`` to ``u_be_frontend.be_hand_col[4]``
+
+Other figures of the run: worst slew 300.5 ps at SS (limit 320), worst
+register clock pin slew 49.8 ps at TT (limit 60), IR drop 1.96% on VDD
+and 1.95% on VSS at the HC mask register file, power 81.58 mW at TT on the
+workload run, 857,391 um of wire and no router, routing or DRC violation
+(the deck on 88 of the die's 437 windows), LVS passed, 72,903 placed
+cells, SLVT 0.38% of instances (project check), mutants 28 of 30 and 19 of
+20 caught.
+
+The project's checks (``make -k checks``, beside the first sign-off run)
+passed the floorplan and scan check, the SLVT share, scan shift through
+the 16 chains, the four-state simulation and the mutant equivalence, and
+failed on the clock figures, which are listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   clock      SS: insertion  limit  skew  limit    FF: skew
+   clk_ddr        468 ps      350   141    80          113
+   clk_cpu        502 ps      420   160    80          140
+   clk_io         455 ps      420   120    80           92
+   clk_cpu/clk_ddr                  119    80          100
+   clk_ddr/clk_io                   118    80           95
+
+These are worse than R10's on clk_ddr and clk_cpu (440 and 463 ps,
+skews 119 and 132 ps at SS). R14's clock tree comes from the same tree
+scripts as R10's on another placement; the cause of the difference was not
+traced.
+
+5 What R14 is and is not
+------------------------
+
+R14 is one clean clone, run from an empty ``build/``. The stages up to the
+detailed route ran as ``make signoff`` of commit e096a72; the eco stage,
+finishing, the views, the project's checks and the first sign-off run ran
+as ``make signoff`` of commit 13b92f4 in the same clone, whose changes from
+e096a72 lie in the eco stage alone, so the make file's content stamps kept
+every stage before it. It is therefore not the single command from a clean
+checkout that the release asks for. Its times: 67.6 minutes to the routed
+database (14:38 to 15:46), 21.3 minutes for the passing eco stage and
+finishing (16:35 to 16:56), 28 minutes for the first sign-off run beside
+the views and checks, and 26.5 minutes for the second. The first eco attempt
+(16:00 to 16:31) was stopped.
