@@ -291,3 +291,10 @@ database (14:38 to 15:46), 21.3 minutes for the passing eco stage and
 finishing (16:35 to 16:56), 28 minutes for the first sign-off run beside
 the views and checks, and 26.5 minutes for the second. The first eco attempt
 (16:00 to 16:31) was stopped.
+
+``signoff run --release`` on the same database, in the same clone, with
+its own ``--out`` (18:07 to 18:33, twelve jobs), ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS skylark_dmc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

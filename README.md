@@ -113,7 +113,8 @@ at their pin. Run R11 shows the fix on R10's routed database. The second
 release run R12 (de54e7a, clean, 201 minutes until stopped) routed with
 setup missed at SS by 32.6 ps. Run R14 passes the sign-off run with the
 current flow (Status) but ran across two commits in one clone.
-RELEASE_LINE Open, with the best figure and its cause:
+`signoff run --release` on R14's final database, in the same clone, passed
+(28 passed; lock not applicable outside the main checkout). Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
