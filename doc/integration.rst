@@ -210,6 +210,13 @@ with +4.6 ps at FF. The Liberty views carry no internal path, so a
 chip flow that times the block flat, with its netlist and SPEF, sees the
 block's hold margin as it stands.
 
+Run R14, the current flow (run record R14), meets setup with +40.4 ps at
+SS and hold with +5.6 ps at FF. Its latest flip-flop clock arrivals are
+468, 502 and 455 ps at SS and 318, 352 and 302 ps at FF on clk_ddr,
+clk_cpu and clk_io (the project's clock figure check). Its views were
+written and read back by the views stage, but the figures and tables of
+this document other than this paragraph are still those of R10 and R11.
+
 Two output ports are over 320 ps of slew at SS with the views' load of
 2.3 fF (run R10): ``scan_out[10]`` at 428.6 ps and ``be_rsp_error`` at
 328.9 ps. No Liberty limit applies to a port, so neither the sign-off run
