@@ -90,15 +90,17 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R11 misses these limits, as every run before it
-did. Its latest flip-flop clock arrivals are 440, 463 and 502 ps at SS and
-293, 306 and 344 ps at FF on clk_ddr, clk_cpu and clk_io, measured from the
-``clk_ddr`` pin with extracted parasitics on the database of run R10, which
-R11 changed only by data-path cells, and its views carry those figures. At
-SS the latest clk_cpu arrival is that of the clk_cpu reset synchronizer,
-37 ps behind the other clk_cpu flip-flops, and the latest clk_io arrival
-that of the BE port's fill registers at the west edge, behind a leaf
-buffer whose input wire from the middle of the block takes over 100 ps.
+The routed block of run R15, the release run, misses these limits, as
+every run before it did. Its latest flip-flop clock arrivals are 453, 468
+and 428 ps at SS and 305, 312 and 275 ps at FF on clk_ddr, clk_cpu and
+clk_io, measured from the ``clk_ddr`` pin with extracted parasitics (the
+project's clock figure check), and its views carry those figures. Its
+earliest are 325, 337 and 338 ps at SS. In run R10 the latest clk_cpu
+arrival at SS was that of the clk_cpu reset synchronizer, 37 ps behind the
+other clk_cpu flip-flops, and the latest clk_io arrival that of the BE
+port's fill registers at the west edge, behind a leaf buffer whose input
+wire from the middle of the block took over 100 ps; R15's latest
+flip-flops were not traced to their place.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -205,22 +207,20 @@ buffers each boundary net with a BUFx4 within 10 um of the edge. The HC cluster
 is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
-Inside the block, run R11 meets setup with +10.9 ps at SS and hold
-with +4.6 ps at FF. The Liberty views carry no internal path, so a
-chip flow that times the block flat, with its netlist and SPEF, sees the
-block's hold margin as it stands.
+Inside the block, run R15 meets setup with +43.3 ps at SS and hold
+with +5.5 ps at FF (sign-off run of R15). The Liberty views carry no
+internal path, so a chip flow that times the block flat, with its netlist
+and SPEF, sees the block's hold margin as it stands.
 
-Run R14, the current flow (run record R14), meets setup with +40.4 ps at
-SS and hold with +5.6 ps at FF. Its latest flip-flop clock arrivals are
-468, 502 and 455 ps at SS and 318, 352 and 302 ps at FF on clk_ddr,
-clk_cpu and clk_io (the project's clock figure check). Its views were
-written and read back by the views stage, but the figures and tables of
-this document other than this paragraph are still those of R10 and R11.
+Earlier runs: R14 met setup with +40.4 ps at SS and hold with +5.6 ps at
+FF, with latest arrivals of 468, 502 and 455 ps at SS; R11 met +10.9 ps
+and +4.6 ps.
 
-Two output ports are over 320 ps of slew at SS with the views' load of
-2.3 fF (run R10): ``scan_out[10]`` at 428.6 ps and ``be_rsp_error`` at
-328.9 ps. No Liberty limit applies to a port, so neither the sign-off run
-nor the flow judges them. The chip's receiving buffer within 10 um of the
+One output port is over 320 ps of slew at SS with the views' load of
+2.3 fF in run R15: ``scan_out[10]`` at 333.5 ps, then ``be_rsp_last`` at
+313.9 ps and ``be_rsp_error`` at 312.4 ps (``scripts/port_slew.tcl``;
+R10: 428.6 and 328.9 ps on the first and the third). No Liberty limit
+applies to a port, so neither the sign-off run nor the flow judges them. The chip's receiving buffer within 10 um of the
 edge must accept that slew.
 
 7 Power
@@ -232,7 +232,7 @@ above. The block's static IR drop is at most 2% of the supply at its M9 pins,
 and the chip must hold its drop to those pins within its share, because
 the two add. The block draws 81.5 mW at the typical corner with the
 activity of the testbench's workload run (sign-off power check of run R11;
-81.5 mW in R2, R8, R9 and R10), of which 34.4 mW are the macros' figures of
+81.5 mW in R2, R8, R9 and R10, 81.6 mW in R14 and R15), of which 34.4 mW are the macros' figures of
 the specification. The project's own analysis of R10 by clock domain, with
 the activity of the same run and the macro read outputs left without
 activity, gives 49.4 mW at SS and 53.3 mW at TT (run record R10, section 3; R2's groups are in
@@ -399,10 +399,11 @@ that the model asks more of the chip than the block does. The block's own
 figure is also given without the 5% OCV derate of the func constraints.
 
 The first table gives the comparison at SS, from the final database of run
-R11 and the models written from it. Record V1 gives an earlier comparison
+R15 and the models written from it (the tables are generated by
+``scripts/model_table.py`` from the views stage's comparison files). Record V1 gives an earlier comparison
 for run R1, made with the fault described below.
 
-.. list-table:: Timing models against the block at SS, run R11
+.. list-table:: Timing models against the block at SS, run R15
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -414,92 +415,92 @@ for run R1, made with the fault described below.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 211.5
-     - 257.4
-     - -45.9
-     - 211.5
+     - 113.0
+     - 154.4
+     - -41.4
+     - 113.0
    * - HC, north
      - hold
-     - 260.4
-     - 282.5
-     - -22.1
-     - 260.4
+     - 258.2
+     - 280.4
+     - -22.2
+     - 258.2
    * - HC, north
      - clock to output
-     - 562.9
-     - 584.8
-     - -21.9
-     - 557.0
-   * - BE, west
-     - setup
-     - 324.5
-     - 357.3
-     - -32.8
-     - 324.5
-   * - BE, west
-     - hold
-     - 244.9
-     - 266.9
+     - 563.5
+     - 585.5
      - -22.0
-     - 244.9
+     - 557.6
+   * - BE, west
+     - setup
+     - 304.1
+     - 336.6
+     - -32.5
+     - 304.1
+   * - BE, west
+     - hold
+     - 254.5
+     - 276.6
+     - -22.1
+     - 254.5
    * - BE, west
      - clock to output
-     - 681.0
-     - 707.7
-     - -26.7
-     - 674.0
+     - 703.0
+     - 730.8
+     - -27.8
+     - 696.0
    * - L3 pass-through
      - setup
-     - 19.8
-     - 55.5
-     - -35.7
-     - 19.8
+     - 13.2
+     - 48.8
+     - -35.6
+     - 13.2
    * - L3 pass-through
      - hold
-     - 265.2
-     - 286.3
+     - 288.9
+     - 310.5
+     - -21.6
+     - 288.9
+   * - L3 pass-through
+     - clock to output
+     - 746.7
+     - 775.9
+     - -29.2
+     - 738.9
+   * - DFI, south
+     - setup
+     - -38.5
+     - -22.9
+     - -15.6
+     - -38.5
+   * - DFI, south
+     - hold
+     - 242.5
+     - 263.6
      - -21.1
-     - 265.2
-   * - L3 pass-through
-     - clock to output
-     - 738.2
-     - 768.0
-     - -29.8
-     - 731.4
-   * - DFI, south
-     - setup
-     - -35.0
-     - -19.8
-     - -15.2
-     - -35.0
-   * - DFI, south
-     - hold
-     - 236.6
-     - 257.9
-     - -21.2
-     - 236.6
+     - 242.5
    * - DFI, south
      - clock to output
-     - 603.6
-     - 627.2
-     - -23.6
-     - 597.3
+     - 619.4
+     - 643.7
+     - -24.3
+     - 613.0
    * - ``div_sync``
      - setup
-     - 20.3
-     - 56.0
-     - -35.8
-     - 20.3
+     - 14.0
+     - 50.1
+     - -36.1
+     - 14.0
    * - ``div_sync``
      - hold
-     - 188.7
-     - 216.3
-     - -27.5
-     - 188.7
+     - 195.3
+     - 223.2
+     - -27.9
+     - 195.3
 
 The second table gives the same comparison at FF.
 
-.. list-table:: Timing models against the block at FF, run R11
+.. list-table:: Timing models against the block at FF, run R15
    :header-rows: 1
    :widths: 22 18 12 12 14 22
 
@@ -511,95 +512,95 @@ The second table gives the same comparison at FF.
      - Block without derate (ps)
    * - HC, north
      - setup
-     - 73.7
-     - 88.3
-     - -14.6
-     - 73.7
+     - 21.1
+     - 33.5
+     - -12.4
+     - 21.1
    * - HC, north
      - hold
-     - 175.4
-     - 190.3
-     - -14.9
-     - 175.4
+     - 183.7
+     - 198.9
+     - -15.2
+     - 183.7
    * - HC, north
      - clock to output
-     - 341.6
-     - 355.8
-     - -14.2
-     - 338.9
+     - 343.9
+     - 358.3
+     - -14.3
+     - 341.2
    * - BE, west
      - setup
-     - 182.4
-     - 202.4
+     - 168.9
+     - 188.9
      - -20.0
-     - 182.4
+     - 168.9
    * - BE, west
      - hold
-     - 160.2
-     - 175.5
-     - -15.3
-     - 160.2
-   * - BE, west
-     - clock to output
-     - 400.4
-     - 417.6
-     - -17.2
-     - 397.8
-   * - L3 pass-through
-     - setup
-     - -38.6
-     - -17.8
-     - -20.8
-     - -38.6
-   * - L3 pass-through
-     - hold
-     - 166.7
-     - 183.3
-     - -16.5
-     - 166.7
-   * - L3 pass-through
-     - clock to output
-     - 480.6
-     - 501.3
-     - -20.7
-     - 477.4
-   * - DFI, south
-     - setup
-     - -46.8
-     - -37.6
-     - -9.2
-     - -46.8
-   * - DFI, south
-     - hold
-     - 166.8
-     - 180.3
-     - -13.6
-     - 166.8
-   * - DFI, south
-     - clock to output
-     - 357.2
-     - 371.6
-     - -14.4
-     - 353.9
-   * - ``div_sync``
-     - setup
-     - -40.0
-     - -19.3
-     - -20.7
-     - -40.0
-   * - ``div_sync``
-     - hold
-     - 139.7
-     - 156.8
+     - 175.8
+     - 192.9
      - -17.1
-     - 139.7
+     - 175.8
+   * - BE, west
+     - clock to output
+     - 420.4
+     - 437.9
+     - -17.6
+     - 417.1
+   * - L3 pass-through
+     - setup
+     - -54.0
+     - -33.0
+     - -21.0
+     - -54.0
+   * - L3 pass-through
+     - hold
+     - 176.8
+     - 191.3
+     - -14.5
+     - 176.8
+   * - L3 pass-through
+     - clock to output
+     - 491.4
+     - 512.1
+     - -20.6
+     - 487.7
+   * - DFI, south
+     - setup
+     - -51.4
+     - -41.9
+     - -9.5
+     - -51.4
+   * - DFI, south
+     - hold
+     - 170.2
+     - 184.1
+     - -13.9
+     - 170.2
+   * - DFI, south
+     - clock to output
+     - 365.4
+     - 380.2
+     - -14.8
+     - 362.1
+   * - ``div_sync``
+     - setup
+     - -45.6
+     - -24.5
+     - -21.1
+     - -45.6
+   * - ``div_sync``
+     - hold
+     - 145.8
+     - 163.1
+     - -17.4
+     - 145.8
 
 On every interface the models' setup and hold equal the block's timing
-without derate, and their clock to output lies 2.6 to 7.2 ps above it, a small
-pessimism whose cause was not traced. The rest of each difference is therefore the 5% OCV
+without derate, and their clock to output lies 5.9 to 7.8 ps above it at SS
+and 2.7 to 3.7 ps at FF, a small pessimism whose cause was not traced. The rest of each difference is therefore the 5% OCV
 derate of the func constraints, which the models leave out. It makes the
-models optimistic by up to 41 ps at SS (HC setup) and 24 ps at FF (L3
-setup), so the chip must apply its own OCV derate to the models' arcs, or
+models optimistic by up to 41 ps at SS (HC setup) and 21 ps at FF
+(``div_sync`` and L3 setup), so the chip must apply its own OCV derate to the models' arcs, or
 keep the margins of the Block column.
 
 The first comparison of R2, written before this one, showed a further
@@ -609,10 +610,13 @@ comparison script and not from the models. It set the source latency of
 every clock to zero, and for the generated clocks clk_cpu and clk_io that
 removed their latency from the ``clk_ddr`` pin to the divider gates, which
 the models carry. The script now zeroes the source latency of clk_ddr
-only. The tables above compare R11's final database and models with the
-corrected script (``compare_models.tcl`` of commit 5fa3891, one corner a
-session, run by the views stage of commit f7d2dc1). R10's tables, made the
-same way from the release run's database, differed from R11's by
+only. The tables above compare R15's final database and models with the
+corrected script (``compare_models.tcl``, one corner a session, run by the
+views stage of commit 8d140b3). R11's tables, made the same way, differed
+from R15's by up to 103.0 ps at SS and 54.8 ps at FF on the HC input setup
+(block figures 257.4 and 88.3 ps in R11, 154.4 and 33.5 ps in R15), and by
+at most 24.2 ps elsewhere (L3 hold at SS); the cause of the HC difference
+was not traced. R10's tables differed from R11's by
 at most 5.5 ps (DFI clock to output at SS). R9's differed from R10's by up to 114.5 ps, on the HC input
 setup at SS (143 ps in R9, 257 ps in R10), and by 51 ps on the L3
 clock to output at SS. R10 routes another placement than R9 (run record

@@ -273,8 +273,18 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - 10,358 cells
      - SIGNOFF PASS, 28 checks passed (first run: record only failed, on the setup figure that the SLVT swaps at global route had raised); clock insertion and skew missed
+   * - R15
+     - 8d140b3, clean checkout
+     - ``make signoff``: every stage, two eco rounds, GDS, views, the checks and the whole sign-off run, 115.7 minutes as one command
+     - +43.3
+     - 0
+     - +5.5
+     - 0
+     - 0 / 0
+     - 10,319 cells
+     - SIGNOFF PASS on the first run, 28 checks passed, and with ``--release``; the release run; clock insertion and skew missed (clk_io's the best of any run)
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -299,8 +309,9 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Runs R10 and R11: release run from a clean checkout, and its repair <r10_r11_release.rst>`_
 * `Runs R12 and R13: second release run, and setup at SS <r12_r13_release.rst>`_
 * `Run R14: third release run <r14_release.rst>`_
+* `Run R15: the release run as one command <r15_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png`` and ``route_r14.png`` are the routed databases of R1, R2, R7, R8, R9, R10 and R14 (its final database) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png`` and ``route_r15.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14 and R15 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 and R2 as
 written by ``signoff run --record``, with the slack figures renewed from R14; later sign-off runs are held to it.
