@@ -71,9 +71,10 @@ database.
      - 20:56:42
      - 28.8
 
-The global route stage again wrote another database than R14's from the
-same inputs (79,795,733 bytes; R14 79,657,542), as run record R14 notes
-for three earlier attempts. The clock pin step found 9 register clock pins
+The global route stage wrote another database than R14's (79,795,733
+bytes; R14 79,657,542), as run record R14 notes for three earlier
+attempts; the two runs had parted at the placement stage already, by the
+flip of one cell (section 6). The clock pin step found 9 register clock pins
 over 50 ps at TT, as R12 and R14, and ended after three passes (worst
 130.8, then 82.6, then 46.1 ps). The hold sessions then inserted 2,760
 hold buffers in func mode at FF and 435 in shift mode at FF (R14: 3,581
@@ -226,7 +227,40 @@ func SDC's 2.3 fF on every output at SS, read:
 ports carry no Liberty limit, so neither the flow nor the sign-off run
 judges them.
 
-6 What R15 is and is not
+6 Where R14 and R15 part
+------------------------
+
+Both runs started from the same commit's inputs on twelve threads. Their
+databases were compared stage by stage (``md5sum``, then ``write_def`` of
+the first that differ and ``diff``):
+
+.. code-block:: text
+
+   synth, floorplan, pdn, scan   identical
+   place       same size; one cell's orientation differs:
+               _078543_ NAND2x1_ASAP7_75t_L ( 124848 58590 ) S in R14, FS in R15
+   cts_tree    identical (its detailed placement sets each cell to its row's orientation)
+   cts_setup   same size; three flip-flops' orientation differs (S against FS),
+               u_dfi_datapath.be_stage_data[191], u_hc_frontend.hc_rsp_rdata[24] and [27]
+   cts_func, cts  same size, differ
+   grt         79,657,542 against 79,795,733 bytes
+
+Every location is equal; only the flip of a cell differs, and both stages
+end with ``detailed_placement`` and ``optimize_mirroring``. A flipped cell
+moves its pins, so the repair after it sees other parasitics, and from
+the clock tree's hold repair on the runs take other paths (section 2: 2,760
+against 3,581 hold buffers). Four repeats of ``detailed_placement`` and
+``optimize_mirroring`` on R15's placement database in sessions of one
+thread, and four more in sessions of twelve, gave the same result every
+time, so the flip was not
+reproduced in isolation; the pull request "dpl: make optimize_mirroring
+deterministic" of the OpenROAD repository (merged in June 2026) names the
+same command. Whether the installed build (26Q2) holds that change was not
+established. Leaving ``optimize_mirroring`` out, or checking the flips of
+each stage against a second run, is the next step; the flow was not
+changed after R15.
+
+7 What R15 is and is not
 ------------------------
 
 R15 is the single command from a clean checkout that the release asks
@@ -234,12 +268,17 @@ for, and its sign-off run passed on the first attempt. It leaves open:
 
 * the clock insertion and skew targets above (``signoff/pending``), so
   ``make signoff`` and ``make checks`` exit with an error;
-* the global route stage's repeatability at a fixed thread count (another
-  database than R14's from the same inputs; cause not traced);
+* repeatability at a fixed thread count: R15 parts from R14 at the
+  placement stage, where one cell is flipped the other way (section 6);
 * ``scan_out[10]``'s 333.5 ps at SS with the views' load, which no check
   judges;
 * hold at FF of +5.5 ps, met with the eco stage's 5 ps margin only where an
   endpoint misses.
 
-``signoff run --release`` was not run on R15's database; it passed on
-R14's (run record R14, section 5).
+``signoff run --release`` on R15's final database, in the same clone,
+with its own ``--out`` (21:26 to 21:52, twelve jobs), ended:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS skylark_dmc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
