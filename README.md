@@ -134,8 +134,8 @@ on it and `signoff run --early` on it. The full placement, with timing and
 repair, is the `place` stage of the flow. On a clean clone of commit 5c68c97
 the former test command, which ran both in turn and the full placement,
 passed in 33 minutes on eight threads. A clean clone of commit e6c20d0 passed `.ci/run`, with an empty
-HOME, in 19.0 minutes (6709288: 17.2 minutes); a clean clone of c4a979b
-passed it in 7.2 minutes on this machine.
+HOME, in 19.0 minutes (6709288: 17.2 minutes); clean clones of c4a979b
+and ca39af3 passed it in 7.2 and 6.8 minutes on this machine.
 
 Other targets:
 
