@@ -249,16 +249,32 @@ Every location is equal; only the flip of a cell differs, and both stages
 end with ``detailed_placement`` and ``optimize_mirroring``. A flipped cell
 moves its pins, so the repair after it sees other parasitics, and from
 the clock tree's hold repair on the runs take other paths (section 2: 2,760
-against 3,581 hold buffers). Four repeats of ``detailed_placement`` and
-``optimize_mirroring`` on R15's placement database in sessions of one
-thread, and four more in sessions of twelve, gave the same result every
-time, so the flip was not
-reproduced in isolation; the pull request "dpl: make optimize_mirroring
+against 3,581 hold buffers).
+
+A probe then ran the placement stage twice side by side (``place.tcl`` of
+8d140b3 from R15's ``scan.odb``, six threads each, in folders of their
+own), with a copy of the script that writes the database just before and
+just after ``optimize_mirroring``:
+
+.. code-block:: text
+
+   before optimize_mirroring   identical in both sessions (md5 d47be775...)
+   after optimize_mirroring    differ: _078543_ ( 124848 58590 ) S in one, FS in the other
+   HPWL before and after       682,958.8 and 676,101.3 um (-1.0%), read in a fresh session
+
+So ``optimize_mirroring`` decides that one cell's flip differently in two
+sessions from the same placement; it is the first cell that R14 and R15
+differ in. Run in a fresh session on the saved database from before it,
+the command gave FS four times out of four, and eight repeats of
+``detailed_placement`` and ``optimize_mirroring`` on R15's placement
+database, on one and on twelve threads, agreed with each other, so the
+choice depends on the state that the placement session brings to the
+command, not on the database alone. The pull request "dpl: make optimize_mirroring
 deterministic" of the OpenROAD repository (merged in June 2026) names the
-same command. Whether the installed build (26Q2) holds that change was not
-established. Leaving ``optimize_mirroring`` out, or checking the flips of
-each stage against a second run, is the next step; the flow was not
-changed after R15.
+same command; whether the installed build (26Q2) holds that change was
+not established. Leaving ``optimize_mirroring`` out of the placement and
+clock tree stages (about 1% of HPWL at placement) and judging the change
+by a second run is the next step; the flow was not changed after R15.
 
 7 What R15 is and is not
 ------------------------
@@ -268,8 +284,9 @@ for, and its sign-off run passed on the first attempt. It leaves open:
 
 * the clock insertion and skew targets above (``signoff/pending``), so
   ``make signoff`` and ``make checks`` exit with an error;
-* repeatability at a fixed thread count: R15 parts from R14 at the
-  placement stage, where one cell is flipped the other way (section 6);
+* repeatability at a fixed thread count: ``optimize_mirroring`` flips one
+  cell either way in two sessions from the same placement, and the runs
+  part from there (section 6);
 * ``scan_out[10]``'s 333.5 ps at SS with the views' load, which no check
   judges;
 * hold at FF of +5.5 ps, met with the eco stage's 5 ps margin only where an

@@ -108,7 +108,7 @@ with the best figure and its cause:
 |---|---|---|
 | Clock insertion delay | 440 ps on clk_ddr (R10), 463 on clk_cpu (R10) and 428 on clk_io (R15) at SS, limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels; long wires ahead of single leaf buffers (clk_cpu reset synchronizer, BE fill registers in R10) |
 | Clock skew | 115 / 128 / 90 ps within clk_ddr, clk_cpu, clk_io (R9, R8, R15), 79.5 / 92.7 ps against clk_ddr at SS (R9) | gated subtrees and far clusters the tree builder does not balance; the figures move between runs of the same tree scripts on other placements, clk_io by 82 ps (172, 120 and 90 ps at SS in R10, R14 and R15) |
-| Repeatability at a fixed thread count | R14 and R15, the same inputs on twelve threads, part at the placement stage by the flip of one cell (S against FS), then three more flips at the clock tree stage, and end with 2,760 against 3,581 func hold buffers (run record R15, section 6) | both stages end with `detailed_placement` and `optimize_mirroring`; eight repeats of the two on R15's placement, on one and on twelve threads, agreed, so the source was not reproduced |
+| Repeatability at a fixed thread count | R14 and R15, the same inputs on twelve threads, part at the placement stage by the flip of one cell (S against FS), then three more flips at the clock tree stage, and end with 2,760 against 3,581 func hold buffers (run record R15, section 6) | `optimize_mirroring`: two placement sessions side by side from the same database were identical before it and differed after it in that one cell; from a saved database it chose the same flip each time, so the choice depends on the session's state; the flow keeps the command, since leaving it out needs a run of its own |
 | Hold margin at FF | +5.5 ps (R15); +5.6 ps (R14), +4.6 ps (R11) | the eco stage repairs to 5 ps only where an endpoint misses, and judges hold met at zero slack |
 | Output port slew | `scan_out[10]` 333.5 ps at SS with the SDC's 2.3 fF load (R15; R10: 428.6, and `be_rsp_error` 328.9) | no Liberty limit applies to a port, so neither sign-off nor the eco stage judges it |
 
