@@ -328,7 +328,6 @@ repair_design
 repair_timing -setup -repair_tns 100 -verbose
 
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -54,7 +54,6 @@ report_hold default
 repair_timing -hold -hold_margin 10 -verbose
 
 detailed_placement
-optimize_mirroring
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -115,8 +115,9 @@ if {!$quick} {
   repair_design
 }
 
+# optimize_mirroring is not run here or later. From one database it flipped
+# one cell either way in two sessions (runs R14 and R15), so runs did not repeat.
 detailed_placement
-optimize_mirroring
 global_connect
 estimate_parasitics -placement
 
