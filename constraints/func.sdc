@@ -51,6 +51,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 2.3 [all_outputs]
 
+# Output transition target of the interface specification, section 11
+set_max_transition 200 [all_outputs]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

@@ -216,12 +216,45 @@ Earlier runs: R14 met setup with +40.4 ps at SS and hold with +5.6 ps at
 FF, with latest arrivals of 468, 502 and 455 ps at SS; R11 met +10.9 ps
 and +4.6 ps.
 
-One output port is over 320 ps of slew at SS with the views' load of
-2.3 fF in run R15: ``scan_out[10]`` at 333.5 ps, then ``be_rsp_last`` at
-313.9 ps and ``be_rsp_error`` at 312.4 ps (``scripts/port_slew.tcl``;
-R10: 428.6 and 328.9 ps on the first and the third). No Liberty limit
-applies to a port, so neither the sign-off run nor the flow judges them. The chip's receiving buffer within 10 um of the
-edge must accept that slew.
+The interface specification, section 11, limits the transition of every
+output to 200 ps at SS with the views' load of 2.3 fF. The constraints of both
+modes carry that limit, so the sign-off run's electrical check holds every
+output to it, and the project's port slew check (``scripts/port_slew.tcl``,
+part of ``make checks``) lists each output over it. The placement stage fixes
+each output buffer at its pin.
+
+Run R15, the release 1.0 database, was made before the limit and misses it
+on the five outputs below, whose buffers the placer had left far from their
+pins. The chip's receiving buffer within 10 um of the edge must accept these
+slews from that database.
+
+.. list-table:: Outputs of run R15 over 200 ps at SS
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Output
+     - Slew
+     - Buffer distance from the pin
+   * - ``scan_out[10]``
+     - 333.5 ps
+     - 249 um
+   * - ``be_rsp_last``
+     - 313.9 ps
+     - 136 um
+   * - ``be_rsp_error``
+     - 312.4 ps
+     - 130 um
+   * - ``l3_rsp_out[519]``
+     - 248.4 ps
+     - 141 um
+   * - ``be_rsp_valid``
+     - 230.9 ps
+     - 118 um
+
+Run R10 gave 428.6 ps on ``scan_out[10]`` and 328.9 ps on ``be_rsp_error``.
+With the output buffers of R15's final database moved to their pins, every
+output is at most 32 ps at SS on placement estimates. No routed and extracted
+run with fixed port buffers has been made yet.
 
 7 Power
 -------

@@ -846,3 +846,24 @@ removes the clk_cpu edge at k+2 and leaves clk_io unchanged. The L3 response
 bus takes no word at that edge and holds its output for one more clk_cpu
 period. The clk_cpu and clk_io logic leaves reset at the second rising edge of
 its own clock after that pulse, once its reset input is released.
+
+11 Electrical characteristics
+-----------------------------
+
+Each output that switches is driven by a buffer placed at its pin. The table
+gives the transition that every output, ``scan_out`` included, meets on the
+output load of the specification, section 11.
+
+.. list-table:: Output transition
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Characteristic
+     - Max
+     - Condition
+   * - Output transition, rising and falling, 10% to 90%
+     - 200 ps
+     - SS (0.63 V, 100 C), 2.3 fF load
+
+The limit lies well inside the kit's slew limit of 320 ps, which also applies
+at the input of the chip's receiving buffer.

@@ -20,17 +20,18 @@ CHECK_TIMEOUT := timeout 1800
 
 .PHONY: checks checks-faults checks-pending \
         check-clock-figures check-clock-figures-fault \
+        check-port-slew check-port-slew-fault \
         check-vt-share check-vt-share-fault \
         check-scan-shift check-scan-shift-fault \
         check-four-state check-four-state-fault \
         check-mutant-equivalence check-mutant-equivalence-fault
 
-checks: check-floorplan check-clock-figures check-vt-share check-scan-shift check-four-state \
-        check-mutant-equivalence
+checks: check-floorplan check-clock-figures check-port-slew check-vt-share check-scan-shift \
+        check-four-state check-mutant-equivalence
 
-checks-faults: check-floorplan-fault check-clock-figures-fault check-vt-share-fault \
-               check-scan-shift-fault check-four-state-fault check-mutant-equivalence-fault \
-               read-views-fault
+checks-faults: check-floorplan-fault check-clock-figures-fault check-port-slew-fault \
+               check-vt-share-fault check-scan-shift-fault check-four-state-fault \
+               check-mutant-equivalence-fault read-views-fault
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay and skew
@@ -54,6 +55,25 @@ check-clock-figures-fault:
 	! $(CHECK_TIMEOUT) env CLOCK_DB=$(CHECK_DIR)/clock_fault.odb CLOCK_SPEF=$(FAST_SPEF) CLOCK_CORNER=fast \
 	  $(CHECK_OPENROAD) scripts/clock_figures.tcl 2>&1 | tee $(CHECK_DIR)/clock_figures_fault.log
 	grep -q '^PENDING clock_skew_clk_ddr_fast ' $(CHECK_DIR)/clock_figures_fault.log
+
+# ------------------------------------------------------------------------------
+# Output port slew
+# ------------------------------------------------------------------------------
+
+check-port-slew:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_TIMEOUT) env PORT_DB=$(ROUTED_DB) PORT_SPEF=$(SLOW_SPEF) \
+	  $(CHECK_OPENROAD) scripts/port_slew.tcl 2>&1 | tee $(CHECK_DIR)/port_slew.log
+
+# The buffer of hc_req_ready moved across the core must fail the target. Its
+# wire is no longer in the extraction, so the slews are estimated.
+check-port-slew-fault:
+	@mkdir -p $(CHECK_DIR)
+	env CHECK_DB=$(ROUTED_DB) FAULT_DB=$(CHECK_DIR)/port_fault.odb \
+	  $(CHECK_OPENROAD) tests/cases/port_slew_fault.tcl
+	! $(CHECK_TIMEOUT) env PORT_DB=$(CHECK_DIR)/port_fault.odb PORT_SPEF=placement \
+	  $(CHECK_OPENROAD) scripts/port_slew.tcl 2>&1 | tee $(CHECK_DIR)/port_slew_fault.log
+	grep -q '^hc_req_ready ' $(CHECK_DIR)/port_slew_fault.log
 
 # ------------------------------------------------------------------------------
 # SLVT share
@@ -173,7 +193,7 @@ check-mutant-equivalence-fault:
 # Runs every check and writes a row for each miss in the form of
 # signoff/pending, from its PENDING lines, else its FAIL lines. A check that
 # stops without either gets a row too.
-CHECK_KEYS := check-floorplan:floorplan check-clock-figures:clock_figures \
+CHECK_KEYS := check-floorplan:floorplan check-clock-figures:clock_figures check-port-slew:port_slew \
               check-vt-share:slvt_share check-scan-shift:scan_shift check-four-state:four_state
 
 checks-pending:

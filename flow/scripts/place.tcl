@@ -79,6 +79,41 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Each output port buffer is placed at its pin and fixed there, so that its
+# wire to the port stays a few microns long and the placer draws the output
+# register towards the edge. Left to the placer in run R15, the buffer of
+# scan_out[10] stood 249 um from its pin, at 333.5 ps of port slew at SS.
+set core         [$block getCoreArea]
+set port_buffers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set buffer [[[$bterm getNet] getFirstOutput] getInst]
+  set master [$buffer getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  dict set port_buffers [$buffer getName] $buffer
+}
+
+# Port buffers legalized with every other cell held
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $port_buffers [$inst getName]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach buffer [dict values $port_buffers] {
+  $buffer setPlacementStatus FIRM
+}
+puts "[dict size $port_buffers] output port buffers fixed at their pins"
+
 # One tie cell serves each constant load, beside it.
 foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
   set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
