@@ -1,6 +1,6 @@
 # ==============================================================================
 # cts.tcl
-# Clock trees, SRAM clock taps and timing repair
+# Clock trees, SRAM clock branch and timing repair
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
@@ -169,92 +169,58 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
-# SRAM clock taps
+# SRAM clock branch
 # ------------------------------------------------------------------------------
 
-# Height of each net of the tree below a root: 0 where the net drives
-# flip-flops, else one more than its lowest child
-proc tree_heights {root} {
-  set order    {}
-  set children [dict create]
-  set pending  [list $root]
-  while {[llength $pending]} {
-    set net     [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend order $net
-    set below  {}
-    set drives 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst   [$iterm getInst]
-      set output [$inst findITerm Y]
-      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"
-          && [$output getNet] ne "NULL"} {
-        lappend below [$output getNet]
-      } elseif {[$iterm isClocked]} {
-        set drives 1
-      }
-    }
-    dict set children $net [list $drives $below]
-    lappend pending {*}$below
-  }
-  set heights [dict create]
-  foreach net [lreverse $order] {
-    lassign [dict get $children $net] drives below
-    set height [expr {$drives ? 0 : 99}]
-    foreach child $below {
-      set height [expr {min($height, [dict get $heights $child] + 1)}]
-    }
-    dict set heights $net $height
-  }
-  return $heights
-}
-
-# Every SRAM input needs 50 ps of hold, and each is driven straight from a
-# flip-flop. An SRAM is therefore clocked about two tree levels ahead of the
-# flip-flops around it: its clock pins get a buffer of their own, fed from
-# the nearest tree net three levels above the leaves. The read data, with
-# over 200 ps of clock-to-output, gains the same time.
-set tap_height 3
-set tap_index  0
-set taps       [dict create]
-set sram_pins  {}
+# Every SRAM input needs 50 ps of hold and is driven straight from a
+# flip-flop, so the SRAMs are clocked 60 ps ahead of the clk_ddr flip-flops.
+# They get a branch of their own from the clk_ddr root: a BUFx24 beside the
+# root cells, a BUFx12 at each SRAM, and delay cells ahead of the BUFx24 for
+# the offset. Taps from the register tree, as in run R15, stretched one tree
+# net over four SRAMs and put 57 ps on the flip-flops behind it.
+set sram_pins {}
+set sram_groups [dict create]
 foreach {iterm root} $macro_clock_pins {
-  dict lappend taps [$iterm getInst] $iterm
-  set tap_root $root
+  $iterm connect $root
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  lappend sram_pins $pin
+  dict lappend sram_groups [$iterm getInst] $pin
 }
-set heights [tree_heights $tap_root]
-dict for {inst iterms} $taps {
-  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-  set best          ""
-  set best_distance 1e18
-  dict for {net height} $heights {
-    if {$height != $tap_height} continue
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best          $net
-        set best_distance $distance
-      }
-    }
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $best
-    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-  lappend sram_pins {*}$pins
+set branch_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 2}]]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $sram_pins -location $branch_location \
+  -buffer_name sram_clock_root -net_name sram_clock_root
+set branch_net [get_full_name [get_nets -of_objects [lindex $sram_pins 0]]]
+set branch_pin [get_pins [[[[$block findNet $branch_net] getFirstOutput] getInst] getName]/A]
+
+set tap_index 0
+dict for {inst pins} $sram_groups {
+  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found pin_x pin_y
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock_$tap_index -net_name sram_clock_$tap_index
-  puts [format "%-28s from %-36s %6.1f um away" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
   incr tap_index
 }
 
 set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
+
+set sram_offset 60.0
+set flop_pins   [dict get [clock_domains] clk_ddr]
+set gap         [expr {[mean_latency $flop_pins] - $sram_offset - [mean_latency $sram_pins]}]
+set first       $gap
+set count       0
+while {$gap > 12.0 && $count < 20} {
+  for {set index 0} {$index < max(1, int($gap / 24.0))} {incr index} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $branch_pin -location $branch_location \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay
+    incr count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [expr {[mean_latency $flop_pins] - $sram_offset - [mean_latency $sram_pins]}]
+}
+puts [format "SRAM branch  %2d delay buffers for a gap of %6.1f ps, now %6.1f ps" $count $first $gap]
 
 # ------------------------------------------------------------------------------
 # Divided clock alignment
@@ -268,18 +234,22 @@ set domains   [clock_domains]
 set crossings [crossing_pins]
 delete_generated_clock [get_clocks {clk_cpu clk_io}]
 
-# Each divided tree is shallower than the clk_ddr tree. Buffers ahead of its
-# gate delay it until the mean latencies at the flip-flops agree. A BUFx4 in
-# the chain adds about 24 ps at the slow corner.
+# The three trees differ in depth. Buffers ahead of the earlier roots delay
+# them until the mean latencies at the flip-flops agree with the latest. A
+# BUFx4 in the chain adds about 24 ps at the slow corner.
 set delay_cell BUFx4_ASAP7_75t_L
 set step       24.0
-foreach {clock gate} {clk_cpu u_clkgen.u_cpu_gate.u_cell clk_io u_clkgen.u_io_gate.u_cell} {
-  set clock_pin [get_pins $gate/CLK]
-  set location  [lmap coordinate [[$block findInst $gate] getLocation] {
+set latest     0.0
+foreach clock $functional_clocks {
+  set latest [expr {max($latest, [mean_latency [dict get $domains $clock]])}]
+}
+foreach {clock root pin} {clk_ddr u_clkgen.u_ddr_buffer.u_cell A clk_cpu u_clkgen.u_cpu_gate.u_cell CLK
+                          clk_io  u_clkgen.u_io_gate.u_cell  CLK} {
+  set clock_pin [get_pins $root/$pin]
+  set location  [lmap coordinate [[$block findInst $root] getLocation] {
     expr {double($coordinate) / $dbu}
   }]
-  set ddr_mean [mean_latency [dict get $domains clk_ddr]]
-  set gap      [expr {$ddr_mean - [mean_latency [dict get $domains $clock]]}]
+  set gap      [expr {$latest - [mean_latency [dict get $domains $clock]]}]
   set first    $gap
   set count    0
   while {$gap > $step / 2 && $count < 20} {
@@ -288,8 +258,9 @@ foreach {clock gate} {clk_cpu u_clkgen.u_cpu_gate.u_cell clk_io u_clkgen.u_io_ga
         -buffer_name ${clock}_delay_$count -net_name ${clock}_delay
       incr count
     }
+    detailed_placement
     estimate_parasitics -placement
-    set gap [expr {$ddr_mean - [mean_latency [dict get $domains $clock]]}]
+    set gap [expr {$latest - [mean_latency [dict get $domains $clock]]}]
   }
   puts [format "%-8s %2d delay buffers for a gap of %6.1f ps, now %6.1f ps" $clock $count $first $gap]
 }
