@@ -723,20 +723,29 @@ the difference between estimates and extraction.
      - 320
      - 390
 
-The pin, the scan multiplexer and the root cell take 121 ps before any tree
-buffer, and they are fixed by the RTL. The leaf is where R1 lost most against
-the budget, since its clusters held 32 flip-flops over up to 50 um. Leaf
-clusters are therefore at most 20 flip-flops within 30 um, and a net of more
-than twelve leaf buffers is split into groups of about six.
+The pin, the scan multiplexer and the root cell take about 120 ps before
+the first tree buffer. The clk_ddr pin stands at the middle of the south
+edge, about 95 um from the root cells, and the constraints' driving cell
+(a BUFx4) drives that wire to the scan multiplexer. The wire and the place
+of the multiplexer are floorplan and tree choices, not fixed by the RTL.
+A multiplexer at the pin with a BUFx24 driving the wire was 8 ps later on
+placement estimates, and root cells at the pin took 32 ps from clk_ddr and
+clk_io but put clk_cpu, whose registers lie along the north edge, 14 ps
+later, so the root cells stay at the centre (run record R16, section 2).
+The leaf is where R1 lost most against the budget, since its clusters held
+32 flip-flops over up to 50 um. Leaf clusters are therefore at most 20
+flip-flops within 30 um, and a net of more than twelve leaf buffers is split
+into groups of about six.
 
-The SRAMs are clocked about two tree levels ahead of the flip-flops around
-them. Each SRAM input is driven straight from a flip-flop and needs 50 ps of
-hold, while the read data, with over 200 ps from clock to output, has the time
-to spare. Each SRAM clock pin therefore gets a buffer of its own, fed from the
-nearest tree net three levels above the leaves. The designed offset is two
-tree levels, 50 to 70 ps ahead of the mean flip-flop arrival of clk_ddr at the
-slow corner. The run records give the measured arrival of each SRAM clock pin
-beside the flip-flop figures.
+The SRAMs are clocked 60 ps ahead of the mean clk_ddr flip-flop arrival at
+the slow corner. Each SRAM input is driven straight from a flip-flop and
+needs 50 ps of hold, while the read data, with over 200 ps from clock to
+output, has the time to spare. The SRAM clock pins have a branch of their
+own from the output of the clk_ddr root cell: a BUFx24 beside the root
+cells drives a BUFx12 at each SRAM, and BUFx4 delay cells ahead of the
+BUFx24 set the offset. The designed offset is 50 to 70 ps, and the run
+records give the measured arrival of each SRAM clock pin beside the
+flip-flop figures.
 
 8 Resets
 --------
