@@ -188,7 +188,7 @@ foreach {iterm root} $macro_clock_pins {
 }
 set branch_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 2}]]
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $sram_pins -location $branch_location \
-  -buffer_name sram_clock_root -net_name sram_clock_root
+  -buffer_name sram_clock_root -net_name sram_clock_root_net
 set branch_net [get_full_name [get_nets -of_objects [lindex $sram_pins 0]]]
 set branch_pin [get_pins [[[[$block findNet $branch_net] getFirstOutput] getInst] getName]/A]
 
@@ -197,7 +197,7 @@ dict for {inst pins} $sram_groups {
   lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found pin_x pin_y
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_$tap_index -net_name sram_clock_$tap_index
+    -buffer_name sram_clock_$tap_index -net_name sram_clock_net_$tap_index
   incr tap_index
 }
 
@@ -213,7 +213,7 @@ set count       0
 while {$gap > 12.0 && $count < 20} {
   for {set index 0} {$index < max(1, int($gap / 24.0))} {incr index} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $branch_pin -location $branch_location \
-      -buffer_name sram_clock_delay -net_name sram_clock_delay
+      -buffer_name sram_clock_delay_$count -net_name sram_clock_delay_net
     incr count
   }
   detailed_placement
@@ -255,7 +255,7 @@ foreach {clock root pin} {clk_ddr u_clkgen.u_ddr_buffer.u_cell A clk_cpu u_clkge
   while {$gap > $step / 2 && $count < 20} {
     for {set index 0} {$index < max(1, round($gap / $step))} {incr index} {
       insert_buffer -buffer_cell $delay_cell -load_pins $clock_pin -location $location \
-        -buffer_name ${clock}_delay_$count -net_name ${clock}_delay
+        -buffer_name ${clock}_delay_$count -net_name ${clock}_delay_net
       incr count
     }
     detailed_placement
