@@ -374,3 +374,111 @@ earlier leaves launch into their next stage earlier, so the hold cells
 moved from the port paths to the paths behind them. The change was left
 out of the flow. An early branch would need its own buffers from a net
 near the root, sized for the port registers' latency, which was not built.
+
+5 Run R16: release run of e68f175
+---------------------------------
+
+R16 is ``make signoff NUM_CORES=12`` in a clean clone of commit e68f175
+(the SRAM branch, the three-way root alignment, the output port buffers at
+their pins and no ``optimize_mirroring``), started at 02:51:41 with an
+empty ``build/``. Its placement database is the one of section 4, byte
+for byte (SHA-256 ``17af7925...e6a90e``), the third placement of these
+inputs to agree. The run reached the final database at 04:11:14 and ended
+at 04:42:47:
+
+.. code-block:: text
+
+   SIGNOFF FAIL skylark_dmc (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:51:05
+
+Every failed check stopped on the same line of the final netlist:
+
+.. code-block:: text
+
+   final.v:254712: ERROR: Cannot add cell `\sram_clock_delay13961' because a signal with the same name was already created at final.v:63
+
+The SRAM branch's delay cells and their nets shared the name stem
+``sram_clock_delay``, and with the tool's running suffix the second delay
+cell took the name of the first one's net. A Verilog netlist has one name
+space for cells and nets, so Yosys refused the netlist; OpenROAD, OpenSTA
+and the views' read-back, which keep them apart, did not notice. The
+record check failed only because the power check had no figure. Commit
+119a73d gives each net of the branch and of the root delay cells a stem
+of its own; run R17 (section 6) repeats the release run with it.
+
+The stages that passed show what the new tree gives. The table compares
+R16 with R15, both extracted, at SS unless marked.
+
+.. list-table:: R16 against R15 (ps unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - R16
+   * - Setup at SS, sign-off run
+     - +43.3
+     - +46.8
+   * - Hold at FF / TT / SS, func and shift
+     - +5.5 / +18.8 / +27.6
+     - +5.0 / +12.6 / +25.3
+   * - Setup at SS on estimates before the SLVT swaps at global route
+     - +2.4
+     - +1.4
+   * - Hold buffers at global route, func / shift at FF
+     - 2,760 / 435
+     - 2,141 / 225
+   * - Cells swapped to SLVT
+     - 205
+     - 104
+   * - Placed cells at sign-off, cell area
+     - 72,392, 10,319 um2
+     - 71,030, 10,165 um2
+   * - Wire length
+     - 863,400 um
+     - 858,079 um
+   * - Eco stage
+     - two rounds, three slew buffers, 13 nets rerouted
+     - one round, nothing to repair
+   * - Insertion, clk_ddr / clk_cpu / clk_io (limits 350 / 420 / 420)
+     - 453 / 468 / 428
+     - 422 / 417 / 452
+   * - Skew within clk_ddr / clk_cpu / clk_io (limit 80)
+     - 128 / 131 / 90
+     - 84 / 80.2 / 112
+   * - Skew at FF within clk_ddr / clk_cpu / clk_io
+     - 101 / 105 / 62
+     - 66 / 59 / 78
+   * - Skew between clk_ddr and clk_cpu / clk_io (limit 80)
+     - 89 / 104
+     - 66.9 / 108.2
+   * - Same at FF
+     - 78 / 82
+     - met / 80 (80.0 against 80)
+   * - SRAM clock pins ahead of the clk_ddr flip-flop mean, SS
+     - -77 (BE write) to +36 (HC read), the HC read buffers after the flip-flops
+     - 56 to 60 (HC row), 82 to 90 (BE row)
+   * - Worst output port slew at SS, 2.3 fF
+     - 333.5 (``scan_out[10]``)
+     - 31.0 (``be_rsp_write``)
+
+The clk_cpu insertion is met for the first time (416.8 ps against 420),
+the clk_ddr skew falls from 128 to 84 ps and the skew between clk_ddr and
+clk_cpu from 89 to 66.9 ps, which meets its limit. ``scripts/clock_levels.tcl``
+on R16's final database gives the causes of what still misses:
+
+- clk_ddr (421.6 ps at ``delay_data[212]`` of dfi_datapath): the
+  alignment put one BUFx4 ahead of the clk_ddr root cell (root level
+  61.9 ps), since both divided trees came out later than clk_ddr at the
+  tree stage; the path then passes a functional gate and two branch
+  levels. The port net now routes on M5 (96.8 um, 8 vias) and the pin
+  level takes 73.3 ps against R15's 87.0.
+- clk_io (452.0 ps at ``be_hand_write``): the net that feeds the BUFx4 of
+  the clock pin step at global route (``grt_clock_219258``) runs 171.5 um,
+  81.6 um of it on M2 and 57.9 um on M3, below the clock layers, and the
+  BUFx4 sees 114.6 ps of slew (81.3 ps at the leaf level). R15's latest
+  clk_io flip-flop was the same one behind a 162 um net of the same step.
+  Why the incremental global route of that step leaves the clock layer
+  range was not traced.
+- The BE row of SRAMs sits 82 to 90 ps ahead at SS against the designed
+  50 to 70 ps, the HC row 56 to 60 ps: the branch buffer stands at the
+  centre, and the two rows are reached over different wire lengths.
