@@ -455,7 +455,7 @@ R16 with R15, both extracted, at SS unless marked.
      - 78 / 82
      - met / 80 (80.0 against 80)
    * - SRAM clock pins ahead of the clk_ddr flip-flop mean, SS
-     - -77 (BE write) to +36 (HC read), the HC read buffers after the flip-flops
+     - -17 (HC read buffers, after the flip-flops) to 70 (BE mask)
      - 56 to 60 (HC row), 82 to 90 (BE row)
    * - Worst output port slew at SS, 2.3 fF
      - 333.5 (``scan_out[10]``)
