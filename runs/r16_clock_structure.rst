@@ -1,5 +1,5 @@
 ===========================================================
-Run R16: clock structure and release 1.1
+Runs R16 and R17: clock structure and release 1.1
 ===========================================================
 
 1 Where the clock latency goes in R15
