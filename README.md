@@ -9,108 +9,101 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-Release 1.0 is signed off by run R15: `make signoff NUM_CORES=12`, one
-command in a clean clone of commit 8d140b3, gave SIGNOFF PASS (both modes
-at SS, TT and FF; setup +43.3 ps at SS, hold +5.5 ps at FF) in 1 hour 56
-minutes, and `signoff run --release` on its final database passed too
-(run record R15). The project's own clock insertion and skew targets are
-missed and listed in `signoff/pending`, so `make signoff` and `make checks`
-end with an error on the clock figure check; every other project check
-passes.
+Release 1.1 is the run R17 of commit 119a73d: `make signoff NUM_CORES=12`,
+one command in a clean clone, @R17VERDICT@ (run record R16 and R17).
+Release 1.0 was signed off by run R15 of commit 8d140b3. The project's own
+clock insertion and skew targets are partly missed and listed in
+`signoff/pending`, so `make signoff` and `make checks` end with an error on
+the clock figure check; every other project check passes.
 
-![Routed layout of skylark_dmc, run R15: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r15.png)
+![Routed layout of skylark_dmc, run R17: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r17.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (the runs are described in the run
-record, section 1). R15 is the release run: the whole flow of commit
-8d140b3 from a clean checkout as one command. R14 ran the same flow in one
-clean clone across two commits; R10 is an earlier release run of commit
-d66752d, and R11 its routed database through the eco stage of f7d2dc1.
-Figures marked R10, R11, R14 or R15 come from that run's final database.
+record, section 1). R17 is the release run of release 1.1: the whole flow
+of commit 119a73d from a clean checkout as one command. R16 ran the flow
+of e68f175, the same but for the names of the SRAM branch's nets, and its
+databases differ from R17's in those names alone. R15 is the release run of
+release 1.0 (commit 8d140b3), R10 an earlier release run of d66752d.
+Figures marked with a run come from that run's final database.
 The sinks of each clock figure are every flip-flop clock pin of the clock,
 the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +43.3 ps at SS, extracted (R14: +40.4; R11: +10.9) | R15 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R15 |
-| Hold, both modes | 0 ps at SS, TT and FF | +5.5 ps at FF, +18.8 ps at TT in func and shift; +27.6 ps (func) and +19.3 ps (shift) at SS (R14: +5.6 at FF) | R15 |
-| Placed instances | about 50,000 | 72,392 placed cells at sign-off (R14: 72,903); 78,021 instances before the detailed route, with the clock tree and the hold cells | R15 |
+| Clock, clk_ddr | 800 MHz | setup slack +46.8 ps at SS, extracted (R15: +43.3; R14: +40.4) | R17 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R17 |
+| Hold, both modes | 0 ps at SS, TT and FF | +5.0 ps at FF, +12.6 ps at TT and +25.3 ps at SS in func and shift (R15: +5.5 at FF) | R17 |
+| Placed instances | about 50,000 | 71,030 placed cells at sign-off (R15: 72,392); 76,686 instances before the detailed route, with the clock tree and the hold cells (R15: 78,021) | R17 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 41,488.3 um2 (222.696 x 186.300 um) | R10 |
 | Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R10 |
 | Aspect ratio | 1.2:1 | 1.200 (core 218.38 x 181.98 um) | R10 |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R10 |
-| Insertion delay, clk_ddr | at most 350 ps | 440 ps at SS, extracted, the best of any run (R15: 453; R14: 468) | R10 |
-| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 463 ps at SS at its reset synchronizer, the rest at most 426 ps (R10; R15: 468); clk_io 428 ps at SS, the best of any run (R10: 502, at the BE fill registers behind a long leaf wire) | R10, R15 |
-| Skew within each clock | at most 80 ps | clk_ddr 119, clk_cpu 132 ps at SS; 93, 104 ps at FF (R10; best 115 and 128 at SS in R9 and R8); clk_io 90 ps at SS and 62 ps at FF, met at FF, the best of any run (R15; R15's clk_ddr and clk_cpu: 128 and 131 at SS) | R10, R15 |
-| Skew against clk_ddr | at most 80 ps | clk_cpu 81.8 ps, clk_io 96.7 ps at SS; 71 and 75 ps at FF (R10; R9: 79.5 and 92.7 at SS; R15: 88.7 and 104.1 at SS, 77.8 and 82.0 at FF) | R10 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 307.5 ps at SS (sign-off check electrical); R10 failed with two pins at 332.4 and 320.6 ps | R15 |
-| SLVT share | at most 28% | 0.30% (205 cells swapped for setup at SS at global route) | R15 |
-| Static IR drop | 2% per rail | 13.7 mV (1.96%) VDD, 13.6 mV (1.95%) VSS worst (sign-off check ir; at the HC mask register file in R10, whose maps are in run record R10) | R10, R15 |
-| Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 44.3 ps (R14: 49.8) | R15 |
-| Power, workload run | reported | 81.6 mW at TT (sign-off check power); 49.4 mW at SS and 53.3 mW at TT by clock domain in the project's analysis of R10 | R15, R10 |
-| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R15 |
+| Insertion delay, clk_ddr | at most 350 ps | 422 ps at SS, extracted, the best of any run (R15: 453; R10: 440) | R17 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 416.8 ps at SS, met (R15: 468); clk_io 452 ps at SS behind a clock pin buffer whose 171 um feed runs on M2 and M3 (best 428 in R15) | R17, R15 |
+| Skew within each clock | at most 80 ps | clk_ddr 84, clk_cpu 80.2, clk_io 112 ps at SS; 66, 59 and 78 ps at FF, met (R15: 128, 131, 90 at SS) | R17 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 66.9 ps at SS, met at both corners; clk_io 108.2 ps at SS and 80.0 ps at FF (R15: 88.7 and 104.1 at SS) | R17 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 305.9 ps at SS (sign-off check electrical) | R17 |
+| Output port transition | at most 200 ps at SS with 2.3 fF | worst 31.0 ps at `be_rsp_write` over 1,676 ports (`make check-port-slew`; R15: 333.5 ps at `scan_out[10]`) | R17 |
+| SLVT share | at most 28% | @R17SLVT@ (104 cells swapped for setup at SS at global route) | R17 |
+| Static IR drop | 2% per rail | @R17IR@ (sign-off check ir) | R17 |
+| Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 45.5 ps on the eco stage's extraction (R15: 44.3) | R17 |
+| Power, workload run | reported | @R17POWER@ at TT (sign-off check power); 49.4 mW at SS and 53.3 mW at TT by clock domain in the project's analysis of R10 | R17, R10 |
+| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R17 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in R15 (R11: 18 of 20; R10: 19 of 20, with the bank 6 activate-timer mutant set aside by the command); of the four survivors one is shown equivalent (`make check-mutant-equivalence`) and three are listed with an argument in `tb/runs.txt` | sign-off function checks, R15 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in R17 and R15 (R11: 18 of 20; R10: 19 of 20, with the bank 6 activate-timer mutant set aside by the command); of the four survivors one is shown equivalent (`make check-mutant-equivalence`) and three are listed with an argument in `tb/runs.txt` | sign-off function checks, R17 |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 28 passed, lock not applicable outside the main checkout, on the first run (R15, and with `--release`; R14 and R11 too); R10 SIGNOFF FAIL on electrical | R15 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | @R17SIGNOFF@ | R17 |
 
 ## Status
 
-Run R15, the release run, passed the whole sign-off run on its first
-attempt (28.8 minutes on eight jobs beside the views and the project's
-checks on four):
+Release 1.1 changes the clock structure and the output ports, after a
+breakdown of R15's clock paths by level and a comparison of six tree
+structures at the tree stage (run record R16 and R17, sections 1 to 3):
 
-    SIGNOFF PASS skylark_dmc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+- The SRAM clock pins have a branch of their own from the clk_ddr root
+  cell, with delay cells for their offset. In R15 four SRAM taps hung on
+  one register tree net, which was routed over 202 um and put 57 ps on the
+  flip-flops behind it.
+- The three trees are aligned to the latest of their mean latencies, with
+  delay cells ahead of any root cell, clk_ddr included.
+- Output port buffers stand at their pins, with a 200 ps transition
+  target in the interface specification and the SDC, judged by
+  `make check-port-slew`.
+- `optimize_mirroring` is no longer run, and four placements of the same
+  inputs on twelve threads wrote the same database byte for byte.
 
-Its flow is R14's (run record R14): the func session at SS of the hold
-stage at global route swaps LVT cells on paths under 20 ps of setup to
-their SLVT twins (R15: +2.4 ps on estimates became +47.9, 205 cells);
-register clock pins over the slew target get one buffer per group of pins
-within 20 um; and the eco stage's detailed route holds the unchanged clock
-nets to the technology's spacing instead of the tree builder's
-double-spacing rule. R15's eco stage met every target in two rounds (three
-slew buffers, 13 nets rerouted, 5 then 0 router violations). The lock
-check is not applicable in a checkout outside the project's working folder
-and passes in the main checkout (`signoff lock`).
+Against R15, the latest clk_ddr flip-flop moved from 453 to 422 ps and
+clk_cpu from 468 to 416.8 ps at SS, which meets its limit; the skew within
+clk_ddr fell from 128 to 84 ps and between clk_ddr and clk_cpu from 89 to
+66.9 ps, which meets its limit. The hold stage at global route inserted
+2,141 and 225 hold buffers in func and shift mode (R15: 2,760 and 435).
+clk_io moved the other way (428 to 452 ps), behind a clock pin buffer of
+the global route stage whose feed runs on M2 and M3.
 
-Clock insertion delay and skew miss their limits, as the table gives,
-after three tree designs (run record R2, section 2). They are the project's
-own checks (`make checks`), listed in `signoff/pending`. Every other
-project check passed on R10, R11, R14 and R15: floorplan and scan, SLVT
-share, scan shift through the 16 chains, four-state simulation, the mutant
-equivalence and the read-back of the views.
+The remaining clock misses are the project's own checks (`make checks`),
+listed in `signoff/pending`. Every other project check passed on R17:
+floorplan and scan, output port slew, SLVT share, scan shift through the
+16 chains, four-state simulation, the mutant equivalence and the read-back
+of the views.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off by run R15, `make signoff NUM_CORES=12` as one
-command in a clean clone of commit 8d140b3, started with an empty
-`build/`. It took 1 hour 56 minutes on twelve threads (32.2 GB at most):
-66 minutes to the routed database, 20 for the eco stage, 29 for the
-sign-off run beside the views and checks (run record R15, section 2).
-`signoff run --release` on its final database passed as well
-(26.1 minutes on twelve jobs, its own `--out`: SIGNOFF PASS, 28 passed).
-`make` returned 2, from the clock figure check alone. The commits after
-8d140b3 change documents, the run record, the text of the pending rows
-and two report scripts that no make target calls (`scripts/model_table.py`,
-`scripts/port_slew.tcl`); no flow, constraint or RTL file.
+@R17RELEASE@
 
-The release runs before it failed or stopped: R10 (d66752d) on two pins
-over the slew limit, R12 (de54e7a) on setup at SS behind hold cells; R14
-passed with the current flow but ran across two commits in one clone. Open,
-with the best figure and its cause:
+Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock insertion delay | 440 ps on clk_ddr (R10), 463 on clk_cpu (R10) and 428 on clk_io (R15) at SS, limits 350 / 420 / 420 | 121 ps before the first tree buffer and an H-tree of three to five levels; long wires ahead of single leaf buffers (clk_cpu reset synchronizer, BE fill registers in R10) |
-| Clock skew | 115 / 128 / 90 ps within clk_ddr, clk_cpu, clk_io (R9, R8, R15), 79.5 / 92.7 ps against clk_ddr at SS (R9) | gated subtrees and far clusters the tree builder does not balance; the figures move between runs of the same tree scripts on other placements, clk_io by 82 ps (172, 120 and 90 ps at SS in R10, R14 and R15) |
-| Repeatability at a fixed thread count | R14 and R15, the same inputs on twelve threads, part at the placement stage by the flip of one cell (S against FS), then three more flips at the clock tree stage, and end with 2,760 against 3,581 func hold buffers (run record R15, section 6) | `optimize_mirroring`: two placement sessions side by side from the same database were identical before it and differed after it in that one cell; from a saved database it chose the same flip each time, so the choice depends on the session's state; the flow keeps the command, since leaving it out needs a run of its own |
-| Hold margin at FF | +5.5 ps (R15); +5.6 ps (R14), +4.6 ps (R11) | the eco stage repairs to 5 ps only where an endpoint misses, and judges hold met at zero slack |
-| Output port slew | `scan_out[10]` 333.5 ps at SS with the SDC's 2.3 fF load (R15; R10: 428.6, and `be_rsp_error` 328.9) | no Liberty limit applies to a port, so neither sign-off nor the eco stage judges it |
+| Clock insertion delay | 422 ps on clk_ddr (R17) and 428 on clk_io (R15) at SS, limits 350 and 420; clk_cpu met (416.8 ps, R17) | about 115 ps before the first tree buffer (pin wire, scan multiplexer, root cell) and six to eight tree levels; the alignment delays clk_ddr by one BUFx4 to the divided trees; clk_io's latest flip-flop sits behind a clock pin buffer fed over 171 um of M2 and M3 |
+| Clock skew | 84 / 80.2 / 90 ps within clk_ddr, clk_cpu, clk_io at SS (R17, R17, R15), all met at FF in R17; 108.2 ps between clk_ddr and clk_io at SS (R17; best 92.7 in R9) | gated subtrees and far clusters that the tree builder balances by delay buffers; the clk_io feed above; a scripted trunk reached 33 ps less clk_ddr insertion on estimates but could not be balanced (run record R16 and R17, section 2) |
+| SRAM clock offset | HC row 56 to 60 ps, BE row 82 to 90 ps ahead at SS against 50 to 70 | one branch buffer at the centre reaches the two SRAM rows over different wire lengths |
+| Hold margin at FF | +5.0 ps (R17); +5.5 ps (R15) | the eco stage repairs to 5 ps only where an endpoint misses, and judges hold met at zero slack |
+| Input port hold | 2,937 of the clock tree stage's 4,569 func hold buffers lie on input port paths | the port budgets count from the mean register arrival with a minimum input delay of 0; moving the port registers' leaf buffers one level up made hold worse (run record R16 and R17, section 4) |
 
 RTL is frozen at commit 5dee097, the last change to `rtl/`. From there on an
 RTL change needs a reason from a report, a review or a failing test,
@@ -135,7 +128,8 @@ repair, is the `place` stage of the flow. On a clean clone of commit 5c68c97
 the former test command, which ran both in turn and the full placement,
 passed in 33 minutes on eight threads. A clean clone of commit e6c20d0 passed `.ci/run`, with an empty
 HOME, in 19.0 minutes (6709288: 17.2 minutes); clean clones of c4a979b
-and ca39af3 passed it in 7.2 and 6.8 minutes on this machine.
+and ca39af3 passed it in 7.2 and 6.8 minutes on this machine, and one of
+84986d7 in 9.4 minutes beside a release run.
 
 Other targets:
 
