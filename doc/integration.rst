@@ -90,17 +90,16 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's clock tree must therefore balance its receivers
 against that arrival, which is the block's insertion delay given in its
 Liberty view (at most 350 ps on clk_ddr and 420 ps on the divided clocks).
-The routed block of run R15, the release run, misses these limits, as
-every run before it did. Its latest flip-flop clock arrivals are 453, 468
-and 428 ps at SS and 305, 312 and 275 ps at FF on clk_ddr, clk_cpu and
+The routed block of run R17, the release 1.1 run, meets the clk_cpu limit
+and misses the others. Its latest flip-flop clock arrivals are 422, 417
+and 452 ps at SS and 272, 266 and 293 ps at FF on clk_ddr, clk_cpu and
 clk_io, measured from the ``clk_ddr`` pin with extracted parasitics (the
 project's clock figure check), and its views carry those figures. Its
-earliest are 325, 337 and 338 ps at SS. In run R10 the latest clk_cpu
-arrival at SS was that of the clk_cpu reset synchronizer, 37 ps behind the
-other clk_cpu flip-flops, and the latest clk_io arrival that of the BE
-port's fill registers at the west edge, behind a leaf buffer whose input
-wire from the middle of the block took over 100 ps; R15's latest
-flip-flops were not traced to their place.
+earliest are 338, 337 and 340 ps at SS. The latest clk_io arrival is that
+of a BE handshake register behind a clock pin buffer whose 171 um feed runs
+on M2 and M3. Release 1.0 (run R15) gave 453, 468 and 428 ps at SS. The
+SRAM clock pins arrive 56 to 60 ps (HC row) and 82 to 90 ps (BE row) ahead
+of the mean clk_ddr flip-flop arrival at SS.
 ``scan_clk`` (100 MHz) is used only in test with ``scan_mode`` high.
 
 3 Divider synchronization
@@ -207,14 +206,13 @@ buffers each boundary net with a BUFx4 within 10 um of the edge. The HC cluster
 is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
-Inside the block, run R15 meets setup with +43.3 ps at SS and hold
-with +5.5 ps at FF (sign-off run of R15). The Liberty views carry no
+Inside the block, run R17 meets setup with +46.8 ps at SS and hold
+with +5.0 ps at FF (sign-off run of R17). The Liberty views carry no
 internal path, so a chip flow that times the block flat, with its netlist
 and SPEF, sees the block's hold margin as it stands.
 
-Earlier runs: R14 met setup with +40.4 ps at SS and hold with +5.6 ps at
-FF, with latest arrivals of 468, 502 and 455 ps at SS; R11 met +10.9 ps
-and +4.6 ps.
+Earlier runs: R15 met setup with +43.3 ps at SS and hold with +5.5 ps at
+FF, R14 +40.4 ps and +5.6 ps, R11 +10.9 ps and +4.6 ps.
 
 The interface specification, section 11, limits the transition of every
 output to 200 ps at SS with the views' load of 2.3 fF. The constraints of both
@@ -252,9 +250,8 @@ slews from that database.
      - 118 um
 
 Run R10 gave 428.6 ps on ``scan_out[10]`` and 328.9 ps on ``be_rsp_error``.
-With the output buffers of R15's final database moved to their pins, every
-output is at most 32 ps at SS on placement estimates. No routed and extracted
-run with fixed port buffers has been made yet.
+In run R17, with the buffers fixed at their pins from placement on, every
+output is at most 31.0 ps at SS with extracted parasitics (``be_rsp_write``).
 
 7 Power
 -------
