@@ -482,3 +482,80 @@ on R16's final database gives the causes of what still misses:
 - The BE row of SRAMs sits 82 to 90 ps ahead at SS against the designed
   50 to 70 ps, the HC row 56 to 60 ps: the branch buffer stands at the
   centre, and the two rows are reached over different wire lengths.
+
+6 Run R17: release run of 119a73d
+---------------------------------
+
+R17 is ``make signoff NUM_CORES=12`` in a clean clone of commit 119a73d,
+started at 04:46:16 with an empty ``build/``. Its databases from the clock
+tree stage on are 64 bytes longer than R16's, the longer net names, and its
+placement database is R16's byte for byte; the tree stage printed the same
+clock figures, the hold sessions inserted the same counts and the detailed
+route went through the same violation counts, so R17's layout is R16's.
+The table gives the stage times from the databases' time stamps.
+
+.. list-table:: Stage times of R17 on twelve threads
+   :header-rows: 1
+
+   * - Stage
+     - End
+     - Time (minutes)
+   * - synthesis
+     - 04:47:54
+     - 1.6
+   * - floorplan, power grid, scan
+     - 04:49:21
+     - 1.5
+   * - placement
+     - 04:57:24
+     - 8.1
+   * - clock tree with setup and hold repair
+     - 05:01:43
+     - 4.3
+   * - global route with repair
+     - 05:10:35
+     - 8.9
+   * - clock pins and hold at global route
+     - 05:15:35
+     - 5.0
+   * - detailed route, with the incremental repair ahead of it
+     - 05:59:04
+     - 43.5
+   * - eco stage, one round
+     - 06:02:38
+     - 3.6
+   * - finishing (fill, final database)
+     - 06:02:53
+     - 0.3
+   * - sign-off run beside the views and the checks
+     - @R17END@
+     - @R17SIGNOFFMIN@
+
+The clock tree stage's SRAM branch took two delay cells (gap 55.8 ps,
+then 3.6 ps) and the alignment one BUFx4 ahead of clk_ddr (28.0 ps) and
+one ahead of clk_cpu (32.9 ps). The clock pin step at global route found 27
+register clock pins over 50 ps at TT (worst 82.4 ps) and met the target
+after its second pass (49.7 ps). The hold sessions at global route inserted
+2,141 hold buffers in func mode and 225 in shift mode at FF, for 76,686
+instances; the func session at SS found setup at +1.4 ps and swapped 104
+cells. The detailed route ended with no violation:
+
+.. code-block:: text
+
+   Violations after each pass: 27,266, 4,501, 2,847, 173, 85, 8, 7, 5, 1, 1, 0
+
+The eco stage's first round found every target met on its extraction and
+passed the routed database on:
+
+.. code-block:: text
+
+   Clock slew at TT: worst 45.5 ps over 11897 register clock pins, 0 over 55 ps
+   Slew at SS: worst 305.9 ps over 174484 input pins, 0 over 310 ps
+   Setup at SS: worst 46.8 ps, 0 cells to swap to SLVT
+   Setup, hold, slew, clock slew and the router's rules are met on the routed layout, nothing to repair
+
+@R17SIGNOFF@
+
+``runs/route_r17.png`` is R17's final database drawn by
+``scripts/route_picture.tcl``, and ``runs/clock_r17.png`` its clock nets
+alone, drawn by ``scripts/clock_picture.tcl``, both scaled to 600 pixels.
