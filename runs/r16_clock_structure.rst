@@ -542,7 +542,7 @@ cells. The detailed route ended with no violation:
 
 .. code-block:: text
 
-   Violations after each pass: 27,266, 4,501, 2,847, 173, 85, 8, 7, 5, 1, 1, 0
+   Violations after each pass: 27,266, 4,501, 2,847, 173, 85, 8, 7, 5, 5, 1, 1, 1, 1, 1, 1, 0
 
 The eco stage's first round found every target met on its extraction and
 passed the routed database on:
