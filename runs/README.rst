@@ -293,6 +293,16 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - 10,165 cells
      - SIGNOFF FAIL: a cell and a net of the SRAM clock branch had one name, so every netlist read of the sign-off run stopped; SRAM clock branch and three-way root alignment: clk_cpu insertion met (416.8 ps), clk_ddr skew 84 ps (R15: 128)
+   * - R17
+     - 119a73d, clean checkout
+     - ``make signoff``: every stage, one eco round with nothing to repair, GDS, views, the checks and the whole sign-off run, 107.8 minutes as one command
+     - +46.8
+     - 0
+     - +5.0
+     - 0
+     - 0 / 0
+     - 10,165 cells
+     - SIGNOFF PASS on the first run, 28 checks passed; the release run of release 1.1; R16's layout with the names fixed; clk_ddr and clk_io insertion and skew missed, clk_cpu insertion and the clk_ddr to clk_cpu skew met
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -322,7 +332,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Run R15: the release run as one command <r15_release.rst>`_
 * `Runs R16 and R17: clock structure and release 1.1 <r16_clock_structure.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png`` and ``route_r15.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14 and R15 (their final databases) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png`` and ``route_r17.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15 and R17 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R1 and R2 as
 written by ``signoff run --record``, with the slack figures renewed from R14; later sign-off runs are held to it.

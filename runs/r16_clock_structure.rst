@@ -528,8 +528,8 @@ The table gives the stage times from the databases' time stamps.
      - 06:02:53
      - 0.3
    * - sign-off run beside the views and the checks
-     - @R17END@
-     - @R17SIGNOFFMIN@
+     - 06:34:02
+     - 31.1
 
 The clock tree stage's SRAM branch took two delay cells (gap 55.8 ps,
 then 3.6 ps) and the alignment one BUFx4 ahead of clk_ddr (28.0 ps) and
@@ -554,7 +554,26 @@ passed the routed database on:
    Setup at SS: worst 46.8 ps, 0 cells to swap to SLVT
    Setup, hold, slew, clock slew and the router's rules are met on the routed layout, nothing to repair
 
-@R17SIGNOFF@
+The sign-off run passed every check on the first attempt, with the record
+check at 17 of 17 items; ``make`` returned 2 from the project's clock
+figure check alone, and every other project check passed (floorplan and
+scan, output port slew, SLVT share, scan shift, four-state, mutant
+equivalence, views read back):
+
+.. code-block:: text
+
+   SIGNOFF PASS skylark_dmc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:47:45
+   Maximum resident set size (kbytes): 32422132
+
+Its figures are R16's (section 5): setup +46.8 ps at SS, hold +5.0 ps at
+FF, +12.6 ps at TT and +25.3 ps at SS in both modes, power 81.52 mW at TT,
+static IR drop 13.7 mV (1.96%), SLVT 0.17%, 71,030 placed cells, wire
+858,079 um, output ports at most 31.0 ps. The clock figure check printed
+the same lines as on R16. Hold at FF is 0.5 ps below release 1.0's
++5.5 ps. ``signoff run --release`` was started on R17's final database at
+06:07 on four jobs beside the sign-off run and had not finished when this
+record was written.
 
 ``runs/route_r17.png`` is R17's final database drawn by
 ``scripts/route_picture.tcl``, and ``runs/clock_r17.png`` its clock nets

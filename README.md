@@ -10,7 +10,9 @@ drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
 Release 1.1 is the run R17 of commit 119a73d: `make signoff NUM_CORES=12`,
-one command in a clean clone, was started at 04:46; its predecessor R16 of commit e68f175 ended SIGNOFF FAIL on a cell and a net of one name in the netlist, which 119a73d renames (run record R16 and R17).
+one command in a clean clone, gave SIGNOFF PASS (both modes at SS, TT and
+FF; setup +46.8 ps at SS, hold +5.0 ps at FF) in 1 hour 48 minutes (run
+record R16 and R17).
 Release 1.0 was signed off by run R15 of commit 8d140b3. The project's own
 clock insertion and skew targets are partly missed and listed in
 `signoff/pending`, so `make signoff` and `make checks` end with an error on
@@ -48,16 +50,16 @@ the SRAM clock pins and clock gates left out.
 | Skew against clk_ddr | at most 80 ps | clk_cpu 66.9 ps at SS, met at both corners; clk_io 108.2 ps at SS and 80.0 ps at FF (R15: 88.7 and 104.1 at SS) | R17 |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 305.9 ps at SS (sign-off check electrical) | R17 |
 | Output port transition | at most 200 ps at SS with 2.3 fF | worst 31.0 ps at `be_rsp_write` over 1,676 ports (`make check-port-slew`; R15: 333.5 ps at `scan_out[10]`) | R17 |
-| SLVT share | at most 28% | 0.17% (R16) (104 cells swapped for setup at SS at global route) | R17 |
-| Static IR drop | 2% per rail | not measured in R16 (the check stopped on the netlist); 1.96% VDD and 1.95% VSS in R15 (sign-off check ir) | R17 |
+| SLVT share | at most 28% | 0.17% (104 cells swapped for setup at SS at global route) | R17 |
+| Static IR drop | 2% per rail | 13.7 mV (1.96%) worst (sign-off check ir; R15: 1.96% VDD, 1.95% VSS) | R17 |
 | Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 45.5 ps on the eco stage's extraction (R15: 44.3) | R17 |
-| Power, workload run | reported | not measured in R16; 81.6 mW in R15 at TT (sign-off check power); 49.4 mW at SS and 53.3 mW at TT by clock domain in the project's analysis of R10 | R17, R10 |
+| Power, workload run | reported | 81.5 mW at TT (sign-off check power); 49.4 mW at SS and 53.3 mW at TT by clock domain in the project's analysis of R10 | R17, R10 |
 | DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R17 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23 | bench, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 in R17 and R15 (R11: 18 of 20; R10: 19 of 20, with the bank 6 activate-timer mutant set aside by the command); of the four survivors one is shown equivalent (`make check-mutant-equivalence`) and three are listed with an argument in `tb/runs.txt` | sign-off function checks, R17 |
 | Coverage, lines and branches | 90% | 99.86%, 99.35% | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | R16: SIGNOFF FAIL, 20 passed, failed gatesim, equiv, rtl, structure, crossings, power, ir and record on one netlist name; R15: SIGNOFF PASS | R17 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 28 passed, lock not applicable outside the main checkout, on the first run (R17; R15 too, and with `--release`); R16 SIGNOFF FAIL on one netlist name | R17 |
 
 ## Status
 
@@ -93,7 +95,23 @@ of the views.
 
 ## Release 1.1
 
-Release 1.1 is not yet signed off: R16, the release run of e68f175, ended SIGNOFF FAIL on a cell and a net of one name in the netlist (run record R16 and R17, section 5), and R17 repeats it with the names fixed. Release 1.0 stays signed off by run R15 of commit 8d140b3, which builds as it is.
+Release 1.1 is signed off by run R17, `make signoff NUM_CORES=12` as one
+command in a clean clone of commit 119a73d, started with an empty
+`build/`. It took 1 hour 48 minutes on twelve threads (32.4 GB at most):
+73 minutes to the routed database, 4 for the eco stage (one round, nothing
+to repair), 31 for the sign-off run beside the views and checks. `make`
+returned 2, from the clock figure check alone. `signoff run --release` on
+R17's final database was started on four jobs beside the sign-off run and
+had not finished when this release was written, so release 1.1 rests on
+the sign-off run of `make signoff` alone. The commits after 119a73d change
+documents, the run record, the pending rows and the pictures, no flow,
+constraint or RTL file.
+
+The release run before it, R16 of e68f175, ended SIGNOFF FAIL: a cell and
+a net of the SRAM branch had one name, which Yosys refuses in a netlist
+(run record R16 and R17, section 5). Hold at FF (+5.0 ps) is 0.5 ps below
+release 1.0's. Release 1.0 stays signed off by run R15 of commit 8d140b3,
+which builds as it is.
 
 Open, with the best figure and its cause:
 
