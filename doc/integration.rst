@@ -113,13 +113,15 @@ the cluster's divider and the I/O hub's divider in the same cycle. Each
 receiver samples it at the clk_ddr edge where clk_cpu and clk_io rise
 together. Its input delay at this block is 625 ps.
 
-The chip must send ``div_sync`` after it releases the resets that follow
-power-up, no earlier than the interface specification gives in section 10, and
-after each exit from scan mode, because the block's clk_cpu and clk_io domains
-stay in reset until then. This first pulse holds the block's clk_cpu for one
-extra period even when it is in phase, so the L3 response bus drops one word at
-it. L3 traffic must therefore start after that pulse. Later pulses in phase
-have no effect. A pulse out of phase lengthens one divided period and sets
+The chip must pulse ``div_sync`` after every release that follows a time when
+all three resets were low together, no earlier than the interface
+specification gives in section 10, and after each exit from scan mode. Until
+that pulse the divider waits for it, and the block's clk_cpu and clk_io
+domains stay in reset. The pulse that ends the wait holds the block's clk_cpu
+for one extra period even when it is in phase, so the L3 response bus drops
+one word at it. L3 traffic must therefore start after that pulse. A pulse in
+phase outside that wait has no effect, so a pulse after every reset release is
+safe. A pulse out of phase lengthens one divided period and sets
 ``dfi_status_phase_error``, which stays set until the next clk_ddr reset and
 should be reported to the system as a clocking fault.
 
@@ -147,6 +149,8 @@ The controller relies on the abutted PHY for the following:
   ``dfi_init_complete`` rises, and control of CKE, RESET_n and ODT.
 * Keeping the DRAM initialized across a clk_ddr reset of the controller, or
   holding ``dfi_init_complete`` low while it initializes the DRAM again.
+* Accepting a write command whose ``dfi_wrdata_en`` cycles a clk_ddr reset of
+  the controller cuts.
 * Translating phases p0 and p1 into two DDR4 command slots per clk_ddr cycle.
 * Write data that follows ``dfi_wrlat`` (4 cycles by default, 4 to 15) and
   read data returned as two ``dfi_rddata_valid`` cycles per burst, in command

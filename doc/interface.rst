@@ -136,7 +136,7 @@ The HC port is on the north edge and timed to clk_cpu.
    * - ``hc_rsp_rdata``
      - out
      - 512
-     - Read line, 0 on all other responses
+     - Read line, 0 on all other responses, errors included
 
 3.2 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +235,7 @@ The BE port is on the west edge and timed to clk_io.
    * - ``be_rsp_write``
      - out
      - 1
-     - 1 on a write acknowledge
+     - 1 on every response to a write, errors included
    * - ``be_rsp_error``
      - out
      - 1
@@ -272,9 +272,11 @@ and an error sets ``be_rsp_error`` on each of its beats.
 clk_ddr are out of reset, ``dfi_init_complete`` has been sampled high since the
 clk_ddr reset ended, the BE queue has room counting requests in transit
 (``BE_QUEUE_DEPTH`` entries, 16), fewer than 64 responses are outstanding, and
-the BE write buffer and the reorder buffer each have a free line. Ready can
-also be low between the two beats of a write, and the second beat is then taken
-when it rises. A write keeps its two beats across a clk_ddr reset (section 9).
+the BE write buffer and the reorder buffer each have a free line. A response
+is outstanding from the acceptance of the first beat of its request until its
+first beat is presented. Ready can also be low between the two beats of a
+write, and the second beat is then taken when it rises. A write keeps its two
+beats across a clk_ddr reset (section 9).
 
 5 L3 response bus
 -----------------
@@ -469,7 +471,7 @@ The first command after a clk_ddr reset is PREA. It comes after
 tRC and tRFC (280 cycles with the reset values) after the reset ends, so a
 refresh that was in progress has finished. REF follows after tRP, and no other
 command comes before tRFC has passed after that REF. Refresh then falls due
-every tREFI after that REF.
+every tREFI, counted from the cycle before that REF is on the DFI.
 
 7 Configuration
 ---------------
@@ -717,11 +719,11 @@ resource, or states that the order is free.
        places of the response order are used up. The HC port is not
        affected.
    * - Refresh falls due
-     - From 40 cycles before, no HC pattern starts and BE issues nothing. A
-       started pattern completes, then PREA if a row is open, REF at the due
-       time (at most 52 cycles late) and tRFC with no command. Both ports keep
-       accepting until their queues or buffers fill. HC deadlines allow for
-       one refresh and its drain.
+     - From 37 cycles before, no HC pattern is loaded and no BE command is on
+       the DFI. A started pattern completes, then PREA if a row is open, REF
+       on the DFI from 2 cycles after the due time (at most 52 cycles late)
+       and tRFC with no command. Both ports keep accepting until their queues
+       or buffers fill. HC deadlines allow for one refresh and its drain.
    * - Configuration packet and HC requests
      - In order. Earlier requests complete with the old values and later ones
        are accepted only after the packet takes effect.
@@ -729,8 +731,9 @@ resource, or states that the order is free.
      - The order is free and the BE port is not held. A BE request accepted
        while a packet is waiting may be decoded with either the old or the
        new map, and keeps that decode. BE commands issued after the packet
-       takes effect use the new timings. The map and the DRAM timings must
-       therefore be changed only while no BE request is outstanding.
+       takes effect use the new timings. The map, the DRAM timings,
+       ``dfi_wrlat`` and ``dfi_rden`` must therefore be changed only while
+       no BE request is outstanding.
    * - Two configuration packets
      - Applied in order. The second is accepted only after the first has taken
        effect.
@@ -745,8 +748,9 @@ Each reset input is asserted asynchronously and released through a
 synchronizer, so the logic of a domain enters and leaves reset on edges of its
 own clock. A port holds ready low at the latest from the third rising edge of
 its clock after a reset that affects it is asserted, and keeps it low while
-that reset lasts. A transfer taken before then belongs to the requests that the
-reset drops.
+that reset lasts. A transfer taken before then, or at the edge at which ready
+falls, belongs to the requests that the reset drops. Every request whose first
+transfer is taken once ready has risen again after the reset is served.
 
 Responses end at the port's own reset by the following rule. Let edge 1 be the
 first rising edge of the port's clock at which its reset input (``cpu_rst_n``
@@ -777,8 +781,11 @@ The table gives what each interface sees when one domain is reset alone.
        request order. A write whose first beat was taken stays open, and the
        next beat taken after the reset is its second beat, answered with an
        error.
-     - No command during the reset. Afterwards the sequence of section 6.4,
-       so rows left open and a refresh in progress are covered.
+     - No command from the third rising edge of clk_ddr after ``ddr_rst_n``
+       falls, or the fourth when it falls within the setup time of the
+       first. A write whose data cycles the reset cuts is an interrupted
+       write. Afterwards the sequence of section 6.4, so rows left open and a
+       refresh in progress are covered.
      - Queues and buffer lines emptied. Configuration registers and
        ``dfi_status_phase_error`` return to reset values. ``now`` restarts.
    * - clk_cpu
@@ -818,8 +825,8 @@ both front ends, so each port answers all its outstanding requests with errors.
 The clk_cpu and clk_io domains also stay in reset while the divider waits for
 its first ``div_sync`` after scan mode or after a time when all three reset
 inputs were low together. After power-up the three resets must therefore be
-asserted together, and ``div_sync`` must be pulsed after their release as
-section 10 gives.
+asserted together, and ``div_sync`` must be pulsed after every release that
+follows a time when all three resets were low together, as section 10 gives.
 
 10 Divider synchronization
 --------------------------

@@ -124,9 +124,12 @@ The table below gives each constraint with the reset values.
      - 12,480
      - 6,240
 
-CL is 22 tCK and CWL 16 tCK. DRAM initialization and training belong to the
-PHY. The controller asserts ``dfi_init_start`` after its reset and issues no
-command before ``dfi_init_complete`` is high.
+CL is 22 tCK and CWL 16 tCK. The timing registers must describe a DDR4
+device, so ``t_rc`` is at least ``t_ras`` + ``t_rp`` and ``t_rrd_l``,
+``t_ccd_l`` and ``t_wtr_l`` are at least ``t_rrd_s``, ``t_ccd_s`` and
+``t_wtr_s``. DRAM initialization and training belong to the PHY. The
+controller asserts ``dfi_init_start`` after its reset and issues no command
+before ``dfi_init_complete`` is high.
 
 3 Units
 -------
@@ -223,14 +226,14 @@ in ``hc_q_freed``, which the front end compares with its own count of
 requests handed off.
 
 The pattern first precharges any row that BE left open in its banks, and no
-pattern ACT goes to a bank that the open-row table shows open. It then
-issues its ACTs in bank-group order and its RDA or WRA in the order of the
-ACTs, each command as soon as its own timing constraints allow. A bank timer
-that holds one ACT also holds the ACTs after it. With the reset timings and
-free banks, a full pattern issues its ACTs on p0 in cycles t, t+2, t+4 and t+6
-and its column commands on p1 in cycles t+11, t+13, t+15 and t+17. The next
-pattern can start once the current one has issued all its ACTs. Responses
-return to the port in request order.
+pattern ACT goes to a bank that the open-row table shows open. It then issues
+its ACTs in bank-group order and its RDA or WRA in the order of the ACTs, each
+command as soon as its own timing constraints allow and each RDA or WRA at
+least two cycles after its ACT. A bank timer that holds one ACT also holds the
+ACTs after it. With the reset timings and free banks, a full pattern issues its
+ACTs on p0 in cycles t, t+2, t+4 and t+6 and its column commands on p1 in
+cycles t+11, t+13, t+15 and t+17. The next pattern can start once the current
+one has issued all its ACTs. Responses return to the port in request order.
 
 An HC ACT enters its row in the open-row table and marks the bank as owed an
 HC column command. cmd_issue issues no BE command to an owed bank, and the
@@ -312,18 +315,20 @@ the other banks.
 ~~~~~~~~~~~
 
 Refresh is all-bank. It falls due every tREFI (6,240 cycles), counted from the
-first REF after reset, so the due times do not drift when one REF is late. A
-drain begins 40 cycles before a refresh falls due. From then on no HC pattern
-starts and BE issues no command. A pattern that has already started
-completes, PREA is issued if a row is open, and REF is issued when the refresh
-falls due, never earlier. No command is issued for tRFC (280 cycles) after the
-REF. Refresh is never postponed, so a window of W contains at most one
-refresh.
+cycle before the first REF after reset is on the DFI, so the due times do not
+drift when one REF is late. After a change of ``t_refi`` the next due time is
+kept, and the new interval counts from it. A drain begins 40 cycles before a
+refresh falls due. No HC pattern is loaded from 37 cycles before the due time,
+and no BE command is on the DFI from then on. A pattern that has already
+started completes, PREA is issued if a row is open, and REF is issued when the
+refresh falls due, never earlier. No command is issued for tRFC (280 cycles)
+after the REF. Refresh is never postponed, so a window of W contains at most
+one refresh.
 
-With nothing in flight the REF comes within 2 cycles of the due time. It comes
-at most 52 cycles after it, in the case where a write pattern started just
-before the drain waits for write recovery in the banks of the write pattern
-before it.
+With nothing in flight the REF is on the DFI 2 cycles after the due time. It
+comes at most 52 cycles after it, in the case where a write pattern started
+just before the drain waits for write recovery in the banks of the write
+pattern before it.
 
 5 Deadlines and W
 -----------------
@@ -332,17 +337,17 @@ before it.
 ~~~~~~~~~~~~~
 
 ``now`` is a free-running 16-bit clk_ddr cycle counter, reset by the clk_ddr
-reset. The HC front end stamps each request with ``now`` at acceptance, and
-the queue sets its deadline to the stamp plus the budget that
-``hc_req_budget`` selects (``budget0`` to ``budget3``). When a request is
-enqueued, every older entry whose effective deadline is later than the new
-deadline minus ``hc_step`` times its distance is lowered to that value. The
-distance is the number of entries taken between the two plus one, counting
-started entries and configuration packets. It is never smaller than the count
-of waiting entries alone, so the lowering errs on the early side. The head
-therefore carries the tightest deadline of the backlog. Deadlines are compared
-as signed 16-bit differences, so the head is urgent when its deadline less
-``now`` is at most W.
+reset. The HC front end stamps each request with the value of ``now`` in the
+clk_ddr cycle that ends at the accepting clk_cpu edge, and the queue sets its
+deadline to the stamp plus the budget that ``hc_req_budget`` selects
+(``budget0`` to ``budget3``). When a request is enqueued, every older entry
+whose effective deadline is later than the new deadline minus ``hc_step`` times
+its distance is lowered to that value. The distance is the number of entries
+taken between the two plus one, counting started entries and configuration
+packets. It is never smaller than the count of waiting entries alone, so the
+lowering errs on the early side. The head therefore carries the tightest
+deadline of the backlog. Deadlines are compared as signed 16-bit differences,
+so the head is urgent when its deadline less ``now`` is at most W.
 
 An HC request is served when its RDA or WRA is on the DFI. It must be served
 no later than the cycle in which ``now`` equals its deadline.
