@@ -19,6 +19,14 @@ module hc_throughput
   localparam int REFRESH_MARGIN  = 64;
 
   bit     recording = 0;
+
+  // Settings of the next evaluation. With be_pending_required clear the HC
+  // backlog alone qualifies a cycle. With refresh_between_only set a refresh
+  // leaves out only the pairs of bursts that it falls between, as the
+  // specification's guarantee states, instead of a margin around it.
+  bit     be_pending_required = 1;
+  bit     refresh_between_only = 0;
+
   longint start_cycle = 0;
   byte    flags [$];
   longint hc_accepted_history [HANDOFF_CYCLES];
@@ -95,6 +103,7 @@ module hc_throughput
     longint distance;
     int     bursts;
     int     shortfalls;
+    int     long_distances;
     recording = 0;
     length = flags.size();
     refresh_cycles_ddr = (config_value[CFG_T_RFC] + 1) / 2;
@@ -105,6 +114,17 @@ module hc_throughput
     foreach (refresh_cycles[i]) begin
       first = refresh_cycles[i] - start_cycle - REFRESH_MARGIN;
       last = refresh_cycles[i] - start_cycle + refresh_cycles_ddr + REFRESH_MARGIN;
+
+      // from just after the last HC burst before the REF to the REF
+      if (refresh_between_only) begin
+        last = refresh_cycles[i] - start_cycle;
+        first = last;
+        foreach (hc_burst_cycles[j]) begin
+          if (hc_burst_cycles[j] < refresh_cycles[i]) begin
+            first = hc_burst_cycles[j] - start_cycle + 1;
+          end
+        end
+      end
       for (longint t = first; t <= last; t++) begin
         if (t >= 0 && t < length) begin
           excluded[t] = 1;
@@ -123,7 +143,7 @@ module hc_throughput
     qualify_sum.push_back(0);
     burst_sum.push_back(0);
     for (int t = 0; t < length; t++) begin
-      qualify_sum.push_back(qualify_sum[t] + ((flags[t] == 3 && !excluded[t]) ? 1 : 0));
+      qualify_sum.push_back(qualify_sum[t] + (((flags[t] == 3 || (flags[t] == 1 && !be_pending_required)) && !excluded[t]) ? 1 : 0));
       burst_sum.push_back(burst_sum[t] + burst_count[t]);
     end
 
@@ -158,6 +178,7 @@ module hc_throughput
     worst = 0;
     worst_start = 0;
     distances = 0;
+    long_distances = 0;
     for (int i = 0; i + WINDOW_BURSTS < hc_burst_cycles.size(); i++) begin
       first = hc_burst_cycles[i] - start_cycle;
       last = hc_burst_cycles[i + WINDOW_BURSTS] - start_cycle;
@@ -174,8 +195,8 @@ module hc_throughput
         worst_start = hc_burst_cycles[i];
       end
       if (distance > WINDOW_CYCLES) begin
-        shortfalls++;
-        if (shortfalls <= 5) begin
+        long_distances++;
+        if (long_distances <= 5) begin
           fail($sformatf("%s the 16th HC burst after the one at cycle %0d comes %0d cycles later", review, hc_burst_cycles[i], distance));
         end
       end
@@ -184,9 +205,115 @@ module hc_throughput
       fail($sformatf("%s only %0d backlogged windows and %0d burst distances without refresh, too few to judge",
                      review, windows, distances));
     end
-    note($sformatf("%s %0d backlogged 96-cycle windows, %0d distances over 16 HC bursts, largest %0d cycles from cycle %0d",
-                   review, windows, distances, worst, worst_start));
+    note($sformatf("%s %0d backlogged 96-cycle windows, %0d distances over 16 HC bursts, largest %0d cycles from cycle %0d, %0d above %0d",
+                   review, windows, distances, worst, worst_start, long_distances, WINDOW_CYCLES));
     return worst;
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // BE service under an HC backlog
+  // ----------------------------------------------------------------------------
+
+  // A BE burst is seen as a step of the BE issue count, which the DDR4 model
+  // raises for each column command to a BE row.
+  longint be_burst_cycles [$];
+  longint be_issued_seen = 0;
+
+  always @(posedge clk_ddr) begin
+    #(period_ns * 0.35);
+    if (be_issued_total != be_issued_seen) begin
+      be_burst_cycles.push_back(cycle);
+    end
+    be_issued_seen = be_issued_total;
+  end
+
+  // Every window of window_cycles in which HC stays backlogged, BE has
+  // requests waiting and no refresh is near must hold a BE column command.
+  // Returns the largest gap between BE column commands over the recording,
+  // its two ends included.
+  function automatic longint evaluate_be_service(string review, int window_cycles);
+    int     length;
+    int     qualify_sum [$];
+    int     be_sum [$];
+    int     be_count [$];
+    bit     excluded [$];
+    int     refresh_cycles_ddr;
+    longint first;
+    longint last;
+    longint index;
+    longint previous;
+    longint largest;
+    longint commands;
+    longint windows;
+    int     misses;
+    recording = 0;
+    length = flags.size();
+    refresh_cycles_ddr = (config_value[CFG_T_RFC] + 1) / 2;
+    for (int t = 0; t < length; t++) begin
+      excluded.push_back(0);
+      be_count.push_back(0);
+    end
+    foreach (refresh_cycles[i]) begin
+      first = refresh_cycles[i] - start_cycle - REFRESH_MARGIN;
+      last = refresh_cycles[i] - start_cycle + refresh_cycles_ddr + REFRESH_MARGIN;
+      for (longint t = first; t <= last; t++) begin
+        if (t >= 0 && t < length) begin
+          excluded[t] = 1;
+        end
+      end
+    end
+
+    // BE bursts and the gaps between them
+    commands = 0;
+    previous = 0;
+    largest = 0;
+    foreach (be_burst_cycles[i]) begin
+      index = be_burst_cycles[i] - start_cycle;
+      if (index < 0 || index >= length) begin
+        continue;
+      end
+      be_count[index]++;
+      commands++;
+      if (index - previous > largest) begin
+        largest = index - previous;
+      end
+      previous = index;
+    end
+    if (length - previous > largest) begin
+      largest = length - previous;
+    end
+
+    // prefix sums
+    qualify_sum.push_back(0);
+    be_sum.push_back(0);
+    for (int t = 0; t < length; t++) begin
+      qualify_sum.push_back(qualify_sum[t] + ((flags[t] == 3 && !excluded[t]) ? 1 : 0));
+      be_sum.push_back(be_sum[t] + be_count[t]);
+    end
+
+    // windows
+    windows = 0;
+    misses = 0;
+    for (int t = 0; t + window_cycles <= length; t++) begin
+      if (qualify_sum[t + window_cycles] - qualify_sum[t] != window_cycles) begin
+        continue;
+      end
+      windows++;
+      if (be_sum[t + window_cycles] == be_sum[t]) begin
+        misses++;
+        if (misses <= 5) begin
+          fail($sformatf("%s no BE column command in the %0d cycles from cycle %0d, with HC backlogged and BE requests waiting",
+                         review, window_cycles, start_cycle + t));
+        end
+      end
+    end
+    if (windows < 1000) begin
+      fail($sformatf("%s only %0d windows of %0d cycles with HC backlogged and BE requests waiting, too few to judge",
+                     review, windows, window_cycles));
+    end
+    note($sformatf("%s %0d BE column commands in %0d cycles, largest gap %0d cycles, %0d of %0d windows of %0d cycles without one",
+                   review, commands, length, largest, misses, windows, window_cycles));
+    return largest;
   endfunction
 
 endmodule

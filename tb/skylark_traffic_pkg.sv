@@ -19,6 +19,8 @@ package skylark_traffic_pkg;
   localparam int TRAFFIC_ROW_HITS  = 3;
   localparam int TRAFFIC_RANDOM    = 4;
   localparam int TRAFFIC_GROUPS    = 5;
+  localparam int TRAFFIC_MIXED     = 6;
+  localparam int TRAFFIC_READS     = 7;
 
   int hc_mode = TRAFFIC_NONE;
   int be_mode = TRAFFIC_NONE;
@@ -47,6 +49,9 @@ package skylark_traffic_pkg;
   int be_run_bank = 0;
   int be_run_row = 0;
   int be_run_column = 0;
+
+  // BE reads to random lines, at most this many outstanding
+  int be_read_limit = 16;
 
   // BE agent handshakes
   int be_response_ready_percent = 100;
@@ -170,6 +175,11 @@ package skylark_traffic_pkg;
         stimulus = make_stimulus(command, hc_stream_location(hc_stream_index, 16), select, hc_partial_mask_percent);
         hc_stream_index++;
       end
+      TRAFFIC_MIXED: begin
+        command = random_percent(hc_write_percent) ? COMMAND_WRITE : COMMAND_READ;
+        stimulus = make_stimulus(command, hc_stream_location(hc_stream_index, 16), select, hc_partial_mask_percent);
+        hc_stream_index++;
+      end
       TRAFFIC_RANDOM: begin
         pick = random_range(0, 99);
         if (pick < 40) begin
@@ -231,6 +241,13 @@ package skylark_traffic_pkg;
         location = make_location(be_run_bank / 4, be_run_bank % 4, 32776, be_run_column);
         command = random_percent(be_write_percent) ? COMMAND_WRITE : COMMAND_READ;
         stimulus = make_stimulus(command, location, 0, be_partial_mask_percent);
+      end
+      TRAFFIC_READS: begin
+        if (be_outstanding.size() >= be_read_limit) begin
+          return;
+        end
+        location = make_location(random_range(0, 3), random_range(0, 3), 32768 + random_range(0, 4095), random_range(0, 127));
+        stimulus = make_stimulus(COMMAND_READ, location, 0, be_partial_mask_percent);
       end
       TRAFFIC_RANDOM: begin
         pick = random_range(0, 99);

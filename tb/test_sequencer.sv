@@ -854,10 +854,14 @@ module test_sequencer
   // HC runs backlogged in phases of 3,000 cycles with a sequential stream
   // over all 16 banks. Between them BE alone opens and writes rows in every
   // bank, so each backlog starts against rows that BE left open in the banks
-  // of the next pattern, with BE row hits pending.
+  // of the next pattern, with BE row hits pending. In the last phases each
+  // request's direction is drawn at random.
+  localparam int MIXED_PHASES         = 4;
+  localparam int PATTERN_CYCLES_LIMIT = 24;
+
   task automatic run_workload();
     longint worst;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 70000;
     minimum_requests = 3000;
     power_on(0);
     wait_for_init();
@@ -880,9 +884,62 @@ module test_sequencer
       pulse_div_sync(3);
       wait_cycles(400);
     end
+
+    // sequential lines with each direction drawn at random
+    hc_reserved_percent = 0;
+    for (int phase = 0; phase < MIXED_PHASES; phase++) begin
+      hc_mode = TRAFFIC_MIXED;
+      wait_cycles(3000);
+      hc_mode = TRAFFIC_NONE;
+      wait_cycles(400);
+    end
     worst = u_hc_throughput.evaluate("O1 S1");
     $display("FIGURE hc_pattern_cycles %0d", (worst + 3) / 4);
+    if ((worst + 3) / 4 > PATTERN_CYCLES_LIMIT) begin
+      fail($sformatf("O1 S1 hc_pattern_cycles %0d above its limit of %0d", (worst + 3) / 4, PATTERN_CYCLES_LIMIT));
+    end
+    case_be_service();
     drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // BE service while HC stays backlogged
+  // ----------------------------------------------------------------------------
+
+  // HC keeps 32 sequential line reads outstanding, so the credit for its next
+  // pattern is never more than 20 cycles away, and BE keeps 16 reads to
+  // random lines outstanding. BE reads to banks that the eight oldest HC
+  // entries do not hold must be served between the patterns, and the HC
+  // guarantee must still hold.
+  localparam int BE_SERVICE_CYCLES = 12500;
+  localparam int BE_SERVICE_WINDOW = 400;
+
+  task automatic case_be_service();
+    longint refreshes;
+    longint worst;
+    longint gap;
+    stop_traffic();
+    wait_until_idle(8000);
+    hc_mode = TRAFFIC_STREAM;
+    hc_write_percent = 0;
+    hc_reserved_percent = 0;
+    hc_budget_select = 3;
+    be_mode = TRAFFIC_READS;
+    be_read_limit = 16;
+    be_beat_gap_percent = 0;
+    wait_cycles(300);
+    refreshes = dfi_refreshes;
+    u_hc_throughput.be_pending_required = 1;
+    u_hc_throughput.refresh_between_only = 1;
+    u_hc_throughput.begin_recording();
+    wait_cycles(BE_SERVICE_CYCLES);
+    gap = u_hc_throughput.evaluate_be_service("BE service", BE_SERVICE_WINDOW);
+    worst = u_hc_throughput.evaluate("BE service");
+    note($sformatf("BE service largest gap between BE column commands %0d cycles, largest 16-burst HC distance %0d cycles",
+                   gap, worst));
+    if (dfi_refreshes == refreshes) begin
+      fail("BE service no refresh fell in the recording");
+    end
   endtask
 
   // ----------------------------------------------------------------------------
@@ -959,7 +1016,7 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 130000;
     minimum_requests = 1500;
     power_on(0);
     wait_for_init();
@@ -975,7 +1032,53 @@ module test_sequencer
     u_hc_throughput.begin_recording();
     wait_cycles(10000);
     void'(u_hc_throughput.evaluate("O2 S2"));
+    case_mixed_stream();
     drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sequential HC lines with each direction drawn at random
+  // ----------------------------------------------------------------------------
+
+  // Each request is a read or a full-mask write with equal chance, so a
+  // request whose direction differs from the head's waits while younger ones
+  // pass it. The 16-burst distance is judged on every HC burst, with BE idle
+  // from each of two stream seeds and then with BE row hits pending. Only a
+  // pair of bursts with a REF between them is left out.
+  localparam int MIXED_IDLE_CYCLES    = 40000;
+  localparam int MIXED_PENDING_CYCLES = 20000;
+
+  task automatic mixed_stream_pass(int stream_seed, bit be_pending);
+    string  review;
+    longint worst;
+    stop_traffic();
+    wait_until_idle(8000);
+    seed_random(stream_seed);
+    review = $sformatf("mixed stream seed %0d with BE idle,", stream_seed);
+    if (be_pending) begin
+      review = $sformatf("mixed stream seed %0d with BE row hits pending,", stream_seed);
+    end
+    hc_mode = TRAFFIC_MIXED;
+    hc_write_percent = 50;
+    hc_partial_mask_percent = 0;
+    hc_reserved_percent = 0;
+    hc_budget_select = 3;
+    be_mode = be_pending ? TRAFFIC_ROW_HITS : TRAFFIC_NONE;
+    wait_cycles(300);
+    u_hc_throughput.be_pending_required = be_pending;
+    u_hc_throughput.refresh_between_only = 1;
+    u_hc_throughput.begin_recording();
+    wait_cycles(be_pending ? MIXED_PENDING_CYCLES : MIXED_IDLE_CYCLES);
+    worst = u_hc_throughput.evaluate(review);
+    note($sformatf("%s largest 16-burst HC distance %0d cycles, hc_pattern_cycles %0d", review, worst, (worst + 3) / 4));
+  endtask
+
+  task automatic case_mixed_stream();
+    mixed_stream_pass(seed, 0);
+    mixed_stream_pass(seed + 1, 0);
+    mixed_stream_pass(seed, 1);
+    stop_traffic();
+    wait_until_idle(8000);
   endtask
 
   // ----------------------------------------------------------------------------
