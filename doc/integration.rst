@@ -134,11 +134,12 @@ cluster's reset on ``cpu_rst_n``, the I/O hub's on ``io_rst_n`` and the memory
 subsystem's on ``ddr_rst_n``. Each reset path from the chip is bounded to
 1,250 ps from the pin to the block's synchronizer.
 
-A clk_ddr reset returns the configuration registers to the values of the
-default device (DDR4-3200AA, 8 Gb x8), so software must write the
-configuration again after one. With another device, the commands issued after
-such a reset use the default timings until that is done. What each port sees
-during a reset is given in the interface specification, section 9.
+The configuration registers keep their values through a clk_ddr reset alone,
+since the DRAM keeps its timings, and return to the values of the default
+device (DDR4-3200AA, 8 Gb x8) only when all three resets are asserted
+together. After such a full reset software must write the configuration
+again before traffic starts. What each port sees during a reset is given in
+the interface specification, section 9.
 
 5 PHY duties
 ------------

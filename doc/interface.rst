@@ -176,8 +176,9 @@ and command 3.
 
 ``hc_req_ready`` is high only when all of the following hold:
 
-* Neither clk_cpu nor clk_ddr is in reset, and ``dfi_init_complete`` has been
-  sampled high since the clk_ddr reset ended.
+* Neither clk_cpu nor clk_ddr is in reset, ``dfi_init_complete`` is high, and
+  the REF of the restart sequence (section 6.4) has been issued since the
+  clk_ddr reset ended.
 * The HC queue has room for one more request, counting requests in transit to
   it (16 entries).
 * Fewer than 32 responses are outstanding, command 3 included.
@@ -269,12 +270,12 @@ and an error sets ``be_rsp_error`` on each of its beats.
 ~~~~~~~~~
 
 ``be_req_ready`` is high for the first beat of a request only when clk_io and
-clk_ddr are out of reset, ``dfi_init_complete`` has been sampled high since the
-clk_ddr reset ended, the BE queue has room counting requests in transit
-(``BE_QUEUE_DEPTH`` entries, 16), fewer than 64 responses are outstanding, and
-the BE write buffer and the reorder buffer each have a free line. A response
-is outstanding from the acceptance of the first beat of its request until its
-first beat is presented. Ready can also be low between the two beats of a
+clk_ddr are out of reset, ``dfi_init_complete`` is high, the REF of the restart
+sequence (section 6.4) has been issued since the clk_ddr reset ended, the BE
+queue has room counting requests in transit (``BE_QUEUE_DEPTH`` entries, 16),
+fewer than 64 responses are outstanding, and the BE write buffer and the
+reorder buffer each have a free line. A response is outstanding from the
+acceptance of the first beat of its request until its last beat is taken. Ready can also be low between the two beats of a
 write, and the second beat is then taken when it rises. A write keeps its two
 beats across a clk_ddr reset (section 9).
 
@@ -463,14 +464,16 @@ the order of the read commands, within 64 cycles of the command.
 
 ``dfi_init_start`` is high from the end of the clk_ddr reset until
 ``dfi_init_complete`` is sampled high. Until then no phase carries a
-command and both ports hold ready low. ``dfi_rddata_valid`` is ignored for the
+command. ``dfi_rddata_valid`` is ignored for the
 first 64 cycles after the reset ends.
 
 The first command after a clk_ddr reset is PREA. It comes after
 ``dfi_init_complete`` is high and no earlier than 64 cycles plus the larger of
 tRC and tRFC (280 cycles with the reset values) after the reset ends, so a
 refresh that was in progress has finished. REF follows after tRP, and no other
-command comes before tRFC has passed after that REF. Refresh then falls due
+command comes before tRFC has passed after that REF. Both ports hold ready low
+until the cycle after this REF is on the DFI, so that no request waits for the
+restart, which W does not contain. Refresh then falls due
 every tREFI, counted from the cycle before that REF is on the DFI.
 
 7 Configuration
@@ -631,7 +634,7 @@ device data sheet.
    * - 25
      - w_service
      - 10
-     - 400
+     - 440
      - Worst-case service W, clk_ddr cycles
    * - 26
      - hc_step
@@ -652,8 +655,10 @@ device data sheet.
        (specification, section 4.3)
 
 The specification, section 5, gives the rules for W, the step and feasible
-budgets. The configuration registers keep their values through a clk_cpu or
-clk_io reset and return to the reset values on a clk_ddr reset.
+budgets. The configuration registers keep their values through a reset of any
+one or two domains, because the DRAM keeps its own timings. They return to the
+reset values only when all three reset inputs are low together, which also
+starts the divider wait of section 9.
 
 7.3 Address map
 ~~~~~~~~~~~~~~~
@@ -786,8 +791,9 @@ The table gives what each interface sees when one domain is reset alone.
        first. A write whose data cycles the reset cuts is an interrupted
        write. Afterwards the sequence of section 6.4, so rows left open and a
        refresh in progress are covered.
-     - Queues and buffer lines emptied. Configuration registers and
-       ``dfi_status_phase_error`` return to reset values. ``now`` restarts.
+     - Queues and buffer lines emptied. Configuration registers keep their
+       values and ``dfi_status_phase_error`` returns to its reset value.
+       ``now`` restarts.
    * - clk_cpu
      - Ready and response valid low. Unstarted HC requests and packets are
        dropped. A started pattern completes on the DFI and its read data is

@@ -208,9 +208,14 @@ computed at enqueue. The head is the oldest entry not yet started.
 
 A pattern always includes the head. From the waiting entries among the eight
 oldest in the queue it adds, for each bank group not yet in the pattern, the
-oldest entry of the head's direction, up to four bursts. Started entries
-that have not yet left the queue count among the eight. An entry that has an
-older unissued entry to the same line is skipped. An HC request has started
+oldest entry of the head's direction whose bank is free, up to four bursts.
+Started entries that have not yet left the queue count among the eight. A bank
+is free when its activate timer has expired and no HC column command to it is
+still to come. An entry that younger ones have passed can otherwise start just
+before the entry 16 lines behind it, which lies in the same bank under the
+default map, and that entry would hold the later ACTs of its pattern for tRC
+or write recovery. An entry that has an older unissued entry to the same line
+is skipped. An HC request has started
 when its pattern is loaded into the pattern engine, in the cycle after the
 slack monitor starts the pattern.
 
@@ -227,12 +232,15 @@ requests handed off.
 
 The pattern first precharges any row that BE left open in its banks, and no
 pattern ACT goes to a bank that the open-row table shows open. It then issues
-its ACTs in bank-group order and its RDA or WRA in the order of the ACTs, each
+its ACTs in bank-group order, starting from the group after that of the
+previous pattern's last ACT, and its RDA or WRA in the order of the ACTs, each
 command as soon as its own timing constraints allow and each RDA or WRA at
 least two cycles after its ACT. A bank timer that holds one ACT also holds the
-ACTs after it. With the reset timings and free banks, a full pattern issues its
-ACTs on p0 in cycles t, t+2, t+4 and t+6 and its column commands on p1 in
-cycles t+11, t+13, t+15 and t+17. The next pattern can start once the current
+ACTs after it. The rotation puts the first column command of a pattern that
+follows one in the other direction into another bank group than the last
+write, where the write-to-read turnaround is tWTR_S. With the reset timings
+and free banks, a full pattern issues its ACTs on p0 in cycles t, t+2, t+4 and
+t+6 and its column commands on p1 in cycles t+11, t+13, t+15 and t+17. The next pattern can start once the current
 one has issued all its ACTs. Responses return to the port in request order.
 
 An HC ACT enters its row in the open-row table and marks the bank as owed an
@@ -325,10 +333,20 @@ refresh falls due, never earlier. No command is issued for tRFC (280 cycles)
 after the REF. Refresh is never postponed, so a window of W contains at most
 one refresh.
 
-With nothing in flight the REF is on the DFI 2 cycles after the due time. It
-comes at most 52 cycles after it, in the case where a write pattern started
-just before the drain waits for write recovery in the banks of the write
-pattern before it.
+With nothing in flight the REF is on the DFI 2 cycles after the due time.
+Otherwise it waits for the work started before the drain. When the last
+pattern is loaded, up to four column commands of earlier patterns can still be
+queued, with a turnaround between each two of them. One of that pattern's banks
+can then wait for write recovery after the last of them, and the REF waits for
+write recovery after the pattern's own last WRA. In cycle counts of section 2
+(c_rcd for tRCD, c_wtr_l, c_rtw, c_rrd_s and c_wra for WRA to ACT) the REF is
+therefore at most::
+
+   L = C + 2 x c_wra + 3 x c_rrd_s + c_rcd - 36
+   C = max(c_rcd + c_wtr_l + c_rtw + max(c_wtr_l, c_rtw), 2 x (c_wtr_l + c_rtw))
+
+cycles after the due time, where C bounds the queued column commands. With the
+reset values C is 49 and L is 98.
 
 5 Deadlines and W
 -----------------
@@ -356,7 +374,7 @@ no later than the cycle in which ``now`` equals its deadline.
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 W bounds the time from the cycle in which condition (a) holds until the
-pattern's last column command is on the DFI. It is the sum of six parts, each
+pattern's last column command is on the DFI. It is the sum of seven parts, each
 taken at its worst, which bounds every order in which they can overlap. The
 table gives the parts in clk_ddr cycles with the reset values.
 
@@ -381,20 +399,24 @@ table gives the parts in clk_ddr cycles with the reset values.
      - No pattern starts in the 40 cycles before a refresh falls due
      - 40
    * - One refresh
-     - tRFC. The REF is at most 52 cycles late (section 4.4), which the first
-       three parts (53) cover, and its PREA is covered in the same way.
+     - tRFC
      - 280
+   * - Late REF
+     - The REF is at most L cycles late (section 4.4). The first three parts
+       cannot occur once the drain has begun, so the lateness counts only
+       beyond them, L - 53.
+     - 45
    * - The pattern
      - Decision and row request registers (2), first ACT to fourth column
        command, 3 x tRRD_S + tRCD (17), and the DFI output register (1)
      - 20
    * - Total
      -
-     - 393
+     - 438
 
-The reset value of ``w_service`` is 400, which leaves 7 cycles. With other
-device timings W must be derived again from the same parts and written before
-traffic starts.
+The reset value of ``w_service`` is 440, which leaves 2 cycles. With other
+device timings W must be derived again from the same parts, the late REF as
+max(0, L - 53) with L from section 4.4, and written before traffic starts.
 
 5.3 Deadline step
 ~~~~~~~~~~~~~~~~~
@@ -426,10 +448,13 @@ it uses satisfies::
    budget >= 7 + W + (n - 1) x hc_step,   and budget < 32,768
 
 The upper bound keeps the 16-bit compare exact. With the reset values (W of
-400 and a step of 48) a full queue needs 1,127 cycles, which ``budget2``
+440 and a step of 48) a full queue needs 1,167 cycles, which ``budget2``
 (2,000) and ``budget3`` (4,000) meet. ``budget1`` (1,000) is feasible for at
-most 13 outstanding requests and ``budget0`` (500) for at most 2, which suits
-a requester that keeps one or two urgent requests in flight.
+most 12 outstanding requests and ``budget0`` (500) for at most 2, which suits
+a requester that keeps one or two urgent requests in flight. The ports take
+no request until the restart after a clk_ddr reset has issued its REF
+(interface specification, section 6.4), so the budgets hold from the first
+request after a reset as well.
 
 6 Bandwidth and latency
 -----------------------

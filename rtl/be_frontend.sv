@@ -28,7 +28,7 @@ module be_frontend #(
   output logic [255:0] be_rsp_rdata,
 
   // Status and settings, clk_ddr registers
-  input  logic         init_complete,
+  input  logic         service_ready,
   input  logic [4:0]   map_bg_pos,
   input  logic [4:0]   map_ba_pos,
   input  logic [5:0]   be_q_freed,
@@ -409,7 +409,9 @@ module be_frontend #(
 
   // A write takes its room at the first beat, so the second beat never waits
   // for it. The port inputs tell whether the beat at the current edge opens
-  // a write, and ready is chosen between the precomputed outcomes.
+  // a write, and ready is chosen between the precomputed outcomes. The
+  // response on the port has left the order FIFO but is outstanding until
+  // its last beat is taken, so it is counted as well.
 
   logic       queue_pending;
   logic [5:0] queue_occupancy;
@@ -424,7 +426,7 @@ module be_frontend #(
   assign queue_pending      = port_valid || write_open;
   assign queue_occupancy    = handed - be_q_freed;
   assign queue_projected    = 8'(queue_occupancy) + 8'(queue_pending);
-  assign response_projected = 8'(response_count) + 8'(queue_pending);
+  assign response_projected = 8'(response_count) + 8'(queue_pending) + 8'(be_rsp_valid);
 
   assign room_idle = (queue_projected < 8'(BE_QUEUE_DEPTH))
                   && (response_projected < 8'(RESPONSE_DEPTH))
@@ -440,7 +442,7 @@ module be_frontend #(
   assign ready_base = !io_rst_next
                    && !ddr_rst
                    && !ddr_rst_io
-                   && init_complete;
+                   && service_ready;
 
   always_comb begin
     if (!accept) begin

@@ -25,6 +25,7 @@ module be_scheduler #(
 
   input  logic                be_guard,
   input  logic [15:0]         hc_bank_mask,
+  input  logic [15:0]         be_startable,
   input  logic                refresh_pending,
   input  logic                be_grant,
 
@@ -53,6 +54,7 @@ module be_scheduler #(
   logic [DEPTH-1:0] hits;
   logic [DEPTH-1:0] misses;
   logic [DEPTH-1:0] reserved;
+  logic [DEPTH-1:0] startable;
   logic [DEPTH-1:0] first_hit;
   logic [DEPTH-1:0] first_miss;
 
@@ -64,8 +66,16 @@ module be_scheduler #(
     end
   end
 
+  // A miss waits while its bank cannot take its first command, so that it does
+  // not hold back younger misses to free banks
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      startable[i] = be_startable[{be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]}];
+    end
+  end
+
   assign hits   = be_entry_valid & be_entry_hit & ~reserved;
-  assign misses = be_entry_valid & ~be_entry_hit & ~reserved;
+  assign misses = be_entry_valid & ~be_entry_hit & ~reserved & startable;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -97,7 +107,7 @@ module be_scheduler #(
       pick_any_miss <= |misses;
       pick_hit      <= first_hit;
       pick_miss     <= first_miss;
-      be_eligible   <= (|hits) | (|misses);
+      be_eligible   <= |(be_entry_valid & ~reserved);
     end
   end
 

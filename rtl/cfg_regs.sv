@@ -6,6 +6,7 @@
 module cfg_regs (
   input  logic        clk_ddr,
   input  logic        ddr_rst,
+  input  logic        full_rst,
 
   input  logic        cfg_write,
   input  logic [5:0]  cfg_index,
@@ -68,8 +69,11 @@ module cfg_regs (
   logic [13:0] t_refi_half;
   logic [1:0]  done_delay;
 
+  // The device keeps its timings through a clk_ddr reset alone, so the
+  // registers return to their reset values only when all three resets are
+  // asserted together.
   always_ff @(posedge clk_ddr) begin
-    if (ddr_rst) begin
+    if (full_rst) begin
       t_cl          <= 6'd22;
       t_cwl         <= 6'd16;
       t_rcd         <= 6'd22;
@@ -95,11 +99,11 @@ module cfg_regs (
       budget1       <= 16'd1000;
       budget2       <= 16'd2000;
       budget3       <= 16'd4000;
-      w_service     <= 10'd400;
+      w_service     <= 10'd440;
       hc_step       <= 7'd48;
       credit_period <= 4'd5;
       guard_window  <= 6'd24;
-    end else if (cfg_write) begin
+    end else if (cfg_write & ~ddr_rst) begin
       case (cfg_index)
         6'd0:  t_cl          <= cfg_value[5:0];
         6'd1:  t_cwl         <= cfg_value[5:0];
@@ -187,7 +191,7 @@ module cfg_regs (
   assign sum_wra   = {5'd0, t_cwl} + 11'd4 + {5'd0, t_wr} + {5'd0, t_rp} + 11'd1;
 
   always_ff @(posedge clk_ddr) begin
-    if (ddr_rst) begin
+    if (full_rst) begin
       cycles_rcd   <= 5'd11;
       cycles_rp    <= 6'd11;
       cycles_ras   <= 7'd26;

@@ -22,6 +22,7 @@ module clkgen (
   output logic io_edge,
 
   output logic ddr_rst,
+  output logic full_rst,
   output logic cpu_rst,
   output logic io_rst,
   output logic cpu_rst_next,
@@ -146,6 +147,8 @@ module clkgen (
     .rst_next  (),
     .rst       (joint_rst)
   );
+
+  assign full_rst = joint_rst;
 
   // The divided domains stay in reset after scan mode or a full reset until
   // div_sync has set the divider phase. The flag has no reset of its own.

@@ -28,6 +28,9 @@ module cmd_issue (
   input  logic [13:0]  cycles_refi,
 
   input  logic         hc_select,
+  input  logic [7:0]   credit_wait,
+  output logic [15:0]  be_startable,
+  input  logic [15:0]  pattern_banks,
   input  logic         pattern_idle,
   input  logic         be_guard,
   input  logic [15:0]  hc_bank_mask,
@@ -57,8 +60,10 @@ module cmd_issue (
   output logic         be_grant,
 
   output logic         refresh_pending,
+  output logic         service_ready,
 
   output logic [15:0]  bank_open,
+  output logic [15:0]  bank_ready,
   output logic [255:0] open_row,
   output logic         event_act,
   output logic         event_pre,
@@ -127,7 +132,8 @@ module cmd_issue (
   logic        all_pre_ready;
   logic        all_act_ready;
 
-  assign faw_ready = faw_ready_slot[faw_pointer];
+  assign faw_ready  = faw_ready_slot[faw_pointer];
+  assign bank_ready = act_ready;
 
   // ============================================================================
   // Refresh and recovery sequence
@@ -235,6 +241,20 @@ module cmd_issue (
     end
   end
 
+  // The ports open once the REF of the restart is issued, so a request never
+  // waits for the recovery time, which W does not contain
+  logic restart_done;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      restart_done  <= 1'b0;
+      service_ready <= 1'b0;
+    end else begin
+      restart_done  <= restart_done | issue_ref;
+      service_ready <= (restart_done | issue_ref) & init_complete;
+    end
+  end
+
   // ============================================================================
   // Request checks
   // ============================================================================
@@ -289,7 +309,6 @@ module cmd_issue (
   logic [15:0] hc_owed;
   logic        hc_owed_any;
   logic        hc_precharge_here;
-  logic [1:0]  hc_act_age;
   logic        be_act_slot;
 
   // BE fills the slots that the HC pattern leaves free. A BE command waits one cycle
@@ -297,9 +316,19 @@ module cmd_issue (
   // A BE ACT waits while a pattern is being activated (tRRD, tFAW), a BE column while
   // an HC column is queued, and a BE write also while an activated HC bank waits for
   // its column, so the write-to-read turnaround never lands inside a pattern.
-  // Inside the guard window a BE ACT goes only right after a pattern's last ACT, at
-  // least 11 cycles ahead of the next pattern, so that tFAW never delays its fourth ACT.
-  assign be_act_slot       = ~hc_select & ~hc_row_valid & (~be_guard | (hc_act_age != 2'd3));
+  // Inside the guard window a BE ACT goes only while the credit is more than tFAW
+  // less three tRRD_S from covering the next pattern, so that tFAW cannot hold any
+  // of that pattern's ACTs.
+  logic [7:0] faw_room;
+  logic       be_act_free;
+
+  assign faw_room          = ({1'b0, cycles_faw} > 8'(3 * cycles_rrd_s)) ? {1'b0, cycles_faw} - 8'(3 * cycles_rrd_s) : 8'd0;
+  assign be_act_free       = (credit_wait > faw_room);
+  assign be_act_slot       = ~hc_select & ~hc_row_valid & (~be_guard | be_act_free);
+
+
+  // Banks that can take the first command of a BE miss
+  assign be_startable = ((act_ready & ~bank_open) | (bank_open & ~hc_owed)) & ~pattern_banks;
   assign hc_owed_any       = |hc_owed;
   assign hc_precharge_here = hc_row_valid & hc_row_precharge & (hc_row_bank == be_bank);
   assign be_allowed        = be_cmd_valid & ~be_grant & ~refresh_pending & ~hc_owed[be_bank];
@@ -601,17 +630,11 @@ module cmd_issue (
     end
   end
 
-  // Banks owed an HC column, cycles since the last HC ACT
+  // Banks owed an HC column
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
-      hc_owed    <= '0;
-      hc_act_age <= 2'd3;
+      hc_owed <= '0;
     end else begin
-      if (grant_hc_row & row_activate) begin
-        hc_act_age <= '0;
-      end else if (hc_act_age != 2'd3) begin
-        hc_act_age <= hc_act_age + 1'b1;
-      end
       for (int bank = 0; bank < 16; bank++) begin
         if (grant_hc_row & row_activate & row_bank_select[bank]) begin
           hc_owed[bank] <= 1'b1;
@@ -621,6 +644,7 @@ module cmd_issue (
       end
     end
   end
+
 
   // ============================================================================
   // Open-row table and events

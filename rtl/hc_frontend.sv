@@ -25,7 +25,7 @@ module hc_frontend (
   output logic [511:0] hc_rsp_rdata,
 
   // Status and settings, clk_ddr registers
-  input  logic         init_complete,
+  input  logic         service_ready,
   input  logic [4:0]   map_bg_pos,
   input  logic [4:0]   map_ba_pos,
   input  logic [15:0]  now,
@@ -433,7 +433,7 @@ module hc_frontend (
   assign ready_base = !cpu_rst_next
                    && !ddr_rst
                    && !ddr_rst_cpu
-                   && init_complete
+                   && service_ready
                    && !cfg_wait
                    && !(port_valid && (port_cmd == CMD_CONFIG));
 

@@ -29,16 +29,16 @@ module hc_queue (
 
   input  logic         pattern_idle,
   input  logic         hc_issue_valid,
-  input  logic [7:0]   hc_issue_mask,
+  input  logic [15:0]  hc_issue_mask,
 
-  output logic [7:0]   hc_window_pending,
-  output logic [7:0]   hc_window_ready,
-  output logic [7:0]   hc_window_write,
-  output logic [15:0]  hc_window_bg,
-  output logic [15:0]  hc_window_ba,
-  output logic [127:0] hc_window_row,
-  output logic [55:0]  hc_window_col,
-  output logic [47:0]  hc_window_line,
+  output logic [15:0]  hc_window_pending,
+  output logic [15:0]  hc_window_ready,
+  output logic [15:0]  hc_window_write,
+  output logic [31:0]  hc_window_bg,
+  output logic [31:0]  hc_window_ba,
+  output logic [255:0] hc_window_row,
+  output logic [111:0] hc_window_col,
+  output logic [95:0]  hc_window_line,
   output logic         hc_pop,
 
   output logic         hc_head_valid,
@@ -217,7 +217,7 @@ module hc_queue (
   always_comb begin
     start = '0;
     if (hc_issue_valid) begin
-      start[WINDOW-1:0] = hc_issue_mask;
+      start = hc_issue_mask;
     end
     start[0] = start[0] | apply_config;
   end
@@ -310,7 +310,7 @@ module hc_queue (
   // ============================================================================
 
   always_comb begin
-    for (int k = 0; k < WINDOW; k++) begin
+    for (int k = 0; k < DEPTH; k++) begin
       hc_window_pending[k]       = pending[k];
       hc_window_ready[k]         = pending[k] & ~config_entry[k] & ~(|(same_line[k] & pending));
       hc_window_write[k]         = write[k];

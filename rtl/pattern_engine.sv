@@ -8,17 +8,17 @@ module pattern_engine (
   input  logic         ddr_rst,
   input  logic         cpu_rst_ddr,
 
-  input  logic [7:0]   hc_window_pending,
-  input  logic [7:0]   hc_window_ready,
-  input  logic [7:0]   hc_window_write,
-  input  logic [15:0]  hc_window_bg,
-  input  logic [15:0]  hc_window_ba,
-  input  logic [127:0] hc_window_row,
-  input  logic [55:0]  hc_window_col,
-  input  logic [47:0]  hc_window_line,
+  input  logic [15:0]  hc_window_pending,
+  input  logic [15:0]  hc_window_ready,
+  input  logic [15:0]  hc_window_write,
+  input  logic [31:0]  hc_window_bg,
+  input  logic [31:0]  hc_window_ba,
+  input  logic [255:0] hc_window_row,
+  input  logic [111:0] hc_window_col,
+  input  logic [95:0]  hc_window_line,
   input  logic         hc_pop,
   output logic         hc_issue_valid,
-  output logic [7:0]   hc_issue_mask,
+  output logic [15:0]  hc_issue_mask,
 
   input  logic         hc_select,
   output logic         candidate_valid,
@@ -27,7 +27,9 @@ module pattern_engine (
   output logic         pattern_idle,
 
   input  logic [15:0]  bank_open,
+  input  logic [15:0]  bank_ready,
 
+  output logic [15:0]  pattern_banks,
   output logic         hc_row_valid,
   output logic         hc_row_precharge,
   output logic [1:0]   hc_row_bg,
@@ -44,7 +46,7 @@ module pattern_engine (
   input  logic         hc_col_grant
 );
 
-  localparam int WINDOW = 8;
+  localparam int WINDOW = 16;
   localparam int SLOTS  = 4;
   localparam int FIFO   = 8;
 
@@ -52,12 +54,19 @@ module pattern_engine (
   // Candidate selection
   // ============================================================================
 
-  // Slot g holds the oldest ready request of bank group g in the head's direction.
-  // The head is the oldest pending entry, so it always lands in its own slot.
+  // Slot g holds the oldest ready request of bank group g in the head's direction,
+  // from every waiting entry of the queue. The head is the oldest pending entry,
+  // so it always lands in its own slot. Another entry joins only while its bank
+  // is closed and free. An entry that younger ones passed can start shortly
+  // before the entry 16 lines behind it, in the same bank, and that one would
+  // hold the pattern's later ACTs for tRC or write recovery.
 
   logic [WINDOW-1:0] head_select;
   logic              head_ready;
   logic              head_write;
+  logic [15:0]       column_pending;
+  logic [WINDOW-1:0] bank_free;
+  logic [WINDOW-1:0] eligible;
   logic [WINDOW-1:0] group_first [2][SLOTS];
   logic [WINDOW-1:0] slot_select [SLOTS];
 
@@ -75,11 +84,21 @@ module pattern_engine (
   assign head_write = |(head_select & hc_window_write);
 
   always_comb begin
+    for (int k = 0; k < WINDOW; k++) begin
+      bank_free[k] = bank_ready[{hc_window_bg[2*k +: 2], hc_window_ba[2*k +: 2]}]
+                   & ~bank_open[{hc_window_bg[2*k +: 2], hc_window_ba[2*k +: 2]}]
+                   & ~column_pending[{hc_window_bg[2*k +: 2], hc_window_ba[2*k +: 2]}];
+    end
+  end
+
+  assign eligible = hc_window_ready & (bank_free | head_select);
+
+  always_comb begin
     for (int direction = 0; direction < 2; direction++) begin
       for (int group = 0; group < SLOTS; group++) begin
         group_first[direction][group] = '0;
         for (int k = WINDOW - 1; k >= 0; k--) begin
-          if (hc_window_ready[k] & (hc_window_write[k] == direction[0]) & (hc_window_bg[2*k +: 2] == group[1:0])) begin
+          if (eligible[k] & (hc_window_write[k] == direction[0]) & (hc_window_bg[2*k +: 2] == group[1:0])) begin
             group_first[direction][group]    = '0;
             group_first[direction][group][k] = 1'b1;
           end
@@ -219,7 +238,6 @@ module pattern_engine (
   logic [2:0]  fifo_write;
   logic [3:0]  fifo_count;
   logic [3:0]  fifo_count_next;
-  logic [15:0] column_pending;
   logic [17:0] push_entry;
   logic [17:0] head_entry;
   logic [17:0] next_head;
@@ -289,6 +307,39 @@ module pattern_engine (
 
   assign precharge_need = source_pending & source_open & ~source_blocked;
 
+  // Banks of the loaded pattern still to be activated
+  always_comb begin
+    pattern_banks = '0;
+    for (int group = 0; group < SLOTS; group++) begin
+      if (activate_pending[group]) begin
+        pattern_banks[{group[1:0], slot_ba[group]}] = 1'b1;
+      end
+    end
+  end
+
+  // The slots activate in bank-group order from the group after the last ACT's,
+  // so a pattern that follows a write pattern in the other direction starts in
+  // another bank group and meets tWTR_S rather than tWTR_L
+  logic [1:0] last_group;
+  logic [1:0] order_start;
+  logic [1:0] rotation;
+
+  assign rotation = load ? last_group + 2'd1 : order_start;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      last_group  <= '0;
+      order_start <= '0;
+    end else begin
+      if (activate_done) begin
+        last_group <= granted_slot;
+      end
+      if (load) begin
+        order_start <= last_group + 2'd1;
+      end
+    end
+  end
+
   // Rows that BE left open are closed first, then the slots activate in order
   always_comb begin
     request_valid     = 1'b0;
@@ -303,9 +354,9 @@ module pattern_engine (
         end
       end
     end else if (|source_pending) begin
-      for (int group = SLOTS - 1; group >= 0; group--) begin
-        if (source_pending[group]) begin
-          request_slot = group[1:0];
+      for (int offset = SLOTS - 1; offset >= 0; offset--) begin
+        if (source_pending[rotation + offset[1:0]]) begin
+          request_slot = rotation + offset[1:0];
         end
       end
       request_valid = ~source_blocked[request_slot] & ~source_open[request_slot];

@@ -92,6 +92,7 @@ module skylark_dmc #(
   logic io_rst_next;
   logic cpu_rst_ddr;
   logic io_rst_ddr;
+  logic full_rst;
   logic ddr_rst_cpu;
   logic ddr_rst_io;
   logic ddr_rst_hold_cpu;
@@ -113,6 +114,7 @@ module skylark_dmc #(
     .cpu_edge     (cpu_edge),
     .io_edge      (io_edge),
     .ddr_rst      (ddr_rst),
+    .full_rst     (full_rst),
     .cpu_rst      (cpu_rst),
     .io_rst       (io_rst),
     .cpu_rst_next (cpu_rst_next),
@@ -167,6 +169,11 @@ module skylark_dmc #(
   logic [13:0]  cycles_refi;
   logic [15:0]  now;
   logic         init_complete;
+  logic         service_ready;
+  logic [15:0]  bank_ready;
+  logic [7:0]   credit_wait;
+  logic [15:0]  be_startable;
+  logic [15:0]  pattern_banks;
 
   // HC handoff and queue
   logic         hc_hand_valid;
@@ -184,14 +191,14 @@ module skylark_dmc #(
   logic         hc_drop_valid;
   logic [63:0]  hc_drop_wlines;
   logic [63:0]  hc_drop_rlines;
-  logic [7:0]   hc_window_pending;
-  logic [7:0]   hc_window_ready;
-  logic [7:0]   hc_window_write;
-  logic [15:0]  hc_window_bg;
-  logic [15:0]  hc_window_ba;
-  logic [127:0] hc_window_row;
-  logic [55:0]  hc_window_col;
-  logic [47:0]  hc_window_line;
+  logic [15:0]  hc_window_pending;
+  logic [15:0]  hc_window_ready;
+  logic [15:0]  hc_window_write;
+  logic [31:0]  hc_window_bg;
+  logic [31:0]  hc_window_ba;
+  logic [255:0] hc_window_row;
+  logic [111:0] hc_window_col;
+  logic [95:0]  hc_window_line;
   logic         hc_pop;
   logic         hc_head_valid;
   logic [15:0]  hc_head_deadline;
@@ -200,7 +207,7 @@ module skylark_dmc #(
   // HC patterns
   logic         hc_select;
   logic         hc_issue_valid;
-  logic [7:0]   hc_issue_mask;
+  logic [15:0]  hc_issue_mask;
   logic         candidate_valid;
   logic [2:0]   candidate_count;
   logic         pattern_ready;
@@ -365,7 +372,7 @@ module skylark_dmc #(
     .hc_rsp_cmd         (hc_rsp_cmd),
     .hc_rsp_error       (hc_rsp_error),
     .hc_rsp_rdata       (hc_rsp_rdata),
-    .init_complete      (init_complete),
+    .service_ready      (service_ready),
     .map_bg_pos         (map_bg_pos),
     .map_ba_pos         (map_ba_pos),
     .now                (now),
@@ -474,7 +481,7 @@ module skylark_dmc #(
     .be_rsp_error        (be_rsp_error),
     .be_rsp_last         (be_rsp_last),
     .be_rsp_rdata        (be_rsp_rdata),
-    .init_complete       (init_complete),
+    .service_ready       (service_ready),
     .map_bg_pos          (map_bg_pos),
     .map_ba_pos          (map_ba_pos),
     .be_q_freed          (be_q_freed),
@@ -571,7 +578,8 @@ module skylark_dmc #(
     .be_eligible      (be_eligible),
     .refresh_pending  (refresh_pending),
     .hc_select        (hc_select),
-    .be_guard         (be_guard)
+    .be_guard         (be_guard),
+    .credit_wait      (credit_wait)
   );
 
   pattern_engine u_pattern_engine (
@@ -595,6 +603,8 @@ module skylark_dmc #(
     .pattern_ready     (pattern_ready),
     .pattern_idle      (pattern_idle),
     .bank_open         (bank_open),
+    .bank_ready        (bank_ready),
+    .pattern_banks     (pattern_banks),
     .hc_row_valid      (hc_row_valid),
     .hc_row_precharge  (hc_row_precharge),
     .hc_row_bg         (hc_row_bg),
@@ -629,6 +639,7 @@ module skylark_dmc #(
     .be_remove_mask  (be_remove_mask),
     .be_guard        (be_guard),
     .hc_bank_mask    (hc_bank_mask),
+    .be_startable    (be_startable),
     .refresh_pending (refresh_pending),
     .be_grant        (be_grant),
     .be_eligible     (be_eligible),
@@ -670,6 +681,9 @@ module skylark_dmc #(
     .cycles_rfc       (cycles_rfc),
     .cycles_refi      (cycles_refi),
     .hc_select        (hc_select),
+    .credit_wait      (credit_wait),
+    .be_startable     (be_startable),
+    .pattern_banks    (pattern_banks),
     .pattern_idle     (pattern_idle),
     .hc_row_valid     (hc_row_valid),
     .hc_row_precharge (hc_row_precharge),
@@ -693,7 +707,9 @@ module skylark_dmc #(
     .be_cmd_line      (be_cmd_line),
     .be_grant         (be_grant),
     .refresh_pending  (refresh_pending),
+    .service_ready    (service_ready),
     .bank_open        (bank_open),
+    .bank_ready       (bank_ready),
     .open_row         (open_row),
     .event_act        (event_act),
     .event_pre        (event_pre),
@@ -858,6 +874,7 @@ module skylark_dmc #(
   cfg_regs u_cfg_regs (
     .clk_ddr         (clk_ddr_tree),
     .ddr_rst         (ddr_rst),
+    .full_rst        (full_rst),
     .cfg_write       (cfg_write),
     .cfg_index       (cfg_index),
     .cfg_value       (cfg_value),

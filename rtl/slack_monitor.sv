@@ -26,7 +26,8 @@ module slack_monitor (
   input  logic        refresh_pending,
 
   output logic        hc_select,
-  output logic        be_guard
+  output logic        be_guard,
+  output logic [7:0]  credit_wait
 );
 
   localparam logic [3:0] CREDIT_LIMIT = 4'd8;
@@ -114,6 +115,32 @@ module slack_monitor (
       be_guard <= 1'b0;
     end else begin
       be_guard <= hc_pending & (due_cycles <= {2'd0, guard_window});
+    end
+  end
+
+  // Cycles until the credit covers the candidate, a cycle late
+  logic [2:0] candidate_missing;
+  logic [7:0] candidate_cycles;
+
+  assign candidate_missing = ({1'b0, credit} >= {2'd0, candidate_count}) ? 3'd0 : 3'({1'b0, candidate_count} - {1'b0, credit});
+
+  always_comb begin
+    case (candidate_missing)
+      3'd1:    candidate_cycles = {4'd0, credit_period};
+      3'd2:    candidate_cycles = {3'd0, credit_period, 1'b0};
+      3'd3:    candidate_cycles = {3'd0, credit_period, 1'b0} + {4'd0, credit_period};
+      3'd4:    candidate_cycles = {2'd0, credit_period, 2'b0};
+      default: candidate_cycles = 8'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      credit_wait <= '0;
+    end else if (candidate_cycles > {4'd0, credit_timer} + 8'd1) begin
+      credit_wait <= candidate_cycles - {4'd0, credit_timer} - 8'd1;
+    end else begin
+      credit_wait <= '0;
     end
   end
 
