@@ -12,7 +12,7 @@ CHECK_OPENROAD := env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(CHECK_PLATFORM) \
 ROUTED_DB   ?= build/flow/final.odb
 SLOW_SPEF   ?= build/flow/final.spef
 FAST_SPEF   ?= build/flow/final.spef
-SCAN_DB     ?= build/flow/place.odb
+SCAN_DB     ?= $(ROUTED_DB)
 CHAIN_LIST  ?= build/flow/scan_chains_place.txt
 CHECK_RTL   ?= rtl
 
@@ -26,8 +26,10 @@ CHECK_TIMEOUT := timeout 1800
         check-four-state check-four-state-fault \
         check-mutant-equivalence check-mutant-equivalence-fault
 
+# The planted scan fault runs with the checks, so that every sign-off run
+# sees the shift check fail on a fault in its own final database.
 checks: check-floorplan check-clock-figures check-port-slew check-vt-share check-scan-shift \
-        check-four-state check-mutant-equivalence
+        check-scan-shift-fault check-four-state check-mutant-equivalence
 
 checks-faults: check-floorplan-fault check-clock-figures-fault check-port-slew-fault \
                check-vt-share-fault check-scan-shift-fault check-four-state-fault \
@@ -103,7 +105,9 @@ $(CHECK_DIR)/cells.v: scripts/cell_models.tcl
 # Scan shift
 # ------------------------------------------------------------------------------
 
-# scan_build DB,FOLDER: netlist and traced chains of DB, and the shift testbench
+# scan_build DB,FOLDER: netlist and traced chains of DB, and the shift testbench.
+# The chains are traced in DB itself, through the cells that the stages after
+# placement add on their links, and must keep the placement stage's order.
 define scan_build
 	@mkdir -p $(2)
 	env SCAN_DB=$(1) CHAIN_LIST=$(CHAIN_LIST) OUT_DIR=$(2) \
