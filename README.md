@@ -103,9 +103,10 @@ detoured one of its branch nets (run record R18, section 3).
 
 The remaining clock misses are the project's own checks (`make checks`),
 listed in `signoff/pending`. Every other project check passed on R18:
-floorplan and scan, output port slew, SLVT share, scan shift through the
-16 chains, four-state simulation, the mutant equivalence and the read-back
-of the views.
+floorplan and scan, output port slew, SLVT share, four-state simulation,
+the mutant equivalence, the read-back of the views and the scan shift
+through the 16 chains, which R18 ran on the placed database and `make
+checks` now runs on the final database.
 
 ## Release 1.1
 
