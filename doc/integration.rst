@@ -6,7 +6,7 @@ Skylark-DMC integration notes
 -------
 
 ``skylark_dmc`` is one flat hard block with ten SRAM macros. Its die measures
-222.696 by 186.300 um (core 218.376 by 181.980 um), fixed at RTL freeze from
+224.370 by 187.650 um (core 220.050 by 183.330 um), fixed at RTL freeze from
 the synthesized netlist. It has 3,428 signal pins, routes signals on M1 to M7
 and uses M8 and M9 for power only, so no chip signal can cross it on those
 layers. Two instances are used on the chip, one per memory channel.

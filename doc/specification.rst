@@ -906,8 +906,8 @@ Both counts exceed the plan. Within the accepted range of 16 to 48, a depth of
 
 The core is a rectangle 1.2 times wider than tall, sized for 52% utilization
 of standard cells and macros. The macros take 8 x 1,556.1 + 2 x 234.1 =
-12,917 um2. The outline was derived once from the netlist of the frozen RTL,
-as the table shows, and is fixed as numbers in the floorplan script: a later
+12,917 um2. The outline is derived from the netlist of the frozen RTL, as
+the table shows, and is fixed as numbers in the floorplan script: a later
 netlist keeps it, and the script reports its utilization against it. The
 height is a whole number of rows, and the width takes up the rounding.
 
@@ -917,16 +917,16 @@ height is a whole number of rows, and the width takes up the rounding.
 
    * - Item
      - Value
-   * - Cells (7,746.3 um2) and macros after synthesis
-     - 20,663.3 um2
+   * - Cells (8,059.1 um2) and macros after synthesis
+     - 20,976.1 um2
    * - Core area at 52%
-     - 39,737.1 um2
-   * - Height, sqrt(area / 1.2), rounded to 674 rows of 0.27 um
-     - 181.980 um
-   * - Width, area / height, rounded to 4,044 sites of 0.054 um
-     - 218.376 um
+     - 40,338.7 um2
+   * - Height, sqrt(area / 1.2), rounded to 679 rows of 0.27 um
+     - 183.330 um
+   * - Width, area / height, rounded to 4,075 sites of 0.054 um
+     - 220.050 um
    * - Die, with a margin of 2.16 um on each side
-     - 222.696 x 186.300 um (41,488.3 um2)
+     - 224.370 x 187.650 um (42,103.0 um2)
    * - Utilization, aspect ratio
      - 52.00%, 1.200
 

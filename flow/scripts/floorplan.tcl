@@ -28,13 +28,13 @@ foreach inst [$block getInsts] {
 
 # The outline is fixed at RTL freeze (specification, section Size and core):
 # the frozen netlist's cells and macros at 52%, 1.2 times wider than tall,
-# 674 rows high and 4,044 sites wide. A later netlist keeps this outline, and
+# 679 rows high and 4,075 sites wide. A later netlist keeps this outline, and
 # its utilization is reported against it.
 set row_height   0.270
 set site_width   0.054
 set core_margin  2.160
-set core_rows    674
-set core_sites   4044
+set core_rows    679
+set core_sites   4075
 
 set core_height [expr {$core_rows * $row_height}]
 set core_width  [expr {$core_sites * $site_width}]
