@@ -29,6 +29,7 @@ module be_agent
   int         hold = 0;
   int         beat = 0;
   longint     first_beat_cycle = 0;
+  bit         first_beat_dropped = 0;
   bit         abandoned = 0;
   bit [260:0] previous_outputs = '0;
 
@@ -129,6 +130,7 @@ module be_agent
       beat = 1;
       be_write_open = 1;
       first_beat_cycle = edge_cycle;
+      first_beat_dropped = io_edge_count < ddr_reset_io_mark;
       if (random_percent(be_beat_gap_percent)) begin
         hold = random_range(1, 3);
       end
@@ -137,8 +139,9 @@ module be_agent
     id = register_request(PORT_BE, current, edge_cycle);
     trace($sformatf("accept %s", describe(id)));
 
-    // a write left open across a ddr reset is answered with an error
-    if (current.command == COMMAND_WRITE && ddr_reset_last_low_cycle >= first_beat_cycle) begin
+    // A write left open across a ddr reset is answered with an error, also
+    // when its first beat came before a short reset had reached the port.
+    if (current.command == COMMAND_WRITE && (ddr_reset_last_low_cycle >= first_beat_cycle || first_beat_dropped)) begin
       requests[id].reset_error_allowed = 1;
       requests[id].error_required_edge = 0;
     end
@@ -221,9 +224,10 @@ module be_agent
           if (!io_reset_low && (sync_waiting || last_io_edge_cycle <= sync_end_cycle + 4)) begin
             fail("L1 be_req_ready high before the first div_sync after a full reset let clk_io leave reset");
           end
-          if (!ddr_reset_low && cycle < init_ready_cycle + 2) begin
+          if (!ddr_reset_low && io_edge_count >= ddr_reset_io_mark && cycle < init_ready_cycle + 2) begin
             fail("L5 be_req_ready high before dfi_init_complete");
           end
+          check_restart_ready(PORT_BE, last_io_edge_cycle, !ddr_reset_low && io_edge_count >= ddr_reset_io_mark);
         end
       end
 

@@ -443,6 +443,9 @@ module ddr4_device
       else if (cycle > restart_precharge_cycle + cycles(CFG_T_RP) + 8) begin
         fail($sformatf("L2 refresh %0d cycles after the restart precharge-all", cycle - restart_precharge_cycle));
       end
+      if (name == "REF") begin
+        restart_refresh_cycle = cycle;
+      end
       refresh_grid_valid = 0;
       restart_step = 0;
     end

@@ -192,9 +192,10 @@ module hc_agent
           if (!cpu_reset_low && (sync_waiting || last_cpu_edge_cycle <= sync_end_cycle + 4)) begin
             fail("L1 hc_req_ready high before the first div_sync after a full reset let clk_cpu leave reset");
           end
-          if (!ddr_reset_low && cycle < init_ready_cycle + 2) begin
+          if (!ddr_reset_low && cpu_edge_count >= ddr_reset_cpu_mark && cycle < init_ready_cycle + 2) begin
             fail("L5 hc_req_ready high before dfi_init_complete");
           end
+          check_restart_ready(PORT_HC, last_cpu_edge_cycle, !ddr_reset_low && cpu_edge_count >= ddr_reset_cpu_mark);
         end
       end
 

@@ -319,8 +319,56 @@ package skylark_tb_pkg;
     config_settle_until = cycle + 320;
   endfunction
 
+  // The registers return to their reset values only while all three resets
+  // are low together.
+  function automatic void config_joint_reset();
+    if (ddr_reset_low && cpu_reset_low && io_reset_low) begin
+      config_reset();
+    end
+  endfunction
+
   function automatic int budget(int select);
     return config_value[CFG_BUDGET0 + select];
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Ready after the restart
+  // ----------------------------------------------------------------------------
+
+  // After a ddr reset, power-up included, both ports hold ready low until the
+  // clk_ddr cycle after the restart REF is on the DFI. Each port's first miss
+  // fails the run, and later resets with a miss are noted.
+  bit     restart_ready_checked = 0;
+  longint restart_refresh_cycle = FOREVER;
+  bit     restart_ready_reported [2] = '{0, 0};
+  bit     restart_ready_failed [2] = '{0, 0};
+
+  function automatic void restart_begins();
+    restart_refresh_cycle = FOREVER;
+    restart_ready_reported = '{0, 0};
+  endfunction
+
+  function automatic void check_restart_ready(int port, longint launch_cycle, bit reset_reached);
+    string name;
+    string message;
+    if (!restart_ready_checked || !reset_reached || restart_ready_reported[port] || launch_cycle > restart_refresh_cycle) begin
+      return;
+    end
+    name = port == PORT_HC ? "hc_req_ready" : "be_req_ready";
+    if (restart_refresh_cycle == FOREVER) begin
+      message = $sformatf("%s high at the edge of cycle %0d, before the restart REF after the ddr reset released at %0d",
+                          name, launch_cycle, ddr_reset_release_cycle);
+    end
+    else begin
+      message = $sformatf("%s high at the edge of cycle %0d, not after the restart REF at %0d", name, launch_cycle, restart_refresh_cycle);
+    end
+    restart_ready_reported[port] = 1;
+    if (restart_ready_failed[port]) begin
+      note(message);
+      return;
+    end
+    restart_ready_failed[port] = 1;
+    fail(message);
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -484,7 +532,7 @@ package skylark_tb_pkg;
     request.stale_after = FOREVER;
     request.reset_error_allowed = 0;
     request.error_required_edge = FOREVER;
-    if (ddr_reset_low) begin
+    if (ddr_reset_low || (port == PORT_HC ? cpu_edge_count < ddr_reset_cpu_mark : io_edge_count < ddr_reset_io_mark)) begin
       request.reset_error_allowed = 1;
       request.error_required_edge = port == PORT_HC ? ddr_reset_cpu_mark + 1 : ddr_reset_io_mark + 1;
     end
@@ -546,7 +594,7 @@ package skylark_tb_pkg;
 
   // A ddr reset empties both queues. Everything outstanding once the reset
   // reaches a front end is answered with an error, and none of it may reach
-  // the DFI afterwards. The configuration returns to its reset values.
+  // the DFI afterwards. The configuration keeps its values.
   function automatic void ddr_reset_outstanding(longint reset_cycle);
     ddr_reset_cpu_mark = cpu_edge_count + RESET_REACH_EDGES;
     ddr_reset_io_mark = io_edge_count + RESET_REACH_EDGES;
@@ -564,10 +612,16 @@ package skylark_tb_pkg;
         requests[be_outstanding[i]].stale_after = reset_cycle + 12;
       end
     end
+
+    // A packet that the bench sees cut by a ddr reset still waits behind
+    // earlier requests, so it never took effect.
+    if (config_pending > 0) begin
+      config_value = config_previous;
+    end
     config_pending = 0;
     config_overtaken.delete();
     config_waits_for.delete();
-    config_reset();
+    restart_begins();
   endfunction
 
   // An error is owed to a request outstanding at a ddr reset once its

@@ -75,6 +75,7 @@ module test_sequencer
     ddr_reset_assert_cycle = cycle;
     ddr_reset_last_low_cycle = cycle;
     ddr_reset_outstanding(cycle);
+    config_joint_reset();
     if (late) begin
       tick();
     end
@@ -94,6 +95,7 @@ module test_sequencer
     cpu_reset_low = 1;
     cpu_reset_assert_cycle = cycle;
     cpu_reset_mark = cpu_edge_count + RESET_OWN_EDGES;
+    config_joint_reset();
     if (late) begin
       tick();
     end
@@ -113,6 +115,7 @@ module test_sequencer
     io_reset_low = 1;
     io_reset_assert_cycle = cycle;
     io_reset_mark = io_edge_count + RESET_OWN_EDGES;
+    config_joint_reset();
     if (late) begin
       tick();
     end
@@ -1127,7 +1130,171 @@ module test_sequencer
       push_held(PORT_HC, COMMAND_READ, make_location(2 + i % 2, (i / 2) % 4, random_range(16, 4095), random_range(0, 127)), 3, i % 8);
       wait_until_idle(2000);
     end
+    settings_kept();
     drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Configuration through a ddr reset alone and a full reset
+  // ----------------------------------------------------------------------------
+
+  // A DDR4-3200AC device (CL, tRCD and tRP of 24 tCK, tRC 76) with W and the
+  // step derived for it, and every other register away from its reset value
+  // where the device allows. W is 26 + 12 + 16 + 40 + 280 + 21 = 395 cycles,
+  // because tRP and the pattern each take one cycle more, and the step is
+  // ceil(69 / 2) + ceil(23 / 2) = 47 cycles.
+  localparam int KEPT_VALUES [CFG_COUNT] = '{
+    24, 16, 24, 24, 52, 76, 4, 8, 4, 8,
+    34, 4, 12, 12, 24, 560, 6000, 6, 8, 3,
+    0, 600, 1200, 2400, 4800, 395, 47, 6, 20
+  };
+  localparam int KEPT_BANKS = 8;
+
+  // A lone HC read on idle banks has its RDA tRCD after its ACT, which is
+  // ceil((t_rcd - 1) / 2) cycles, so the spacing shows which t_rcd is in use.
+  task automatic lone_read_spacing(string when);
+    bit [26:0] location;
+    int        previous_id;
+    int        id;
+    int        expected;
+    longint    activate;
+    stop_traffic();
+    wait_until_idle(8000);
+    while (refresh_next_due != FOREVER && refresh_next_due < cycle + 300) begin
+      tick();
+    end
+    wait_cycles(40);
+    log_activates = 1;
+    activate_log.delete();
+    activate_bank_log.delete();
+    location = make_location(3, 3, random_range(16, 4095), random_range(0, 127));
+    previous_id = hc_last_accepted;
+    hc_push(COMMAND_READ, location, 3, 0);
+    wait_for_acceptance(PORT_HC, previous_id, directed_case);
+    id = hc_last_accepted;
+    wait_until_idle(2000);
+    log_activates = 0;
+    activate = -1;
+    foreach (activate_log[j]) begin
+      if (activate_log[j] >= requests[id].accept_cycle && activate_bank_log[j] == location_bank(location)) begin
+        activate = activate_log[j];
+        break;
+      end
+    end
+    expected = config_value[CFG_T_RCD] / 2;
+    if (activate < 0 || requests[id].column_cycle == FOREVER) begin
+      fail($sformatf("lone HC read %s: no ACT or RDA for %s", when, describe(id)));
+    end
+    else if (requests[id].column_cycle - activate != expected) begin
+      fail($sformatf("lone HC read %s: RDA %0d cycles after its ACT, %0d expected from t_rcd %0d",
+                     when, requests[id].column_cycle - activate, expected, config_value[CFG_T_RCD]));
+    end
+    else begin
+      note($sformatf("lone HC read %s: RDA %0d cycles after its ACT (t_rcd %0d)", when, expected, config_value[CFG_T_RCD]));
+    end
+  endtask
+
+  // BE reads leave rows open in eight banks, and ddr_rst_n is low for the
+  // given number of cycles while dfi_init_complete stays high. Eight BE reads
+  // and four HC requests are presented once the reset has reached both ports.
+  // The BE reads go to two rows in each of four of those banks, so that ACT
+  // to RD, PRE to ACT and ACT to ACT in one bank follow the restart. The
+  // device keeps the programmed timings and judges every command by them.
+  task automatic restart_with_rows_open(int length);
+    int        first;
+    int        rows [KEPT_BANKS];
+    bit [26:0] location;
+    for (int k = 0; k < KEPT_BANKS; k++) begin
+      rows[k] = 32768 + random_range(0, 4094);
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k], random_range(0, 127)), 0);
+    end
+    wait_until_idle(4000);
+    assert_ddr_reset(length % 2);
+    wait_cycles(length);
+    release_ddr_reset();
+    wait_for_reset_reach();
+    first = requests.size();
+    for (int k = 0; k < 4; k++) begin
+      be_push(COMMAND_READ, make_location(k, 0, rows[k], random_range(0, 127)), 0);
+      be_push(COMMAND_READ, make_location(k, 0, rows[k] + 1, random_range(0, 127)), 0);
+      location = make_location(2 + k % 2, 2 + k / 2, random_range(16, 4095), random_range(0, 127));
+      hc_push(k < 2 ? COMMAND_READ : COMMAND_WRITE, location, 3, 0);
+    end
+    wait_until_idle(4000);
+    expect_answered(PORT_BE, first, $sformatf("after a ddr reset of %0d cycles,", length));
+    expect_answered(PORT_HC, first, $sformatf("after a ddr reset of %0d cycles,", length));
+  endtask
+
+  // The device timings, W and the step come first with every other register
+  // at its reset value, and the other registers follow after the ddr resets
+  // of 2 to 8 cycles.
+  localparam int DEVICE_INDICES [7] = '{CFG_T_CL, CFG_T_RCD, CFG_T_RP, CFG_T_RAS, CFG_T_RC, CFG_W_SERVICE, CFG_HC_STEP};
+
+  function automatic bit device_register(int index);
+    foreach (DEVICE_INDICES[i]) begin
+      if (DEVICE_INDICES[i] == index) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic settings_kept();
+    int        first;
+    bit [26:0] location;
+    watchdog_cycles = watchdog_cycles + 20000;
+    begin_case("settings kept");
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int index = 0; index < CFG_COUNT; index++) begin
+      hc_push_config(index, device_register(index) ? KEPT_VALUES[index] : CFG_DEFAULT[index]);
+    end
+    wait_until_idle(4000);
+    wait_cycles(320);
+    lone_read_spacing("before the ddr resets");
+    for (int length = 2; length <= 8; length++) begin
+      restart_with_rows_open(length);
+    end
+    lone_read_spacing("after the ddr resets");
+
+    // every other register, one more ddr reset, then traffic over the map,
+    // the data latencies and the refresh interval
+    for (int index = 0; index < CFG_COUNT; index++) begin
+      if (!device_register(index)) begin
+        hc_push_config(index, KEPT_VALUES[index]);
+      end
+    end
+    wait_until_idle(4000);
+    wait_cycles(320);
+    restart_with_rows_open(4);
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles((KEPT_VALUES[CFG_T_REFI] + 1) / 2 + 200);
+    lone_read_spacing("after the last ddr reset");
+
+    // all three resets together return every register to its reset value
+    full_reset(5);
+    while (restart_refresh_cycle == FOREVER) begin
+      tick();
+    end
+    wait_cycles((CFG_DEFAULT[CFG_T_RFC] + 1) / 2 + 20);
+    lone_read_spacing("after the full reset");
+    first = requests.size();
+    location = hc_region_location();
+    hc_push(COMMAND_WRITE, location, 3, 0);
+    hc_push(COMMAND_READ, location, 3, 0);
+    location = be_region_location();
+    be_push(COMMAND_WRITE, location, 0);
+    be_push(COMMAND_READ, location, 0);
+    wait_until_idle(4000);
+    expect_answered(PORT_HC, first, "after the full reset,");
+    expect_answered(PORT_BE, first, "after the full reset,");
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+    stop_traffic();
+    wait_until_idle(8000);
+    end_case();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1140,6 +1307,7 @@ module test_sequencer
     int     previous_id;
     watchdog_cycles = 60000;
     minimum_requests = 800;
+    restart_ready_checked = 1;
     power_on(0);
     wait_for_init();
     write_lines(4);
@@ -1219,7 +1387,101 @@ module test_sequencer
     case_c3();
     case_c5();
     case_c7();
+    restart_deadlines();
     drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Deadlines of requests taken right after a ddr reset
+  // ----------------------------------------------------------------------------
+
+  // Both ports take requests only after the restart REF, so a request taken
+  // as soon as ready rises is served within its budget. Each queue keeps n
+  // requests with a budget of at least 7 + W + (n - 1) x hc_step, first with
+  // the reset values (500 for 2, 1,000 for 13, 2,000 for 16) and then with
+  // budgets set to exactly that for 1, 2, 8 and 16.
+  localparam int RESTART_LENGTHS [8] = '{4, 1, 2, 3, 5, 8, 13, 40};
+  localparam int RESTART_QUEUES [3] = '{2, 13, 16};
+  localparam int RESTART_TIGHT [4] = '{1, 2, 8, 16};
+
+  // A transfer taken before a ddr reset reaches the port belongs to the
+  // requests that it drops, and a reset of a few cycles can end before then.
+  task automatic wait_for_reset_reach();
+    while (cpu_edge_count < ddr_reset_cpu_mark || io_edge_count < ddr_reset_io_mark) begin
+      tick();
+    end
+  endtask
+
+  task automatic restart_with_requests(int length, bit late, int count, int select, bit be_pending);
+    int     first;
+    longint margin;
+    string  traffic;
+    wait_until_hc_idle(8000);
+    traffic = "";
+    if (be_pending) begin
+      be_mode = TRAFFIC_ROW_HITS;
+      traffic = " and BE row hits";
+      wait_cycles(200);
+    end
+    assert_ddr_reset(late);
+    wait_cycles(length);
+    release_ddr_reset();
+    wait_for_reset_reach();
+    hc_stimulus.delete();
+    first = requests.size();
+    for (int i = 0; i < count; i++) begin
+      hc_push(i % 3 == 2 ? COMMAND_WRITE : COMMAND_READ, hc_region_location(), select, 0);
+    end
+    wait_until_hc_idle(4000);
+    margin = FOREVER;
+    for (int id = first; id < requests.size(); id++) begin
+      if (requests[id].port != PORT_HC) begin
+        continue;
+      end
+      if (!requests[id].deadline_checked) begin
+        fail($sformatf("deadline of %s not judged", describe(id)));
+      end
+      else if (requests[id].deadline - requests[id].column_cycle < margin) begin
+        margin = requests[id].deadline - requests[id].column_cycle;
+      end
+    end
+    note($sformatf("ddr reset of %0d cycles, %0d HC requests with budget%0d%s, smallest margin %0d cycles",
+                   length, count, select, traffic, margin));
+    be_mode = TRAFFIC_NONE;
+  endtask
+
+  task automatic restart_deadlines();
+    string review;
+    begin_case("restart deadlines");
+    stop_traffic();
+    wait_until_idle(8000);
+    review = deadline_review;
+    deadline_review = "budget";
+    deadlines_enforced = 1;
+    foreach (RESTART_LENGTHS[i]) begin
+      restart_with_requests(RESTART_LENGTHS[i], i % 2, 1, 0, i >= 4);
+    end
+    foreach (RESTART_QUEUES[i]) begin
+      restart_with_requests(RESTART_LENGTHS[i], 0, RESTART_QUEUES[i], i, 0);
+      restart_with_requests(RESTART_LENGTHS[i + 3], 1, RESTART_QUEUES[i], i, 1);
+    end
+
+    // the smallest feasible budgets, kept through the resets
+    stop_traffic();
+    wait_until_idle(8000);
+    foreach (RESTART_TIGHT[i]) begin
+      write_register(CFG_BUDGET0 + i, SLACK_COMPARE_CYCLES + config_value[CFG_W_SERVICE] + (RESTART_TIGHT[i] - 1) * config_value[CFG_HC_STEP]);
+    end
+    foreach (RESTART_TIGHT[i]) begin
+      restart_with_requests(RESTART_LENGTHS[i + 1], i % 2, RESTART_TIGHT[i], i, i % 2);
+    end
+    stop_traffic();
+    wait_until_idle(8000);
+    for (int i = 0; i < 4; i++) begin
+      write_register(CFG_BUDGET0 + i, CFG_DEFAULT[CFG_BUDGET0 + i]);
+    end
+    deadline_review = review;
+    end_case();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1343,7 +1605,113 @@ module test_sequencer
     else begin
       note("S4 BE port stopped at 64 outstanding reads after the io resets");
     end
+    response_limit();
     drain();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // BE response limit
+  // ----------------------------------------------------------------------------
+
+  // A response is outstanding from the acceptance of its request until its
+  // last beat is taken, and the port takes a first beat only while fewer than
+  // 64 are outstanding. With be_rsp_ready low it therefore stops at 64,
+  // counting a response that is presented and not taken.
+  localparam int RESPONSE_LIMIT   = 64;
+  localparam int RESPONSE_OFFERED = 70;
+
+  // The agent draws be_rsp_ready in the cycle before each clk_io edge, so a
+  // single draw at 100% takes at most one beat.
+  task automatic take_one_beat();
+    while (!io_phase_next) begin
+      tick();
+    end
+    be_response_ready_percent = 100;
+    tick();
+    while (!io_phase_next) begin
+      tick();
+    end
+    be_response_ready_percent = 0;
+  endtask
+
+  task automatic wait_for_be_stop();
+    longint accepted;
+    longint still;
+    accepted = be_accepted_total;
+    still = 0;
+    while (still < 400) begin
+      tick();
+      still = be_accepted_total == accepted ? still + 1 : 0;
+      accepted = be_accepted_total;
+    end
+  endtask
+
+  task automatic expect_be_taken(longint first_total, int expected, string what);
+    string open_beat;
+    open_beat = be_write_open ? "and the first beat of another " : "";
+    if (be_accepted_total - first_total != expected || be_outstanding.size() != RESPONSE_LIMIT || be_write_open) begin
+      fail($sformatf("BE port took %0d %s%s with be_rsp_ready low, %0d outstanding, %0d taken expected",
+                     be_accepted_total - first_total, open_beat, what, be_outstanding.size(), expected));
+    end
+    else begin
+      note($sformatf("BE port stopped at %0d %s with %0d outstanding", expected, what, RESPONSE_LIMIT));
+    end
+  endtask
+
+  task automatic response_limit();
+    longint first_total;
+    longint responses;
+    int     oldest;
+    begin_case("response limit");
+    stop_traffic();
+    wait_until_idle(8000);
+    be_beat_gap_percent = 0;
+    be_response_ready_percent = 0;
+
+    // writes, the first acknowledge presented and not taken
+    first_total = be_accepted_total;
+    for (int i = 0; i < RESPONSE_OFFERED; i++) begin
+      be_push(COMMAND_WRITE, be_region_location(), 0);
+    end
+    wait_for_be_stop();
+    expect_be_taken(first_total, RESPONSE_LIMIT, "writes");
+    responses = be_responses;
+    take_one_beat();
+    wait_for_be_stop();
+    if (be_responses != responses + 1) begin
+      fail($sformatf("%0d acknowledges taken, one expected", be_responses - responses));
+    end
+    expect_be_taken(first_total, RESPONSE_LIMIT + 1, "writes after one acknowledge was taken");
+    be_stimulus.delete();
+    be_response_ready_percent = 100;
+    wait_until_idle(8000);
+
+    // reads, the second beat of the oldest response waiting
+    be_response_ready_percent = 0;
+    first_total = be_accepted_total;
+    for (int i = 0; i < RESPONSE_OFFERED; i++) begin
+      be_push(COMMAND_READ, be_region_location(), 0);
+    end
+    wait_for_be_stop();
+    expect_be_taken(first_total, RESPONSE_LIMIT, "reads");
+    oldest = be_outstanding[0];
+    take_one_beat();
+    wait_for_be_stop();
+    if (requests[oldest].response_cycle == FOREVER || be_outstanding[0] != oldest) begin
+      fail($sformatf("first beat of %s not taken alone", describe(oldest)));
+    end
+    expect_be_taken(first_total, RESPONSE_LIMIT, "reads with the second beat of a response waiting");
+    responses = be_responses;
+    take_one_beat();
+    wait_for_be_stop();
+    if (be_responses != responses + 1) begin
+      fail($sformatf("%0d read responses completed by one beat, one expected", be_responses - responses));
+    end
+    expect_be_taken(first_total, RESPONSE_LIMIT + 1, "reads after a last beat was taken");
+    be_stimulus.delete();
+    be_response_ready_percent = 100;
+    wait_until_idle(8000);
+    end_case();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1638,6 +2006,7 @@ module test_sequencer
     init_delay = 40000;
     deadlines_enforced = 1;
     deadline_review = "L5";
+    restart_ready_checked = 1;
     power_on(0);
     first = requests.size();
     hc_push(COMMAND_READ, hc_region_location(), 0, TAG_L5);
@@ -1650,8 +2019,8 @@ module test_sequencer
     if (requests.size() < first + 3) begin
       fail("L5 requests presented during initialization were not accepted");
     end
-    else if (requests[first].accept_cycle > init_complete_cycle + 16) begin
-      fail($sformatf("L5 first request accepted %0d cycles after dfi_init_complete", requests[first].accept_cycle - init_complete_cycle));
+    else if (requests[first].accept_cycle > restart_refresh_cycle + 16) begin
+      fail($sformatf("L5 first request accepted %0d cycles after the restart REF", requests[first].accept_cycle - restart_refresh_cycle));
     end
     hc_mode = TRAFFIC_RANDOM;
     hc_budget_random = 1;
