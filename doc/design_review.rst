@@ -133,7 +133,8 @@ in the specification.
      - serious
      - Refresh falls due every tREFI and is not postponed. Traffic drains
        from 40 cycles before it falls due and REF is issued at the due time,
-       at most 52 cycles late, so W holds one tRFC and the drain (400
+       late at most by the work started before the drain (specification,
+       section 4.4), so W holds one tRFC, the drain and that lateness (440
        cycles).
      - ``+test=refresh_slack``, an HC request at slack W as a refresh falls
        due, asserting service by the deadline
@@ -317,6 +318,9 @@ counts per edge, M6 tracks for the pass-through bus, port budgets, SRAM paths,
 the slack decision path and the DDR4 timing table, and found them consistent.
 The second review's cases were found by reading, and each is covered by the
 run named above. The changes made while the RTL was written have not been
-through the same review: the refresh drain and the W of 400 cycles, the
-guard-window and credit-start rules in their present form, the divider rule
-for the first ``div_sync`` after a full reset, and the BE queue depth of 16.
+through the same review: the refresh drain and the W of 440 cycles with its
+lateness part, the guard-window and credit-start rules in their present form,
+the HC pattern selection from the whole queue with free banks only, the
+ports held until the restart REF, the configuration kept through a clk_ddr
+reset, the divider rule for the first ``div_sync`` after a full reset, and
+the BE queue depth of 16.

@@ -726,7 +726,8 @@ resource, or states that the order is free.
    * - Refresh falls due
      - From 37 cycles before, no HC pattern is loaded and no BE command is on
        the DFI. A started pattern completes, then PREA if a row is open, REF
-       on the DFI from 2 cycles after the due time (at most 52 cycles late)
+       on the DFI from 2 cycles after the due time (at most 98 cycles late
+       with the reset values, specification section 4.4)
        and tRFC with no command. Both ports keep accepting until their queues
        or buffers fill. HC deadlines allow for one refresh and its drain.
    * - Configuration packet and HC requests

@@ -264,8 +264,9 @@ therefore lag the table by one cycle, so cmd_issue issues a BE column command
 only to a bank that the table shows open. A stale flag costs a cycle and never
 reaches a closed bank or another row, because an ACT comes at least tRP after
 the precharge that cleared the flags of its bank. The scheduler issues the
-oldest row hit first, and otherwise the oldest miss (PRE if a row is open, ACT,
-then RD or WR). It never passes an older BE request to the same line, because
+oldest row hit first, and otherwise the oldest miss whose bank can take its
+first command (PRE if a BE row is open, ACT once the bank's activate timer has
+expired and no HC pattern still has to activate it, then RD or WR). It never passes an older BE request to the same line, because
 two requests to one line share bank and row and are therefore both hits or
 both misses, so be_queue keeps no same-line vector. Rows stay
 open after a BE access. A BE request has started when its column command has
@@ -312,12 +313,16 @@ The guard window protects the banks of the next credit pattern. It is open
 while an HC request waits and the credit will cover a full pattern of four
 bursts within ``guard_window`` cycles (24 by default), or already does. In the
 window BE issues no command to a bank that holds one of the eight oldest
-waiting HC entries, and it opens a row in another bank only in the three
-cycles after an HC pattern's last ACT. cmd_issue precharges any row that BE
+waiting HC entries. It opens a row in another bank only while the credit needs
+more than tFAW less three tRRD_S cycles (11 with the reset values) to cover
+the candidate pattern, so that tFAW cannot hold any ACT of the next credit
+pattern. cmd_issue precharges any row that BE
 left open in those banks in a free p0 slot, also while an earlier pattern
 runs. Section 6.1 shows that a credit pattern then starts at most 12 cycles
 late. While HC stays backlogged the window stays open, so BE then works in
-the other banks.
+the other banks. A sequential stream at the full credit rate leaves none:
+every bank is then within tRC of its last HC ACT or held by the window, apart
+from about one cycle a pattern, and BE is not served until the backlog ends.
 
 4.4 Refresh
 ~~~~~~~~~~~
@@ -489,6 +494,9 @@ table shows the limits that set the distance over 16 bursts.
    * - Alternating reads and writes, a two-burst read and a two-burst write
        pattern every 22 cycles
      - 88
+   * - Reads and writes drawn at random for each request, largest distance
+       measured by the testbench (runs alternate and workload)
+     - 93
    * - Guarantee
      - 96
 
@@ -496,9 +504,9 @@ The late start follows from the guard window. A row that BE opened in one of
 the pattern's banks just before the window cannot close before tRAS, so the
 pattern's ACT comes at most 26 + 11 - 24 - 1 = 12 cycles after the credit
 covers it. A BE write in those banks before the window delays it by at most
-34 - 24 - 1 = 9 cycles. In the window BE opens rows only in the three cycles
-after a pattern's last ACT, at least 11 cycles before the next pattern, so
-tFAW never holds that pattern's fourth ACT. A BE write to another bank costs
+34 - 24 - 1 = 9 cycles. In the window BE opens a row only while the credit is
+more than 11 cycles from covering the candidate pattern, so tFAW never holds
+that pattern's ACTs. A BE write to another bank costs
 at most 4 cycles of turnaround. A late start below 20 cycles loses no credit,
 because the credit needs 20 cycles to climb from 4 to its limit of 8.
 
@@ -506,6 +514,14 @@ With alternating directions the turnaround sets the rate (reads in cycles 11
 and 13, writes in 19 and 21, the next reads in 33 and 35), and the credit,
 which accrues faster, does not hold HC back. Charging the credit per burst keeps
 two-burst patterns at the full rate.
+
+With directions mixed at random a pattern takes, for each bank group, the
+oldest waiting entry of the head's direction from the whole queue whose bank
+is free (section 4.1). An entry passed by younger ones therefore never stalls
+a pattern on the bank that the entry 16 lines before it used, and the bank-group
+rotation keeps each turnaround from write to read at tWTR_S. No closed bound is
+derived for such streams. The testbench measures them, and the table gives the
+largest distance it found.
 
 The guarantee is 33% of the DFI peak of one line every two cycles. When a
 backlog begins with credit available, its first burst is on the DFI within 48
