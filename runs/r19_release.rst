@@ -1,0 +1,127 @@
+=================================================================
+Run R19: HC pattern selection, restart, settings, refresh bound
+=================================================================
+
+R19 is the layout run of release 1.2 on commit a636224. It carries six RTL
+mends, a new outline for the larger netlist and the scan shift check on the
+final database. Flow stages and constraints are those of R18.
+
+1 RTL mends and their bench results
+-----------------------------------
+
+Each mend was checked with the bench of its commit, with Verilator builds of
+the working tree between commits. The figures below are the bench's own
+lines. The tests were written from the specification against the RTL of
+release 1.1 (commit f44752f), where each failed.
+
+HC bandwidth with mixed directions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On f44752f a sequential stream with each direction drawn at random reached
+112 cycles over 16 bursts with BE idle, and the workload run's figure rose
+to 27 with such a stream in it. The pattern engine took, for each bank
+group, the oldest ready entry of the head's direction among the eight oldest
+entries. An entry passed by younger ones started just before the entry 16
+lines behind it, in the same bank, whose ACT then held the rest of its
+pattern for write recovery or tRC.
+
+Three changes were tried in turn on the run alternate (two seeds with BE
+idle, one with BE row hits pending) and the run workload:
+
+.. list-table:: Largest 16-burst distance in cycles
+   :header-rows: 1
+
+   * - RTL
+     - Seed 1, BE idle
+     - Seed 2, BE idle
+     - BE pending
+     - Workload
+   * - f44752f
+     - 112
+     - 104
+     - 112
+     - 108
+   * - Free banks only, eight oldest entries
+     - 98
+     - 104
+     - 100
+     - 98
+   * - and bank-group rotation
+     - 95 to 98
+     - 91 to 100
+     - 92 to 93
+     - 91 to 99
+   * - and the whole queue, closed banks only (a636224)
+     - 93
+     - 91
+     - 92
+     - 92
+
+The spread in the second and third rows comes from the alignment of
+the traffic, which the other changes of the same builds moved. Only the last
+row passes every case. A non-head entry now joins a pattern only while its
+bank is closed, its activate timer has expired and no HC column to it is
+queued, and the candidates come from every waiting entry of the queue. The
+slots activate from the bank group after the previous pattern's last ACT.
+The three-cycle BE activate slot in the guard window also held HC ACTs by
+tFAW once patterns were small (an HC ACT 11 cycles late at cycle 16,683 of a
+trial), and is replaced by a slot that opens only while the credit is more
+than tFAW less three tRRD_S from covering the next pattern.
+
+The outline grew with the selection logic. Synthesis gave 8,059.1 um2 of
+cells against 7,746.3 um2, so 52.8% of the old core, which the floorplan
+check failed (limit 52% +- 0.5). The core is now 679 rows by 4,075 sites
+(220.050 x 183.330 um, die 42,103.0 um2, 52.00%).
+
+BE service under a full-rate HC backlog (open)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With HC keeping 32 sequential reads outstanding at the credit rate and BE
+16 random reads, BE gets no column command in 12,500 cycles on f44752f and
+on a636224. Traces of the trial builds showed the cause beyond the tFAW slot
+that the defect named. A bank that HC activated is within tRC for 37 cycles
+and is held by the guard window from 38 cycles after that ACT, when the
+pattern two ahead loads, so it is free for BE for about one cycle in 80. A
+BE activate there also holds the next HC pattern's fourth ACT by tFAW (8 to
+14 cycles), and its read waits behind queued HC columns until the window's
+early precharge closes the row.
+
+.. list-table:: Attempts on the BE service case
+   :header-rows: 1
+
+   * - Attempt
+     - BE column commands in 12,500 cycles
+     - HC, workload run
+   * - First-ready BE misses (kept in a636224)
+     - 0
+     - 92
+   * - BE turn after four full patterns, next credit pattern held for the BE
+       activate and its read (five variants)
+     - 0 to 9
+     - 95 to 105
+   * - Turn with the row kept out of the window until its read, the read
+       allowed ahead of a queued HC read still in tRCD, hold of 21 or 26
+       cycles, turn after every fourth or fifth full pattern (five variants)
+     - 0 to 18
+     - 93 to 100
+
+None met one BE column in every 400 cycles without breaking the HC figure,
+so the case stands in ``signoff/pending`` with the coverage and mutant checks,
+which need every run to pass.
+
+Restart, response limit, settings and refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ports open in the cycle after the restart's REF is on the DFI, so a
+  request accepted after a clk_ddr reset no longer waits for the restart. A
+  budget0 read after a 4-cycle reset was served 642 cycles after acceptance
+  on f44752f, and within its budget of 500 on a636224.
+* The BE port counts the response on its output in the limit of 64, so it
+  stops at 64 with ``be_rsp_ready`` low (65 on f44752f).
+* The configuration registers and their cycle table keep their values
+  through a clk_ddr reset and return to reset values only when all three
+  resets are low together. On f44752f a DDR4-3200AC setting gave 28 commands
+  with default timings after three resets.
+* The REF lateness bound of specification section 4.4 replaces the 52
+  cycles that the issue's input broke (60 and 64 cycles on f44752f). W is 438
+  cycles with the reset values and ``w_service`` resets to 440.
