@@ -56,9 +56,8 @@ module ddr4_device
   longint refresh_busy_until;
 
   // Refresh falls due on a grid of tREFI from the first REF after reset. It
-  // is issued at most the rest of a write pattern (17 cycles with the reset
-  // values), its write recovery, tRP and the decision cycle after it falls
-  // due, which is 52 cycles with the reset values.
+  // is issued at most the lateness bound after it falls due, which is 98
+  // cycles with the reset values.
   bit     refresh_grid_valid;
   longint refresh_due;
   longint refresh_due_alternate;
@@ -134,18 +133,6 @@ module ddr4_device
 
   function automatic longint cycles(int index);
     return longint'((timing(index) + 1) / 2);
-  endfunction
-
-  function automatic longint pattern_rest();
-    longint activates;
-    longint columns;
-    activates = 3 * ((timing_upper(CFG_T_RRD_S) + 1) / 2);
-    columns = 3 * ((timing_upper(CFG_T_CCD_S) + 1) / 2);
-    return (activates > columns ? activates : columns) + timing_upper(CFG_T_RCD) / 2;
-  endfunction
-
-  function automatic longint refresh_slip();
-    return pattern_rest() + (timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WR) + 2) / 2 + (timing_upper(CFG_T_RP) + 1) / 2 + 1;
   endfunction
 
   function automatic void check_gap(longint now, longint earlier, int need, string name, string review);
@@ -354,14 +341,14 @@ module ddr4_device
     // place on the refresh grid
     matched = cycle;
     if (refresh_grid_valid) begin
-      if (cycle >= refresh_due - 2 && cycle <= refresh_due + refresh_slip() + 2) begin
+      if (cycle >= refresh_due - 2 && cycle <= refresh_due + refresh_lateness_bound()) begin
         matched = refresh_due;
       end
-      else if (cycle >= refresh_due_alternate - 2 && cycle <= refresh_due_alternate + refresh_slip() + 2) begin
+      else if (cycle >= refresh_due_alternate - 2 && cycle <= refresh_due_alternate + refresh_lateness_bound()) begin
         matched = refresh_due_alternate;
       end
       else begin
-        fail($sformatf("B2 REF %0d cycles from its due time %0d, %0d allowed", cycle - refresh_due, refresh_due, refresh_slip()));
+        fail($sformatf("B2 REF %0d cycles from its due time %0d, %0d allowed", cycle - refresh_due, refresh_due, refresh_lateness_bound()));
         matched = refresh_due;
       end
     end
@@ -618,8 +605,8 @@ module ddr4_device
 
       // refresh and restart deadlines
       if (!ddr_reset_low && !refresh_late_reported) begin
-        if (refresh_grid_valid && cycle > refresh_due + refresh_slip() + 2 && cycle > refresh_due_alternate + refresh_slip() + 2) begin
-          fail($sformatf("B2 refresh due at %0d not issued within %0d cycles", refresh_due, refresh_slip()));
+        if (refresh_grid_valid && cycle > refresh_due + refresh_lateness_bound() && cycle > refresh_due_alternate + refresh_lateness_bound()) begin
+          fail($sformatf("B2 refresh due at %0d not issued within %0d cycles", refresh_due, refresh_lateness_bound()));
           refresh_late_reported = 1;
         end
         if (restart_step == 1 && init_complete && cycle > init_complete_cycle + 64 && cycle > ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC) + 64) begin

@@ -75,7 +75,7 @@ package skylark_tb_pkg;
   localparam int CFG_DEFAULT [CFG_COUNT] = '{
     22, 16, 22, 22, 52, 74, 4, 8, 4, 8,
     34, 4, 12, 12, 24, 560, 12480, 4, 6, 0,
-    2, 500, 1000, 2000, 4000, 400, 48, 5, 24
+    2, 500, 1000, 2000, 4000, 440, 48, 5, 24
   };
 
   // ----------------------------------------------------------------------------
@@ -767,6 +767,41 @@ package skylark_tb_pkg;
                      review_of(requests[id].tag), describe(id), requests[id].column_cycle, requests[id].deadline,
                      requests[id].deadline - requests[id].accept_cycle));
     end
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Refresh lateness
+  // ----------------------------------------------------------------------------
+
+  // clk_ddr cycles of a constraint of tck from a command on phase from_phase
+  // to one on phase to_phase, at least one
+  function automatic longint phase_cycles(int tck, int from_phase, int to_phase);
+    longint count;
+    count = longint'((tck + from_phase - to_phase + 1) / 2);
+    return count < 1 ? 1 : count;
+  endfunction
+
+  // Largest number of cycles by which a REF follows its due time, from the
+  // larger of the old and new timings while a packet is in flight. A write
+  // pattern loaded just before the drain waits for write recovery in a bank
+  // of the write pattern before it, which turnarounds have delayed.
+  function automatic longint refresh_lateness_bound();
+    longint rcd;
+    longint wtr_l;
+    longint rtw;
+    longint wra;
+    longint rrd_s;
+    longint turnarounds;
+    rcd = phase_cycles(timing_upper(CFG_T_RCD), 0, 1);
+    wtr_l = phase_cycles(timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WTR_L), 1, 1);
+    rtw = phase_cycles(timing_upper(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), 1, 1);
+    wra = phase_cycles(timing_upper(CFG_T_CWL) + 4 + timing_upper(CFG_T_WR) + timing_upper(CFG_T_RP), 1, 0);
+    rrd_s = phase_cycles(timing_upper(CFG_T_RRD_S), 0, 0);
+    turnarounds = rcd + wtr_l + rtw + (wtr_l > rtw ? wtr_l : rtw);
+    if (2 * (wtr_l + rtw) > turnarounds) begin
+      turnarounds = 2 * (wtr_l + rtw);
+    end
+    return turnarounds + 2 * wra + 3 * rrd_s + rcd - 36;
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -985,22 +985,22 @@ module test_sequencer
   // Odd device timings exercise the phase conversion. tRRD_S, tCCD_S and tRCD
   // are above the spacing of a pattern with the reset values, so the pattern
   // engine must stretch its schedule. W and the step are derived again from
-  // these timings. W is 403 cycles, the 401 of its parts and 2 more because
-  // the REF can now come 58 cycles late, and the step is 47.
+  // these timings. W is 452 cycles, since the REF can now come 107 cycles
+  // late, and the step is 47.
   localparam int CONFIG_VALUES [CFG_COUNT] = '{
     23, 17, 25, 23, 53, 77, 5, 11, 5, 9,
     35, 5, 13, 13, 25, 561, 4001, 5, 7, 0,
-    2, 600, 1100, 2000, 4000, 430, 50, 5, 26
+    2, 600, 1100, 2000, 4000, 480, 50, 5, 26
   };
 
-  // A wider pattern for the end of the run (W 411 cycles, step 48), with a
+  // A wider pattern for the end of the run (W 461 cycles, step 48), with a
   // write latency that uses the last write delay stages and a long read
   // latency.
   localparam int WIDE_RRD_S = 7;
   localparam int WIDE_CCD_S = 7;
   localparam int WIDE_RCD   = 27;
   localparam int WIDE_FAW   = 41;
-  localparam int WIDE_W     = 440;
+  localparam int WIDE_W     = 490;
   localparam int WIDE_WRLAT = 14;
   localparam int WIDE_RDEN  = 12;
   localparam int SHORT_RCD  = 5;
@@ -1446,7 +1446,7 @@ module test_sequencer
     int        first;
     longint    due;
     bit [26:0] location;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 250000;
     minimum_requests = 1000;
     power_on(0);
     wait_for_init();
@@ -1499,6 +1499,8 @@ module test_sequencer
     case_c9();
     urgent_reads();
     refresh_after_short_interval();
+    late_refresh_sweeps();
+    slack_threshold();
 
     // saturated HC with feasible budgets
     hc_mode = TRAFFIC_STREAM;
@@ -1625,6 +1627,251 @@ module test_sequencer
     stop_traffic();
     wait_until_idle(8000);
     write_register(CFG_T_RAS, CFG_DEFAULT[CFG_T_RAS]);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // REF lateness behind patterns loaded before the drain
+  // ----------------------------------------------------------------------------
+
+  // Device timings of the sweeps in tCK: DDR4-3200AA (the reset values),
+  // DDR4-3200AC (24-24-24), and a DDR4-2400 part of 15 ns tRCD and tRP with
+  // its data sheet values rounded up to this clock and CWL 20.
+  localparam int LATE_SETS = 3;
+  localparam int LATE_REGISTERS [9] = '{
+    CFG_T_CL, CFG_T_CWL, CFG_T_RCD, CFG_T_RP, CFG_T_RAS, CFG_T_RC, CFG_T_RRD_S, CFG_T_RRD_L, CFG_T_WR
+  };
+  localparam int LATE_TIMINGS [LATE_SETS][9] = '{
+    '{22, 16, 22, 22, 52, 74, 4, 8, 24},
+    '{24, 16, 24, 24, 52, 76, 4, 8, 24},
+    '{24, 20, 24, 24, 52, 76, 6, 8, 24}
+  };
+  localparam string LATE_SET_NAMES [LATE_SETS] = '{"DDR4-3200AA", "DDR4-3200AC", "DDR4-2400 at 0.625 ns"};
+
+  // An odd interval of 501 cycles lets the first requests of consecutive
+  // trials reach start offsets of both parities, and leaves tRFC of the last
+  // REF behind before the next trial.
+  localparam int LATE_REFI  = 1002;
+  localparam int LATE_FIRST = -76;
+  localparam int LATE_LAST  = -44;
+
+  // The longer order is tried without and with an idle clk_cpu cycle between
+  // the pair ahead and the rest.
+  localparam int LATE_ORDERS = 3;
+  localparam string LATE_ORDER_NAMES [LATE_ORDERS] = '{
+    "write, read, write pair",
+    "write and read ahead",
+    "write and read ahead, idle cycle"
+  };
+
+  // Write to bank group 2, read of bank group 0, then writes to two rows of
+  // one bank in bank group 1, on consecutive clk_cpu edges
+  task automatic push_late_order(int order, int row);
+    if (order > 0) begin
+      hc_push(COMMAND_WRITE, make_location(0, 1, row, random_range(0, 127)), 3, 0);
+      hc_push(COMMAND_READ, make_location(0, 2, row, random_range(0, 127)), 3, 0);
+    end
+    push_held(PORT_HC, COMMAND_WRITE, make_location(2, 3, row, random_range(0, 127)), 3, order > 1 ? 2 : 0);
+    hc_push(COMMAND_READ, make_location(0, 3, row, random_range(0, 127)), 3, 0);
+    hc_push(COMMAND_WRITE, make_location(1, 3, row, random_range(0, 127)), 3, 0);
+    hc_push(COMMAND_WRITE, make_location(1, 3, row + 1, random_range(0, 127)), 3, 0);
+  endtask
+
+  task automatic late_refresh_trial(int order, int offset, output longint start, output longint lateness);
+    longint due;
+    longint waited;
+    int     first;
+    while (refresh_next_due == FOREVER || refresh_next_due < cycle - offset + 8) begin
+      tick();
+    end
+    due = refresh_next_due;
+    while (cycle < due + offset - 3) begin
+      tick();
+    end
+    first = requests.size();
+    push_late_order(order, random_range(16, 4094));
+    wait_until_hc_idle(3000);
+    waited = 0;
+    while ((refresh_cycles.size() == 0 || refresh_cycles[$] < due - 2) && waited < 3000) begin
+      tick();
+      waited++;
+    end
+    start = requests[first].accept_cycle - due;
+    lateness = refresh_cycles[$] - due;
+    note($sformatf("B2 REF lateness %0d cycles, bound %0d (%s, first request %0d cycles from the due time)",
+                   lateness, refresh_lateness_bound(), LATE_ORDER_NAMES[order], start));
+    if (lateness > refresh_lateness_bound()) begin
+      fail($sformatf("REF %0d cycles after its due time %0d, bound %0d", lateness, due, refresh_lateness_bound()));
+    end
+  endtask
+
+  task automatic late_refresh_sweeps();
+    longint start;
+    longint lateness;
+    longint largest;
+    longint largest_start;
+    longint overall;
+    int     usual_refi;
+    begin_case("B2");
+    stop_traffic();
+    wait_until_idle(8000);
+    usual_refi = config_value[CFG_T_REFI];
+    write_register(CFG_T_REFI, LATE_REFI);
+    overall = -1;
+    for (int timing_set = 0; timing_set < LATE_SETS; timing_set++) begin
+      foreach (LATE_REGISTERS[i]) begin
+        write_register(LATE_REGISTERS[i], LATE_TIMINGS[timing_set][i]);
+      end
+      for (int order = 0; order < LATE_ORDERS; order++) begin
+        largest = -1;
+        largest_start = 0;
+        for (int offset = LATE_FIRST; offset <= LATE_LAST; offset++) begin
+          late_refresh_trial(order, offset, start, lateness);
+          if (lateness > largest) begin
+            largest = lateness;
+            largest_start = start;
+          end
+        end
+        note($sformatf("B2 %s, %s: largest REF lateness %0d cycles with the first request %0d cycles from the due time, bound %0d",
+                       LATE_SET_NAMES[timing_set], LATE_ORDER_NAMES[order], largest, largest_start, refresh_lateness_bound()));
+        if (largest > overall) begin
+          overall = largest;
+        end
+      end
+    end
+    note($sformatf("B2 largest REF lateness %0d cycles", overall));
+    foreach (LATE_REGISTERS[i]) begin
+      write_register(LATE_REGISTERS[i], CFG_DEFAULT[LATE_REGISTERS[i]]);
+    end
+    write_register(CFG_T_REFI, usual_refi);
+    end_case();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Reset value of w_service at the slack compare
+  // ----------------------------------------------------------------------------
+
+  // A stream of urgent writes spends the slow credit, and BE misses keep BE
+  // eligible. Reads to bank groups 1 to 3 follow the last write, and a read to
+  // bank group 0 lowers the head among them to a known deadline less now at
+  // the compare. The credit stays below the candidate's four bursts, so the
+  // pattern starts on slack alone.
+  localparam int PROBE_STREAM       = 24;
+  localparam int PROBE_STREAM_SLACK = 400;
+  localparam int PROBE_COUNT        = 10;
+  localparam int PROBE_SLACKS [PROBE_COUNT] = '{410, 425, 440, 441, 460, 410, 425, 440, 441, 460};
+
+  function automatic void feed_be_misses();
+    while (be_stimulus.size() < 4) begin
+      be_push(COMMAND_READ, make_location(0, 1, 32768 + random_range(0, 4095), random_range(0, 127)), 0);
+    end
+  endfunction
+
+  function automatic longint first_probe_activate(longint accepted);
+    foreach (activate_log[j]) begin
+      if (activate_log[j] >= accepted && activate_bank_log[j] % 4 == 3) begin
+        return activate_log[j] - accepted;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic slack_probe(int slack, output longint latency);
+    int        previous_id;
+    int        lowering;
+    bit [26:0] location;
+
+    // the head is three entries ahead of the read that lowers it
+    hc_push_config(CFG_BUDGET0 + 1, SLACK_COMPARE_CYCLES + slack + 3 * config_value[CFG_HC_STEP]);
+    wait_until_hc_idle(3000);
+    while (refresh_next_due == FOREVER || refresh_next_due < cycle + 600
+           || cycle < refresh_cycles[$] + (config_value[CFG_T_RFC] + 1) / 2 + 16) begin
+      tick();
+    end
+    activate_log.delete();
+    activate_bank_log.delete();
+
+    // credit spent by urgent writes in bank groups 2 and 3
+    for (int k = 0; k < PROBE_STREAM; k++) begin
+      feed_be_misses();
+      location = make_location(2 + k % 2, (k / 2) % 3, random_range(16, 4095), random_range(0, 127));
+      previous_id = hc_last_accepted;
+      hc_push(COMMAND_WRITE, location, 0, 0);
+      wait_for_acceptance(PORT_HC, previous_id, "W");
+      if (k < PROBE_STREAM - 1) begin
+        wait_cycles(URGENT_SPACING - 2);
+      end
+    end
+
+    // reads to bank 3 of groups 1 to 3, then of group 0
+    for (int group = 1; group < 4; group++) begin
+      hc_push(COMMAND_READ, make_location(group, 3, random_range(16, 4095), random_range(0, 127)), 3, 0);
+    end
+    lowering = requests.size() + 3;
+    hc_push(COMMAND_READ, make_location(0, 3, random_range(16, 4095), random_range(0, 127)), 1, 0);
+    while (hc_stimulus.size() > 0 || hc_outstanding.size() > 0 || hc_agent_busy) begin
+      feed_be_misses();
+      tick();
+    end
+    if (requests[lowering].accept_cycle != requests[lowering - 3].accept_cycle + 6) begin
+      fail($sformatf("reads to four bank groups accepted over %0d cycles, 6 expected",
+                     requests[lowering].accept_cycle - requests[lowering - 3].accept_cycle));
+    end
+    latency = first_probe_activate(requests[lowering].accept_cycle);
+    note($sformatf("W head with deadline less now %0d at the compare, ACT %0d cycles after the lowering read's acceptance", slack, latency));
+  endtask
+
+  task automatic slack_threshold();
+    longint latency [PROBE_COUNT];
+    longint earliest;
+    longint at_limit;
+    int     limit;
+    int     usual [3];
+    begin_case("W");
+    stop_traffic();
+    wait_until_idle(8000);
+    limit = config_value[CFG_W_SERVICE];
+    usual = '{config_value[CFG_CREDIT_PERIOD], config_value[CFG_BUDGET0], config_value[CFG_BUDGET0 + 1]};
+    write_register(CFG_CREDIT_PERIOD, SLOW_CREDIT_PERIOD);
+    write_register(CFG_BUDGET0, SLACK_COMPARE_CYCLES + PROBE_STREAM_SLACK);
+    log_activates = 1;
+    foreach (PROBE_SLACKS[i]) begin
+      slack_probe(PROBE_SLACKS[i], latency[i]);
+    end
+    log_activates = 0;
+    stop_traffic();
+    wait_until_idle(8000);
+
+    // at most w_service: started at the compare
+    earliest = FOREVER;
+    at_limit = FOREVER;
+    foreach (PROBE_SLACKS[i]) begin
+      if (PROBE_SLACKS[i] <= limit && (latency[i] < 0 || latency[i] > URGENT_ACT_LIMIT)) begin
+        fail($sformatf("head with deadline less now %0d at the compare, within the reset value of w_service (%0d), reached its ACT %0d cycles after the lowering read's acceptance, limit %0d",
+                       PROBE_SLACKS[i], limit, latency[i], URGENT_ACT_LIMIT));
+      end
+      if (PROBE_SLACKS[i] < limit && latency[i] >= 0 && latency[i] < earliest) begin
+        earliest = latency[i];
+      end
+      if (PROBE_SLACKS[i] == limit && latency[i] >= 0 && latency[i] < at_limit) begin
+        at_limit = latency[i];
+      end
+    end
+    if (earliest != FOREVER && at_limit != earliest) begin
+      fail($sformatf("head with deadline less now equal to the reset value of w_service (%0d) reached its ACT %0d cycles after the lowering read's acceptance, %0d for less slack",
+                     limit, at_limit, earliest));
+    end
+
+    // above w_service: not before the slack has come down to it
+    foreach (PROBE_SLACKS[i]) begin
+      if (PROBE_SLACKS[i] > limit && earliest != FOREVER && latency[i] < earliest + PROBE_SLACKS[i] - limit) begin
+        fail($sformatf("head with deadline less now %0d at the compare reached its ACT %0d cycles after the lowering read's acceptance, before its slack came down to the reset value of w_service (%0d, %0d cycles)",
+                       PROBE_SLACKS[i], latency[i], limit, earliest + PROBE_SLACKS[i] - limit));
+      end
+    end
+    write_register(CFG_CREDIT_PERIOD, usual[0]);
+    write_register(CFG_BUDGET0, usual[1]);
+    write_register(CFG_BUDGET0 + 1, usual[2]);
+    end_case();
   endtask
 
   // ----------------------------------------------------------------------------
