@@ -305,6 +305,19 @@ foreach {clock root pin} {clk_ddr u_clkgen.u_ddr_buffer.u_cell A clk_cpu u_clkge
   puts [format "%-8s %2d delay buffers for a gap of %6.1f ps, now %6.1f ps" $clock $count $first $gap]
 }
 
+# The phase flip-flops can lie far from the divider gates, and repair cannot
+# buffer a net in front of a root cell once that is fixed. A buffer at each
+# gate's enable leaves the long wire to repair_design.
+foreach gate [get_cells {u_clkgen.u_cpu_gate.u_cell u_clkgen.u_io_gate.u_cell}] {
+  set enable   [get_pins [get_full_name $gate]/ENA]
+  set location [lmap coordinate [[sta::sta_to_db_inst $gate] getLocation] {
+    expr {double($coordinate) / $dbu}
+  }]
+  set name     [string map {. _} [get_full_name $gate]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $enable -location $location \
+    -buffer_name ${name}_enable_buffer -net_name ${name}_enable
+}
+
 set_dont_touch $root_cells
 detailed_placement
 estimate_parasitics -placement
