@@ -28,48 +28,48 @@ pin's exact place.
      - Pins
    * - north
      - M5
-     - 4.45 to 109.12
+     - 4.56 to 109.90
      - HC requests (``hc_req_*``), 609 pins
    * - north
      - M5
-     - 113.57 to 218.24
+     - 114.53 to 219.77
      - HC responses (``hc_rsp_*``), 516 pins
    * - west
      - M4
-     - 5.59 to 87.56
+     - 5.71 to 88.15
      - BE port (``be_*``), 579 pins
    * - west
      - M4
-     - 93.15 to 158.36
+     - 93.89 to 159.43
      - L3 response bus input (``l3_rsp_in``), 544 pins
    * - east
      - M4
-     - 93.15 to 158.36
+     - 93.89 to 159.43
      - L3 response bus output (``l3_rsp_out``), 544 pins, opposite its input
    * - east
      - M4
-     - 14.90 to 55.89
+     - 15.60 to 55.70
      - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, 34 pins
    * - south
      - M5
-     - 4.45 to 93.53
+     - 4.66 to 94.06
      - DFI write data, mask and enable, 289 pins
    * - south
      - M5
-     - 93.53 to 104.67
+     - 94.42 to 105.24
      - DFI phase 0 command, init and status, 26 pins
    * - south
      - M5
-     - 104.67 to 118.03
+     - 106.56 to 117.82
      - ``div_sync``, ``ddr_rst_n``, ``clk_ddr``, ``scan_clk``, ``cpu_rst_n``,
        ``io_rst_n``
    * - south
      - M5
-     - 118.03 to 129.16
+     - 119.14 to 129.91
      - DFI phase 1 command and ``dfi_rddata_en``, 24 pins
    * - south
      - M5
-     - 129.16 to 218.24
+     - 130.27 to 219.72
      - DFI read data and valid, 257 pins
 
 The DFI pins face the PHY, which abuts the south edge. The PHY's pins must
