@@ -1501,11 +1501,18 @@ module test_sequencer
   // Both ports take requests only after the restart REF, so a request taken
   // as soon as ready rises is served within its budget. Each queue keeps n
   // requests with a budget of at least 7 + W + (n - 1) x hc_step, first with
-  // the reset values (500 for 2, 1,000 for 13, 2,000 for 16) and then with
-  // budgets set to exactly that for 1, 2, 8 and 16.
+  // budget0 to budget2 at their reset values and the largest queue each is
+  // feasible for (2, 12 and 16 with a W of 440), and then with budgets set to
+  // exactly that for 1, 2, 8 and 16.
   localparam int RESTART_LENGTHS [8] = '{4, 1, 2, 3, 5, 8, 13, 40};
-  localparam int RESTART_QUEUES [3] = '{2, 13, 16};
+  localparam int RESTART_BUDGETS = 3;
   localparam int RESTART_TIGHT [4] = '{1, 2, 8, 16};
+
+  function automatic int feasible_queue(int select);
+    int count;
+    count = (budget(select) - SLACK_COMPARE_CYCLES - config_value[CFG_W_SERVICE]) / config_value[CFG_HC_STEP] + 1;
+    return count > 16 ? 16 : count;
+  endfunction
 
   // A transfer taken before a ddr reset reaches the port belongs to the
   // requests that it drops, and a reset of a few cycles can end before then.
@@ -1564,9 +1571,9 @@ module test_sequencer
     foreach (RESTART_LENGTHS[i]) begin
       restart_with_requests(RESTART_LENGTHS[i], i % 2, 1, 0, i >= 4);
     end
-    foreach (RESTART_QUEUES[i]) begin
-      restart_with_requests(RESTART_LENGTHS[i], 0, RESTART_QUEUES[i], i, 0);
-      restart_with_requests(RESTART_LENGTHS[i + 3], 1, RESTART_QUEUES[i], i, 1);
+    for (int i = 0; i < RESTART_BUDGETS; i++) begin
+      restart_with_requests(RESTART_LENGTHS[i], 0, feasible_queue(i), i, 0);
+      restart_with_requests(RESTART_LENGTHS[i + 3], 1, feasible_queue(i), i, 1);
     end
 
     // the smallest feasible budgets, kept through the resets
@@ -2060,6 +2067,11 @@ module test_sequencer
   localparam int LONG_T_RAS   = 120;
   localparam int SHORT_T_REFI = 570;
 
+  // A BE read to a closed bank presented this many cycles before the due time
+  // opens its row about 53 cycles before it. The row cannot close within the
+  // 60 cycles of tRAS, so PREA and tRP hold the REF about 20 cycles late.
+  localparam int LATE_ROW_LEAD = 63;
+
   task automatic refresh_after_short_interval();
     longint due;
     longint refreshes;
@@ -2070,8 +2082,13 @@ module test_sequencer
     stop_traffic();
     wait_until_idle(8000);
     write_register(CFG_T_RAS, LONG_T_RAS);
-    be_mode = TRAFFIC_RANDOM;
-    be_write_percent = 30;
+
+    // one REF with BE idle closes every bank
+    refreshes = dfi_refreshes;
+    while (dfi_refreshes == refreshes) begin
+      tick();
+    end
+
     while (refresh_next_due == FOREVER || refresh_next_due < cycle + 150 || refresh_next_due > cycle + 160) begin
       tick();
     end
@@ -2079,6 +2096,12 @@ module test_sequencer
     refreshes = dfi_refreshes;
     hc_push_config(CFG_T_REFI, SHORT_T_REFI);
     wait_until_hc_idle(2000);
+
+    // a row opened just before the drain
+    while (cycle < due - LATE_ROW_LEAD) begin
+      tick();
+    end
+    be_push(COMMAND_READ, make_location(random_range(0, 3), random_range(0, 3), 32768 + random_range(0, 4095), random_range(0, 127)), 0);
 
     // the usual interval once the short one has been loaded at the due time
     while (cycle <= due + 8 || dfi_refreshes == refreshes) begin
@@ -2098,6 +2121,13 @@ module test_sequencer
     stop_traffic();
     wait_until_idle(8000);
     write_register(CFG_T_RAS, CFG_DEFAULT[CFG_T_RAS]);
+
+    // The held REF came while the interval was changing, so it leaves two
+    // possible due times. The next case takes its due time from the REF after it.
+    refreshes = dfi_refreshes;
+    while (dfi_refreshes == refreshes) begin
+      tick();
+    end
   endtask
 
   // ----------------------------------------------------------------------------
