@@ -138,7 +138,10 @@ The configuration registers keep their values through a clk_ddr reset alone,
 since the DRAM keeps its timings, and return to the values of the default
 device (DDR4-3200AA, 8 Gb x8) only when all three resets are asserted
 together. After such a full reset software must write the configuration
-again before traffic starts. What each port sees during a reset is given in
+again before traffic starts. After a clk_ddr reset both ports stay not ready
+until the restart's REF (interface specification, section 6.4), about 360
+clk_ddr cycles (450 ns) after the release with the reset timings and
+``dfi_init_complete`` high. What each port sees during a reset is given in
 the interface specification, section 9.
 
 5 PHY duties

@@ -9,15 +9,17 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-Release 1.1 is the run R18 of commit e312fb2: `make signoff NUM_CORES=12`,
-one command in a clean clone, gave SIGNOFF PASS (both modes at SS, TT and
-FF; setup +53.9 ps at SS, hold +6.7 ps at FF) in 1 hour 59 minutes, and
-`signoff run --release` on its final database gave SIGNOFF PASS too (run
-record R18).
-Release 1.0 was signed off by run R15 of commit 8d140b3. The project's own
-clock insertion and skew targets are partly missed and listed in
-`signoff/pending`, so `make signoff` and `make checks` end with an error on
-the clock figure check; every other project check passes.
+Release 1.2 is laid out by run R19 of commit @@COMMIT: `make signoff
+NUM_CORES=12` in a clean clone (run record R19). It mends five RTL defects of
+release 1.1 and re-derives the outline for the larger netlist. It is not
+signed off: `signoff run --release` on R19's final database gives SIGNOFF
+OPEN, with the bench's BE service case (run `test=workload`) open and with it
+the coverage and mutant checks, which need every run to pass (section
+Status). @@SIGNOFF. Release 1.1 (run R18 of e312fb2) and release 1.0 (run R15
+of 8d140b3) were signed off with SIGNOFF PASS. The project's own clock
+insertion and skew targets are partly missed and listed in `signoff/pending`,
+so `make signoff` and `make checks` end with an error on the clock figure
+check.
 
 ![Routed layout of skylark_dmc, run R18: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r18.png)
 
