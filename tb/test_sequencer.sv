@@ -864,7 +864,7 @@ module test_sequencer
 
   task automatic run_workload();
     longint worst;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 50000;
     minimum_requests = 3000;
     power_on(0);
     wait_for_init();
@@ -901,7 +901,6 @@ module test_sequencer
     if ((worst + 3) / 4 > PATTERN_CYCLES_LIMIT) begin
       fail($sformatf("O1 S1 hc_pattern_cycles %0d above its limit of %0d", (worst + 3) / 4, PATTERN_CYCLES_LIMIT));
     end
-    case_be_service();
     drain();
   endtask
 
@@ -1019,7 +1018,7 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    watchdog_cycles = 130000;
+    watchdog_cycles = 150000;
     minimum_requests = 1500;
     power_on(0);
     wait_for_init();
@@ -1036,6 +1035,7 @@ module test_sequencer
     wait_cycles(10000);
     void'(u_hc_throughput.evaluate("O2 S2"));
     case_mixed_stream();
+    case_be_service();
     drain();
   endtask
 
