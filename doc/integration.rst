@@ -290,7 +290,7 @@ The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]`` on the
 east edge. A chain stays within one clock domain. In test, ``scan_mode`` is held
 high, ``scan_en`` is high during shift, and ``scan_clk`` clocks all registers.
 Only the ``shift`` mode is timed for test, with input and output delays of
-4,000 ps on scan_clk. The chains hold 786 or 787 flip-flops on clk_ddr, 681
+4,000 ps on scan_clk. The chains hold 792 or 793 flip-flops on clk_ddr, 681
 on clk_cpu and 644 or 645 on clk_io, so one pattern shifts in about 7.9 us.
 
 9 L3 pass-through

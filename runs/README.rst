@@ -313,6 +313,16 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - 10,158 cells
      - SIGNOFF PASS on the first run, 28 checks passed; the release run of release 1.1; clock pin nets, SRAM taps and hold target: clk_ddr skew met (75.8 ps), clk_io 438.2 ps and 93.8 ps of skew, SRAMs 48.9 to 64.4 ps ahead; clk_cpu 447.5 ps behind a detoured branch net
+   * - R19
+     - a636224, clean checkout; resumed at 8032960 from placement
+     - ``make signoff``: stopped at the clock tree stage on RSZ-3006, resumed with the enable buffers of 8032960; detailed route with 0 violations, three eco repair rounds (40, 4 and 4 hold cells, 14 slew buffers) and a check round, GDS, views and checks; the sign-off run on commit ac78758 with ``--record``
+     - @@WNS
+     - 0
+     - @@HOLD
+     - 0
+     - 0 / 0
+     - @@AREA
+     - @@VERDICT
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -342,10 +352,11 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Run R15: the release run as one command <r15_release.rst>`_
 * `Runs R16 and R17: clock structure and release 1.1 <r16_clock_structure.rst>`_
 * `Run R18: clock pin nets, SRAM taps and hold target <r18_release.rst>`_
+* `Run R19: HC pattern selection, restart, settings, refresh bound <r19_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png`` and ``route_r18.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17 and R18 (their final databases) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png`` and ``route_r19.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18 and R19 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
-scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R18's final
+scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R19's final
 database as written by ``signoff run --record`` (earlier: R1 and R2, with
 the slack figures renewed from R14); later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off

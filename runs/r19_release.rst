@@ -125,3 +125,98 @@ Restart, response limit, settings and refresh
 * The REF lateness bound of specification section 4.4 replaces the 52
   cycles that the issue's input broke (60 and 64 cycles on f44752f). W is 438
   cycles with the reset values and ``w_service`` resets to 440.
+
+2 Run R19
+---------
+
+R19 is ``make signoff NUM_CORES=12`` in a clean clone of commit a636224,
+started with an empty ``build/`` at 00:15. The clock tree stage stopped after
+18 minutes::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_clkgen.u_io_gate.u_cell/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net io_phase
+
+On the new outline the placer put the phase flip-flops of the divider next
+to the south pins that feed them (``div_sync``), 92 um from the divider
+gates at the clock root, and ``repair_design`` could not buffer a wire whose
+load is a fixed root cell. The tree stage now puts a BUFx4 at each divider
+gate's enable before the root cells are fixed (commit 8032960). That commit
+was pulled into the same clone and ``make signoff`` resumed from the
+placement database, whose inputs had not changed.
+
+The resumed run took 150.6 minutes on twelve threads: synthesis to
+placement were taken from the first attempt, whose placed database was
+written from identical inputs. The global route stage swapped 531 LVT
+cells to SLVT for setup at SS (560 SLVT cells, 0.74%, at the end). The
+detailed route ended with 0 violations. The eco stage needed three repair
+rounds and a check round:
+
+.. list-table:: Eco rounds of R19
+   :header-rows: 1
+
+   * - Round
+     - Found at FF or SS
+     - Repair
+   * - 1
+     - hold -2.1 ps on 5 endpoints, 40 under the 6.5 ps target; 14 inputs
+       over 310 ps of slew at SS, 11 of them leaf clock buffers on
+       ``clknet_3_5_0_clk_cpu_regs``
+     - 40 HB1 cells, 14 BUFx4
+   * - 2
+     - hold -35.9 ps on 5 endpoints after round 1's clk_cpu buffers
+     - 4 HB1 cells
+   * - 3
+     - hold -2.9 ps on 4 endpoints
+     - 4 HB1 cells
+   * - 4
+     - setup +63.2 ps at SS, hold met, worst slew 294.5 ps at SS, clock pin
+       slew 49.3 ps at TT
+     - none
+
+The make target returned 2: the sign-off run that it starts beside the
+views and the checks was stopped, since the bench of commit 8032960 still
+had two cases that the merge of the testbench additions had broken, and the
+clock figure check failed (section 3). Views were written and read back,
+and the project's other checks passed: floorplan and scan, output port slew
+(worst 30.8 ps at ``be_rsp_write``), SLVT share, four-state simulation,
+mutant equivalence, and the scan shift through the 16 chains of the final
+database (11,935 scan flip-flops, traced through up to 354 cells a chain
+that the later stages inserted), with its planted fault failing chain 5.
+
+3 Clock figures
+---------------
+
+The clock figures regressed against R18 on every count:
+
+.. list-table:: Clock figures, extracted, SS (FF)
+   :header-rows: 1
+
+   * - Figure
+     - R18
+     - R19
+   * - clk_ddr latest, skew
+     - 415.3, 75.8
+     - 523.2 (353), 320.3 (233)
+   * - clk_cpu latest, skew
+     - 447.5, 107.9
+     - 476.6, 115.9 (97)
+   * - clk_io latest, skew
+     - 438.2, 93.8
+     - 511.6, 107.8 (95)
+   * - clk_ddr to clk_cpu, to clk_io
+     - 61.5, 88.2
+     - 174.6 (138.5), 111.1 (106.5)
+   * - SRAMs ahead of the mean clk_ddr flip-flop
+     - 48.9 to 64.4
+     - 56.5 to 81.7
+
+The tree stage already reported 256 ps of clk_ddr skew on placement
+estimates (226 to 482 ps). The earliest clk_ddr flip-flop arrives at
+202.8 ps and the worst cross-clock pair is the clk_cpu reset synchronizer
+in the clock generator. The cause on the new outline was not traced. The rows in
+``signoff/pending`` carry these figures.
+
+4 Sign-off
+----------
+
+@@SIGNOFF
