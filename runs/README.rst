@@ -316,13 +316,13 @@ uncertainty unless a row says otherwise.
    * - R19
      - a636224, clean checkout; resumed at 8032960 from placement
      - ``make signoff``: stopped at the clock tree stage on RSZ-3006, resumed with the enable buffers of 8032960; detailed route with 0 violations, three eco repair rounds (40, 4 and 4 hold cells, 14 slew buffers) and a check round, GDS, views and checks; the sign-off run on commit ac78758 with ``--record``
-     - @@WNS
+     - +63.2
      - 0
-     - @@HOLD
+     - +6.9
      - 0
      - 0 / 0
-     - @@AREA
-     - @@VERDICT
+     - 75,337 cells
+     - not signed off: the bench's BE service case open, coverage and mutants not measured, gatesim failing on that case; clock figures regressed (clk_ddr 523.2 ps, 320.3 ps of skew at SS)
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 

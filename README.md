@@ -13,9 +13,10 @@ Release 1.2 is laid out by run R19: `make signoff NUM_CORES=12` in a clean
 clone of commit a636224, resumed from its placement with the clock tree fix
 of 8032960 (run record R19). It mends five RTL defects of release 1.1 and
 re-derives the outline for the larger netlist. It is not signed off. The
-sign-off run on R19's final database, from commit f66d1d3, gave @@SIGNOFF:
+sign-off run on R19's final database, from commit f66d1d3, gave SIGNOFF FAIL with 23 checks passed:
 the bench's BE service case is open, and with it the coverage and mutant
-checks, which need every run to pass (section Status). Release 1.1 (run R18
+checks, which need every run to pass, and gatesim fails on the same case,
+now listed in `signoff/pending` too (section Status). Release 1.1 (run R18
 of e312fb2) and release 1.0 (run R15 of 8d140b3) were signed off with
 SIGNOFF PASS. The project's own clock insertion and skew targets are missed
 and listed in `signoff/pending`, so `make signoff` and `make checks` end
@@ -37,10 +38,10 @@ the clock, the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +53.9 ps at SS, extracted (R17: +46.8; R15: +43.3) | R18 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R18 |
-| Hold, both modes | 0 ps at SS, TT and FF | +6.7 ps at FF, +13.2 ps at TT and +24.2 ps at SS in func and shift (R17: +5.0 at FF; R15: +5.5) | R18 |
-| Placed instances | about 50,000 | 70,961 placed cells at sign-off (R17: 71,030; R15: 72,392); 76,615 instances before the detailed route, with the clock tree and the hold cells (R17: 76,686) | R18 |
+| Clock, clk_ddr | 800 MHz | setup slack +63.2 ps at SS, extracted (R18: +53.9) | R19 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R19 |
+| Hold, both modes | 0 ps at SS, TT and FF | +6.9 ps at FF, +15.9 ps at TT and +18.6 ps at SS over func and shift (R18: +6.7 at FF) | R19 |
+| Placed instances | about 50,000 | 75,337 cells other than fill, tap and decap in the final database (R18: 70,961 placed cells by the sign-off size check) | R19 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 42,103.0 um2 (224.370 x 187.650 um) | R19 |
 | Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R19 |
@@ -50,18 +51,18 @@ the clock, the SRAM clock pins and clock gates left out.
 | Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 476.6 ps and clk_io 511.6 ps at SS (best: 416.8 in R17, 428 in R15) | R19 |
 | Skew within each clock | at most 80 ps | 320.3, 115.9 and 107.8 ps within clk_ddr, clk_cpu and clk_io at SS; 233, 97 and 95 ps at FF (R18: 75.8, 107.9, 93.8 at SS) | R19 |
 | Skew against clk_ddr | at most 80 ps | clk_cpu 174.6 ps and clk_io 111.1 ps at SS, 138.5 and 106.5 ps at FF (R18: 61.5 and 88.2 at SS) | R19 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 302.3 ps at SS on the eco stage's extraction (sign-off check electrical) | R18 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 294.5 ps at SS on the eco stage's extraction (sign-off check electrical) | R19 |
 | Output port transition | at most 200 ps at SS with 2.3 fF | worst 30.8 ps at `be_rsp_write` over 1,676 ports (`make check-port-slew`) | R19 |
 | SLVT share | at most 28% | 0.74% (560 cells; 531 swapped for setup at SS at global route) | R19 |
-| Static IR drop | 2% per rail | 13.7 mV (1.96%) worst (sign-off check ir) | R18 |
-| Clock pin slew at TT | at most 60 ps | none over (sign-off check clocks); worst 48.0 ps (R17: 45.5) | R18 |
-| Power, workload run | reported | 81.5 mW at TT (sign-off check power); 49.4 mW at SS and 53.3 mW at TT by clock domain in the project's analysis of R10 | R18, R10 |
-| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R18 |
+| Static IR drop | 2% per rail | 13.8 mV (1.97%) worst (sign-off check ir) | R19 |
+| Clock pin slew at TT | at most 60 ps | worst 49.3 ps on the eco stage's extraction | R19 |
+| Power, workload run | reported | 82.2 mW at TT (sign-off check power; R18: 81.5) | R19 |
+| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R19 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 23, over ten phases including four of sequential lines with each direction drawn at random (largest 16-burst distance 92 cycles; 93 in run `test=alternate`) | bench of release 1.2, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Mutants caught | 26 of 30, 14 of 20 | not measured on the RTL of release 1.2: the check needs every run to pass, and run `test=workload` fails on its BE service case (Status); 28 of 30, 19 of 20 on the RTL of release 1.1 (R18) | sign-off function checks |
+| Mutants caught | 26 of 30, 14 of 20 | not measured on the RTL of release 1.2: the check needs every run to pass, and run `test=alternate` fails on its BE service case (Status); 28 of 30, 19 of 20 on the RTL of release 1.1 (R18) | sign-off function checks |
 | Coverage, lines and branches | 90% | not measured on the RTL of release 1.2, for the same reason; 99.86% and 99.35% on release 1.1 | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | SIGNOFF PASS: 28 passed, lock not applicable outside the main checkout, on the first run (R18, R17; R15 too); `--release` on R18: SIGNOFF PASS, 28 passed | R18 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off (R19): timing, DRC, LVS, IR drop and power pass; the bench's BE service case is open, coverage and mutants are not measured, and gatesim fails on that case; release 1.1 (R18) had SIGNOFF PASS, 28 passed | R19 |
 
 ## Status
 
@@ -99,7 +100,7 @@ Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| BE service under a full-rate sequential HC backlog | no BE column command in 12,500 cycles with HC keeping 32 sequential reads outstanding (bench, run `test=workload`); coverage and mutants not measured on this RTL, since they need every run to pass | every bank is within tRC of its last HC ACT or held by the guard window, apart from about one cycle a pattern, and a BE activate there holds the next HC pattern by tFAW; four attempts reached at most 18 BE column commands while the HC distance rose to 96 to 105 cycles (run record R19, section 1) |
+| BE service under a full-rate sequential HC backlog | no BE column command in 12,500 cycles with HC keeping 32 sequential reads outstanding (bench, run `test=alternate`); coverage and mutants not measured on this RTL, since they need every run to pass | every bank is within tRC of its last HC ACT or held by the guard window, apart from about one cycle a pattern, and a BE activate there holds the next HC pattern by tFAW; four attempts reached at most 18 BE column commands while the HC distance rose to 96 to 105 cycles (run record R19, section 1) |
 | Clock insertion delay | 523.2 ps on clk_ddr, 476.6 on clk_cpu, 511.6 on clk_io at SS (R19), limits 350 and 420; best 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15) | on R19's outline the clk_ddr tree spans 202.8 to 523.2 ps, cause not traced; about 110 ps lie before the first tree buffer (pin wire, scan multiplexer, root cell); the eco stage put eleven slew buffers on a clk_cpu branch net |
 | Clock skew | 320.3, 115.9 and 107.8 ps within clk_ddr, clk_cpu and clk_io at SS, 174.6 and 111.1 ps from clk_ddr to clk_cpu and clk_io (R19); best 75.8 within clk_ddr and 61.5 to clk_cpu (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18) | as above, and gated subtrees and far clusters that the tree builder balances by delay buffers (run record R16 and R17, section 2) |
 | SRAM clock offset | 56.5 to 81.7 ps ahead at SS (R19) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
@@ -130,8 +131,8 @@ the former test command, which ran both in turn and the full placement,
 passed in 33 minutes on eight threads. A clean clone of commit e6c20d0 passed `.ci/run`, with an empty
 HOME, in 19.0 minutes (6709288: 17.2 minutes); clean clones of c4a979b
 and ca39af3 passed it in 7.2 and 6.8 minutes on this machine, one of
-84986d7 in 9.4 minutes beside a release run, and one of 24219d5 in 5.9
-minutes.
+84986d7 in 9.4 minutes beside a release run, one of 24219d5 in 5.9
+minutes, and one of 5871937 in 8.5 minutes beside a sign-off run.
 
 Other targets:
 
