@@ -26,6 +26,8 @@ module be_scheduler #(
   input  logic                be_guard,
   input  logic [15:0]         hc_bank_mask,
   input  logic [15:0]         be_startable,
+  input  logic [15:0]         be_turn_rows,
+  input  logic [15:0]         be_turn_free,
   input  logic                refresh_pending,
   input  logic                be_grant,
 
@@ -59,10 +61,14 @@ module be_scheduler #(
   logic [DEPTH-1:0] first_miss;
 
   // Inside the guard window BE leaves alone every bank that a waiting HC request needs,
-  // and opens rows only in the other banks
+  // and opens rows only in the other banks. A row opened in a BE turn keeps its hits,
+  // and a turn may open a row in a bank just out of tRC.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      reserved[i] = be_guard & hc_bank_mask[{be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]}];
+      logic [3:0] bank;
+      bank        = {be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]};
+      reserved[i] = be_guard & hc_bank_mask[bank] & ~(be_turn_rows[bank] & be_entry_hit[i])
+                    & ~(be_turn_free[bank] & ~be_entry_hit[i]);
     end
   end
 

@@ -29,6 +29,12 @@ module cmd_issue (
 
   input  logic         hc_select,
   input  logic [7:0]   credit_wait,
+  input  logic         be_turn,
+  output logic         be_turn_hold,
+  output logic [15:0]  be_turn_rows,
+  output logic [15:0]  be_turn_free,
+  input  logic [15:0]  candidate_banks,
+  output logic         be_activated,
   output logic [15:0]  be_startable,
   input  logic [15:0]  pattern_banks,
   input  logic         pattern_idle,
@@ -116,6 +122,7 @@ module cmd_issue (
 
   logic        command_issued;
   logic [15:0] act_ready;
+  logic [15:0] act_soon;
   logic [15:0] pre_ready;
   logic [15:0] cas_ready;
   logic [3:0]  rrd_l_ready;
@@ -324,11 +331,36 @@ module cmd_issue (
 
   assign faw_room          = ({1'b0, cycles_faw} > 8'(3 * cycles_rrd_s)) ? {1'b0, cycles_faw} - 8'(3 * cycles_rrd_s) : 8'd0;
   assign be_act_free       = (credit_wait > faw_room);
-  assign be_act_slot       = ~hc_select & ~hc_row_valid & (~be_guard | be_act_free);
+
+  // A BE turn opens one row up to tFAW plus three tRRD_S after the first ACT of the
+  // last pattern, and the next pattern waits while that ACT is presented
+  logic [6:0] pattern_age;
+  logic [7:0] turn_limit;
+  logic       be_turn_open;
+  logic [15:0] turn_free;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      pattern_age <= '1;
+    end else if (hc_select) begin
+      pattern_age <= '0;
+    end else if (pattern_age != '1) begin
+      pattern_age <= pattern_age + 1'b1;
+    end
+  end
+
+  assign turn_limit   = {1'b0, cycles_faw} + 8'(3 * cycles_rrd_s) + 8'd2;
+  assign be_turn_open = be_turn & ~(|be_turn_rows) & ({1'b0, pattern_age} < turn_limit);
+  assign be_turn_hold = be_turn_open & be_cmd_valid & ~be_grant & (be_cmd_kind == KIND_ACT);
+
+  assign be_turn_free = be_turn_open ? (turn_free & ~pattern_banks & ~candidate_banks) : 16'd0;
+  assign be_act_slot  = ~hc_select & ~hc_row_valid & (~be_guard | be_act_free | be_turn_open);
 
 
-  // Banks that can take the first command of a BE miss
-  assign be_startable = ((act_ready & ~bank_open) | (bank_open & ~hc_owed)) & ~pattern_banks;
+  // Banks that can take the first command of a BE miss. In a BE turn an ACT is
+  // presented up to eight cycles before its bank's activate timer expires, so that
+  // the next pattern waits for it.
+  assign be_startable = (((be_turn ? act_soon : act_ready) & ~bank_open) | (bank_open & ~hc_owed)) & ~pattern_banks;
   assign hc_owed_any       = |hc_owed;
   assign hc_precharge_here = hc_row_valid & hc_row_precharge & (hc_row_bank == be_bank);
   assign be_allowed        = be_cmd_valid & ~be_grant & ~refresh_pending & ~hc_owed[be_bank];
@@ -338,7 +370,8 @@ module cmd_issue (
     case (be_cmd_kind)
       KIND_PRE:   be_ok = pre_ready[be_bank] & bank_open[be_bank];
       KIND_ACT:   be_ok = activate_ok_be & be_act_slot;
-      KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg] & ~hc_col_valid & ~hc_precharge_here;
+      KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg] & ~hc_precharge_here
+                          & (~hc_col_valid | (be_turn_rows[be_bank] & ~hc_col_write));
       KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready & ~hc_col_valid & ~hc_owed_any & ~hc_precharge_here;
       default:    be_ok = 1'b0;
     endcase
@@ -419,7 +452,11 @@ module cmd_issue (
     end
   end
 
-  // Phase p1: HC column command, then BE
+  // Phase p1: the read of a BE turn row, then the HC column command, then BE
+  logic be_turn_read;
+
+  assign be_turn_read = be_ok & (be_cmd_kind == KIND_READ) & be_turn_rows[be_bank];
+
   always_comb begin
     grant_hc_col       = 1'b0;
     grant_be_col       = 1'b0;
@@ -430,7 +467,7 @@ module cmd_issue (
     col_bank           = hc_col_bank;
     col_address        = hc_col_address;
     col_buffer_line    = hc_col_line;
-    if (hc_col_ok) begin
+    if (hc_col_ok & ~be_turn_read) begin
       grant_hc_col = 1'b1;
       col_issue    = 1'b1;
     end else if (be_ok & ~be_is_row) begin
@@ -512,27 +549,30 @@ module cmd_issue (
     assign cas_load = row_issue & row_bank_select[bank] & row_activate;
 
     cycle_timer #(.WIDTH(7)) u_act_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (act_load),
-      .cycles  (act_cycles),
-      .ready   (act_ready[bank])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (act_load),
+      .cycles     (act_cycles),
+      .ready      (act_ready[bank]),
+      .ready_soon (act_soon[bank])
     );
 
     cycle_timer #(.WIDTH(7)) u_pre_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (pre_load),
-      .cycles  (pre_cycles),
-      .ready   (pre_ready[bank])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (pre_load),
+      .cycles     (pre_cycles),
+      .ready      (pre_ready[bank]),
+      .ready_soon ()
     );
 
     cycle_timer #(.WIDTH(5)) u_cas_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (cas_load),
-      .cycles  (cycles_rcd),
-      .ready   (cas_ready[bank])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (cas_load),
+      .cycles     (cycles_rcd),
+      .ready      (cas_ready[bank]),
+      .ready_soon ()
     );
   end
 
@@ -542,77 +582,86 @@ module cmd_issue (
 
   for (genvar group = 0; group < 4; group++) begin : g_group
     cycle_timer #(.WIDTH(5)) u_rrd_l_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (row_issue & row_activate & row_group_select[group]),
-      .cycles  (cycles_rrd_l),
-      .ready   (rrd_l_ready[group])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (row_issue & row_activate & row_group_select[group]),
+      .cycles     (cycles_rrd_l),
+      .ready      (rrd_l_ready[group]),
+      .ready_soon ()
     );
 
     cycle_timer #(.WIDTH(5)) u_ccd_l_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (col_issue & col_group_select[group]),
-      .cycles  (cycles_ccd_l),
-      .ready   (ccd_l_ready[group])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (col_issue & col_group_select[group]),
+      .cycles     (cycles_ccd_l),
+      .ready      (ccd_l_ready[group]),
+      .ready_soon ()
     );
 
     cycle_timer #(.WIDTH(6)) u_wtr_l_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (column_write & col_group_select[group]),
-      .cycles  (cycles_wtr_l),
-      .ready   (wtr_l_ready[group])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (column_write & col_group_select[group]),
+      .cycles     (cycles_wtr_l),
+      .ready      (wtr_l_ready[group]),
+      .ready_soon ()
     );
 
     // Four-activate window, one slot per activate in rotation
     cycle_timer #(.WIDTH(7)) u_faw_timer (
-      .clk_ddr (clk_ddr),
-      .rst     (ddr_rst),
-      .load    (row_issue & row_activate & (faw_pointer == 2'(group))),
-      .cycles  (cycles_faw),
-      .ready   (faw_ready_slot[group])
+      .clk_ddr    (clk_ddr),
+      .rst        (ddr_rst),
+      .load       (row_issue & row_activate & (faw_pointer == 2'(group))),
+      .cycles     (cycles_faw),
+      .ready      (faw_ready_slot[group]),
+      .ready_soon ()
     );
   end
 
   cycle_timer #(.WIDTH(4)) u_rrd_s_timer (
-    .clk_ddr (clk_ddr),
-    .rst     (ddr_rst),
-    .load    (row_issue & row_activate),
-    .cycles  (cycles_rrd_s),
-    .ready   (rrd_s_ready)
+    .clk_ddr    (clk_ddr),
+    .rst        (ddr_rst),
+    .load       (row_issue & row_activate),
+    .cycles     (cycles_rrd_s),
+    .ready      (rrd_s_ready),
+    .ready_soon ()
   );
 
   cycle_timer #(.WIDTH(4)) u_ccd_s_timer (
-    .clk_ddr (clk_ddr),
-    .rst     (ddr_rst),
-    .load    (col_issue),
-    .cycles  (cycles_ccd_s),
-    .ready   (ccd_s_ready)
+    .clk_ddr    (clk_ddr),
+    .rst        (ddr_rst),
+    .load       (col_issue),
+    .cycles     (cycles_ccd_s),
+    .ready      (ccd_s_ready),
+    .ready_soon ()
   );
 
   cycle_timer #(.WIDTH(6)) u_wtr_s_timer (
-    .clk_ddr (clk_ddr),
-    .rst     (ddr_rst),
-    .load    (column_write),
-    .cycles  (cycles_wtr_s),
-    .ready   (wtr_s_ready)
+    .clk_ddr    (clk_ddr),
+    .rst        (ddr_rst),
+    .load       (column_write),
+    .cycles     (cycles_wtr_s),
+    .ready      (wtr_s_ready),
+    .ready_soon ()
   );
 
   cycle_timer #(.WIDTH(6)) u_rtw_timer (
-    .clk_ddr (clk_ddr),
-    .rst     (ddr_rst),
-    .load    (column_read),
-    .cycles  (cycles_rtw),
-    .ready   (rtw_ready)
+    .clk_ddr    (clk_ddr),
+    .rst        (ddr_rst),
+    .load       (column_read),
+    .cycles     (cycles_rtw),
+    .ready      (rtw_ready),
+    .ready_soon ()
   );
 
   cycle_timer #(.WIDTH(10)) u_rfc_timer (
-    .clk_ddr (clk_ddr),
-    .rst     (ddr_rst),
-    .load    (issue_ref),
-    .cycles  (cycles_rfc),
-    .ready   (rfc_ready)
+    .clk_ddr    (clk_ddr),
+    .rst        (ddr_rst),
+    .load       (issue_ref),
+    .cycles     (cycles_rfc),
+    .ready      (rfc_ready),
+    .ready_soon ()
   );
 
   // Activate rotation and aggregated flags
@@ -627,6 +676,31 @@ module cmd_issue (
       end
       all_pre_ready <= &pre_ready;
       all_act_ready <= &(act_ready & ~bank_open);
+    end
+  end
+
+  // A bank that comes out of tRC within the next cycles, and at most five cycles
+  // after it, is free for a turn ACT even where a waiting HC request holds it. In a
+  // stream of the class of section 6.1 of the specification its next HC ACT comes
+  // 16 requests after the last, and the BE row closes before it. A bank still in
+  // write recovery after tRC is not free.
+  logic [15:0][6:0] activate_age;
+
+  always_ff @(posedge clk_ddr) begin
+    for (int bank = 0; bank < 16; bank++) begin
+      if (ddr_rst) begin
+        activate_age[bank] <= '1;
+      end else if (row_issue & row_activate & row_bank_select[bank]) begin
+        activate_age[bank] <= '0;
+      end else if (activate_age[bank] != '1) begin
+        activate_age[bank] <= activate_age[bank] + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 16; bank++) begin
+      turn_free[bank] = act_soon[bank] & ~bank_open[bank] & ({1'b0, activate_age[bank]} <= {1'b0, cycles_rc} + 8'd5);
     end
   end
 
@@ -645,6 +719,25 @@ module cmd_issue (
     end
   end
 
+
+  // A row that BE opened in its turn keeps its read until tRAS, even once its bank
+  // enters the guard window, and that read goes ahead of HC reads
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      be_turn_rows <= '0;
+      be_activated <= 1'b0;
+    end else begin
+      be_activated <= grant_be & row_activate;
+      for (int bank = 0; bank < 16; bank++) begin
+        if (grant_be & row_activate & row_bank_select[bank] & be_turn_open & be_guard & ~be_act_free) begin
+          be_turn_rows[bank] <= 1'b1;
+        end else if (issue_prea | pre_ready[bank] | (row_issue & row_bank_select[bank])
+                     | (col_issue & col_is_be & col_bank_select[bank])) begin
+          be_turn_rows[bank] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // ============================================================================
   // Open-row table and events

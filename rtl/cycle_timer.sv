@@ -10,7 +10,8 @@ module cycle_timer #(
   input  logic             rst,
   input  logic             load,
   input  logic [WIDTH-1:0] cycles,
-  output logic             ready
+  output logic             ready,
+  output logic             ready_soon
 );
 
   logic [WIDTH-1:0] count;
@@ -29,14 +30,17 @@ module cycle_timer #(
 
   always_ff @(posedge clk_ddr) begin
     if (rst) begin
-      count <= '0;
-      ready <= 1'b1;
+      count      <= '0;
+      ready      <= 1'b1;
+      ready_soon <= 1'b1;
     end else if (load) begin
-      count <= loaded;
-      ready <= loaded_zero;
+      count      <= loaded;
+      ready      <= loaded_zero;
+      ready_soon <= (loaded <= WIDTH'(8));
     end else begin
-      count <= decremented;
-      ready <= (decremented == '0);
+      count      <= decremented;
+      ready      <= (decremented == '0);
+      ready_soon <= (decremented <= WIDTH'(8));
     end
   end
 

@@ -23,6 +23,8 @@ module pattern_engine (
   input  logic         hc_select,
   output logic         candidate_valid,
   output logic [2:0]   candidate_count,
+  output logic         candidate_read,
+  output logic [15:0]  candidate_banks,
   output logic         pattern_ready,
   output logic         pattern_idle,
 
@@ -406,6 +408,18 @@ module pattern_engine (
       hc_col_line    <= next_head[5:0];
       pattern_ready  <= ~load & ~(|pending_after) & (fifo_count_next <= 4'd4);
       pattern_idle   <= ~load & ~(|pending_after) & (fifo_count_next == 4'd0);
+    end
+  end
+
+  // The candidate and the loaded pattern are both reads
+  assign candidate_read = ~candidate_write & ~slot_write;
+
+  always_comb begin
+    candidate_banks = '0;
+    for (int group = 0; group < SLOTS; group++) begin
+      if (candidate_slots[group]) begin
+        candidate_banks[{group[1:0], candidate_ba[group]}] = 1'b1;
+      end
     end
   end
 

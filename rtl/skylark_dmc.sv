@@ -172,6 +172,13 @@ module skylark_dmc #(
   logic         service_ready;
   logic [15:0]  bank_ready;
   logic [7:0]   credit_wait;
+  logic         be_turn;
+  logic         candidate_read;
+  logic [15:0]  candidate_banks;
+  logic [15:0]  be_turn_free;
+  logic         be_turn_hold;
+  logic [15:0]  be_turn_rows;
+  logic         be_activated;
   logic [15:0]  be_startable;
   logic [15:0]  pattern_banks;
 
@@ -573,13 +580,20 @@ module skylark_dmc #(
     .hc_pending       (hc_pending),
     .candidate_valid  (candidate_valid),
     .candidate_count  (candidate_count),
+    .candidate_read   (candidate_read),
     .pattern_ready    (pattern_ready),
     .hc_issue_valid   (hc_issue_valid),
     .be_eligible      (be_eligible),
+    .be_waiting       (|be_entry_valid),
+    .be_activated     (be_activated),
+    .be_column        (col_class),
+    .hc_column        (col_valid & ~col_class),
     .refresh_pending  (refresh_pending),
     .hc_select        (hc_select),
     .be_guard         (be_guard),
-    .credit_wait      (credit_wait)
+    .credit_wait      (credit_wait),
+    .be_turn          (be_turn),
+    .be_turn_hold     (be_turn_hold)
   );
 
   pattern_engine u_pattern_engine (
@@ -600,6 +614,8 @@ module skylark_dmc #(
     .hc_select         (hc_select),
     .candidate_valid   (candidate_valid),
     .candidate_count   (candidate_count),
+    .candidate_read    (candidate_read),
+    .candidate_banks   (candidate_banks),
     .pattern_ready     (pattern_ready),
     .pattern_idle      (pattern_idle),
     .bank_open         (bank_open),
@@ -640,6 +656,8 @@ module skylark_dmc #(
     .be_guard        (be_guard),
     .hc_bank_mask    (hc_bank_mask),
     .be_startable    (be_startable),
+    .be_turn_rows    (be_turn_rows),
+    .be_turn_free    (be_turn_free),
     .refresh_pending (refresh_pending),
     .be_grant        (be_grant),
     .be_eligible     (be_eligible),
@@ -682,6 +700,12 @@ module skylark_dmc #(
     .cycles_refi      (cycles_refi),
     .hc_select        (hc_select),
     .credit_wait      (credit_wait),
+    .be_turn          (be_turn),
+    .be_turn_hold     (be_turn_hold),
+    .be_turn_rows     (be_turn_rows),
+    .be_turn_free     (be_turn_free),
+    .candidate_banks  (candidate_banks),
+    .be_activated     (be_activated),
     .be_startable     (be_startable),
     .pattern_banks    (pattern_banks),
     .pattern_idle     (pattern_idle),

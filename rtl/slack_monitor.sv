@@ -19,19 +19,28 @@ module slack_monitor (
 
   input  logic        candidate_valid,
   input  logic [2:0]  candidate_count,
+  input  logic        candidate_read,
   input  logic        pattern_ready,
   input  logic        hc_issue_valid,
 
   input  logic        be_eligible,
+  input  logic        be_waiting,
+  input  logic        be_activated,
+  input  logic        be_column,
+  input  logic        hc_column,
   input  logic        refresh_pending,
 
   output logic        hc_select,
   output logic        be_guard,
-  output logic [7:0]  credit_wait
+  output logic [7:0]  credit_wait,
+  output logic        be_turn,
+  input  logic        be_turn_hold
 );
 
   localparam logic [3:0] CREDIT_LIMIT = 4'd8;
   localparam logic [3:0] PATTERN      = 4'd4;
+  localparam logic [7:0] TURN_WAIT    = 8'd128;
+  localparam int         RATE_WINDOW  = 164;
 
   // ============================================================================
   // Time and slack
@@ -145,6 +154,51 @@ module slack_monitor (
   end
 
   // ============================================================================
+  // BE turn
+  // ============================================================================
+
+  // After TURN_WAIT cycles in which waiting BE requests got no column command, BE
+  // may open one row while HC waits for credit (section 4.3 of the specification)
+  logic [7:0] be_wait;
+  logic       be_armed;
+  logic       credit_waited;
+  logic       waiting;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      be_wait  <= '0;
+      be_armed <= 1'b0;
+    end else if (be_activated | be_column | ~be_waiting | ~hc_pending) begin
+      be_wait  <= '0;
+      be_armed <= 1'b0;
+    end else if (be_wait == TURN_WAIT) begin
+      be_armed <= 1'b1;
+    end else begin
+      be_wait <= be_wait + 1'b1;
+    end
+  end
+
+  // Turns come only while HC has issued 32 bursts in the last 164 cycles, near its
+  // full credit rate, so that a turn never falls where turnarounds have used the
+  // margin of the 16-burst distance
+  logic [RATE_WINDOW-1:0] burst_history;
+  logic [7:0]             burst_count;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      burst_history <= '0;
+      burst_count   <= '0;
+    end else begin
+      burst_history <= {burst_history[RATE_WINDOW-2:0], hc_column};
+      burst_count   <= burst_count + {7'd0, hc_column} - {7'd0, burst_history[RATE_WINDOW-1]};
+    end
+  end
+
+  // Turns come only between full read patterns
+  assign be_turn = be_armed & credit_waited & ~be_activated & (burst_count >= 8'd32)
+                   & (candidate_count == 3'd4) & candidate_read;
+
+  // ============================================================================
   // Class selection
   // ============================================================================
 
@@ -152,10 +206,22 @@ module slack_monitor (
   logic idle_start;
   logic start;
 
-  // The candidate is as full as the oldest eight allow, so it starts on credit alone
+  // The candidate is as full as the oldest eight allow, so it starts on credit alone.
+  // A pattern waits while the ACT of a BE turn is presented.
   assign credit_start = candidate_valid & ({1'b0, credit} >= {2'd0, candidate_count});
-  assign idle_start   = ~be_eligible;
-  assign start        = pattern_ready & ~hc_select & ~refresh_pending & hc_head_valid & (urgent | credit_start | idle_start);
+  assign idle_start   = ~be_eligible & ~be_armed;
+  assign waiting      = pattern_ready & ~hc_select & ~refresh_pending & hc_head_valid;
+  assign start        = waiting & (urgent | ((credit_start | idle_start) & ~be_turn_hold));
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      credit_waited <= 1'b0;
+    end else if (start) begin
+      credit_waited <= 1'b0;
+    end else begin
+      credit_waited <= credit_waited | (waiting & candidate_valid & ~credit_start);
+    end
+  end
 
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
