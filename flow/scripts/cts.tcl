@@ -53,8 +53,7 @@ foreach inst [$block getInsts] {
 
 # The scan mux, the clk_ddr buffer and the divider gates stand together in
 # the band between the SRAM rows, at the centre of every tree, so that the
-# three roots start from one point. The tree builder moves clock gates to
-# their sinks, so they are brought back after it.
+# three roots start from one point.
 set sram_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -97,6 +96,14 @@ foreach inst [$block getInsts] {
 }
 puts "Disconnected [expr {[llength $macro_clock_pins] / 2}] macro clock pins"
 
+# The tree builder moves each clock gate to its sinks and clones a gate whose
+# sinks lie far apart. A clone of a divider gate drives no generated clock,
+# so its registers would be timed as clk_ddr. The root cells are held fixed
+# while it runs, since it neither moves nor clones a fixed cell.
+foreach cell $root_cells {
+  [sta::sta_to_db_inst $cell] setPlacementStatus FIRM
+}
+
 clock_tree_synthesis \
   -root_buf                     BUFx24_ASAP7_75t_L \
   -buf_list                     {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
@@ -105,6 +112,10 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 30 \
   -dont_use_dummy_load \
   -repair_clock_nets
+
+foreach cell $root_cells {
+  [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
+}
 
 # The tree builder buffers the root net as if the divider gates were sinks
 # of clk_ddr, and delays them to its register latency, which would leave the
@@ -129,43 +140,74 @@ if {[llength $root_buffers]} {
 puts "Removed [llength $root_buffers] buffers from the clock root net"
 place_root_cells
 
-# Where a domain's flip-flops lie along two edges, the lowest level of the
-# H-tree can join a dozen or more leaf buffers over 120 um and more, which
-# puts its leaves 50 to 100 ps behind the rest. A net of more than twelve
-# leaf buffers, however short, gave its flip-flops over 200 ps of slew in
-# run R1. Each such net is split into groups of about six, each behind a
-# buffer at its centre.
-set split_index 0
+# Where a domain's flip-flops lie along two edges, or where an H-tree buffer
+# had to stand at the edge of an SRAM, the lowest level of the H-tree can
+# reach its leaf buffers over 50 to 120 um. A net of more than twelve leaf
+# buffers, or of more than four whose inputs see over 150 ps of slew here, is
+# split into groups of up to six within 30 um, each behind a buffer at its
+# centre. Unsplit, more than twelve leaf buffers gave their flip-flops over
+# 200 ps of slew in run R1, and eleven leaf buffers 90 um from their driver
+# had 354 ps on R19's routed net.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set split_nets {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
   set loads {}
+  set slew  0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    set slew [expr {max($slew, [get_property [get_pins [$inst getName]/A] slew_max_rise])}]
+  }
+  if {[llength $loads] > 12 || ([llength $loads] > 4 && $slew > 150.0)} {
+    lappend split_nets [list $net $loads $slew]
+  }
+}
+
+# Groups of up to six loads within 30 um, halved along the longer side at
+# the middle, or at the widest gap once six or fewer remain
+proc load_groups {loads} {
+  global dbu
+  set xs     [lmap load $loads {lindex $load 1}]
+  set ys     [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 6 && max($width, $height) <= 30 * $dbu} {
+    return [list $loads]
+  }
+  set axis  [expr {$width >= $height ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set cut   [expr {[llength $loads] / 2}]
+  if {[llength $loads] <= 6} {
+    set widest 0
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+      set gap [expr {[lindex $loads $index $axis] - [lindex $loads [expr {$index - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut    $index
+      }
     }
   }
-  if {[llength $loads] <= 8} continue
-  set xs   [lmap load $loads {lindex $load 1}]
-  set ys   [lmap load $loads {lindex $load 2}]
-  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-  if {$span < 120.0 && [llength $loads] <= 12} continue
+  return [concat [load_groups [lrange $loads 0 [expr {$cut - 1}]]] [load_groups [lrange $loads $cut end]]]
+}
 
-  set keyed  [lmap load $loads {list [expr {[lindex $load 1] + [lindex $load 2]}] {*}$load}]
-  set loads  [lmap entry [lsort -integer -index 0 $keyed] {lrange $entry 1 end}]
-  set groups [expr {int(ceil([llength $loads] / 6.0))}]
-  set size   [expr {int(ceil([llength $loads] / double($groups)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    set group [lrange $loads $first [expr {$first + $size - 1}]]
-    set x     [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
-    set y     [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
-    set pins  [lmap load $group {get_pins [[[lindex $load 0] getInst] getName]/A}]
+set split_index 0
+foreach entry $split_nets {
+  lassign $entry net loads slew
+  set groups [load_groups $loads]
+  foreach group $groups {
+    set x    [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
+    set y    [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
+    set pins [lmap load $group {get_pins [[[lindex $load 0] getInst] getName]/A}]
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
       -buffer_name clock_split_$split_index -net_name clock_split_$split_index
     incr split_index
   }
-  puts [format "Split %-36s %2d leaf buffers over %5.1f um into %d groups" \
-    [$net getName] [llength $loads] $span $groups]
+  puts [format "Split %-36s %2d leaf buffers with %5.1f ps of slew into %d groups" \
+    [$net getName] [llength $loads] $slew [llength $groups]]
 }
 
 # ------------------------------------------------------------------------------
@@ -201,7 +243,6 @@ dict for {inst pins} $sram_groups {
   incr tap_index
 }
 
-set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
