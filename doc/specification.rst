@@ -278,7 +278,8 @@ runs. A BE PRE can take any free p0 slot, and a BE ACT a free p0 slot while no
 HC pattern is being started or activated. A BE RD can take a p1 slot while no
 HC column command waits, and a BE WR only while, in addition, no activated HC
 bank waits for its column command, so that the write-to-read turnaround never
-falls inside a pattern. No BE command goes to a bank whose HC column command
+falls inside a pattern. The read of a row opened in a BE turn goes ahead of
+HC reads (section 4.3). No BE command goes to a bank whose HC column command
 is still to come.
 
 The queue depth sets most of the area that can vary. It is 16, chosen by trial
@@ -296,8 +297,8 @@ a. The head's effective deadline less ``now`` is at most W (register
    ``w_service``).
 b. The burst credit covers the bursts of the candidate pattern, which is as
    full as the eight oldest entries allow (section 4.1).
-c. HC holds a request and BE has none eligible. A BE request is eligible
-   unless the guard window holds its bank.
+c. HC holds a request, BE has none eligible and no BE turn is due. A BE
+   request is eligible unless the guard window holds its bank.
 
 Otherwise BE issues its row hits and misses. The decision path (bank-timer
 select for the target banks, the 16-bit compare and the class select into
@@ -320,9 +321,26 @@ pattern. cmd_issue precharges any row that BE
 left open in those banks in a free p0 slot, also while an earlier pattern
 runs. Section 6.1 shows that a credit pattern then starts at most 12 cycles
 late. While HC stays backlogged the window stays open, so BE then works in
-the other banks. A sequential stream at the full credit rate leaves none:
-every bank is then within tRC of its last HC ACT or held by the window, apart
-from about one cycle a pattern, and BE is not served until the backlog ends.
+the other banks. A sequential stream at the full credit rate leaves almost
+none: every bank is then within tRC of its last HC ACT or held by the window,
+apart from about one cycle a pattern. BE is then served in turns.
+
+A BE turn is due once BE requests have waited 128 cycles without a BE column
+command while HC held a request. It lasts while HC waits for the credit of
+its next pattern, and only while that pattern and the loaded one are full
+read patterns and HC has issued at least 32 bursts in the last 164 cycles,
+so that no turn falls where turnarounds have used the margin of the 16-burst
+distance (section 6.1). In a turn the scheduler presents the oldest BE miss
+whose bank leaves tRC within eight cycles, and the next pattern does not
+start while that ACT is presented, up to tFAW plus three tRRD_S (23 cycles
+with the reset values) after the first ACT of the last pattern. The ACT may
+go to a bank that the guard window holds if that bank leaves tRC at most five
+cycles before, since in a stream of the class of section 6.1 the next HC ACT
+to the bank comes 16 requests after the last and the BE row is closed by
+then. It never goes to a bank of the loaded or the candidate pattern. The row
+keeps its BE read until tRAS, also once the window holds the bank, and that
+read goes ahead of HC reads on p1. The turn ends with the BE ACT or the BE
+column command, and the wait of 128 cycles starts again.
 
 4.4 Refresh
 ~~~~~~~~~~~
@@ -491,6 +509,10 @@ table shows the limits that set the distance over 16 bursts.
      - 80
    * - Credit, with one pattern 12 cycles later than the one 16 bursts before
      - 92
+   * - Credit, with the last ACT of one pattern 14 cycles late behind a BE
+       turn (section 4.3), largest distance measured by the testbench (run
+       alternate)
+     - 94
    * - Alternating reads and writes, a two-burst read and a two-burst write
        pattern every 22 cycles
      - 88
@@ -506,7 +528,12 @@ pattern's ACT comes at most 26 + 11 - 24 - 1 = 12 cycles after the credit
 covers it. A BE write in those banks before the window delays it by at most
 34 - 24 - 1 = 9 cycles. In the window BE opens a row only while the credit is
 more than 11 cycles from covering the candidate pattern, so tFAW never holds
-that pattern's ACTs. A BE write to another bank costs
+that pattern's ACTs, except for the one ACT of a BE turn. That ACT comes at
+most 23 cycles after the first ACT of the last pattern, so tFAW holds the
+last ACT of the next pattern until at most 40 cycles after it, 14 cycles
+after the 26 of a pattern on credit alone. Turns are at least 128 cycles
+apart, and the credit that accrues meanwhile lets the next patterns start
+once tFAW allows. A BE write to another bank costs
 at most 4 cycles of turnaround. A late start below 20 cycles loses no credit,
 because the credit needs 20 cycles to climb from 4 to its limit of 8.
 
@@ -925,6 +952,8 @@ of standard cells and macros. The macros take 8 x 1,556.1 + 2 x 234.1 =
 12,917 um2. The outline is derived from the netlist of the frozen RTL, as
 the table shows, and is fixed as numbers in the floorplan script: a later
 netlist keeps it, and the script reports its utilization against it. The
+floorplan check accepts a later netlist that fills 50 to 54% of the core,
+the 2% tolerance of the die-area goal. The
 height is a whole number of rows, and the width takes up the rounding.
 
 .. list-table:: Core size, from the synthesis of the frozen RTL

@@ -54,9 +54,10 @@ set synth_area [expr {$synth_area / ($dbu * $dbu)}]
 # Utilization and aspect ratio
 # ------------------------------------------------------------------------------
 
-# The synthesized cells and macros fill 52% of the core, which is 1.2 times
-# wider than tall. Placement and repair may raise that to 68% at most, the
-# limit kept for routing.
+# The synthesized cells and macros of the frozen RTL fill 52% of the core,
+# which is 1.2 times wider than tall. A later netlist keeps the outline and
+# may fill 50 to 54%, the tolerance of the die-area goal. Placement and repair
+# may raise that to 68% at most, the limit kept for routing.
 set core_width  [microns [expr {[lindex $core 2] - [lindex $core 0]}]]
 set core_height [microns [expr {[lindex $core 3] - [lindex $core 1]}]]
 set aspect      [expr {$core_width / $core_height}]
@@ -75,7 +76,7 @@ set line [format "core %.2f x %.2f um, aspect %.3f, synthesized %.1f%%, placed %
   $core_width $core_height $aspect [expr {100 * $start_use}] [expr {100 * $placed_use}]]
 if {abs($aspect - 1.2) > 0.012} {
   fail "aspect ratio: $line"
-} elseif {abs($start_use - 0.52) > 0.005} {
+} elseif {abs($start_use - 0.52) > 0.02} {
   fail "starting utilization: $line"
 } elseif {$placed_use > 0.68} {
   fail "placed utilization: $line"
