@@ -709,9 +709,12 @@ resource, or states that the order is free.
        ACT, and BE requests to it become misses. Only latency changes.
    * - HC and BE on the command and data buses
      - HC starts a pattern when its deadline slack is down to W, when its
-       credit covers the next pattern, or when BE has nothing eligible.
-       Otherwise BE issues, and it also uses the slots that a running pattern
-       leaves free. BE has no latency bound.
+       credit covers the next pattern, or when BE has nothing eligible and no
+       BE request waits for a turn. Otherwise BE issues, and it also uses the
+       slots that a running pattern leaves free. While HC stays backlogged at
+       its full credit rate, a BE request that has waited 128 cycles gets a
+       turn of one row between two read patterns (specification section
+       4.3). BE has no latency bound.
    * - HC queue or BE queue full
      - That port holds ready low. The other port is not affected.
    * - No free line in a class's write buffer or read buffer
