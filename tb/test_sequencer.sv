@@ -1991,7 +1991,10 @@ module test_sequencer
   // slack alone, also once the reads themselves have used up a slow credit
   // and while BE misses keep BE eligible. The ACT then follows the compare
   // by the decision, load and DFI registers of the idle latency allocation,
-  // with its margin.
+  // with its margin. That allocation holds only without contention, and a
+  // BE row left open in a read's bank adds a PRE and tRP ahead of its ACT.
+  // The case therefore starts after a REF with BE idle, and its BE misses
+  // stay in bank 1 of group 0.
   localparam int URGENT_READS       = 40;
   localparam int URGENT_SPACING     = 8;
   localparam int SLOW_CREDIT_PERIOD = 15;
@@ -2005,11 +2008,19 @@ module test_sequencer
     int        bank;
     longint    latency;
     longint    worst;
+    longint    refreshes;
     bit [26:0] location;
     begin_case("W");
     stop_traffic();
     wait_until_idle(8000);
     write_register(CFG_CREDIT_PERIOD, SLOW_CREDIT_PERIOD);
+
+    // one REF with BE idle closes every bank
+    refreshes = dfi_refreshes;
+    while (dfi_refreshes == refreshes) begin
+      tick();
+    end
+
     while (refresh_next_due == FOREVER || refresh_next_due < cycle + 500
            || cycle < refresh_cycles[$] + (config_value[CFG_T_RFC] + 1) / 2 + 16) begin
       tick();
