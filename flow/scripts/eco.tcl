@@ -55,8 +55,14 @@ puts "$setup_cells cells swapped to SLVT for setup at SS"
 # thousands of violations in them.
 read_spef $flow_dir/$::env(ECO_SPEF)
 
+# The rounds after the func rounds read the shift constraints, whose scan
+# input budgets the func constraints do not give.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
+} else {
+  read_sdc $::env(SDC_FILE)
+}
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
