@@ -111,7 +111,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	    ECO_SETUP_ENDS=$(FLOW_DIR)/reports/eco_setup_ends_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \
 	  test -f $(FLOW_DIR)/eco_$$round.odb; \
-	  input=eco_$$round.odb; drc=eco_drc_$$round.rpt; \
+	  input=eco_$$round.odb; \
+	  if [ -f $(FLOW_DIR)/reports/eco_drc_$$round.rpt ]; then drc=eco_drc_$$round.rpt; fi; \
 	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
 	done; \
 	test -f $(FLOW_DIR)/eco_met || { echo "the eco stage still has misses after three rounds"; exit 1; }; \
@@ -137,7 +138,8 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	    ECO_SETUP_ENDS=$(FLOW_DIR)/reports/eco_setup_ends_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/eco_$$round.log; \
 	  test -f $(FLOW_DIR)/eco_$$round.odb; \
-	  input=eco_$$round.odb; drc=eco_drc_$$round.rpt; \
+	  input=eco_$$round.odb; \
+	  if [ -f $(FLOW_DIR)/reports/eco_drc_$$round.rpt ]; then drc=eco_drc_$$round.rpt; fi; \
 	done; \
 	cp $(FLOW_DIR)/$$input $@
 
