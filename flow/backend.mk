@@ -86,8 +86,8 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clo
 # the third's database and fails where a miss is left. Then round 5 repairs
 # hold in the shift mode, whose scan input budgets the func rounds do not
 # see (run R20 met them at global route and missed them by 18 ps at FF on
-# the routed layout), round 6 checks it, and round 7 checks the func mode
-# again.
+# the routed layout), with 20 ps more on paths from input ports, round 6
+# checks it, and round 7 checks the func mode again.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
 	for round in 1 2 3 4; do \
@@ -116,8 +116,9 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
 	done; \
 	test -f $(FLOW_DIR)/eco_met || { echo "the eco stage still has misses after three rounds"; exit 1; }; \
-	for pass in 5:$(SHIFT_SDC):6 6:$(SHIFT_SDC):6 7:$(FUNC_SDC):7; do \
-	  round=$${pass%%:*}; rest=$${pass#*:}; sdc=$${rest%%:*}; last=$${rest##*:}; \
+	for pass in 5:$(SHIFT_SDC):6:20 6:$(SHIFT_SDC):6:20 7:$(FUNC_SDC):7:0; do \
+	  round=$${pass%%:*}; rest=$${pass#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; \
+	  last=$${rest%%:*}; margin=$${rest##*:}; \
 	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \
 	    $(OPENROAD) $(SCRIPTS)/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_eco_$$round.log; \
 	  env ECO_INPUT=$$input ECO_SPEF=eco_$$round.spef \
@@ -131,7 +132,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	    ECO_SETUP_ENDS=$(FLOW_DIR)/reports/eco_setup_ends_$$round.txt \
 	    $(OPENROAD) $(SCRIPTS)/setup_cells.tcl 2>&1 | tee $(FLOW_DIR)/logs/setup_cells_$$round.log; \
 	  env ECO_LOG=$(FLOW_DIR)/logs/eco_$$round.log ECO_ROUND=$$round ECO_LAST_ROUND=$$last ECO_INPUT=$$input \
-	    ECO_SDC=$$sdc ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb ECO_DRC_INPUT=$$drc \
+	    ECO_SDC=$$sdc ECO_PORT_HOLD_MARGIN=$$margin ECO_SPEF=eco_$$round.spef ECO_OUTPUT=eco_$$round.odb ECO_DRC_INPUT=$$drc \
 	    ECO_CLOCK_PINS=$(FLOW_DIR)/reports/eco_clock_pins_$$round.txt \
 	    ECO_SLEW_PINS=$(FLOW_DIR)/reports/eco_slew_pins_$$round.txt \
 	    ECO_SETUP_CELLS=$(FLOW_DIR)/reports/eco_setup_cells_$$round.txt \

@@ -178,13 +178,22 @@ foreach line [split [read $list] "\n"] {
   dict set setup_ends $name $slack
 }
 close $list
+# In the shift rounds a path from an input port takes a larger target. The
+# port budget counts from a reference register that each session picks for
+# itself, and in run R20 the sign-off run's reference lay up to 18 ps later
+# at FF than this session's.
+set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
 set ends {}
 set held {}
-foreach path [find_timing_paths -path_delay min -slack_max [expr {max($clock_margin, $hold_target)}] \
+foreach path [find_timing_paths -path_delay min -slack_max [expr {max($clock_margin, $hold_target + $port_margin)}] \
                 -group_path_count 100000 -endpoint_path_count 1] {
-  set pin   [get_property $path endpoint]
-  set slack [get_property $path slack]
-  if {$slack >= $hold_target} {
+  set pin    [get_property $path endpoint]
+  set slack  [get_property $path slack]
+  set target $hold_target
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    set target [expr {$hold_target + $port_margin}]
+  }
+  if {$slack >= $target} {
     set cell [get_cells -quiet -of_objects $pin]
     if {![llength $cell] || [get_full_name $cell] ni $clock_flops} continue
   } elseif {$slack >= 0.0 && [dict exists $setup_ends [get_full_name $pin]]} {
@@ -393,7 +402,7 @@ dict for {net_name entries} $groups {
 set index 0
 foreach entry $ends {
   lassign $entry pin slack
-  set cell [expr {$slack > -10.0 ? "HB1xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
+  set cell [expr {$slack > -10.0 + $port_margin ? "HB1xp67_ASAP7_75t_L" : "HB4xp67_ASAP7_75t_L"}]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
