@@ -86,7 +86,7 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clo
 # the third's database and fails where a miss is left. Then round 5 repairs
 # hold in the shift mode, whose scan input budgets the func rounds do not
 # see (run R20 met them at global route and missed them by 18 ps at FF on
-# the routed layout), with 20 ps more on paths from input ports, round 6
+# the routed layout), with 45 ps more on paths from input ports, round 6
 # checks it, and round 7 checks the func mode again.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
@@ -116,7 +116,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
 	done; \
 	test -f $(FLOW_DIR)/eco_met || { echo "the eco stage still has misses after three rounds"; exit 1; }; \
-	for pass in 5:$(SHIFT_SDC):6:20 6:$(SHIFT_SDC):6:20 7:$(FUNC_SDC):7:0; do \
+	for pass in 5:$(SHIFT_SDC):6:45 6:$(SHIFT_SDC):6:45 7:$(FUNC_SDC):7:0; do \
 	  round=$${pass%%:*}; rest=$${pass#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; \
 	  last=$${rest%%:*}; margin=$${rest##*:}; \
 	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \

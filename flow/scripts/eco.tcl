@@ -180,8 +180,9 @@ foreach line [split [read $list] "\n"] {
 close $list
 # In the shift rounds a path from an input port takes a larger target. The
 # port budget counts from a reference register that each session picks for
-# itself, and in run R20 the sign-off run's reference lay up to 18 ps later
-# at FF than this session's.
+# itself. In run R20 the sign-off run took a reference 38 ps ahead of the
+# mean clk_ddr arrival at FF, and 94 paths from input ports missed hold there
+# by up to 18 ps while this session saw one miss of 3.8 ps.
 set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
 set ends {}
 set held {}
