@@ -323,6 +323,16 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - 75,337 cells
      - not signed off: the bench's BE service case open, coverage and mutants not measured, gatesim failing on that case; clock figures regressed (clk_ddr 523.2 ps, 320.3 ps of skew at SS)
+   * - R20
+     - 428b678, clean checkout; resumed at add04cc after the floorplan check; eco rounds 5 to 7 of a7a676c
+     - ``make signoff``: detailed route with 0 violations, three func eco rounds (17 hold cells, one slew buffer, 225 router violations), a first sign-off run with hold misses in shift, then eco rounds in shift (67 delay cells) and func, GDS, views and checks; the sign-off run with ``--record``
+     - +44.8
+     - 0
+     - +6.6 func; -17.1 shift
+     - 0
+     - 0 / 0
+     - 77,411 cells
+     - not signed off: SIGNOFF FAIL, 25 passed, failing shift-mode hold on paths from input ports (86 endpoints at FF) and VDD drop (2.0036%); BE service case passes; clk_ddr skew 120.7 ps at SS (R19 320.3)
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -353,10 +363,11 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Runs R16 and R17: clock structure and release 1.1 <r16_clock_structure.rst>`_
 * `Run R18: clock pin nets, SRAM taps and hold target <r18_release.rst>`_
 * `Run R19: HC pattern selection, restart, settings, refresh bound <r19_release.rst>`_
+* `Run R20: BE turns and the clock root cells held in the tree stage <r20_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png`` and ``route_r19.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18 and R19 (their final databases) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png`` and ``route_r20.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19 and R20 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
-scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R19's final
+scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R20's final
 database as written by ``signoff run --record`` (earlier: R1 and R2, with
 the slack figures renewed from R14); later sign-off runs are held to it.
 ``ir_vdd_r1.png`` and ``ir_vss_r1.png`` are the drop maps of the sign-off

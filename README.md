@@ -9,105 +9,107 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-Release 1.2 is laid out by run R19: `make signoff NUM_CORES=12` in a clean
-clone of commit a636224, resumed from its placement with the clock tree fix
-of 8032960 (run record R19). It mends five RTL defects of release 1.1 and
-re-derives the outline for the larger netlist. It is not signed off. The
-sign-off run on R19's final database, from commit f66d1d3, gave SIGNOFF FAIL with 23 checks passed:
-the bench's BE service case is open, and with it the coverage and mutant
-checks, which need every run to pass, and gatesim fails on the same case,
-now listed in `signoff/pending` too (section Status). Release 1.1 (run R18
-of e312fb2) and release 1.0 (run R15 of 8d140b3) were signed off with
-SIGNOFF PASS. The project's own clock insertion and skew targets are missed
-and listed in `signoff/pending`, so `make signoff` and `make checks` end
-with an error on the clock figure check.
+Release 1.3 is laid out by run R20: `make signoff NUM_CORES=12` in a clean
+clone of commit add04cc (run record R20). It mends the last open RTL defect
+of release 1.1, BE service under a full-rate HC backlog, with BE turns
+(specification, section 4.3), and its clock tree stage no longer lets the
+tree builder clone the clk_cpu divider gate. It is not signed off: the sign-off run on R20's final database gave SIGNOFF FAIL with 25 checks passed, failing slack on hold in the shift mode (86 input-port endpoints at FF, -17.1 ps) and IR drop on VDD (2.0036% against 2%); both are listed in `signoff/pending` (section Status). Release 1.2 (run
+R19 of a636224) was not signed off; release 1.1 (run R18 of e312fb2) and
+release 1.0 (run R15 of 8d140b3) were signed off with SIGNOFF PASS. The
+project's own clock insertion and skew targets are missed and listed in
+`signoff/pending`, so `make signoff` and `make checks` end with an error on
+the clock figure check.
 
-![Routed layout of skylark_dmc, run R19: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r19.png)
+![Routed layout of skylark_dmc, run R20: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r20.png)
 
-![Clock nets of skylark_dmc, run R19](runs/clock_r19.png)
+![Clock nets of skylark_dmc, run R20](runs/clock_r20.png)
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure and the run that made it (the runs are described in the run
-record, section 1). R19 is the layout run of release 1.2 (section Status).
-R18 is the release run of release 1.1, R15 that of release 1.0 and R10 an
-earlier release run. Figures marked with a run come from that run's final
-database. The sinks of each clock figure are every flip-flop clock pin of
-the clock, the SRAM clock pins and clock gates left out.
+record, section 1). R20 is the layout run of release 1.3 (section Status),
+R19 that of release 1.2. R18 is the release run of release 1.1, R15 that of
+release 1.0. Figures marked with a run come from that run's final database
+and its sign-off run. The sinks of each clock figure are every flip-flop
+clock pin of the clock, the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +63.2 ps at SS, extracted (R18: +53.9) | R19 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R19 |
-| Hold, both modes | 0 ps at SS, TT and FF | +6.9 ps at FF, +15.9 ps at TT and +18.6 ps at SS over func and shift (R18: +6.7 at FF) | R19 |
-| Placed instances | about 50,000 | 75,337 cells other than fill, tap and decap in the final database (R18: 70,961 placed cells by the sign-off size check) | R19 |
+| Clock, clk_ddr | 800 MHz | setup slack +44.8 ps at SS, extracted (R19: +63.2) | R20 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R20 |
+| Hold, both modes | 0 ps at SS, TT and FF | func: +6.6 ps at FF, +14.6 ps at TT and +19.6 ps at SS; shift: -17.1 ps at FF (86 endpoints) and -9.8 ps at TT (1 endpoint), all on paths from input ports, met at SS (pending rows) | R20 |
+| Placed instances | about 50,000 | 59,667 cells by the sign-off size check, buffers and ties aside (77,411 cells other than fill, tap and decap in the final database) | R20 |
 | BE queue depth | 16 to 48 | 16 | S2 |
-| Die area | 40,660 to 42,320 um2 | 42,103.0 um2 (224.370 x 187.650 um) | R19 |
-| Utilization, start | 52% | 52.0% at floorplan, 55.6% placed | R19 |
-| Aspect ratio | 1.2:1 | 1.200 (core 220.05 x 183.33 um) | R19 |
-| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R19 |
-| Insertion delay, clk_ddr | at most 350 ps | 523.2 ps at SS and 353 at FF, extracted (R18: 415.3, the best of any run) | R19 |
-| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 476.6 ps and clk_io 511.6 ps at SS (best: 416.8 in R17, 428 in R15) | R19 |
-| Skew within each clock | at most 80 ps | 320.3, 115.9 and 107.8 ps within clk_ddr, clk_cpu and clk_io at SS; 233, 97 and 95 ps at FF (R18: 75.8, 107.9, 93.8 at SS) | R19 |
-| Skew against clk_ddr | at most 80 ps | clk_cpu 174.6 ps and clk_io 111.1 ps at SS, 138.5 and 106.5 ps at FF (R18: 61.5 and 88.2 at SS) | R19 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 294.5 ps at SS on the eco stage's extraction (sign-off check electrical) | R19 |
-| Output port transition | at most 200 ps at SS with 2.3 fF | worst 30.8 ps at `be_rsp_write` over 1,676 ports (`make check-port-slew`) | R19 |
-| SLVT share | at most 28% | 0.74% (560 cells; 531 swapped for setup at SS at global route) | R19 |
-| Static IR drop | 2% per rail | 13.8 mV (1.97%) worst (sign-off check ir) | R19 |
-| Clock pin slew at TT | at most 60 ps | worst 49.3 ps on the eco stage's extraction | R19 |
-| Power, workload run | reported | 82.2 mW at TT (sign-off check power; R18: 81.5) | R19 |
-| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R19 |
-| HC bandwidth, `hc_pattern_cycles` | at most 24 | 23, over ten phases including four of sequential lines with each direction drawn at random (largest 16-burst distance 92 cycles; 93 in run `test=alternate`) | bench of release 1.2, workload run |
+| Die area | 40,660 to 42,320 um2 | 42,103.0 um2 (224.370 x 187.650 um) | R20 |
+| Utilization, start | 52% | 52.7% at floorplan on the outline of release 1.2, 55.0% placed | R20 |
+| Aspect ratio | 1.2:1 | 1.200 (core 220.05 x 183.33 um) | R20 |
+| Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R20 |
+| Insertion delay, clk_ddr | at most 350 ps | 475.7 ps at SS and 314.1 at FF, extracted (R19: 523.2; R18: 415.3, the best of any run) | R20 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 503.6 ps and clk_io 449.8 ps at SS (best: 416.8 in R17, 428 in R15) | R20 |
+| Skew within each clock | at most 80 ps | 120.7, 150.0 and 120.3 ps within clk_ddr, clk_cpu and clk_io at SS; 96.5, 118.8 and 95.0 ps at FF (R19: 320.3, 115.9, 107.8 at SS) | R20 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 70.8 ps and clk_io 87.5 ps at SS, 58.3 and 69.1 ps at FF (R19: 174.6 and 111.1 at SS) | R20 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | met, worst slew 309.1 ps at SS (sign-off check electrical) | R20 |
+| Output port transition | at most 200 ps at SS with 2.3 fF | worst 31.5 ps at `be_rsp_error` over 1,676 ports (`make check-port-slew`) | R20 |
+| SLVT share | at most 28% | 0.57% (`make check-vt-share`) | R20 |
+| Static IR drop | 2% per rail | VDD 14.0 mV (2.0036%), missed by 0.0036 points at a clk_ddr tree buffer; VSS 13.8 mV (1.97%) (sign-off check ir, pending row) | R20 |
+| Power, workload run | reported | 83.1 mW at TT (sign-off check power; R19: 82.2) | R20 |
+| DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R20 |
+| HC bandwidth, `hc_pattern_cycles` | at most 24 | 24, over ten phases including four of sequential lines with each direction drawn at random (largest 16-burst distance 94 cycles in run `test=alternate`, its BE service case) | bench of release 1.3, workload run |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| Mutants caught | 26 of 30, 14 of 20 | not measured on the RTL of release 1.2: the check needs every run to pass, and run `test=alternate` fails on its BE service case (Status); 28 of 30, 19 of 20 on the RTL of release 1.1 (R18) | sign-off function checks |
-| Coverage, lines and branches | 90% | not measured on the RTL of release 1.2, for the same reason; 99.86% and 99.35% on release 1.1 | sign-off function checks |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off (R19): timing, DRC, LVS, IR drop and power pass; the bench's BE service case is open, coverage and mutants are not measured, and gatesim fails on that case; release 1.1 (R18) had SIGNOFF PASS, 28 passed | R19 |
+| BE service under a full-rate HC backlog | a BE column command in every 400 cycles (bench) | 71 BE column commands in 12,500 cycles, largest gap 592 cycles across a refresh, none of the 400-cycle windows without one | bench of release 1.3, run `test=alternate` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (93.3% and 85%) | R20 sign-off run |
+| Coverage, lines and branches | 90% | 99.87% and 99.39% | R20 sign-off run |
+| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off (R20): SIGNOFF FAIL, 25 passed; failed slack (shift hold from input ports at TT and FF) and ir (VDD 2.0036%); bench, coverage, mutants, gatesim, timing in func, DRC, LVS and routing pass | R20 |
 
 ## Status
 
-Release 1.2 mends five RTL defects of release 1.1, each with a bench case
-that failed on release 1.1 and passes now (run record R19, section 1):
+Release 1.3 mends the last RTL defect of release 1.1 that release 1.2 left
+open (run record R20, section 1). With HC keeping 32 sequential reads
+outstanding at the full credit rate, BE got no column command in 12,500
+cycles, because every bank was within tRC of its last HC ACT or held by the
+guard window apart from about one cycle in 80. BE now gets a turn once its
+requests have waited 128 cycles: one BE ACT between two full read patterns
+while HC waits for credit, taken in a bank just out of tRC, with the next
+pattern holding its start while that ACT is presented (specification,
+section 4.3). The BE service case gets 71 column commands with no 400-cycle
+window empty, and the HC figures stay within their limits (94 cycles over 16
+bursts in that case, `hc_pattern_cycles` 24). Releases 1.2 and 1.3 together
+mend all six defects of release 1.1, each with a bench case that failed on
+release 1.1 (run records R19 and R20, section 1).
 
-- HC patterns take, for each bank group, the oldest waiting entry of the
-  head's direction from the whole queue whose bank is closed and free, and
-  activate from the bank group after the last ACT. A sequential stream with
-  each direction drawn at random reached 112 cycles over 16 bursts on release
-  1.1 and reaches 93 now (limit 96); the workload run, which now includes
-  such a stream, gives `hc_pattern_cycles` 23. Inside the guard window BE
-  opens a row only where tFAW cannot hold the next HC pattern.
-- Both ports stay not ready after a clk_ddr reset until the restart's REF,
-  so deadlines hold from the first request after a reset.
-- The BE port counts the response on its output in its limit of 64.
-- The configuration registers keep their values through a clk_ddr reset
-  alone, so commands after such a reset keep the configured device timings.
-- The REF lateness bound is derived for any timings (specification, section
-  4.4), W is 438 cycles with the reset values and `w_service` resets to 440;
-  `budget1` now covers 12 outstanding requests.
+The clock tree stage now holds the root cells fixed while the tree builder
+runs. In R19 the builder had cloned the clk_cpu divider gate beside the
+clk_cpu reset synchronizer on the south edge, and that clone, which drives
+no generated clock, put two flip-flops 200 ps ahead of the clk_ddr tree. The
+clk_ddr skew at SS fell from 320.3 to 120.7 ps; the clock figures still miss
+their limits (`signoff/pending`). The eco stage gained rounds in the shift
+mode (run record R20, section 2).
 
-The selection logic added 313 um2 of cells, so the outline is re-derived at
-52% (die 224.370 x 187.650 um). The scan shift check and its planted fault
-now run on the final database, with the chains traced from it.
-
-R19 laid the new RTL out as one run of `make signoff` (resumed once after a
-fix to the clock tree stage, run record R19, section 2). Timing closes at SS
-and FF in both modes, but the project's clock targets regressed on the new
-outline: clk_ddr reaches 523.2 ps with 320.3 ps of skew at SS (R18: 415.3
-and 75.8), and every clock figure now misses its limit (run record R19,
-section 3).
+R20 laid the new RTL out with `make signoff` in a clean clone (resumed once
+after the floorplan check, run record R20, section 2). Its first sign-off
+run found hold misses in the shift mode on paths from input ports, which the
+eco rounds had not timed. Rounds in the shift mode were added to the eco
+stage and run on the routed database (67 delay cells), but the second
+sign-off run still finds 86 such endpoints at FF: the flow's sessions with
+the shift constraints report no path from those ports, and the cause of
+that was not traced in this release. VDD drop misses its limit by 0.0036
+points.
 
 Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| BE service under a full-rate sequential HC backlog | no BE column command in 12,500 cycles with HC keeping 32 sequential reads outstanding (bench, run `test=alternate`); coverage and mutants not measured on this RTL, since they need every run to pass | every bank is within tRC of its last HC ACT or held by the guard window, apart from about one cycle a pattern, and a BE activate there holds the next HC pattern by tFAW; four attempts reached at most 18 BE column commands while the HC distance rose to 96 to 105 cycles (run record R19, section 1) |
-| Clock insertion delay | 523.2 ps on clk_ddr, 476.6 on clk_cpu, 511.6 on clk_io at SS (R19), limits 350 and 420; best 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15) | on R19's outline the clk_ddr tree spans 202.8 to 523.2 ps, cause not traced; about 110 ps lie before the first tree buffer (pin wire, scan multiplexer, root cell); the eco stage put eleven slew buffers on a clk_cpu branch net |
-| Clock skew | 320.3, 115.9 and 107.8 ps within clk_ddr, clk_cpu and clk_io at SS, 174.6 and 111.1 ps from clk_ddr to clk_cpu and clk_io (R19); best 75.8 within clk_ddr and 61.5 to clk_cpu (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18) | as above, and gated subtrees and far clusters that the tree builder balances by delay buffers (run record R16 and R17, section 2) |
-| SRAM clock offset | 56.5 to 81.7 ps ahead at SS (R19) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
-| Input port hold | 2,937 of the clock tree stage's 4,569 func hold buffers lie on input port paths (R16) | the port budgets count from the mean register arrival with a minimum input delay of 0 (run record R16 and R17, section 4) |
-| Bench weakness | run `test=refresh_slack` with `+seed=4`, outside `tb/runs.txt`, fails its urgent-read case (ACT 17 and 13 cycles after acceptance, limit 12) | the case starts with BE rows left open by the case before it; not traced further |
+| Clock insertion delay | 475.7 ps on clk_ddr, 503.7 on clk_cpu, 449.8 on clk_io at SS (R20), limits 350 and 420; best 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15) | the three trees are aligned to the latest mean (clk_cpu); the latest clk_cpu flip-flops lie behind leaf-net split buffers whose nets reach 100 um |
+| Clock skew | 120.7, 150.0 and 120.3 ps within clk_ddr, clk_cpu and clk_io at SS, 87.5 ps from clk_ddr to clk_io (R20); best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18) | as above, and gated subtrees and far clusters that the tree builder balances by delay buffers (run record R16 and R17, section 2) |
+| SRAM clock offset | 63.0 to 87.3 ps ahead at SS (R20) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
+| Shift-mode hold from input ports | -17.1 ps at FF, 86 endpoints, -9.8 ps at TT (R20); met at SS | the sign-off run times the ports against a reference register at 220 ps at FF; the flow's sessions with the shift constraints report no path from `scan_in` or `l3_rsp_in`, so no eco round repairs them |
+| Static IR drop on VDD | 2.0036% (R20) against 2%; 1.97% in R19 | 0.9 mW more power on the workload run, with more clock split buffers; the grid is unchanged |
+| Mixed-direction HC streams | no closed bound; largest distance measured 93 cycles over 16 bursts (limit 96) | a turnaround costs more than the credit margin in some patterns; BE turns are kept out of such streams (specification, section 6.1) |
+| Packet acknowledge after a clk_ddr reset | a configuration packet that takes effect two cycles before a clk_ddr reset is answered with an acknowledge six clk_ddr cycles after the reset, after the fourth clk_cpu edge from which the bench expects an error for every outstanding request (probe outside `tb/runs.txt`) | the packet's acknowledge path is two cycles longer than the other responses; the interface specification, section 9, does not say whether a packet answered at a reset has taken effect, so no case was added |
+| Surviving mutants | 5 of the 50 drawn survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`) |
 
-RTL is frozen at commit bea3f36, the last change to `rtl/`. An RTL change
+RTL is frozen at commit 2120941, the last change to `rtl/`. An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
