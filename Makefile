@@ -77,14 +77,14 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.inputs
 	$(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/pdn.log
 
 # Scan
-$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.inputs
 	$(OPENROAD) $(SCRIPTS)/scan.tcl 2>&1 | tee $(FLOW_DIR)/logs/scan.log
 
 # Placement
-$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place.inputs

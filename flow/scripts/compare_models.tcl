@@ -13,9 +13,11 @@ set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 set corner       $::env(VIEW_CORNER)
 
+source [file dirname [info script]]/libraries.tcl
+
 set process [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_2*]] {
+foreach library [cell_libraries ${process}] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib

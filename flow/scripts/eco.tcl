@@ -8,11 +8,13 @@ set flow_dir     $::env(FLOW_DIR)
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/pin_groups.tcl
 
+source [file dirname [info script]]/libraries.tcl
+
 # Only the fast corner is loaded, as in the hold stage after the tree. With
 # both, the repair inserted 495 hold buffers instead of 176, and the
 # incremental global router did not converge on their nets.
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*]] {
+foreach library [cell_libraries FF] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
@@ -178,11 +180,9 @@ foreach line [split [read $list] "\n"] {
   dict set setup_ends $name $slack
 }
 close $list
-# In the shift rounds a path from an input port takes a larger target. The
-# port budget counts from a reference register that each session picks for
-# itself. In run R20 the sign-off run took a reference 38 ps ahead of the
-# mean clk_ddr arrival at FF, and 94 paths from input ports missed hold there
-# by up to 18 ps while this session saw one miss of 3.8 ps.
+# ECO_PORT_HOLD_MARGIN raises the target of paths from input ports. The flow
+# gives it as 0, since the sessions time the shift mode as the sign-off run
+# does once the clock gates pass their clock (libraries.tcl).
 set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 0.0}]
 set ends {}
 set held {}

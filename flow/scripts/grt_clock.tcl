@@ -20,8 +20,10 @@ set max_passes   3
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/pin_groups.tcl
 
+source [file dirname [info script]]/libraries.tcl
+
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_TT_nldm_2*]] {
+foreach library [cell_libraries TT] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib

@@ -9,11 +9,13 @@ set mode         $::env(HOLD_MODE)
 set corner       $::env(HOLD_CORNER)
 source [file dirname [info script]]/clocks.tcl
 
+source [file dirname [info script]]/libraries.tcl
+
 # One corner a session. With both loaded, a divided clock takes the slow
 # corner's latency up to its divider gate at the fast corner too.
 set process [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_2*]] {
+foreach library [cell_libraries ${process}] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib

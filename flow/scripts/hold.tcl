@@ -8,11 +8,13 @@ set flow_dir     $::env(FLOW_DIR)
 set mode         $::env(HOLD_MODE)
 source [file dirname [info script]]/clocks.tcl
 
+source [file dirname [info script]]/libraries.tcl
+
 # Only the fast corner is loaded. With both, a divided clock takes the slow
 # corner's latency up to its divider gate, and repair would chase misses
 # that are not there and pass some that are.
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_FF_nldm_2*]] {
+foreach library [cell_libraries FF] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib

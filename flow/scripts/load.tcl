@@ -11,11 +11,13 @@ set flow_dir     $::env(FLOW_DIR)
 suppress_message STA 1212
 suppress_message STA 1140
 
+source [file dirname [info script]]/libraries.tcl
+
 # Both corners stay loaded, so repair sees setup at SS and hold at FF. The
 # SRAM models have one typical view, read into both.
 define_corners slow fast
 foreach {corner process} {slow SS fast FF} {
-  foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_2*]] {
+  foreach library [cell_libraries ${process}] {
     read_liberty -corner $corner $library
   }
   read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_64x256.lib

@@ -50,8 +50,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM and register file supplies are horizontal M4 pins across the whole
 # macro. M5 straps over each macro pick them up and meet the core's M6.
+# The core's M5 straps stop 1.5 um from a macro. At 2.0 um they stopped just
+# short of the first row above the macros, whose VDD rail then had vias only
+# every 43.2 um, and R20's worst VDD drop (14.0 mV) lay on it.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
-  -cells {fakeram7_64x256 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+  -cells {fakeram7_64x256 fakeregfile_64x64} -halo {1.5 1.5 1.5 1.5}
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

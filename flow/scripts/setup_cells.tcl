@@ -13,8 +13,10 @@ set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 set margin       [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5.0}]
 
+source [file dirname [info script]]/libraries.tcl
+
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_SS_nldm_2*]] {
+foreach library [cell_libraries SS] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib

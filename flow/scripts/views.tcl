@@ -10,11 +10,13 @@ set corner       $::env(VIEW_CORNER)
 set mode         $::env(VIEW_MODE)
 file mkdir $views_dir
 
+source [file dirname [info script]]/libraries.tcl
+
 # Only this corner's libraries are read. With both loaded, the timing model
 # of the fast corner takes the slow corner's clock-to-output delays.
 set process [dict get {slow SS fast FF} $corner]
 suppress_message STA 1212
-foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_{LVT,SLVT}_${process}_nldm_2*]] {
+foreach library [cell_libraries ${process}] {
   read_liberty $library
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
