@@ -6,6 +6,7 @@
 module cmd_issue (
   input  logic         clk_ddr,
   input  logic         ddr_rst,
+  input  logic         full_rst,
   input  logic         init_complete,
 
   input  logic [4:0]   cycles_rcd,
@@ -104,6 +105,10 @@ module cmd_issue (
 
   localparam int RD_IGNORE = 64;
 
+  // Largest tRFC and tRP that t_rfc and t_rp can hold, in cycles
+  localparam logic [9:0] RFC_LARGEST = 10'd512;
+  localparam logic [5:0] RP_LARGEST  = 6'd32;
+
   // Drain lead ahead of a refresh, longer than a loaded pattern can wait for tRC
   localparam logic [13:0] DRAIN_AHEAD = 14'd40;
 
@@ -158,6 +163,9 @@ module cmd_issue (
   logic           issue_prea;
   logic           issue_ref;
   logic           quiet;
+  logic           timings_unknown;
+  logic [9:0]     ref_cycles;
+  logic [5:0]     prea_cycles;
 
   // Nothing was issued last cycle, so the aggregated ready flags are exact
   assign quiet        = ~command_issued;
@@ -165,6 +173,10 @@ module cmd_issue (
   assign issue_ref    = (state == STATE_REF) & all_act_ready & rfc_ready & (refresh_time | ~refresh_enabled);
   assign interval_end = refresh_enabled & (refi_count == '0);
   assign drain_start  = refresh_enabled & (refi_count == DRAIN_AHEAD);
+
+  // Waits after REF and PREA
+  assign ref_cycles  = timings_unknown ? RFC_LARGEST : cycles_rfc;
+  assign prea_cycles = timings_unknown ? RP_LARGEST : cycles_rp;
 
   // Initialization handshake
   always_ff @(posedge clk_ddr) begin
@@ -203,7 +215,7 @@ module cmd_issue (
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
       state           <= STATE_RECOVER;
-      recover_count   <= 11'(RD_IGNORE) + ((cycles_rfc > {3'd0, cycles_rc}) ? {1'b0, cycles_rfc} : {4'd0, cycles_rc});
+      recover_count   <= 11'(RD_IGNORE) + ((ref_cycles > {3'd0, cycles_rc}) ? {1'b0, ref_cycles} : {4'd0, cycles_rc});
       refresh_pending <= 1'b1;
     end else begin
       case (state)
@@ -259,6 +271,18 @@ module cmd_issue (
     end else begin
       restart_done  <= restart_done | issue_ref;
       service_ready <= (restart_done | issue_ref) & init_complete;
+    end
+  end
+
+  // A full reset leaves the registers at the default device's timings, and the
+  // last REF before it is unknown. The restart then uses the largest values
+  // until the tRFC of its own REF has passed, which also covers a larger t_rfc
+  // written after that REF.
+  always_ff @(posedge clk_ddr) begin
+    if (full_rst) begin
+      timings_unknown <= 1'b1;
+    end else if (restart_done & rfc_ready) begin
+      timings_unknown <= 1'b0;
     end
   end
 
@@ -520,7 +544,7 @@ module cmd_issue (
       act_cycles = cycles_rc;
       if (issue_prea) begin
         act_load   = 1'b1;
-        act_cycles = {1'b0, cycles_rp};
+        act_cycles = {1'b0, prea_cycles};
       end else if (row_issue & row_bank_select[bank] & row_activate) begin
         act_load   = 1'b1;
         act_cycles = cycles_rc;
@@ -659,7 +683,7 @@ module cmd_issue (
     .clk_ddr    (clk_ddr),
     .rst        (ddr_rst),
     .load       (issue_ref),
-    .cycles     (cycles_rfc),
+    .cycles     (ref_cycles),
     .ready      (rfc_ready),
     .ready_soon ()
   );

@@ -677,6 +677,7 @@ module skylark_dmc #(
   cmd_issue u_cmd_issue (
     .clk_ddr          (clk_ddr_tree),
     .ddr_rst          (ddr_rst),
+    .full_rst         (full_rst),
     .be_guard         (be_guard),
     .hc_bank_mask     (hc_bank_mask),
     .init_complete    (init_complete),
