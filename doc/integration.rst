@@ -135,10 +135,33 @@ since the DRAM keeps its timings, and return to the values of the default
 device (DDR4-3200AA, 8 Gb x8) only when all three resets are asserted
 together. After such a full reset software must write the configuration
 again before traffic starts. After a clk_ddr reset both ports stay not ready
-until the restart's REF (interface specification, section 6.4), about 360
-clk_ddr cycles (450 ns) after the release with the reset timings and
-``dfi_init_complete`` high. What each port sees during a reset is given in
-the interface specification, section 9.
+until the restart's REF (interface specification, section 6.4). The table
+gives the cycle of that REF on the DFI, counted from the release of
+``ddr_rst_n`` with ``dfi_init_complete`` high, and the time after it in which
+no other command is issued.
+
+.. list-table:: Restart after a reset
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Reset
+     - REF after the release
+     - No command after the REF
+   * - clk_ddr alone, reset timings
+     - 362 cycles (453 ns)
+     - 280 cycles (350 ns)
+   * - clk_ddr alone, programmed timings
+     - 71 cycles + max(tRC, tRFC) + tRP
+     - tRFC
+   * - Power-up or all three resets together
+     - 615 cycles (769 ns)
+     - 512 cycles (640 ns)
+
+After power-up or a full reset the restart assumes the largest tRFC and tRP
+that the registers can describe, so it suits any device. The specification,
+section 5.4, bounds the delay that this adds to requests accepted soon after
+that REF. What each port sees during a reset is given in the interface
+specification, section 9.
 
 5 PHY duties
 ------------

@@ -469,12 +469,22 @@ first 64 cycles after the reset ends.
 
 The first command after a clk_ddr reset is PREA. It comes after
 ``dfi_init_complete`` is high and no earlier than 64 cycles plus the larger of
-tRC and tRFC (280 cycles with the reset values) after the reset ends, so a
-refresh that was in progress has finished. REF follows after tRP, and no other
-command comes before tRFC has passed after that REF. Both ports hold ready low
-until the cycle after this REF is on the DFI, so that no request waits for the
-restart, which W does not contain. Refresh then falls due
-every tREFI, counted from the cycle before that REF is on the DFI.
+tRC and tRFC after the reset ends, so a refresh that was in progress has
+finished. REF follows after tRP, and no other command comes before tRFC has
+passed after that REF. Both ports hold ready low until the cycle after this REF
+is on the DFI, so that a request waits for no part of the restart other than
+the tRFC of that REF. Refresh then falls due every tREFI, counted from the cycle
+before that REF is on the DFI.
+
+After a clk_ddr reset alone the restart uses the programmed tRC, tRFC and tRP,
+which the registers keep (section 7.2). After power-up or a full reset the
+registers hold their reset values, which need not be the device's, and the
+time of the last REF is unknown. The restart then takes tRFC as 512 cycles and
+tRP as 32 cycles, the largest values that ``t_rfc`` and ``t_rp`` can describe,
+until the tRFC of its REF has passed. This also applies to a clk_ddr reset
+within that time. Any ``t_rfc`` written after that REF is therefore covered by
+the tRFC already running. The integration notes, section 4, give the duration
+of each restart.
 
 7 Configuration
 ---------------
@@ -658,7 +668,8 @@ The specification, section 5, gives the rules for W, the step and feasible
 budgets. The configuration registers keep their values through a reset of any
 one or two domains, because the DRAM keeps its own timings. They return to the
 reset values only when all three reset inputs are low together, which also
-starts the divider wait of section 9.
+starts the divider wait of section 9. The restart that follows does not rely
+on them for tRFC and tRP (section 6.4).
 
 7.3 Address map
 ~~~~~~~~~~~~~~~

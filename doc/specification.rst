@@ -477,7 +477,12 @@ most 12 outstanding requests and ``budget0`` (500) for at most 2, which suits
 a requester that keeps one or two urgent requests in flight. The ports take
 no request until the restart after a clk_ddr reset has issued its REF
 (interface specification, section 6.4), so the budgets hold from the first
-request after a reset as well.
+request after a clk_ddr reset alone as well. After power-up or a full reset the
+restart's REF holds off every other command for 512 cycles, the largest tRFC
+that ``t_rfc`` can describe, because the device's tRFC is not yet known. W
+contains one tRFC, so a request accepted ``a`` cycles after that REF can
+complete up to 512 - tRFC - ``a`` cycles later than its budget allows, and the
+budgets hold for requests accepted from 512 - tRFC cycles after it.
 
 6 Bandwidth and latency
 -----------------------
@@ -846,6 +851,13 @@ The clk_cpu and clk_io synchronizers are also held in reset while the divider
 waits for its first ``div_sync`` (section 7.2). The behaviour of a reset of one
 domain alone, as each port sees it, is specified in the interface
 specification, section 9.
+
+After every clk_ddr reset, command issue runs the restart sequence of the
+interface specification, section 6.4, before any other command. A flag that
+only a full reset sets selects the largest tRFC and tRP for that sequence,
+since the registers then hold the default device's timings. The flag keeps its
+value through a clk_ddr reset alone and clears once the tRFC of the restart's
+REF has passed.
 
 9 Memories
 ----------
