@@ -135,10 +135,11 @@ since the DRAM keeps its timings, and return to the values of the default
 device (DDR4-3200AA, 8 Gb x8) only when all three resets are asserted
 together. After such a full reset software must write the configuration
 again before traffic starts. After a clk_ddr reset both ports stay not ready
-until the restart's REF (interface specification, section 6.4). The table
-gives the cycle of that REF on the DFI, counted from the release of
-``ddr_rst_n`` with ``dfi_init_complete`` high, and the time after it in which
-no other command is issued.
+until the restart's REF, and after power-up or a full reset until that REF's
+tRFC has passed (interface specification, section 6.4). The table gives the
+cycle of that REF on the DFI, counted from the release of ``ddr_rst_n`` with
+``dfi_init_complete`` high, and the time after it in which no other command is
+issued.
 
 .. list-table:: Restart after a reset
    :header-rows: 1
@@ -158,10 +159,9 @@ no other command is issued.
      - 512 cycles (640 ns)
 
 After power-up or a full reset the restart assumes the largest tRFC and tRP
-that the registers can describe, so it suits any device. The specification,
-section 5.4, bounds the delay that this adds to requests accepted soon after
-that REF. What each port sees during a reset is given in the interface
-specification, section 9.
+that the registers can describe, so it suits any device, and the ports open
+about 1,130 cycles (1.4 us) after the release. What each port sees during a
+reset is given in the interface specification, section 9.
 
 5 PHY duties
 ------------

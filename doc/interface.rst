@@ -481,10 +481,11 @@ which the registers keep (section 7.2). After power-up or a full reset the
 registers hold their reset values, which need not be the device's, and the
 time of the last REF is unknown. The restart then takes tRFC as 512 cycles and
 tRP as 32 cycles, the largest values that ``t_rfc`` and ``t_rp`` can describe,
-until the tRFC of its REF has passed. This also applies to a clk_ddr reset
-within that time. Any ``t_rfc`` written after that REF is therefore covered by
-the tRFC already running. The integration notes, section 4, give the duration
-of each restart.
+until the tRFC of its REF has passed, and both ports hold ready low until the
+cycle after that time. This also applies to a clk_ddr reset within that time.
+Any ``t_rfc`` written after the ports open is therefore covered by the tRFC of
+the restart, and no request waits for it. The integration notes, section 4,
+give the duration of each restart.
 
 7 Configuration
 ---------------

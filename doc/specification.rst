@@ -477,12 +477,9 @@ most 12 outstanding requests and ``budget0`` (500) for at most 2, which suits
 a requester that keeps one or two urgent requests in flight. The ports take
 no request until the restart after a clk_ddr reset has issued its REF
 (interface specification, section 6.4), so the budgets hold from the first
-request after a clk_ddr reset alone as well. After power-up or a full reset the
-restart's REF holds off every other command for 512 cycles, the largest tRFC
-that ``t_rfc`` can describe, because the device's tRFC is not yet known. W
-contains one tRFC, so a request accepted ``a`` cycles after that REF can
-complete up to 512 - tRFC - ``a`` cycles later than its budget allows, and the
-budgets hold for requests accepted from 512 - tRFC cycles after it.
+request after a reset as well. After power-up or a full reset the restart's
+REF holds off every other command for 512 cycles, the largest tRFC that
+``t_rfc`` can describe, and the ports open only once that time has passed.
 
 6 Bandwidth and latency
 -----------------------

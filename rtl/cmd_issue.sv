@@ -261,7 +261,8 @@ module cmd_issue (
   end
 
   // The ports open once the REF of the restart is issued, so a request never
-  // waits for the recovery time, which W does not contain
+  // waits for the recovery time, which W does not contain. After a full reset
+  // they open once that REF's tRFC, the largest the registers allow, has passed.
   logic restart_done;
 
   always_ff @(posedge clk_ddr) begin
@@ -270,7 +271,7 @@ module cmd_issue (
       service_ready <= 1'b0;
     end else begin
       restart_done  <= restart_done | issue_ref;
-      service_ready <= (restart_done | issue_ref) & init_complete;
+      service_ready <= (restart_done | issue_ref) & init_complete & ~timings_unknown;
     end
   end
 
