@@ -304,10 +304,12 @@ module ddr4_device
     if (region_split) begin
       if (location[22] == 1'b0) begin
         hc_issued_total++;
+        hc_bank_issued[bank]++;
         hc_burst_cycles.push_back(cycle);
       end
       else begin
         be_issued_total++;
+        be_bank_issued[bank]++;
       end
     end
 

@@ -27,15 +27,32 @@ module hc_throughput
   bit     be_pending_required = 1;
   bit     refresh_between_only = 0;
 
+  // With free_bank_judged set, the BE service windows are those in which a BE
+  // request waits for a bank that no waiting HC request holds.
+  bit     free_bank_judged = 0;
+
+  // failures printed by each kind of check in one evaluation
+  int     failure_limit = 5;
+
+  // results of the last evaluations
+  int     long_distances = 0;
+  int     shortfalls = 0;
+  longint be_commands = 0;
+  int     be_misses = 0;
+
   longint start_cycle = 0;
   byte    flags [$];
   longint hc_accepted_history [HANDOFF_CYCLES];
   longint be_accepted_history [HANDOFF_CYCLES];
+  longint be_bank_history [HANDOFF_CYCLES][16];
 
   initial begin
     for (int i = 0; i < HANDOFF_CYCLES; i++) begin
       hc_accepted_history[i] = 0;
       be_accepted_history[i] = 0;
+      for (int bank = 0; bank < 16; bank++) begin
+        be_bank_history[i][bank] = 0;
+      end
     end
   end
 
@@ -51,9 +68,11 @@ module hc_throughput
     for (int i = HANDOFF_CYCLES - 1; i > 0; i--) begin
       hc_accepted_history[i] = hc_accepted_history[i - 1];
       be_accepted_history[i] = be_accepted_history[i - 1];
+      be_bank_history[i] = be_bank_history[i - 1];
     end
     hc_accepted_history[0] = hc_accepted_total;
     be_accepted_history[0] = be_accepted_total;
+    be_bank_history[0] = be_bank_accepted;
     if (recording) begin
       hc_queued = hc_accepted_history[HANDOFF_CYCLES - 1] - hc_issued_total;
       be_queued = be_accepted_history[HANDOFF_CYCLES - 1] - be_issued_total;
@@ -63,6 +82,14 @@ module hc_throughput
       end
       if (be_queued >= 1) begin
         flag[1] = 1;
+      end
+
+      // An HC request holds its bank from acceptance, a BE request waits
+      // once it has passed the handoff.
+      for (int bank = 0; bank < 16; bank++) begin
+        if (be_bank_history[HANDOFF_CYCLES - 1][bank] > be_bank_issued[bank] && hc_bank_accepted[bank] == hc_bank_issued[bank]) begin
+          flag[2] = 1;
+        end
       end
       flags.push_back(flag);
     end
@@ -102,8 +129,6 @@ module hc_throughput
     longint last;
     longint distance;
     int     bursts;
-    int     shortfalls;
-    int     long_distances;
     recording = 0;
     length = flags.size();
     refresh_cycles_ddr = (config_value[CFG_T_RFC] + 1) / 2;
@@ -143,7 +168,7 @@ module hc_throughput
     qualify_sum.push_back(0);
     burst_sum.push_back(0);
     for (int t = 0; t < length; t++) begin
-      qualify_sum.push_back(qualify_sum[t] + (((flags[t] == 3 || (flags[t] == 1 && !be_pending_required)) && !excluded[t]) ? 1 : 0));
+      qualify_sum.push_back(qualify_sum[t] + (((flags[t][1:0] == 3 || (flags[t][1:0] == 1 && !be_pending_required)) && !excluded[t]) ? 1 : 0));
       burst_sum.push_back(burst_sum[t] + burst_count[t]);
     end
 
@@ -168,7 +193,7 @@ module hc_throughput
       bursts = burst_sum[t + WINDOW_CYCLES] - burst_sum[t];
       if (bursts < WINDOW_BURSTS) begin
         shortfalls++;
-        if (shortfalls <= 5) begin
+        if (shortfalls <= failure_limit) begin
           fail($sformatf("%s only %0d HC bursts in the backlogged 96-cycle window from cycle %0d", review, bursts, start_cycle + t));
         end
       end
@@ -196,7 +221,7 @@ module hc_throughput
       end
       if (distance > WINDOW_CYCLES) begin
         long_distances++;
-        if (long_distances <= 5) begin
+        if (long_distances <= failure_limit) begin
           fail($sformatf("%s the 16th HC burst after the one at cycle %0d comes %0d cycles later", review, hc_burst_cycles[i], distance));
         end
       end
@@ -246,7 +271,12 @@ module hc_throughput
     longint commands;
     longint windows;
     int     misses;
+    string  waiting;
     recording = 0;
+    waiting = "HC backlogged and BE requests waiting";
+    if (free_bank_judged) begin
+      waiting = "a BE request waiting for a bank that no waiting HC request holds";
+    end
     length = flags.size();
     refresh_cycles_ddr = (config_value[CFG_T_RFC] + 1) / 2;
     for (int t = 0; t < length; t++) begin
@@ -287,7 +317,7 @@ module hc_throughput
     qualify_sum.push_back(0);
     be_sum.push_back(0);
     for (int t = 0; t < length; t++) begin
-      qualify_sum.push_back(qualify_sum[t] + ((flags[t] == 3 && !excluded[t]) ? 1 : 0));
+      qualify_sum.push_back(qualify_sum[t] + (((free_bank_judged ? flags[t][2] : flags[t][1:0] == 3) && !excluded[t]) ? 1 : 0));
       be_sum.push_back(be_sum[t] + be_count[t]);
     end
 
@@ -301,9 +331,9 @@ module hc_throughput
       windows++;
       if (be_sum[t + window_cycles] == be_sum[t]) begin
         misses++;
-        if (misses <= 5) begin
-          fail($sformatf("%s no BE column command in the %0d cycles from cycle %0d, with HC backlogged and BE requests waiting",
-                         review, window_cycles, start_cycle + t));
+        if (misses <= failure_limit) begin
+          fail($sformatf("%s no BE column command in the %0d cycles from cycle %0d, with %s",
+                         review, window_cycles, start_cycle + t, waiting));
         end
       end
     end
@@ -313,6 +343,8 @@ module hc_throughput
     end
     note($sformatf("%s %0d BE column commands in %0d cycles, largest gap %0d cycles, %0d of %0d windows of %0d cycles without one",
                    review, commands, length, largest, misses, windows, window_cycles));
+    be_commands = commands;
+    be_misses = misses;
     return largest;
   endfunction
 

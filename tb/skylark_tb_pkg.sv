@@ -503,6 +503,12 @@ package skylark_tb_pkg;
   longint config_early_accepts = 0;
   longint writes_applied = 0;
 
+  // read and write requests by bank, for judging BE service bank by bank
+  longint hc_bank_accepted [16] = '{default: 0};
+  longint be_bank_accepted [16] = '{default: 0};
+  longint hc_bank_issued [16] = '{default: 0};
+  longint be_bank_issued [16] = '{default: 0};
+
   // last acceptance of each port
   int hc_last_accepted = -1;
   int be_last_accepted = -1;
@@ -544,6 +550,14 @@ package skylark_tb_pkg;
       request.deadline = accept_cycle + budget(stimulus.budget_select);
     end
     requests.push_back(request);
+    if (stimulus.command == COMMAND_READ || stimulus.command == COMMAND_WRITE) begin
+      if (port == PORT_HC) begin
+        hc_bank_accepted[location_bank(request.location)]++;
+      end
+      else begin
+        be_bank_accepted[location_bank(request.location)]++;
+      end
+    end
     if (stimulus.command == COMMAND_WRITE) begin
       location_writes[request.location].push_back(id);
     end

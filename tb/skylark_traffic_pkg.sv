@@ -21,6 +21,8 @@ package skylark_traffic_pkg;
   localparam int TRAFFIC_GROUPS    = 5;
   localparam int TRAFFIC_MIXED     = 6;
   localparam int TRAFFIC_READS     = 7;
+  localparam int TRAFFIC_ONE_GROUP = 8;
+  localparam int TRAFFIC_BANK_ROWS = 9;
 
   int hc_mode = TRAFFIC_NONE;
   int be_mode = TRAFFIC_NONE;
@@ -39,6 +41,13 @@ package skylark_traffic_pkg;
   int hc_run_write = 0;
   int hc_reserved_percent = 0;
 
+  // outstanding requests at which a generator waits, 0 for none
+  int hc_outstanding_limit = 0;
+  int be_outstanding_limit = 0;
+
+  // bank group of TRAFFIC_ONE_GROUP
+  int hc_group = 3;
+
   // BE stream. TRAFFIC_GROUPS keeps one row open in every bank and moves to
   // another bank group with each request, so that a backlog of row hits is
   // limited by tCCD_S alone.
@@ -52,6 +61,10 @@ package skylark_traffic_pkg;
 
   // BE reads to random lines, at most this many outstanding
   int be_read_limit = 16;
+
+  // TRAFFIC_BANK_ROWS keeps to one to three fixed rows in each bank
+  int be_bank_row_count [16];
+  int be_bank_rows [16][3];
 
   // BE agent handshakes
   int be_response_ready_percent = 100;
@@ -79,6 +92,15 @@ package skylark_traffic_pkg;
     for (int i = 0; i < 8; i++) begin
       hot_locations[i] = make_location(i % 4, random_range(0, 3), random_range(0, 255), random_range(0, 127));
       bank_locations[i] = make_location(2, 1, 4096 + random_range(0, 3), random_range(0, 127));
+    end
+  endfunction
+
+  function automatic void choose_bank_rows(int most);
+    for (int bank = 0; bank < 16; bank++) begin
+      be_bank_row_count[bank] = random_range(1, most);
+      for (int i = 0; i < 3; i++) begin
+        be_bank_rows[bank][i] = 32768 + random_range(0, 4095);
+      end
     end
   endfunction
 
@@ -156,6 +178,9 @@ package skylark_traffic_pkg;
     if (hc_duty_off > 0 && cycle % (hc_duty_on + hc_duty_off) >= hc_duty_on) begin
       return;
     end
+    if (hc_outstanding_limit > 0 && hc_outstanding.size() >= hc_outstanding_limit) begin
+      return;
+    end
     case (hc_mode)
       TRAFFIC_STREAM: begin
         if (hc_run_left == 0) begin
@@ -179,6 +204,11 @@ package skylark_traffic_pkg;
         command = random_percent(hc_write_percent) ? COMMAND_WRITE : COMMAND_READ;
         stimulus = make_stimulus(command, hc_stream_location(hc_stream_index, 16), select, hc_partial_mask_percent);
         hc_stream_index++;
+      end
+      TRAFFIC_ONE_GROUP: begin
+        command = random_percent(hc_write_percent) ? COMMAND_WRITE : COMMAND_READ;
+        location = make_location(hc_group, random_range(0, 3), random_range(16, 4095), random_range(0, 127));
+        stimulus = make_stimulus(command, location, select, hc_partial_mask_percent);
       end
       TRAFFIC_RANDOM: begin
         pick = random_range(0, 99);
@@ -221,6 +251,10 @@ package skylark_traffic_pkg;
     int        command;
     int        pick;
     bit [26:0] location;
+    int        bank;
+    if (be_outstanding_limit > 0 && be_outstanding.size() >= be_outstanding_limit) begin
+      return;
+    end
     case (be_mode)
       TRAFFIC_ROW_HITS: begin
         if (be_run_left == 0) begin
@@ -248,6 +282,13 @@ package skylark_traffic_pkg;
         end
         location = make_location(random_range(0, 3), random_range(0, 3), 32768 + random_range(0, 4095), random_range(0, 127));
         stimulus = make_stimulus(COMMAND_READ, location, 0, be_partial_mask_percent);
+      end
+      TRAFFIC_BANK_ROWS: begin
+        bank = random_range(0, 15);
+        location = make_location(bank / 4, bank % 4, be_bank_rows[bank][random_range(0, be_bank_row_count[bank] - 1)],
+                                 random_range(0, 127));
+        command = random_percent(be_write_percent) ? COMMAND_WRITE : COMMAND_READ;
+        stimulus = make_stimulus(command, location, 0, be_partial_mask_percent);
       end
       TRAFFIC_RANDOM: begin
         pick = random_range(0, 99);

@@ -939,9 +939,123 @@ module test_sequencer
     worst = u_hc_throughput.evaluate("BE service");
     note($sformatf("BE service largest gap between BE column commands %0d cycles, largest 16-burst HC distance %0d cycles",
                    gap, worst));
+    $display("FIGURE be_columns_random_lines_reads %0d", u_hc_throughput.be_commands);
+    $display("FIGURE be_largest_gap_random_lines_reads %0d", gap);
     if (dfi_refreshes == refreshes) begin
       fail("BE service no refresh fell in the recording");
     end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // BE service under HC backlogs of every direction mix
+  // ----------------------------------------------------------------------------
+
+  // HC keeps 32 sequential lines outstanding, full-mask writes, alternating
+  // reads and writes or directions drawn at random. BE keeps 16 reads to
+  // random lines outstanding, and then 48 requests, 30% of them writes, to
+  // one fixed row in each bank. The reads-only stream against random BE lines
+  // is the case above. A BE column command must come in every 400-cycle window
+  // with HC backlogged and BE waiting, and the 16-burst distance holds
+  // throughout.
+  localparam int MIX_READS          = 0;
+  localparam int MIX_WRITES         = 1;
+  localparam int MIX_ALTERNATING    = 2;
+  localparam int MIX_RANDOM         = 3;
+  localparam string MIX_NAMES [4]   = '{"reads", "writes", "alternating", "random"};
+  localparam int RANDOM_LINE_CYCLES = 4000;
+  localparam int FIXED_ROW_CYCLES   = 6000;
+
+  function automatic void hc_stream_mix(int mix);
+    hc_mode = mix == MIX_ALTERNATING ? TRAFFIC_ALTERNATE : mix == MIX_RANDOM ? TRAFFIC_MIXED : TRAFFIC_STREAM;
+    hc_write_percent = mix == MIX_READS ? 0 : mix == MIX_WRITES ? 100 : 50;
+    hc_run_left = 0;
+  endfunction
+
+  task automatic be_service_pass(string name, int recorded, bit free_bank);
+    longint gap;
+    string  review;
+    review = $sformatf("BE service, %s,", name);
+    wait_cycles(300);
+    u_hc_throughput.be_pending_required = 1;
+    u_hc_throughput.refresh_between_only = 1;
+    u_hc_throughput.free_bank_judged = free_bank;
+    u_hc_throughput.failure_limit = 1;
+    u_hc_throughput.begin_recording();
+    wait_cycles(recorded);
+    gap = u_hc_throughput.evaluate_be_service(review, BE_SERVICE_WINDOW);
+    $display("FIGURE be_columns_%s %0d", name, u_hc_throughput.be_commands);
+    $display("FIGURE be_largest_gap_%s %0d", name, gap);
+
+    // A stream confined to one bank group reuses its banks within tRC, so the
+    // 16-burst distance does not apply to it.
+    if (!free_bank) begin
+      void'(u_hc_throughput.evaluate(review));
+    end
+    u_hc_throughput.free_bank_judged = 0;
+    u_hc_throughput.failure_limit = 5;
+    stop_traffic();
+    wait_until_idle(8000);
+  endtask
+
+  task automatic case_be_service_mixes();
+    for (int mix = MIX_WRITES; mix <= MIX_RANDOM; mix++) begin
+      hc_stream_mix(mix);
+      hc_partial_mask_percent = 0;
+      hc_outstanding_limit = 32;
+      be_mode = TRAFFIC_READS;
+      be_read_limit = 16;
+      be_service_pass({"random_lines_", MIX_NAMES[mix]}, RANDOM_LINE_CYCLES, 0);
+    end
+    for (int mix = MIX_READS; mix <= MIX_RANDOM; mix++) begin
+      hc_stream_mix(mix);
+      hc_partial_mask_percent = 0;
+      hc_outstanding_limit = 32;
+      choose_bank_rows(1);
+      be_mode = TRAFFIC_BANK_ROWS;
+      be_outstanding_limit = 48;
+      be_write_percent = 30;
+      be_service_pass({"fixed_rows_", MIX_NAMES[mix]}, FIXED_ROW_CYCLES, 0);
+    end
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
+  endtask
+
+  // HC reads and writes with random masks to the four banks of bank group 3,
+  // up to 16 outstanding, during the first 70% of every 703 cycles, with a
+  // slow credit and a wide guard window. BE reads and writes go to one to
+  // three rows in every bank, up to 64 outstanding, and take their responses
+  // nine cycles in ten. A BE request to a bank that no waiting HC request
+  // holds must see a BE column command within 400 cycles.
+  localparam int GROUP_CREDIT_PERIOD = 11;
+  localparam int GROUP_GUARD_WINDOW  = 34;
+  localparam int GROUP_DUTY_ON       = 492;
+  localparam int GROUP_DUTY_OFF      = 211;
+  localparam int GROUP_CYCLES        = 15000;
+
+  task automatic case_be_service_one_group();
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_CREDIT_PERIOD, GROUP_CREDIT_PERIOD);
+    write_register(CFG_GUARD_WINDOW, GROUP_GUARD_WINDOW);
+    hc_mode = TRAFFIC_ONE_GROUP;
+    hc_group = 3;
+    hc_write_percent = 50;
+    hc_partial_mask_percent = 100;
+    hc_outstanding_limit = 16;
+    hc_duty_on = GROUP_DUTY_ON;
+    hc_duty_off = GROUP_DUTY_OFF;
+    choose_bank_rows(3);
+    be_mode = TRAFFIC_BANK_ROWS;
+    be_outstanding_limit = 64;
+    be_write_percent = 50;
+    be_response_ready_percent = 90;
+    be_service_pass("group_three", GROUP_CYCLES, 1);
+    hc_duty_on = 0;
+    hc_duty_off = 0;
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
+    write_register(CFG_CREDIT_PERIOD, CFG_DEFAULT[CFG_CREDIT_PERIOD]);
+    write_register(CFG_GUARD_WINDOW, CFG_DEFAULT[CFG_GUARD_WINDOW]);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1018,7 +1132,7 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    watchdog_cycles = 150000;
+    watchdog_cycles = 200000;
     minimum_requests = 1500;
     power_on(0);
     wait_for_init();
@@ -1036,6 +1150,8 @@ module test_sequencer
     void'(u_hc_throughput.evaluate("O2 S2"));
     case_mixed_stream();
     case_be_service();
+    case_be_service_mixes();
+    case_be_service_one_group();
     drain();
   endtask
 
