@@ -27,6 +27,11 @@ module hc_throughput
   bit     be_pending_required = 1;
   bit     refresh_between_only = 0;
 
+  // Cycles around a REF left out in the margin mode. A negative
+  // refresh_margin_after stands for tRFC and the usual margin.
+  int     refresh_margin_before = REFRESH_MARGIN;
+  int     refresh_margin_after = -1;
+
   // With free_bank_judged set, the BE service windows are those in which a BE
   // request waits for a bank that no waiting HC request holds.
   bit     free_bank_judged = 0;
@@ -137,8 +142,11 @@ module hc_throughput
       burst_count.push_back(0);
     end
     foreach (refresh_cycles[i]) begin
-      first = refresh_cycles[i] - start_cycle - REFRESH_MARGIN;
+      first = refresh_cycles[i] - start_cycle - refresh_margin_before;
       last = refresh_cycles[i] - start_cycle + refresh_cycles_ddr + REFRESH_MARGIN;
+      if (refresh_margin_after >= 0) begin
+        last = refresh_cycles[i] - start_cycle + refresh_margin_after;
+      end
 
       // from just after the last HC burst before the REF to the REF
       if (refresh_between_only) begin

@@ -1132,7 +1132,7 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    watchdog_cycles = 200000;
+    watchdog_cycles = 450000;
     minimum_requests = 1500;
     power_on(0);
     wait_for_init();
@@ -1152,6 +1152,7 @@ module test_sequencer
     case_be_service();
     case_be_service_mixes();
     case_be_service_one_group();
+    case_mixed_with_be_rows();
     drain();
   endtask
 
@@ -1196,6 +1197,68 @@ module test_sequencer
     mixed_stream_pass(seed, 0);
     mixed_stream_pass(seed + 1, 0);
     mixed_stream_pass(seed, 1);
+    stop_traffic();
+    wait_until_idle(8000);
+  endtask
+
+  // The same stream with random byte masks and 32 outstanding, while BE keeps
+  // 48 requests, 30% of them writes, to one fixed row in each bank, from
+  // several stream seeds. A pair of bursts is left out when a REF lies from
+  // 330 cycles before the first to 100 cycles after the last.
+  localparam int PENDING_SEEDS  = 8;
+  localparam int PENDING_CYCLES = 24000;
+
+  task automatic case_mixed_with_be_rows();
+    string  review;
+    longint worst;
+    longint largest;
+    int     failing;
+    int     usual_before;
+    int     usual_after;
+    largest = 0;
+    failing = 0;
+    usual_before = u_hc_throughput.refresh_margin_before;
+    usual_after = u_hc_throughput.refresh_margin_after;
+    for (int pass = 0; pass < PENDING_SEEDS; pass++) begin
+      stop_traffic();
+      wait_until_idle(8000);
+      seed_random(seed * 1000 + pass);
+      review = $sformatf("mixed stream seed %0d with BE rows pending,", seed * 1000 + pass);
+      hc_mode = TRAFFIC_MIXED;
+      hc_write_percent = 50;
+      hc_partial_mask_percent = 100;
+      hc_reserved_percent = 0;
+      hc_budget_select = 3;
+      hc_outstanding_limit = 32;
+      choose_bank_rows(1);
+      be_mode = TRAFFIC_BANK_ROWS;
+      be_outstanding_limit = 48;
+      be_write_percent = 30;
+      wait_cycles(300);
+      u_hc_throughput.be_pending_required = 1;
+      u_hc_throughput.refresh_between_only = 0;
+      u_hc_throughput.refresh_margin_before = 100;
+      u_hc_throughput.refresh_margin_after = 330;
+      u_hc_throughput.failure_limit = 0;
+      u_hc_throughput.begin_recording();
+      wait_cycles(PENDING_CYCLES);
+      worst = u_hc_throughput.evaluate(review);
+      if (u_hc_throughput.long_distances > 0 || u_hc_throughput.shortfalls > 0) begin
+        failing++;
+        fail($sformatf("%s %0d 16-burst distances above 96 cycles, largest %0d, and %0d 96-cycle windows short of 16 HC bursts",
+                       review, u_hc_throughput.long_distances, worst, u_hc_throughput.shortfalls));
+      end
+      if (worst > largest) begin
+        largest = worst;
+      end
+    end
+    note($sformatf("mixed stream with BE rows pending: %0d of %0d seeds above 96 cycles, largest 16-burst distance %0d cycles, hc_pattern_cycles %0d",
+                   failing, PENDING_SEEDS, largest, (largest + 3) / 4));
+    u_hc_throughput.refresh_margin_before = usual_before;
+    u_hc_throughput.refresh_margin_after = usual_after;
+    u_hc_throughput.failure_limit = 5;
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
     stop_traffic();
     wait_until_idle(8000);
   endtask
