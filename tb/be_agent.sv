@@ -221,7 +221,7 @@ module be_agent
           if (ddr_reached) begin
             fail("L2 be_req_ready high during ddr reset");
           end
-          if (!io_reset_low && (sync_waiting || last_io_edge_cycle <= sync_end_cycle + 4)) begin
+          if (!io_reset_low && io_edge_count >= joint_reset_io_mark && (sync_waiting || last_io_edge_cycle <= sync_end_cycle + 4)) begin
             fail("L1 be_req_ready high before the first div_sync after a full reset let clk_io leave reset");
           end
           if (!ddr_reset_low && io_edge_count >= ddr_reset_io_mark && cycle < init_ready_cycle + 2) begin

@@ -53,7 +53,9 @@ module ddr4_device
   longint group_write_time [4];
   longint any_read_time;
   longint activate_history [4];
+  longint refresh_time;
   longint refresh_busy_until;
+  bit     refresh_busy_reported;
 
   // Refresh falls due on a grid of tREFI from the first REF after reset. It
   // is issued at most the lateness bound after it falls due, which is 98
@@ -110,7 +112,9 @@ module ddr4_device
       activate_history[g] = NEVER;
     end
     any_read_time = NEVER;
+    refresh_time = NEVER;
     refresh_busy_until = NEVER;
+    refresh_busy_reported = 0;
     refresh_grid_valid = 0;
     refresh_due = FOREVER;
     refresh_due_alternate = FOREVER;
@@ -157,15 +161,15 @@ module ddr4_device
     if (bank_state[bank] != BANK_ACTIVE) begin
       return;
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RAS), $sformatf("tRAS bank %0d", bank), "S6");
+    check_gap(now, bank_activate_time[bank], device_limit(CFG_T_RAS), $sformatf("tRAS bank %0d", bank), "S6");
     if (bank_read_time[bank] > bank_activate_time[bank]) begin
-      check_gap(now, bank_read_time[bank], timing(CFG_T_RTP), $sformatf("tRTP bank %0d", bank), "S6");
+      check_gap(now, bank_read_time[bank], device_limit(CFG_T_RTP), $sformatf("tRTP bank %0d", bank), "S6");
     end
     if (bank_write_time[bank] > bank_activate_time[bank]) begin
-      check_gap(now, bank_write_time[bank], timing(CFG_T_CWL) + 4 + timing(CFG_T_WR), $sformatf("tWR bank %0d", bank), "S6");
+      check_gap(now, bank_write_time[bank], timing(CFG_T_CWL) + 4 + device_limit(CFG_T_WR), $sformatf("tWR bank %0d", bank), "S6");
     end
     bank_state[bank] = BANK_IDLE;
-    bank_ready_time[bank] = now + timing(CFG_T_RP);
+    bank_ready_time[bank] = now + device_limit(CFG_T_RP);
   endfunction
 
   function automatic void reinitialize_device();
@@ -183,6 +187,7 @@ module ddr4_device
       activate_history[g] = NEVER;
     end
     any_read_time = NEVER;
+    refresh_time = NEVER;
     refresh_busy_until = NEVER;
   endfunction
 
@@ -200,16 +205,16 @@ module ddr4_device
     if (now < bank_ready_time[bank]) begin
       fail($sformatf("S6 tRP violated: ACT to bank %0d %0d tCK early", bank, bank_ready_time[bank] - now));
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RC), $sformatf("tRC bank %0d", bank), "S6");
+    check_gap(now, bank_activate_time[bank], device_limit(CFG_T_RC), $sformatf("tRC bank %0d", bank), "S6");
     for (int g = 0; g < 4; g++) begin
       if (g == group) begin
-        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_L), "tRRD_L", "S6");
+        check_gap(now, group_activate_time[g], device_limit(CFG_T_RRD_L), "tRRD_L", "S6");
       end
       else begin
-        check_gap(now, group_activate_time[g], timing(CFG_T_RRD_S), "tRRD_S", "S6");
+        check_gap(now, group_activate_time[g], device_limit(CFG_T_RRD_S), "tRRD_S", "S6");
       end
     end
-    check_gap(now, activate_history[0], timing(CFG_T_FAW), "tFAW", "S6");
+    check_gap(now, activate_history[0], device_limit(CFG_T_FAW), "tFAW", "S6");
     for (int i = 0; i < 3; i++) begin
       activate_history[i] = activate_history[i + 1];
     end
@@ -235,25 +240,25 @@ module ddr4_device
       fail($sformatf("L2 %s to bank %0d which is not open", write ? "WR" : "RD", bank));
       return;
     end
-    check_gap(now, bank_activate_time[bank], timing(CFG_T_RCD), $sformatf("tRCD bank %0d", bank), "S6");
+    check_gap(now, bank_activate_time[bank], device_limit(CFG_T_RCD), $sformatf("tRCD bank %0d", bank), "S6");
     for (int g = 0; g < 4; g++) begin
       if (g == group) begin
-        check_gap(now, group_column_time[g], timing(CFG_T_CCD_L), "tCCD_L", "S6");
+        check_gap(now, group_column_time[g], device_limit(CFG_T_CCD_L), "tCCD_L", "S6");
       end
       else begin
-        check_gap(now, group_column_time[g], timing(CFG_T_CCD_S), "tCCD_S", "S6");
+        check_gap(now, group_column_time[g], device_limit(CFG_T_CCD_S), "tCCD_S", "S6");
       end
     end
     if (write) begin
-      check_gap(now, any_read_time, timing(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), "read to write", "S6");
+      check_gap(now, any_read_time, device_limit(CFG_T_CL) + 4 + 2 - timing(CFG_T_CWL), "read to write", "S6");
     end
     else begin
       for (int g = 0; g < 4; g++) begin
         if (g == group) begin
-          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_L), "tWTR_L", "S6");
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + device_limit(CFG_T_WTR_L), "tWTR_L", "S6");
         end
         else begin
-          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + timing(CFG_T_WTR_S), "tWTR_S", "S6");
+          check_gap(now, group_write_time[g], timing(CFG_T_CWL) + 4 + device_limit(CFG_T_WTR_S), "tWTR_S", "S6");
         end
       end
     end
@@ -315,16 +320,16 @@ module ddr4_device
 
     if (auto_precharge) begin
       longint start;
-      start = bank_activate_time[bank] + timing(CFG_T_RAS);
-      if (write && now + timing(CFG_T_CWL) + 4 + timing(CFG_T_WR) > start) begin
-        start = now + timing(CFG_T_CWL) + 4 + timing(CFG_T_WR);
+      start = bank_activate_time[bank] + device_limit(CFG_T_RAS);
+      if (write && now + timing(CFG_T_CWL) + 4 + device_limit(CFG_T_WR) > start) begin
+        start = now + timing(CFG_T_CWL) + 4 + device_limit(CFG_T_WR);
       end
-      if (!write && now + timing(CFG_T_RTP) > start) begin
-        start = now + timing(CFG_T_RTP);
+      if (!write && now + device_limit(CFG_T_RTP) > start) begin
+        start = now + device_limit(CFG_T_RTP);
       end
       bank_state[bank] = BANK_CLOSING;
       bank_precharge_start[bank] = start;
-      bank_ready_time[bank] = start + timing(CFG_T_RP);
+      bank_ready_time[bank] = start + device_limit(CFG_T_RP);
     end
   endtask
 
@@ -336,7 +341,7 @@ module ddr4_device
         fail($sformatf("REF with bank %0d %s", b, bank_state[b] == BANK_ACTIVE ? "open" : "closing"));
       end
       else if (now < bank_ready_time[b]) begin
-        fail($sformatf("S6 tRP violated: REF %0d tCK after precharge of bank %0d", now - bank_ready_time[b] + timing(CFG_T_RP), b));
+        fail($sformatf("S6 tRP violated: REF %0d tCK after precharge of bank %0d", now - bank_ready_time[b] + device_limit(CFG_T_RP), b));
       end
     end
 
@@ -359,7 +364,9 @@ module ddr4_device
     refresh_due = matched + (timing_upper(CFG_T_REFI) + 1) / 2;
     refresh_due_alternate = matched + (timing(CFG_T_REFI) + 1) / 2;
     refresh_next_due = refresh_due_alternate;
-    refresh_busy_until = now + timing(CFG_T_RFC);
+    refresh_time = now;
+    refresh_busy_until = now + device_limit(CFG_T_RFC);
+    refresh_busy_reported = 0;
     refresh_cycles.push_back(cycle);
     dfi_refreshes++;
   endtask
@@ -406,8 +413,17 @@ module ddr4_device
     if (ddr_reset_low && cycle >= ddr_reset_assert_cycle + 6) begin
       fail($sformatf("L2 %s during ddr reset", name));
     end
+
+    // the first command within tRFC of a REF fails, and the others are listed
     if (now < refresh_busy_until) begin
-      fail($sformatf("S5 %s during tRFC, %0d tCK after REF", name, now - refresh_busy_until + timing(CFG_T_RFC)));
+      refresh_busy_commands++;
+      if (!refresh_busy_reported) begin
+        fail($sformatf("S5 %s during tRFC, %0d tCK after REF, %0d required", name, now - refresh_time, refresh_busy_until - refresh_time));
+      end
+      else begin
+        note($sformatf("S5 %s during tRFC, %0d tCK after REF", name, now - refresh_time));
+      end
+      refresh_busy_reported = 1;
     end
     if (row_command && phase != 0) begin
       fail($sformatf("S6 row command %s on phase p1", name));

@@ -189,7 +189,7 @@ module hc_agent
           if (ddr_reached) begin
             fail("L2 hc_req_ready high during ddr reset");
           end
-          if (!cpu_reset_low && (sync_waiting || last_cpu_edge_cycle <= sync_end_cycle + 4)) begin
+          if (!cpu_reset_low && cpu_edge_count >= joint_reset_cpu_mark && (sync_waiting || last_cpu_edge_cycle <= sync_end_cycle + 4)) begin
             fail("L1 hc_req_ready high before the first div_sync after a full reset let clk_cpu leave reset");
           end
           if (!ddr_reset_low && cpu_edge_count >= ddr_reset_cpu_mark && cycle < init_ready_cycle + 2) begin

@@ -138,6 +138,11 @@ package skylark_tb_pkg;
   longint cpu_reset_mark = 0;
   longint io_reset_mark = 0;
 
+  // Ready may stay high until a reset of all three domains together has
+  // reached the port, as for any other reset.
+  longint joint_reset_cpu_mark = 0;
+  longint joint_reset_io_mark = 0;
+
   // DFI command counts and logs
   longint dfi_activates = 0;
   longint dfi_reads = 0;
@@ -149,6 +154,7 @@ package skylark_tb_pkg;
   longint activate_log [$];
   int     activate_bank_log [$];
   longint refresh_cycles [$];
+  longint refresh_busy_commands = 0;
 
   // HC and BE bursts told apart by row in throughput runs
   bit     region_split = 0;
@@ -283,6 +289,14 @@ package skylark_tb_pkg;
     return config_value[index];
   endfunction
 
+  // Timings of the DRAM device itself, which it keeps through every reset of
+  // the controller. A device timing of 0 leaves the register as the limit.
+  int     device_timing [CFG_COUNT] = '{default: 0};
+
+  function automatic int device_limit(int index);
+    return timing(index) > device_timing[index] ? timing(index) : device_timing[index];
+  endfunction
+
   function automatic void config_accept(int index, bit [31:0] value);
     int masked;
     config_pending++;
@@ -324,6 +338,8 @@ package skylark_tb_pkg;
   function automatic void config_joint_reset();
     if (ddr_reset_low && cpu_reset_low && io_reset_low) begin
       config_reset();
+      joint_reset_cpu_mark = cpu_edge_count + RESET_REACH_EDGES;
+      joint_reset_io_mark = io_edge_count + RESET_REACH_EDGES;
     end
   endfunction
 

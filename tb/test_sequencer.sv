@@ -1245,8 +1245,8 @@ module test_sequencer
       worst = u_hc_throughput.evaluate(review);
       if (u_hc_throughput.long_distances > 0 || u_hc_throughput.shortfalls > 0) begin
         failing++;
-        fail($sformatf("%s %0d 16-burst distances above 96 cycles, largest %0d, and %0d 96-cycle windows short of 16 HC bursts",
-                       review, u_hc_throughput.long_distances, worst, u_hc_throughput.shortfalls));
+        fail($sformatf("%s largest 16-burst distance %0d cycles, distances above 96 cycles %0d, 96-cycle windows short of 16 HC bursts %0d",
+                       review, worst, u_hc_throughput.long_distances, u_hc_throughput.shortfalls));
       end
       if (worst > largest) begin
         largest = worst;
@@ -1413,6 +1413,7 @@ module test_sequencer
       wait_until_idle(2000);
     end
     settings_kept();
+    device_through_full_resets();
     drain();
   endtask
 
@@ -1571,6 +1572,101 @@ module test_sequencer
     wait_until_idle(4000);
     expect_answered(PORT_HC, first, "after the full reset,");
     expect_answered(PORT_BE, first, "after the full reset,");
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+    stop_traffic();
+    wait_until_idle(8000);
+    end_case();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Device timings through full resets
+  // ----------------------------------------------------------------------------
+
+  // A DDR4-3200AC device of 16 Gb x8 (tRFC 880 tCK). W is 26 + 12 + 16 + 40 +
+  // 440 + 50 + 21 = 605 cycles, the REF now coming at most 103 cycles late,
+  // and the step is 47 cycles. The device keeps these timings through every
+  // reset of the controller, and the device model judges each command by
+  // them. After a full reset the registers hold their reset values until
+  // software writes them again.
+  localparam int LARGE_INDICES [8] = '{CFG_T_CL, CFG_T_RCD, CFG_T_RP, CFG_T_RAS, CFG_T_RC, CFG_T_RFC, CFG_W_SERVICE, CFG_HC_STEP};
+  localparam int LARGE_VALUES [8]  = '{24, 24, 24, 52, 76, 880, 605, 47};
+  localparam int LARGE_TIMING_COUNT = 6;
+
+  function automatic void push_large_device();
+    foreach (LARGE_INDICES[i]) begin
+      hc_push_config(LARGE_INDICES[i], LARGE_VALUES[i]);
+    end
+  endfunction
+
+  // BE reads leave rows open in eight banks, and all three resets are low
+  // together. Software writes the registers again as soon as hc_req_ready
+  // rises, waits for the acknowledges, and BE then reads the open rows and a
+  // second row in each of those banks.
+  task automatic full_reset_with_rows_open(int length, bit after_refresh, bit power_up);
+    int        rows [KEPT_BANKS];
+    int        first;
+    longint    refreshes;
+    longint    busy_before;
+    string     what;
+    busy_before = refresh_busy_commands;
+    for (int k = 0; k < KEPT_BANKS; k++) begin
+      rows[k] = 32768 + random_range(0, 4094);
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k], random_range(0, 127)), 0);
+    end
+    wait_until_idle(4000);
+    if (after_refresh) begin
+      refreshes = dfi_refreshes;
+      while (dfi_refreshes == refreshes) begin
+        tick();
+      end
+      wait_cycles(8);
+    end
+    phy_reinitialize = power_up;
+    full_reset(5, length);
+    phy_reinitialize = 0;
+    first = requests.size();
+    push_large_device();
+    wait_until_hc_idle(4000);
+    for (int k = 0; k < KEPT_BANKS; k++) begin
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k], random_range(0, 127)), 0);
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k] + 1, random_range(0, 127)), 0);
+    end
+    wait_until_idle(4000);
+    what = $sformatf("full reset of %0d cycles", length);
+    if (after_refresh) begin
+      what = {what, " 8 cycles after a REF"};
+    end
+    if (power_up) begin
+      what = {what, " with the PHY initializing again"};
+    end
+    what = {what, ","};
+    expect_answered(PORT_HC, first, what);
+    expect_answered(PORT_BE, first, what);
+    note($sformatf("%s restart REF at %0d, %0d commands within the device's tRFC", what, restart_refresh_cycle,
+                   refresh_busy_commands - busy_before));
+  endtask
+
+  task automatic device_through_full_resets();
+    watchdog_cycles = watchdog_cycles + 30000;
+    begin_case("device through full resets");
+    stop_traffic();
+    wait_until_idle(8000);
+    push_large_device();
+    wait_until_idle(4000);
+    wait_cycles(320);
+    for (int i = 0; i < LARGE_TIMING_COUNT; i++) begin
+      device_timing[LARGE_INDICES[i]] = LARGE_VALUES[i];
+    end
+    for (int length = 2; length <= 8; length++) begin
+      full_reset_with_rows_open(length, 0, 0);
+    end
+    full_reset_with_rows_open(4, 1, 0);
+
+    // The PHY initializes the device again, as after power-up, so the
+    // restart REF comes before software can write t_rfc.
+    full_reset_with_rows_open(20, 0, 1);
     hc_mode = TRAFFIC_RANDOM;
     be_mode = TRAFFIC_RANDOM;
     wait_cycles(1500);
@@ -2010,11 +2106,11 @@ module test_sequencer
   // All three resets together in traffic. The divider then waits for a
   // pulse from the fifth clk_ddr edge after the release, and every pulse
   // until then holds both divided clocks without setting the status.
-  task automatic full_reset(int pulse_edge);
+  task automatic full_reset(int pulse_edge, int length = 20);
     assert_ddr_reset(0);
     assert_cpu_reset(0);
     assert_io_reset(0);
-    wait_cycles(20);
+    wait_cycles(length);
     release_ddr_reset();
     release_cpu_reset();
     release_io_reset();
