@@ -939,9 +939,123 @@ module test_sequencer
     worst = u_hc_throughput.evaluate("BE service");
     note($sformatf("BE service largest gap between BE column commands %0d cycles, largest 16-burst HC distance %0d cycles",
                    gap, worst));
+    $display("FIGURE be_columns_random_lines_reads %0d", u_hc_throughput.be_commands);
+    $display("FIGURE be_largest_gap_random_lines_reads %0d", gap);
     if (dfi_refreshes == refreshes) begin
       fail("BE service no refresh fell in the recording");
     end
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // BE service under HC backlogs of every direction mix
+  // ----------------------------------------------------------------------------
+
+  // HC keeps 32 sequential lines outstanding, full-mask writes, alternating
+  // reads and writes or directions drawn at random. BE keeps 16 reads to
+  // random lines outstanding, and then 48 requests, 30% of them writes, to
+  // one fixed row in each bank. The reads-only stream against random BE lines
+  // is the case above. A BE column command must come in every 400-cycle window
+  // with HC backlogged and BE waiting, and the 16-burst distance holds
+  // throughout.
+  localparam int MIX_READS          = 0;
+  localparam int MIX_WRITES         = 1;
+  localparam int MIX_ALTERNATING    = 2;
+  localparam int MIX_RANDOM         = 3;
+  localparam string MIX_NAMES [4]   = '{"reads", "writes", "alternating", "random"};
+  localparam int RANDOM_LINE_CYCLES = 4000;
+  localparam int FIXED_ROW_CYCLES   = 6000;
+
+  function automatic void hc_stream_mix(int mix);
+    hc_mode = mix == MIX_ALTERNATING ? TRAFFIC_ALTERNATE : mix == MIX_RANDOM ? TRAFFIC_MIXED : TRAFFIC_STREAM;
+    hc_write_percent = mix == MIX_READS ? 0 : mix == MIX_WRITES ? 100 : 50;
+    hc_run_left = 0;
+  endfunction
+
+  task automatic be_service_pass(string name, int recorded, bit free_bank);
+    longint gap;
+    string  review;
+    review = $sformatf("BE service, %s,", name);
+    wait_cycles(300);
+    u_hc_throughput.be_pending_required = 1;
+    u_hc_throughput.refresh_between_only = 1;
+    u_hc_throughput.free_bank_judged = free_bank;
+    u_hc_throughput.failure_limit = 1;
+    u_hc_throughput.begin_recording();
+    wait_cycles(recorded);
+    gap = u_hc_throughput.evaluate_be_service(review, BE_SERVICE_WINDOW);
+    $display("FIGURE be_columns_%s %0d", name, u_hc_throughput.be_commands);
+    $display("FIGURE be_largest_gap_%s %0d", name, gap);
+
+    // A stream confined to one bank group reuses its banks within tRC, so the
+    // 16-burst distance does not apply to it.
+    if (!free_bank) begin
+      void'(u_hc_throughput.evaluate(review));
+    end
+    u_hc_throughput.free_bank_judged = 0;
+    u_hc_throughput.failure_limit = 5;
+    stop_traffic();
+    wait_until_idle(8000);
+  endtask
+
+  task automatic case_be_service_mixes();
+    for (int mix = MIX_WRITES; mix <= MIX_RANDOM; mix++) begin
+      hc_stream_mix(mix);
+      hc_partial_mask_percent = 0;
+      hc_outstanding_limit = 32;
+      be_mode = TRAFFIC_READS;
+      be_read_limit = 16;
+      be_service_pass({"random_lines_", MIX_NAMES[mix]}, RANDOM_LINE_CYCLES, 0);
+    end
+    for (int mix = MIX_READS; mix <= MIX_RANDOM; mix++) begin
+      hc_stream_mix(mix);
+      hc_partial_mask_percent = 0;
+      hc_outstanding_limit = 32;
+      choose_bank_rows(1);
+      be_mode = TRAFFIC_BANK_ROWS;
+      be_outstanding_limit = 48;
+      be_write_percent = 30;
+      be_service_pass({"fixed_rows_", MIX_NAMES[mix]}, FIXED_ROW_CYCLES, 0);
+    end
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
+  endtask
+
+  // HC reads and writes with random masks to the four banks of bank group 3,
+  // up to 16 outstanding, during the first 70% of every 703 cycles, with a
+  // slow credit and a wide guard window. BE reads and writes go to one to
+  // three rows in every bank, up to 64 outstanding, and take their responses
+  // nine cycles in ten. A BE request to a bank that no waiting HC request
+  // holds must see a BE column command within 400 cycles.
+  localparam int GROUP_CREDIT_PERIOD = 11;
+  localparam int GROUP_GUARD_WINDOW  = 34;
+  localparam int GROUP_DUTY_ON       = 492;
+  localparam int GROUP_DUTY_OFF      = 211;
+  localparam int GROUP_CYCLES        = 15000;
+
+  task automatic case_be_service_one_group();
+    stop_traffic();
+    wait_until_idle(8000);
+    write_register(CFG_CREDIT_PERIOD, GROUP_CREDIT_PERIOD);
+    write_register(CFG_GUARD_WINDOW, GROUP_GUARD_WINDOW);
+    hc_mode = TRAFFIC_ONE_GROUP;
+    hc_group = 3;
+    hc_write_percent = 50;
+    hc_partial_mask_percent = 100;
+    hc_outstanding_limit = 16;
+    hc_duty_on = GROUP_DUTY_ON;
+    hc_duty_off = GROUP_DUTY_OFF;
+    choose_bank_rows(3);
+    be_mode = TRAFFIC_BANK_ROWS;
+    be_outstanding_limit = 64;
+    be_write_percent = 50;
+    be_response_ready_percent = 90;
+    be_service_pass("group_three", GROUP_CYCLES, 1);
+    hc_duty_on = 0;
+    hc_duty_off = 0;
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
+    write_register(CFG_CREDIT_PERIOD, CFG_DEFAULT[CFG_CREDIT_PERIOD]);
+    write_register(CFG_GUARD_WINDOW, CFG_DEFAULT[CFG_GUARD_WINDOW]);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1018,7 +1132,7 @@ module test_sequencer
   // ----------------------------------------------------------------------------
 
   task automatic run_alternate();
-    watchdog_cycles = 150000;
+    watchdog_cycles = 450000;
     minimum_requests = 1500;
     power_on(0);
     wait_for_init();
@@ -1036,6 +1150,9 @@ module test_sequencer
     void'(u_hc_throughput.evaluate("O2 S2"));
     case_mixed_stream();
     case_be_service();
+    case_be_service_mixes();
+    case_be_service_one_group();
+    case_mixed_with_be_rows();
     drain();
   endtask
 
@@ -1080,6 +1197,68 @@ module test_sequencer
     mixed_stream_pass(seed, 0);
     mixed_stream_pass(seed + 1, 0);
     mixed_stream_pass(seed, 1);
+    stop_traffic();
+    wait_until_idle(8000);
+  endtask
+
+  // The same stream with random byte masks and 32 outstanding, while BE keeps
+  // 48 requests, 30% of them writes, to one fixed row in each bank, from
+  // several stream seeds. A pair of bursts is left out when a REF lies from
+  // 330 cycles before the first to 100 cycles after the last.
+  localparam int PENDING_SEEDS  = 8;
+  localparam int PENDING_CYCLES = 24000;
+
+  task automatic case_mixed_with_be_rows();
+    string  review;
+    longint worst;
+    longint largest;
+    int     failing;
+    int     usual_before;
+    int     usual_after;
+    largest = 0;
+    failing = 0;
+    usual_before = u_hc_throughput.refresh_margin_before;
+    usual_after = u_hc_throughput.refresh_margin_after;
+    for (int pass = 0; pass < PENDING_SEEDS; pass++) begin
+      stop_traffic();
+      wait_until_idle(8000);
+      seed_random(seed * 1000 + pass);
+      review = $sformatf("mixed stream seed %0d with BE rows pending,", seed * 1000 + pass);
+      hc_mode = TRAFFIC_MIXED;
+      hc_write_percent = 50;
+      hc_partial_mask_percent = 100;
+      hc_reserved_percent = 0;
+      hc_budget_select = 3;
+      hc_outstanding_limit = 32;
+      choose_bank_rows(1);
+      be_mode = TRAFFIC_BANK_ROWS;
+      be_outstanding_limit = 48;
+      be_write_percent = 30;
+      wait_cycles(300);
+      u_hc_throughput.be_pending_required = 1;
+      u_hc_throughput.refresh_between_only = 0;
+      u_hc_throughput.refresh_margin_before = 100;
+      u_hc_throughput.refresh_margin_after = 330;
+      u_hc_throughput.failure_limit = 0;
+      u_hc_throughput.begin_recording();
+      wait_cycles(PENDING_CYCLES);
+      worst = u_hc_throughput.evaluate(review);
+      if (u_hc_throughput.long_distances > 0 || u_hc_throughput.shortfalls > 0) begin
+        failing++;
+        fail($sformatf("%s largest 16-burst distance %0d cycles, distances above 96 cycles %0d, 96-cycle windows short of 16 HC bursts %0d",
+                       review, worst, u_hc_throughput.long_distances, u_hc_throughput.shortfalls));
+      end
+      if (worst > largest) begin
+        largest = worst;
+      end
+    end
+    note($sformatf("mixed stream with BE rows pending: %0d of %0d seeds above 96 cycles, largest 16-burst distance %0d cycles, hc_pattern_cycles %0d",
+                   failing, PENDING_SEEDS, largest, (largest + 3) / 4));
+    u_hc_throughput.refresh_margin_before = usual_before;
+    u_hc_throughput.refresh_margin_after = usual_after;
+    u_hc_throughput.failure_limit = 5;
+    hc_outstanding_limit = 0;
+    be_outstanding_limit = 0;
     stop_traffic();
     wait_until_idle(8000);
   endtask
@@ -1234,6 +1413,7 @@ module test_sequencer
       wait_until_idle(2000);
     end
     settings_kept();
+    device_through_full_resets();
     drain();
   endtask
 
@@ -1392,6 +1572,101 @@ module test_sequencer
     wait_until_idle(4000);
     expect_answered(PORT_HC, first, "after the full reset,");
     expect_answered(PORT_BE, first, "after the full reset,");
+    hc_mode = TRAFFIC_RANDOM;
+    be_mode = TRAFFIC_RANDOM;
+    wait_cycles(1500);
+    stop_traffic();
+    wait_until_idle(8000);
+    end_case();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Device timings through full resets
+  // ----------------------------------------------------------------------------
+
+  // A DDR4-3200AC device of 16 Gb x8 (tRFC 880 tCK). W is 26 + 12 + 16 + 40 +
+  // 440 + 50 + 21 = 605 cycles, the REF now coming at most 103 cycles late,
+  // and the step is 47 cycles. The device keeps these timings through every
+  // reset of the controller, and the device model judges each command by
+  // them. After a full reset the registers hold their reset values until
+  // software writes them again.
+  localparam int LARGE_INDICES [8] = '{CFG_T_CL, CFG_T_RCD, CFG_T_RP, CFG_T_RAS, CFG_T_RC, CFG_T_RFC, CFG_W_SERVICE, CFG_HC_STEP};
+  localparam int LARGE_VALUES [8]  = '{24, 24, 24, 52, 76, 880, 605, 47};
+  localparam int LARGE_TIMING_COUNT = 6;
+
+  function automatic void push_large_device();
+    foreach (LARGE_INDICES[i]) begin
+      hc_push_config(LARGE_INDICES[i], LARGE_VALUES[i]);
+    end
+  endfunction
+
+  // BE reads leave rows open in eight banks, and all three resets are low
+  // together. Software writes the registers again as soon as hc_req_ready
+  // rises, waits for the acknowledges, and BE then reads the open rows and a
+  // second row in each of those banks.
+  task automatic full_reset_with_rows_open(int length, bit after_refresh, bit power_up);
+    int        rows [KEPT_BANKS];
+    int        first;
+    longint    refreshes;
+    longint    busy_before;
+    string     what;
+    busy_before = refresh_busy_commands;
+    for (int k = 0; k < KEPT_BANKS; k++) begin
+      rows[k] = 32768 + random_range(0, 4094);
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k], random_range(0, 127)), 0);
+    end
+    wait_until_idle(4000);
+    if (after_refresh) begin
+      refreshes = dfi_refreshes;
+      while (dfi_refreshes == refreshes) begin
+        tick();
+      end
+      wait_cycles(8);
+    end
+    phy_reinitialize = power_up;
+    full_reset(5, length);
+    phy_reinitialize = 0;
+    first = requests.size();
+    push_large_device();
+    wait_until_hc_idle(4000);
+    for (int k = 0; k < KEPT_BANKS; k++) begin
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k], random_range(0, 127)), 0);
+      be_push(COMMAND_READ, make_location(k % 4, k / 4, rows[k] + 1, random_range(0, 127)), 0);
+    end
+    wait_until_idle(4000);
+    what = $sformatf("full reset of %0d cycles", length);
+    if (after_refresh) begin
+      what = {what, " 8 cycles after a REF"};
+    end
+    if (power_up) begin
+      what = {what, " with the PHY initializing again"};
+    end
+    what = {what, ","};
+    expect_answered(PORT_HC, first, what);
+    expect_answered(PORT_BE, first, what);
+    note($sformatf("%s restart REF at %0d, %0d commands within the device's tRFC", what, restart_refresh_cycle,
+                   refresh_busy_commands - busy_before));
+  endtask
+
+  task automatic device_through_full_resets();
+    watchdog_cycles = watchdog_cycles + 30000;
+    begin_case("device through full resets");
+    stop_traffic();
+    wait_until_idle(8000);
+    push_large_device();
+    wait_until_idle(4000);
+    wait_cycles(320);
+    for (int i = 0; i < LARGE_TIMING_COUNT; i++) begin
+      device_timing[LARGE_INDICES[i]] = LARGE_VALUES[i];
+    end
+    for (int length = 2; length <= 8; length++) begin
+      full_reset_with_rows_open(length, 0, 0);
+    end
+    full_reset_with_rows_open(4, 1, 0);
+
+    // The PHY initializes the device again, as after power-up, so the
+    // restart REF comes before software can write t_rfc.
+    full_reset_with_rows_open(20, 0, 1);
     hc_mode = TRAFFIC_RANDOM;
     be_mode = TRAFFIC_RANDOM;
     wait_cycles(1500);
@@ -1831,11 +2106,11 @@ module test_sequencer
   // All three resets together in traffic. The divider then waits for a
   // pulse from the fifth clk_ddr edge after the release, and every pulse
   // until then holds both divided clocks without setting the status.
-  task automatic full_reset(int pulse_edge);
+  task automatic full_reset(int pulse_edge, int length = 20);
     assert_ddr_reset(0);
     assert_cpu_reset(0);
     assert_io_reset(0);
-    wait_cycles(20);
+    wait_cycles(length);
     release_ddr_reset();
     release_cpu_reset();
     release_io_reset();
