@@ -229,6 +229,7 @@ module be_agent
           end
           check_restart_ready(PORT_BE, last_io_edge_cycle, !ddr_reset_low && io_edge_count >= ddr_reset_io_mark);
         end
+        check_restart_open(PORT_BE, last_io_edge_cycle, io_reset_low || ddr_reset_low || sync_waiting || last_io_edge_cycle <= sync_end_cycle + 4);
       end
 
       // next request

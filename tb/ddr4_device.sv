@@ -139,6 +139,10 @@ module ddr4_device
     return longint'((timing(index) + 1) / 2);
   endfunction
 
+  function automatic longint restart_rfc_cycles();
+    return restart_largest ? RESTART_RFC_LARGEST : cycles(CFG_T_RFC);
+  endfunction
+
   function automatic void check_gap(longint now, longint earlier, int need, string name, string review);
     if (now - earlier < need) begin
       fail($sformatf("%s %s violated: %0d tCK after the previous command, %0d required", review, name, now - earlier, need));
@@ -375,8 +379,10 @@ module ddr4_device
     longint now;
     int     bank;
     bit     row_command;
+    bit     restart_refresh;
     string  name;
     now = 2 * cycle + phase;
+    restart_refresh = 0;
     bank = {bg, ba};
     if (cs_n === 1'b1) begin
       return;
@@ -435,21 +441,30 @@ module ddr4_device
       if (name != "PREA") begin
         fail($sformatf("L2 %s after ddr reset before the precharge-all", name));
       end
-      if (cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RC) || cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC)) begin
-        fail($sformatf("S5 precharge-all %0d cycles after ddr reset, before 64 plus the larger of tRC and tRFC", cycle - ddr_reset_release_cycle));
+      if (cycle < ddr_reset_release_cycle + 64 + cycles(CFG_T_RC) || cycle < ddr_reset_release_cycle + 64 + restart_rfc_cycles()) begin
+        fail($sformatf("S5 precharge-all %0d cycles after ddr reset, before 64 plus the larger of tRC and tRFC, tRFC taken as %0d",
+                       cycle - ddr_reset_release_cycle, restart_rfc_cycles()));
       end
       restart_precharge_cycle = cycle;
       restart_step = 2;
     end
     else if (restart_step == 2) begin
+
+      // After power-up or a full reset the REF comes in the cycle after the
+      // 32-cycle tRP of the precharge-all has passed.
       if (name != "REF") begin
         fail($sformatf("L2 %s after ddr reset before the refresh", name));
       end
-      else if (cycle > restart_precharge_cycle + cycles(CFG_T_RP) + 8) begin
+      else if (restart_largest && cycle != restart_precharge_cycle + RESTART_RP_LARGEST + 1) begin
+        fail($sformatf("L2 refresh %0d cycles after the restart precharge-all, %0d required with tRP taken as %0d",
+                       cycle - restart_precharge_cycle, RESTART_RP_LARGEST + 1, RESTART_RP_LARGEST));
+      end
+      else if (!restart_largest && cycle > restart_precharge_cycle + cycles(CFG_T_RP) + 8) begin
         fail($sformatf("L2 refresh %0d cycles after the restart precharge-all", cycle - restart_precharge_cycle));
       end
       if (name == "REF") begin
-        restart_refresh_cycle = cycle;
+        restart_refresh_issued();
+        restart_refresh = 1;
       end
       refresh_grid_valid = 0;
       restart_step = 0;
@@ -480,6 +495,11 @@ module ddr4_device
     end
     else begin
       refresh(now);
+
+      // no other command within the largest tRFC of the restart REF
+      if (restart_refresh && restart_largest && refresh_busy_until < now + 2 * RESTART_RFC_LARGEST) begin
+        refresh_busy_until = now + 2 * RESTART_RFC_LARGEST;
+      end
     end
   endtask
 
@@ -630,10 +650,15 @@ module ddr4_device
           fail($sformatf("B2 refresh due at %0d not issued within %0d cycles", refresh_due, refresh_lateness_bound()));
           refresh_late_reported = 1;
         end
-        if (restart_step == 1 && init_complete && cycle > init_complete_cycle + 64 && cycle > ddr_reset_release_cycle + 64 + cycles(CFG_T_RFC) + 64) begin
+        if (restart_step == 1 && init_complete && cycle > init_complete_cycle + 64 && cycle > ddr_reset_release_cycle + 64 + restart_rfc_cycles() + 64) begin
           fail("L2 no precharge-all after ddr reset");
           refresh_late_reported = 1;
         end
+      end
+
+      // the largest timings end with the tRFC of the restart REF
+      if (!ddr_reset_low && restart_largest && restart_refresh_cycle != FOREVER && cycle >= restart_refresh_cycle + RESTART_RFC_LARGEST) begin
+        restart_largest = 0;
       end
     end
     else begin

@@ -197,6 +197,7 @@ module hc_agent
           end
           check_restart_ready(PORT_HC, last_cpu_edge_cycle, !ddr_reset_low && cpu_edge_count >= ddr_reset_cpu_mark);
         end
+        check_restart_open(PORT_HC, last_cpu_edge_cycle, cpu_reset_low || ddr_reset_low || sync_waiting || last_cpu_edge_cycle <= sync_end_cycle + 4);
       end
 
       // next request

@@ -99,6 +99,11 @@ package skylark_tb_pkg;
   longint io_reset_assert_cycle = 0;
   longint io_reset_release_cycle = NEVER;
 
+  // The restart after power-up or a full reset takes the largest tRFC and tRP
+  localparam int RESTART_RFC_LARGEST = 512;
+  localparam int RESTART_RP_LARGEST = 32;
+  bit     restart_largest = 1;
+
   // judgement after the power-on reset
   bit     ddr_checks_enabled = 0;
   bit     port_checks_enabled = 0;
@@ -338,6 +343,7 @@ package skylark_tb_pkg;
   function automatic void config_joint_reset();
     if (ddr_reset_low && cpu_reset_low && io_reset_low) begin
       config_reset();
+      restart_largest = 1;
       joint_reset_cpu_mark = cpu_edge_count + RESET_REACH_EDGES;
       joint_reset_io_mark = io_edge_count + RESET_REACH_EDGES;
     end
@@ -351,33 +357,35 @@ package skylark_tb_pkg;
   // Ready after the restart
   // ----------------------------------------------------------------------------
 
-  // After a ddr reset, power-up included, both ports hold ready low until the
-  // clk_ddr cycle after the restart REF is on the DFI. Each port's first miss
-  // fails the run, and later resets with a miss are noted.
+  // After a ddr reset alone both ports hold ready low until the clk_ddr cycle
+  // after the restart REF is on the DFI. After power-up or a full reset the
+  // restart takes tRFC as 512 cycles and tRP as 32 until the tRFC of its REF
+  // has passed, a ddr reset within that time included, and both ports hold
+  // ready low until the cycle after that time and are ready within 16 cycles
+  // of it. Each port's first miss fails the run, and later resets with a
+  // miss are noted.
+  localparam int RESTART_OPEN_CYCLES = 16;
+
   bit     restart_ready_checked = 0;
   longint restart_refresh_cycle = FOREVER;
+  longint restart_open_cycle = FOREVER;
+  bit     restart_open_seen [2] = '{0, 0};
   bit     restart_ready_reported [2] = '{0, 0};
   bit     restart_ready_failed [2] = '{0, 0};
 
   function automatic void restart_begins();
     restart_refresh_cycle = FOREVER;
+    restart_open_cycle = FOREVER;
+    restart_open_seen = '{0, 0};
     restart_ready_reported = '{0, 0};
   endfunction
 
-  function automatic void check_restart_ready(int port, longint launch_cycle, bit reset_reached);
-    string name;
-    string message;
-    if (!restart_ready_checked || !reset_reached || restart_ready_reported[port] || launch_cycle > restart_refresh_cycle) begin
-      return;
-    end
-    name = port == PORT_HC ? "hc_req_ready" : "be_req_ready";
-    if (restart_refresh_cycle == FOREVER) begin
-      message = $sformatf("%s high at the edge of cycle %0d, before the restart REF after the ddr reset released at %0d",
-                          name, launch_cycle, ddr_reset_release_cycle);
-    end
-    else begin
-      message = $sformatf("%s high at the edge of cycle %0d, not after the restart REF at %0d", name, launch_cycle, restart_refresh_cycle);
-    end
+  function automatic void restart_refresh_issued();
+    restart_refresh_cycle = cycle;
+    restart_open_cycle = restart_largest ? cycle + RESTART_RFC_LARGEST : cycle;
+  endfunction
+
+  function automatic void restart_ready_miss(int port, string message);
     restart_ready_reported[port] = 1;
     if (restart_ready_failed[port]) begin
       note(message);
@@ -385,6 +393,44 @@ package skylark_tb_pkg;
     end
     restart_ready_failed[port] = 1;
     fail(message);
+  endfunction
+
+  function automatic void check_restart_ready(int port, longint launch_cycle, bit reset_reached);
+    string name;
+    if (!restart_ready_checked || !reset_reached || launch_cycle > restart_open_cycle) begin
+      if (launch_cycle > restart_open_cycle) begin
+        restart_open_seen[port] = 1;
+      end
+      return;
+    end
+    if (restart_ready_reported[port]) begin
+      return;
+    end
+    name = port == PORT_HC ? "hc_req_ready" : "be_req_ready";
+    if (restart_refresh_cycle == FOREVER) begin
+      restart_ready_miss(port, $sformatf("%s high at the edge of cycle %0d, before the restart REF after the ddr reset released at %0d",
+                                         name, launch_cycle, ddr_reset_release_cycle));
+    end
+    else if (restart_open_cycle > restart_refresh_cycle) begin
+      restart_ready_miss(port, $sformatf("%s high at the edge of cycle %0d, before the 512-cycle tRFC of the restart REF at %0d has passed",
+                                         name, launch_cycle, restart_refresh_cycle));
+    end
+    else begin
+      restart_ready_miss(port, $sformatf("%s high at the edge of cycle %0d, not after the restart REF at %0d",
+                                         name, launch_cycle, restart_refresh_cycle));
+    end
+  endfunction
+
+  // ready within 16 cycles of the opening, unless the port is held
+  function automatic void check_restart_open(int port, longint launch_cycle, bit held);
+    if (!restart_ready_checked || held || restart_open_cycle == restart_refresh_cycle || restart_open_cycle == FOREVER) begin
+      return;
+    end
+    if (restart_open_seen[port] || restart_ready_reported[port] || launch_cycle <= restart_open_cycle + RESTART_OPEN_CYCLES) begin
+      return;
+    end
+    restart_ready_miss(port, $sformatf("%s not high within %0d cycles after the 512-cycle tRFC of the restart REF at %0d",
+                                       port == PORT_HC ? "hc_req_ready" : "be_req_ready", RESTART_OPEN_CYCLES, restart_refresh_cycle));
   endfunction
 
   // ----------------------------------------------------------------------------

@@ -1079,11 +1079,11 @@ module test_sequencer
     deadline_review = "B3";
     log_activates = 1;
 
-    // let the restart refresh and its tRFC pass
+    // the ports open once the 512-cycle tRFC of the restart REF has passed
     while (dfi_refreshes == 0) begin
       tick();
     end
-    wait_cycles(320);
+    wait_cycles(RESTART_RFC_LARGEST + 40);
 
     worst = -1;
     for (int i = 0; i < 8; i++) begin
@@ -1560,7 +1560,7 @@ module test_sequencer
     while (restart_refresh_cycle == FOREVER) begin
       tick();
     end
-    wait_cycles((CFG_DEFAULT[CFG_T_RFC] + 1) / 2 + 20);
+    wait_cycles(RESTART_RFC_LARGEST + 20);
     lone_read_spacing("after the full reset");
     first = requests.size();
     location = hc_region_location();
@@ -2685,8 +2685,13 @@ module test_sequencer
     if (requests.size() < first + 3) begin
       fail("L5 requests presented during initialization were not accepted");
     end
-    else if (requests[first].accept_cycle > restart_refresh_cycle + 16) begin
-      fail($sformatf("L5 first request accepted %0d cycles after the restart REF", requests[first].accept_cycle - restart_refresh_cycle));
+
+    // the ports open once the 512-cycle tRFC of the restart REF has passed
+    for (int id = first; id < first + 3 && id < requests.size(); id++) begin
+      if (requests[id].accept_cycle <= restart_open_cycle || requests[id].accept_cycle > restart_open_cycle + RESTART_OPEN_CYCLES) begin
+        fail($sformatf("L5 %s accepted %0d cycles after the restart REF, %0d to %0d expected", describe(id),
+                       requests[id].accept_cycle - restart_refresh_cycle, RESTART_RFC_LARGEST + 1, RESTART_RFC_LARGEST + RESTART_OPEN_CYCLES));
+      end
     end
     hc_mode = TRAFFIC_RANDOM;
     hc_budget_random = 1;
