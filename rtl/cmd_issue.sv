@@ -323,14 +323,55 @@ module cmd_issue (
   // A BE ACT waits while a pattern is being activated (tRRD, tFAW), a BE column while
   // an HC column is queued, and a BE write also while an activated HC bank waits for
   // its column, so the write-to-read turnaround never lands inside a pattern.
-  // Inside the guard window a BE ACT goes only while the credit is more than tFAW
-  // less three tRRD_S from covering the next pattern, so that tFAW cannot hold any
-  // of that pattern's ACTs.
-  logic [7:0] faw_room;
-  logic       be_act_free;
+  // Inside the guard window a BE ACT goes only where neither tRRD nor tFAW can hold
+  // the next HC ACTs, or in a BE turn.
+  logic [3:0][6:0] faw_age;
+  logic [3:0][6:0] faw_left;
+  logic [4:0]      hc_acts_next;
+  logic [7:0]      hc_act_lead;
+  logic [3:0]      faw_clear;
+  logic            be_act_free;
 
-  assign faw_room          = ({1'b0, cycles_faw} > 8'(3 * cycles_rrd_s)) ? {1'b0, cycles_faw} - 8'(3 * cycles_rrd_s) : 8'd0;
-  assign be_act_free       = (credit_wait > faw_room);
+  // Cycles until each four-activate slot frees, oldest ACT first
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [6:0] age;
+      age            = faw_age[2'(faw_pointer + 2'(slot))];
+      faw_left[slot] = (cycles_faw > age) ? cycles_faw - age : 7'd0;
+    end
+  end
+
+  // Earliest next HC ACT and how many ACTs can follow it. An ACT whose bank is
+  // not ready within eight cycles is at least nine cycles away.
+  always_comb begin
+    hc_acts_next = 5'($countones(pattern_banks)) + 5'($countones(candidate_banks));
+    if (hc_acts_next > 5'd4) begin
+      hc_acts_next = 5'd4;
+    end
+    if (hc_row_valid) begin
+      hc_act_lead = (~hc_row_precharge & ~act_soon[hc_row_bank]) ? 8'd9 : 8'd0;
+    end else if (~(|(candidate_banks & act_soon)) & (credit_wait < 8'd9)) begin
+      hc_act_lead = 8'd9;
+    end else begin
+      hc_act_lead = credit_wait;
+    end
+  end
+
+  // A BE ACT now moves HC ACT j to the four-activate slot of the ACT one newer
+  // than without it, and the fourth HC ACT to the BE ACT's own slot
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      logic [7:0] with_be;
+      logic [7:0] without_be;
+      logic [7:0] arrival;
+      with_be      = (j == 3) ? {1'b0, cycles_faw} : {1'b0, faw_left[(j + 1) % 4]};
+      without_be   = {1'b0, faw_left[j]};
+      arrival      = hc_act_lead + 8'(j * cycles_rrd_s);
+      faw_clear[j] = (5'(j) >= hc_acts_next) | (with_be <= arrival) | (with_be <= without_be);
+    end
+  end
+
+  assign be_act_free = (&faw_clear) & (hc_act_lead >= {3'd0, cycles_rrd_l});
 
   // A BE turn opens one row up to tFAW plus three tRRD_S after the first ACT of the
   // last pattern, and the next pattern waits while that ACT is presented
@@ -354,7 +395,7 @@ module cmd_issue (
   assign be_turn_hold = be_turn_open & be_cmd_valid & ~be_grant & (be_cmd_kind == KIND_ACT);
 
   assign be_turn_free = be_turn_open ? (turn_free & ~pattern_banks & ~candidate_banks) : 16'd0;
-  assign be_act_slot  = ~hc_select & ~hc_row_valid & (~be_guard | be_act_free | be_turn_open);
+  assign be_act_slot  = ~hc_select & ((~hc_row_valid & (~be_guard | be_turn_open)) | be_act_free);
 
 
   // Banks that can take the first command of a BE miss. In a BE turn an ACT is
@@ -663,6 +704,19 @@ module cmd_issue (
     .ready      (rfc_ready),
     .ready_soon ()
   );
+
+  // Age of the ACT in each four-activate slot
+  always_ff @(posedge clk_ddr) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (ddr_rst) begin
+        faw_age[slot] <= '1;
+      end else if (row_issue & row_activate & (faw_pointer == 2'(slot))) begin
+        faw_age[slot] <= '0;
+      end else if (faw_age[slot] != '1) begin
+        faw_age[slot] <= faw_age[slot] + 1'b1;
+      end
+    end
+  end
 
   // Activate rotation and aggregated flags
   always_ff @(posedge clk_ddr) begin
