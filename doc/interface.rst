@@ -711,7 +711,10 @@ resource, or states that the order is free.
      - HC starts a pattern when its deadline slack is down to W, when its
        credit covers the next pattern, or when BE has nothing eligible and no
        BE request waits for a turn. Otherwise BE issues, and it also uses the
-       slots that a running pattern leaves free. While HC stays backlogged at
+       slots that a running pattern leaves free. Inside the guard window a
+       BE ACT goes only to a bank that none of the eight oldest waiting HC
+       requests needs, and only when it cannot delay the next HC ACTs, also
+       while a pattern waits for its own bank. While HC stays backlogged at
        its full credit rate, a BE request that has waited 128 cycles gets a
        turn of one row between two read patterns (specification section
        4.3). BE has no latency bound.

@@ -275,12 +275,13 @@ guarantee.
 
 BE commands take the command slots that HC leaves free, also while a pattern
 runs. A BE PRE can take any free p0 slot, and a BE ACT a free p0 slot while no
-HC pattern is being started or activated. A BE RD can take a p1 slot while no
-HC column command waits, and a BE WR only while, in addition, no activated HC
-bank waits for its column command, so that the write-to-read turnaround never
-falls inside a pattern. The read of a row opened in a BE turn goes ahead of
-HC reads (section 4.3). No BE command goes to a bank whose HC column command
-is still to come.
+HC pattern is being started or activated, or while the next ACT of a pattern
+waits for its bank and the BE ACT cannot delay it (section 4.3). A BE RD can
+take a p1 slot while no HC column command waits, and a BE WR only while, in
+addition, no activated HC bank waits for its column command, so that the
+write-to-read turnaround never falls inside a pattern. The read of a row
+opened in a BE turn goes ahead of HC reads (section 4.3). No BE command goes
+to a bank whose HC column command is still to come.
 
 The queue depth sets most of the area that can vary. It is 16, chosen by trial
 synthesis (section 10.1). The BE row-hit rate follows the depth and the HC
@@ -314,16 +315,26 @@ The guard window protects the banks of the next credit pattern. It is open
 while an HC request waits and the credit will cover a full pattern of four
 bursts within ``guard_window`` cycles (24 by default), or already does. In the
 window BE issues no command to a bank that holds one of the eight oldest
-waiting HC entries. It opens a row in another bank only while the credit needs
-more than tFAW less three tRRD_S cycles (11 with the reset values) to cover
-the candidate pattern, so that tFAW cannot hold any ACT of the next credit
-pattern. cmd_issue precharges any row that BE
-left open in those banks in a free p0 slot, also while an earlier pattern
-runs. Section 6.1 shows that a credit pattern then starts at most 12 cycles
-late. While HC stays backlogged the window stays open, so BE then works in
-the other banks. A sequential stream at the full credit rate leaves almost
+waiting HC entries. It opens a row in another bank only where neither tRRD nor
+tFAW can hold the next HC ACTs, or in a BE turn. cmd_issue precharges any row
+that BE left open in those banks in a free p0 slot, also while an earlier
+pattern runs. Section 6.1 shows that a credit pattern then starts at most 12
+cycles late. While HC stays backlogged the window stays open, so BE then works
+in the other banks. A sequential stream at the full credit rate leaves almost
 none: every bank is then within tRC of its last HC ACT or held by the window,
 apart from about one cycle a pattern. BE is then served in turns.
+
+cmd_issue keeps the age of the ACT in each of the four tFAW slots. The next HC
+ACTs are those of the loaded pattern still to be activated, then those of the
+candidate, at most four. The first of them can come no earlier than the credit
+wait, and no earlier than 9 cycles when each bank it can use is more than 8
+cycles from leaving its activate timer. The others follow at tRRD_S. A BE ACT
+issued now would move HC ACT j (counted from 0) into the tFAW slot of the ACT
+one newer than without it, and the fourth into its own slot. The BE ACT goes
+when none of the next HC ACTs reaches such a slot before that slot frees,
+unless it would have waited as long without the BE ACT, and the first is at
+least tRRD_L away. It then delays no HC ACT, so it also goes while a loaded
+pattern waits for a bank.
 
 A BE turn is due once BE requests have waited 128 cycles without a BE column
 command while HC held a request. It lasts while HC waits for the credit of
@@ -526,16 +537,15 @@ The late start follows from the guard window. A row that BE opened in one of
 the pattern's banks just before the window cannot close before tRAS, so the
 pattern's ACT comes at most 26 + 11 - 24 - 1 = 12 cycles after the credit
 covers it. A BE write in those banks before the window delays it by at most
-34 - 24 - 1 = 9 cycles. In the window BE opens a row only while the credit is
-more than 11 cycles from covering the candidate pattern, so tFAW never holds
-that pattern's ACTs, except for the one ACT of a BE turn. That ACT comes at
-most 23 cycles after the first ACT of the last pattern, so tFAW holds the
-last ACT of the next pattern until at most 40 cycles after it, 14 cycles
-after the 26 of a pattern on credit alone. Turns are at least 128 cycles
-apart, and the credit that accrues meanwhile lets the next patterns start
-once tFAW allows. A BE write to another bank costs
-at most 4 cycles of turnaround. A late start below 20 cycles loses no credit,
-because the credit needs 20 cycles to climb from 4 to its limit of 8.
+34 - 24 - 1 = 9 cycles. In the window BE opens a row only where neither tRRD
+nor tFAW can hold the next HC ACTs (section 4.3), except for the one ACT of a
+BE turn. That ACT comes at most 23 cycles after the first ACT of the last
+pattern, so tFAW holds the last ACT of the next pattern until at most 40
+cycles after it, 14 cycles after the 26 of a pattern on credit alone. Turns
+are at least 128 cycles apart, and the credit that accrues meanwhile lets the
+next patterns start once tFAW allows. A BE write to another bank costs at most
+4 cycles of turnaround. A late start below 20 cycles loses no credit, because
+the credit needs 20 cycles to climb from 4 to its limit of 8.
 
 With alternating directions the turnaround sets the rate (reads in cycles 11
 and 13, writes in 19 and 21, the next reads in 33 and 35), and the credit,

@@ -320,11 +320,11 @@ module cmd_issue (
 
   // BE fills the slots that the HC pattern leaves free. A BE command waits one cycle
   // after its own grant, because its request register still holds the granted entry.
-  // A BE ACT waits while a pattern is being activated (tRRD, tFAW), a BE column while
+  // A BE ACT waits while a pattern is being started or activated, a BE column while
   // an HC column is queued, and a BE write also while an activated HC bank waits for
   // its column, so the write-to-read turnaround never lands inside a pattern.
   // Inside the guard window a BE ACT goes only where neither tRRD nor tFAW can hold
-  // the next HC ACTs, or in a BE turn.
+  // the next HC ACTs, also while a pattern waits for its bank, or in a BE turn.
   logic [3:0][6:0] faw_age;
   logic [3:0][6:0] faw_left;
   logic [4:0]      hc_acts_next;
