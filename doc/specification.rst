@@ -322,7 +322,8 @@ pattern runs. Section 6.1 shows that a credit pattern then starts at most 12
 cycles late. While HC stays backlogged the window stays open, so BE then works
 in the other banks. A sequential stream at the full credit rate leaves almost
 none: every bank is then within tRC of its last HC ACT or held by the window,
-apart from about one cycle a pattern. BE is then served in turns.
+apart from about one cycle a pattern. BE is then served in turns, which come
+only between read patterns.
 
 cmd_issue keeps the age of the ACT in each of the four tFAW slots. The next HC
 ACTs are those of the loaded pattern still to be activated, then those of the
@@ -338,13 +339,14 @@ pattern waits for a bank.
 
 A BE turn is due once BE requests have waited 128 cycles without a BE column
 command while HC held a request. It lasts while HC waits for the credit of
-its next pattern, and only while that pattern and the loaded one are full
-read patterns and HC has issued at least 32 bursts in the last 164 cycles,
-so that no turn falls where turnarounds have used the margin of the 16-burst
-distance (section 6.1). In a turn the scheduler presents the oldest BE miss
-whose bank leaves tRC within eight cycles, and the next pattern does not
-start while that ACT is presented, up to tFAW plus three tRRD_S (23 cycles
-with the reset values) after the first ACT of the last pattern. The ACT may
+its next pattern, and only while that pattern is a full read pattern, the
+loaded one is a read pattern and HC has issued at least 32 bursts in the last
+164 cycles, so that no turn falls where turnarounds have used the margin of
+the 16-burst distance (section 6.1). In a turn the scheduler presents the
+oldest BE miss whose bank leaves tRC within eight cycles, and the next
+pattern does not start while that ACT is presented, up to tFAW plus three
+tRRD_S (23 cycles with the reset values) after the first ACT of the last
+pattern. The ACT may
 go to a bank that the guard window holds if that bank leaves tRC at most five
 cycles before, since in a stream of the class of section 6.1 the next HC ACT
 to the bank comes 16 requests after the last and the BE row is closed by
@@ -352,6 +354,15 @@ then. It never goes to a bank of the loaded or the candidate pattern. The row
 keeps its BE read until tRAS, also once the window holds the bank, and that
 read goes ahead of HC reads on p1. The turn ends with the BE ACT or the BE
 column command, and the wait of 128 cycles starts again.
+
+A backlog of HC writes or of alternating directions therefore gets no turn,
+and one with directions mixed at random gets few. BE requests to banks that
+the guard window holds then wait as long as the backlog lasts. BE has no
+service bound under such backlogs, and the testbench measures it (run
+alternate). With 16 BE reads to random lines waiting, it found no BE column
+command in 4,000 cycles of a backlog of writes or of alternating directions,
+and gaps of up to 1,834 cycles with directions drawn at random, where a
+backlog of reads gives a BE column command at least every 714 cycles.
 
 4.4 Refresh
 ~~~~~~~~~~~
@@ -499,14 +510,17 @@ REF holds off every other command for 512 cycles, the largest tRFC that
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 While the HC queue stays backlogged with a stream in which no bank appears
-twice among any 16 consecutive requests, alternating directions included, the
-column command of any HC burst and that of the 16th HC burst after it are at
-most 96 cycles apart, unless a refresh falls between them. A stream of
-sequential lines under the default address map is such a stream. Streams that
-reuse a bank sooner are bound by tRC and write recovery instead. Every 96-cycle
-window that begins after the first burst of the backlog therefore holds at
-least 16 HC bursts. This is the guarantee of four bursts per 24 cycles. The
-table shows the limits that set the distance over 16 bursts.
+twice among any 16 consecutive requests, and whose requests are all reads, all
+writes, or reads and writes alternating request by request, the column command
+of any HC burst and that of the 16th HC burst after it are at most 96 cycles
+apart, unless a refresh falls between them. A stream of sequential lines under
+the default address map is such a stream. Streams that reuse a bank sooner
+are bound by tRC and write recovery instead. Every 96-cycle window that begins
+after the first burst of the backlog therefore holds at least 16 HC bursts.
+This is the guarantee of four bursts per 24 cycles. It is derived for these
+streams only. Streams whose direction changes at other requests are covered
+at the end of this section. The table shows the limits that set the distance
+over 16 bursts.
 
 .. list-table:: Cycles over 16 HC bursts
    :header-rows: 1
@@ -529,9 +543,6 @@ table shows the limits that set the distance over 16 bursts.
    * - Alternating reads and writes, a two-burst read and a two-burst write
        pattern every 22 cycles
      - 88
-   * - Reads and writes drawn at random for each request, largest distance
-       measured by the testbench (runs alternate and workload)
-     - 93
    * - Guarantee
      - 96
 
@@ -558,9 +569,37 @@ With directions mixed at random a pattern takes, for each bank group, the
 oldest waiting entry of the head's direction from the whole queue whose bank
 is free (section 4.1). An entry passed by younger ones therefore never stalls
 a pattern on the bank that the entry 16 lines before it used, and the bank-group
-rotation keeps each turnaround from write to read at tWTR_S. No closed bound is
-derived for such streams. The testbench measures them, and the table gives the
-largest distance it found.
+rotation keeps each turnaround from write to read at tWTR_S. No bound is
+derived for such streams, and the guarantee does not hold for them while BE
+requests wait. Patterns then often hold one or two bursts and most of them
+change direction, so the turnarounds (12 cycles from a write to a read and 6
+from a read to a write) take most of the 16 cycles that the credit leaves, and
+tFAW and tWTR_L take the rest in some windows. While BE requests wait, every
+pattern starts on credit, and a BE turn between two read patterns (section
+4.3) can still come. Its ACT can hold the last ACT of the next pattern by
+tFAW, and its row can hold a bank whose next HC ACT comes sooner than 16
+requests after the last, which the passing of entries allows in such streams.
+The delay of the turn then comes on top of the turnarounds. The testbench
+measures these streams from sequential lines with each direction drawn at
+random, and the table gives the largest distances it found. The guarantee is
+missed by up to 2 cycles in them.
+
+.. list-table:: Measured 16-burst distances with directions drawn at random
+   :header-rows: 1
+   :widths: 62 18
+
+   * - Run and BE traffic
+     - Cycles
+   * - alternate, BE idle, two stream seeds of 40,000 cycles
+     - 90
+   * - alternate, BE row hits pending, 20,000 cycles
+     - 94
+   * - alternate, 48 BE requests to one row in each bank, eight stream seeds
+       of 24,000 cycles (four of them above 96)
+     - 98
+   * - workload, four phases of 3,000 cycles with BE row hits pending
+       (``hc_pattern_cycles`` 24)
+     - 96
 
 The guarantee is 33% of the DFI peak of one line every two cycles. When a
 backlog begins with credit available, its first burst is on the DFI within 48
