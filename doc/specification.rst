@@ -518,9 +518,10 @@ the default address map is such a stream. Streams that reuse a bank sooner
 are bound by tRC and write recovery instead. Every 96-cycle window that begins
 after the first burst of the backlog therefore holds at least 16 HC bursts.
 This is the guarantee of four bursts per 24 cycles. It is derived for these
-streams only. Streams whose direction changes at other requests are covered
-at the end of this section. The table shows the limits that set the distance
-over 16 bursts.
+streams only. Streams whose direction changes at other requests, such as runs
+of several requests of one direction or directions drawn at random for each
+request, are covered at the end of this section. The table shows the limits
+that set the distance over 16 bursts.
 
 .. list-table:: Cycles over 16 HC bursts
    :header-rows: 1
@@ -565,14 +566,14 @@ and 13, writes in 19 and 21, the next reads in 33 and 35), and the credit,
 which accrues faster, does not hold HC back. Charging the credit per burst keeps
 two-burst patterns at the full rate.
 
-With directions mixed at random a pattern takes, for each bank group, the
+With directions mixed in this way a pattern takes, for each bank group, the
 oldest waiting entry of the head's direction from the whole queue whose bank
 is free (section 4.1). An entry passed by younger ones therefore never stalls
 a pattern on the bank that the entry 16 lines before it used, and the bank-group
 rotation keeps each turnaround from write to read at tWTR_S. No bound is
-derived for such streams, and the guarantee does not hold for them while BE
-requests wait. Patterns then often hold one or two bursts and most of them
-change direction, so the turnarounds (12 cycles from a write to a read and 6
+derived for such streams, and the guarantee is not met in all of them while
+BE requests wait. With directions drawn at random, patterns often hold one or
+two bursts and most of them change direction, so the turnarounds (12 cycles from a write to a read and 6
 from a read to a write) take most of the 16 cycles that the credit leaves, and
 tFAW and tWTR_L take the rest in some windows. While BE requests wait, every
 pattern starts on credit, and a BE turn between two read patterns (section
@@ -580,26 +581,27 @@ pattern starts on credit, and a BE turn between two read patterns (section
 tFAW, and its row can hold a bank whose next HC ACT comes sooner than 16
 requests after the last, which the passing of entries allows in such streams.
 The delay of the turn then comes on top of the turnarounds. The testbench
-measures these streams from sequential lines with each direction drawn at
-random, and the table gives the largest distances it found. The guarantee is
-missed by up to 2 cycles in them.
+measures these streams from sequential lines, and the table gives the largest
+distances it found. The guarantee is missed by up to 2 cycles with
+directions drawn at random and 48 BE requests waiting.
 
-.. list-table:: Measured 16-burst distances with directions drawn at random
+.. list-table:: Measured 16-burst distances with mixed directions
    :header-rows: 1
    :widths: 62 18
 
-   * - Run and BE traffic
+   * - Run, directions and BE traffic
      - Cycles
-   * - alternate, BE idle, two stream seeds of 40,000 cycles
+   * - alternate, drawn at random, BE idle, two stream seeds of 40,000 cycles
      - 90
-   * - alternate, BE row hits pending, 20,000 cycles
+   * - alternate, drawn at random, BE row hits pending, 20,000 cycles
      - 94
-   * - alternate, 48 BE requests to one row in each bank, eight stream seeds
-       of 24,000 cycles (four of them above 96)
+   * - alternate, drawn at random, 48 BE requests to one row in each bank,
+       eight stream seeds of 24,000 cycles (four of them above 96)
      - 98
-   * - workload, four phases of 3,000 cycles with BE row hits pending
+   * - workload, six phases of runs of 4 to 16 requests of one direction and
+       four phases drawn at random, BE row hits pending
        (``hc_pattern_cycles`` 24)
-     - 96
+     - 95
 
 The guarantee is 33% of the DFI peak of one line every two cycles. When a
 backlog begins with credit available, its first burst is on the DFI within 48
