@@ -727,12 +727,13 @@ resource, or states that the order is free.
        BE ACT goes only to a bank that none of the eight oldest waiting HC
        requests needs, and only when it cannot delay the next HC ACTs, also
        while a pattern waits for its own bank. While HC stays backlogged at
-       its full credit rate with reads, a BE request that has waited 128
-       cycles gets a turn of one row between two read patterns
-       (specification section 4.3). A backlog of HC writes or of alternating
-       directions gives no turn, and one with directions mixed at random
-       gives few, so BE requests to the banks that HC holds can then wait as
-       long as the backlog lasts. BE has no latency bound.
+       its full credit rate with reads or with writes, a BE request that has
+       waited 128 cycles gets a turn of one row between two full patterns of
+       one direction, between write patterns only for a read to a bank that
+       no BE write waits for (specification section 4.3). A backlog of
+       alternating directions gives no turn, and one with directions mixed
+       at random gives few, so BE requests to the banks that HC holds can
+       then wait as long as the backlog lasts. BE has no latency bound.
    * - HC queue or BE queue full
      - That port holds ready low. The other port is not affected.
    * - No free line in a class's write buffer or read buffer

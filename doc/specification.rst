@@ -279,9 +279,10 @@ HC pattern is being started or activated, or while the next ACT of a pattern
 waits for its bank and the BE ACT cannot delay it (section 4.3). A BE RD can
 take a p1 slot while no HC column command waits, and a BE WR only while, in
 addition, no activated HC bank waits for its column command, so that the
-write-to-read turnaround never falls inside a pattern. The read of a row
-opened in a BE turn goes ahead of HC reads (section 4.3). No BE command goes
-to a bank whose HC column command is still to come.
+write-to-read turnaround never falls inside a pattern. The column command of
+a row opened in a BE turn goes ahead of HC column commands, a read ahead of
+either direction and a write ahead of HC writes only (section 4.3). No BE
+command goes to a bank whose HC column command is still to come.
 
 The queue depth sets most of the area that can vary. It is 16, chosen by trial
 synthesis (section 10.1). The BE row-hit rate follows the depth and the HC
@@ -323,7 +324,7 @@ cycles late. While HC stays backlogged the window stays open, so BE then works
 in the other banks. A sequential stream at the full credit rate leaves almost
 none: every bank is then within tRC of its last HC ACT or held by the window,
 apart from about one cycle a pattern. BE is then served in turns, which come
-only between read patterns.
+only between full patterns of one direction.
 
 cmd_issue keeps the age of the ACT in each of the four tFAW slots. The next HC
 ACTs are those of the loaded pattern still to be activated, then those of the
@@ -339,30 +340,71 @@ pattern waits for a bank.
 
 A BE turn is due once BE requests have waited 128 cycles without a BE column
 command while HC held a request. It lasts while HC waits for the credit of
-its next pattern, and only while that pattern is a full read pattern, the
-loaded one is a read pattern and HC has issued at least 32 bursts in the last
-164 cycles, so that no turn falls where turnarounds have used the margin of
-the 16-burst distance (section 6.1). In a turn the scheduler presents the
-oldest BE miss whose bank leaves tRC within eight cycles, and the next
-pattern does not start while that ACT is presented, up to tFAW plus three
-tRRD_S (23 cycles with the reset values) after the first ACT of the last
-pattern. The ACT may
-go to a bank that the guard window holds if that bank leaves tRC at most five
-cycles before, since in a stream of the class of section 6.1 the next HC ACT
-to the bank comes 16 requests after the last and the BE row is closed by
-then. It never goes to a bank of the loaded or the candidate pattern. The row
-keeps its BE read until tRAS, also once the window holds the bank, and that
-read goes ahead of HC reads on p1. The turn ends with the BE ACT or the BE
+its next pattern, and only while that pattern and the last two loaded
+patterns are full patterns of one direction and HC has issued at least 32
+bursts in the last 164 cycles, so that no turn falls where turnarounds have
+used the margin of the 16-burst distance (section 6.1). In a turn the
+scheduler presents the oldest BE miss whose bank leaves its activate timer
+within eight cycles, and the next pattern does not start while that ACT is
+presented, up to tFAW plus three tRRD_S (23 cycles with the reset values)
+after the first ACT of the last pattern. Between write patterns it presents
+only a miss to a bank that no BE write waits for, so that the row's first
+column command is a read.
+
+The ACT may go to a bank that the guard window holds if an HC column command
+of the turn's direction closed that bank and the bank leaves its activate
+timer at most five cycles before, or 12 cycles between write patterns. In a
+stream of the class of section 6.1 the next HC ACT to that bank comes 16
+requests, 80 cycles at the credit rate, after the last. After an RDA the bank
+is free 37 cycles after its ACT, so a BE row opened within five cycles closes
+before that ACT. After a WRA it is free 45 cycles after its ACT, so a BE read
+row opened within 12 cycles holds that ACT by at most 45 + 12 + 37 - 80 = 14
+cycles. The ACT never goes to a bank of the loaded or the candidate pattern.
+The row keeps its first BE column command until tRAS, also once the window
+holds the bank. A read goes ahead of HC column commands on p1, and while it
+waits for the write-to-read turnaround after an HC write, HC writes wait for
+it. A write goes ahead of HC writes. The turn ends with the BE ACT or the BE
 column command, and the wait of 128 cycles starts again.
 
-A backlog of HC writes or of alternating directions therefore gets no turn,
-and one with directions mixed at random gets few. BE requests to banks that
-the guard window holds then wait as long as the backlog lasts. BE has no
-service bound under such backlogs, and the testbench measures it (run
-alternate). With 16 BE reads to random lines waiting, it found no BE column
-command in 4,000 cycles of a backlog of writes or of alternating directions,
-and gaps of up to 1,834 cycles with directions drawn at random, where a
-backlog of reads gives a BE column command at least every 714 cycles.
+A backlog of alternating directions therefore gets no turn, and one with
+directions mixed at random gets few. BE requests to banks that the guard
+window holds then wait as long as the backlog lasts. A backlog of writes gets
+turns only for reads to banks that no BE write waits for. BE has no service
+bound under HC backlogs, and the testbench measures it (run alternate). The
+table gives the BE column commands it found and their largest gap, with 16
+BE reads to random lines waiting for 4,000 cycles (12,500 with HC reads), and
+with 48 BE requests to one row in each bank, 30% of them writes, for 6,000
+cycles.
+
+.. list-table:: BE column commands under HC backlogs
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - HC backlog
+     - Random lines, commands
+     - Random lines, largest gap
+     - Fixed rows, commands
+     - Fixed rows, largest gap
+   * - Reads
+     - 71
+     - 660
+     - 4
+     - 3,062
+   * - Writes
+     - 25
+     - 182
+     - 14
+     - 3,424
+   * - Alternating
+     - 0
+     - 4,000
+     - 0
+     - 6,000
+   * - Drawn at random
+     - 1
+     - 2,524
+     - 3
+     - 3,360
 
 4.4 Refresh
 ~~~~~~~~~~~
@@ -537,9 +579,8 @@ that set the distance over 16 bursts.
      - 80
    * - Credit, with one pattern 12 cycles later than the one 16 bursts before
      - 92
-   * - Credit, with the last ACT of one pattern 14 cycles late behind a BE
-       turn (section 4.3), largest distance measured by the testbench (run
-       alternate)
+   * - Credit, with one pattern 14 cycles late behind a BE turn (section
+       4.3)
      - 94
    * - Alternating reads and writes, a two-burst read and a two-burst write
        pattern every 22 cycles
@@ -555,7 +596,13 @@ covers it. A BE write in those banks before the window delays it by at most
 nor tFAW can hold the next HC ACTs (section 4.3), except for the one ACT of a
 BE turn. That ACT comes at most 23 cycles after the first ACT of the last
 pattern, so tFAW holds the last ACT of the next pattern until at most 40
-cycles after it, 14 cycles after the 26 of a pattern on credit alone. Turns
+cycles after it, 14 cycles after the 26 of a pattern on credit alone. Between
+write patterns the turn's read comes at most 34 cycles after that first ACT,
+by tRCD after the BE ACT or by tWTR_L after the last HC write, and the next
+pattern's writes follow it by tRTW, at most 9 cycles later than on credit
+alone. The row then holds the ACT of a later pattern to its bank by at most
+14 cycles (section 4.3). The first two delays fall on the next pattern and
+the third on a later one, so no pattern comes more than 14 cycles late. Turns
 are at least 128 cycles apart, and the credit that accrues meanwhile lets the
 next patterns start once tFAW allows. A BE write to another bank costs at most
 4 cycles of turnaround. A late start below 20 cycles loses no credit, because
@@ -576,9 +623,9 @@ BE requests wait. With directions drawn at random, patterns often hold one or
 two bursts and most of them change direction, so the turnarounds (12 cycles from a write to a read and 6
 from a read to a write) take most of the 16 cycles that the credit leaves, and
 tFAW and tWTR_L take the rest in some windows. While BE requests wait, every
-pattern starts on credit, and a BE turn between two read patterns (section
-4.3) can still come. Its ACT can hold the last ACT of the next pattern by
-tFAW, and its row can hold a bank whose next HC ACT comes sooner than 16
+pattern starts on credit, and a BE turn (section 4.3) can still come after
+three full patterns of one direction. Its ACT can hold the last ACT of the
+next pattern by tFAW, and its row can hold a bank whose next HC ACT comes sooner than 16
 requests after the last, which the passing of entries allows in such streams.
 The delay of the turn then comes on top of the turnarounds. The testbench
 measures these streams from sequential lines, and the table gives the largest
@@ -594,14 +641,14 @@ directions drawn at random and 48 BE requests waiting.
    * - alternate, drawn at random, BE idle, two stream seeds of 40,000 cycles
      - 90
    * - alternate, drawn at random, BE row hits pending, 20,000 cycles
-     - 94
+     - 95
    * - alternate, drawn at random, 48 BE requests to one row in each bank,
-       eight stream seeds of 24,000 cycles (four of them above 96)
+       eight stream seeds of 24,000 cycles (one of them above 96)
      - 98
    * - workload, six phases of runs of 4 to 16 requests of one direction and
        four phases drawn at random, BE row hits pending
        (``hc_pattern_cycles`` 24)
-     - 95
+     - 94
 
 The guarantee is 33% of the DFI peak of one line every two cycles. When a
 backlog begins with credit available, its first burst is on the DFI within 48

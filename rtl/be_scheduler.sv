@@ -28,6 +28,7 @@ module be_scheduler #(
   input  logic [15:0]         be_startable,
   input  logic [15:0]         be_turn_rows,
   input  logic [15:0]         be_turn_free,
+  input  logic                write_turn,
   input  logic                refresh_pending,
   input  logic                be_grant,
 
@@ -80,8 +81,25 @@ module be_scheduler #(
     end
   end
 
+  // A turn between write patterns opens a row only in a bank that no BE write
+  // waits for, so that the row's first column is a read
+  logic [15:0]      write_banks;
+  logic [DEPTH-1:0] write_bank_held;
+
+  always_comb begin
+    write_banks = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (be_entry_valid[i] & be_entry_write[i]) begin
+        write_banks[{be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]}] = 1'b1;
+      end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      write_bank_held[i] = write_turn & write_banks[{be_entry_bg[2*i +: 2], be_entry_ba[2*i +: 2]}];
+    end
+  end
+
   assign hits   = be_entry_valid & be_entry_hit & ~reserved;
-  assign misses = be_entry_valid & ~be_entry_hit & ~reserved & startable;
+  assign misses = be_entry_valid & ~be_entry_hit & ~reserved & startable & ~write_bank_held;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin

@@ -35,6 +35,7 @@ module cmd_issue (
   output logic [15:0]  be_turn_rows,
   output logic [15:0]  be_turn_free,
   input  logic [15:0]  candidate_banks,
+  input  logic         candidate_write,
   output logic         be_activated,
   output logic [15:0]  be_startable,
   input  logic [15:0]  pattern_banks,
@@ -313,6 +314,13 @@ module cmd_issue (
   assign activate_ok_hc = act_ready[hc_row_bank] & ~bank_open[hc_row_bank] & rrd_s_ready & rrd_l_ready[hc_row_bg] & faw_ready & rfc_ready;
   assign activate_ok_be = act_ready[be_bank] & ~bank_open[be_bank] & rrd_s_ready & rrd_l_ready[be_cmd_bg] & faw_ready & rfc_ready;
 
+  // The read of a BE turn row holds HC writes once its tRCD has passed, so that
+  // the write-to-read turnaround can expire between two write patterns
+  logic turn_read_waiting;
+
+  assign turn_read_waiting = be_cmd_valid & ~be_grant & (be_cmd_kind == KIND_READ) & be_turn_rows[be_bank]
+                             & cas_ready[be_bank] & bank_open[be_bank];
+
   // HC pattern commands
   always_comb begin
     hc_row_ok = 1'b0;
@@ -330,7 +338,7 @@ module cmd_issue (
     if (hc_col_valid & ~hc_col_grant) begin
       hc_col_ok = cas_ready[hc_col_bank] & bank_open[hc_col_bank] & ccd_s_ready & ccd_l_ready[hc_col_bg];
       if (hc_col_write) begin
-        hc_col_ok = hc_col_ok & rtw_ready;
+        hc_col_ok = hc_col_ok & rtw_ready & ~turn_read_waiting;
       end else begin
         hc_col_ok = hc_col_ok & wtr_s_ready & wtr_l_ready[hc_col_bg];
       end
@@ -437,8 +445,9 @@ module cmd_issue (
       KIND_PRE:   be_ok = pre_ready[be_bank] & bank_open[be_bank];
       KIND_ACT:   be_ok = activate_ok_be & be_act_slot;
       KIND_READ:  be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & wtr_s_ready & wtr_l_ready[be_cmd_bg] & ~hc_precharge_here
-                          & (~hc_col_valid | (be_turn_rows[be_bank] & ~hc_col_write));
-      KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready & ~hc_col_valid & ~hc_owed_any & ~hc_precharge_here;
+                          & (~hc_col_valid | be_turn_rows[be_bank]);
+      KIND_WRITE: be_ok = cas_ready[be_bank] & bank_open[be_bank] & ccd_s_ready & ccd_l_ready[be_cmd_bg] & rtw_ready & ~hc_precharge_here
+                          & ((~hc_col_valid & ~hc_owed_any) | (be_turn_rows[be_bank] & hc_col_valid & hc_col_write));
       default:    be_ok = 1'b0;
     endcase
     be_ok = be_ok & be_allowed;
@@ -518,10 +527,10 @@ module cmd_issue (
     end
   end
 
-  // Phase p1: the read of a BE turn row, then the HC column command, then BE
+  // Phase p1: the column of a BE turn row, then the HC column command, then BE
   logic be_turn_read;
 
-  assign be_turn_read = be_ok & (be_cmd_kind == KIND_READ) & be_turn_rows[be_bank];
+  assign be_turn_read = be_ok & be_cmd_kind[1] & be_turn_rows[be_bank];
 
   always_comb begin
     grant_hc_col       = 1'b0;
@@ -758,28 +767,41 @@ module cmd_issue (
     end
   end
 
-  // A bank that comes out of tRC within the next cycles, and at most five cycles
-  // after it, is free for a turn ACT even where a waiting HC request holds it. In a
-  // stream of the class of section 6.1 of the specification its next HC ACT comes
-  // 16 requests after the last, and the BE row closes before it. A bank still in
-  // write recovery after tRC is not free.
-  logic [15:0][6:0] activate_age;
+  // A bank that an HC column of the turn's direction closed, and that leaves its
+  // activate timer within the next cycles or did so at most five cycles ago (12
+  // after a write), is free for a turn ACT even where a waiting HC request holds
+  // it. In a stream of the class of section 6.1 of the specification its next HC
+  // ACT comes 16 requests after the last, so the BE row delays it by at most
+  // tRAS plus tRP less that spacing.
+  logic [15:0][3:0] released_age;
+  logic [15:0]      hc_closed;
+  logic [15:0]      hc_closed_write;
+  logic [3:0]       release_limit;
 
   always_ff @(posedge clk_ddr) begin
     for (int bank = 0; bank < 16; bank++) begin
-      if (ddr_rst) begin
-        activate_age[bank] <= '1;
-      end else if (row_issue & row_activate & row_bank_select[bank]) begin
-        activate_age[bank] <= '0;
-      end else if (activate_age[bank] != '1) begin
-        activate_age[bank] <= activate_age[bank] + 1'b1;
+      if (ddr_rst | ~act_ready[bank]) begin
+        released_age[bank] <= '0;
+      end else if (released_age[bank] != '1) begin
+        released_age[bank] <= released_age[bank] + 1'b1;
+      end
+
+      if (ddr_rst | issue_prea | (row_issue & row_bank_select[bank])) begin
+        hc_closed[bank]       <= 1'b0;
+        hc_closed_write[bank] <= 1'b0;
+      end else if (grant_hc_col & col_bank_select[bank]) begin
+        hc_closed[bank]       <= 1'b1;
+        hc_closed_write[bank] <= col_is_write;
       end
     end
   end
 
+  assign release_limit = candidate_write ? 4'd12 : 4'd5;
+
   always_comb begin
     for (int bank = 0; bank < 16; bank++) begin
-      turn_free[bank] = act_soon[bank] & ~bank_open[bank] & ({1'b0, activate_age[bank]} <= {1'b0, cycles_rc} + 8'd5);
+      turn_free[bank] = act_soon[bank] & ~bank_open[bank] & hc_closed[bank] & (hc_closed_write[bank] == candidate_write)
+                        & (~act_ready[bank] | (released_age[bank] <= release_limit));
     end
   end
 
@@ -799,8 +821,9 @@ module cmd_issue (
   end
 
 
-  // A row that BE opened in its turn keeps its read until tRAS, even once its bank
-  // enters the guard window, and that read goes ahead of HC reads
+  // A row that BE opened in its turn keeps its column until tRAS, even once its
+  // bank enters the guard window. A read goes ahead of HC columns, and a write
+  // ahead of HC writes.
   always_ff @(posedge clk_ddr) begin
     if (ddr_rst) begin
       be_turn_rows <= '0;

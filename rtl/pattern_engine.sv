@@ -23,7 +23,8 @@ module pattern_engine (
   input  logic         hc_select,
   output logic         candidate_valid,
   output logic [2:0]   candidate_count,
-  output logic         candidate_read,
+  output logic         candidate_steady,
+  output logic         candidate_write,
   output logic [15:0]  candidate_banks,
   output logic         pattern_ready,
   output logic         pattern_idle,
@@ -149,7 +150,6 @@ module pattern_engine (
   // Candidate registers, shifted with the queue
   logic              load;
   logic [SLOTS-1:0]  candidate_slots;
-  logic              candidate_write;
   logic [1:0]        candidate_ba   [SLOTS];
   logic [15:0]       candidate_row  [SLOTS];
   logic [6:0]        candidate_col  [SLOTS];
@@ -411,8 +411,21 @@ module pattern_engine (
     end
   end
 
-  // The candidate and the loaded pattern are both reads
-  assign candidate_read = ~candidate_write & ~slot_write;
+  // The last two loaded patterns are full and of the candidate's direction
+  logic [1:0] loaded_full;
+  logic [1:0] loaded_write;
+
+  always_ff @(posedge clk_ddr) begin
+    if (ddr_rst) begin
+      loaded_full  <= '0;
+      loaded_write <= '0;
+    end else if (load) begin
+      loaded_full  <= {loaded_full[0], candidate_count == 3'd4};
+      loaded_write <= {loaded_write[0], candidate_write};
+    end
+  end
+
+  assign candidate_steady = (&loaded_full) & (loaded_write[0] == candidate_write) & (loaded_write[1] == candidate_write);
 
   always_comb begin
     candidate_banks = '0;

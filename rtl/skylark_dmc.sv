@@ -173,7 +173,8 @@ module skylark_dmc #(
   logic [15:0]  bank_ready;
   logic [7:0]   credit_wait;
   logic         be_turn;
-  logic         candidate_read;
+  logic         candidate_steady;
+  logic         candidate_write;
   logic [15:0]  candidate_banks;
   logic [15:0]  be_turn_free;
   logic         be_turn_hold;
@@ -580,7 +581,7 @@ module skylark_dmc #(
     .hc_pending       (hc_pending),
     .candidate_valid  (candidate_valid),
     .candidate_count  (candidate_count),
-    .candidate_read   (candidate_read),
+    .candidate_steady (candidate_steady),
     .pattern_ready    (pattern_ready),
     .hc_issue_valid   (hc_issue_valid),
     .be_eligible      (be_eligible),
@@ -614,7 +615,8 @@ module skylark_dmc #(
     .hc_select         (hc_select),
     .candidate_valid   (candidate_valid),
     .candidate_count   (candidate_count),
-    .candidate_read    (candidate_read),
+    .candidate_steady  (candidate_steady),
+    .candidate_write   (candidate_write),
     .candidate_banks   (candidate_banks),
     .pattern_ready     (pattern_ready),
     .pattern_idle      (pattern_idle),
@@ -658,6 +660,7 @@ module skylark_dmc #(
     .be_startable    (be_startable),
     .be_turn_rows    (be_turn_rows),
     .be_turn_free    (be_turn_free),
+    .write_turn      (be_turn & candidate_write),
     .refresh_pending (refresh_pending),
     .be_grant        (be_grant),
     .be_eligible     (be_eligible),
@@ -706,6 +709,7 @@ module skylark_dmc #(
     .be_turn_rows     (be_turn_rows),
     .be_turn_free     (be_turn_free),
     .candidate_banks  (candidate_banks),
+    .candidate_write  (candidate_write),
     .be_activated     (be_activated),
     .be_startable     (be_startable),
     .pattern_banks    (pattern_banks),

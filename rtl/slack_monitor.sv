@@ -19,7 +19,7 @@ module slack_monitor (
 
   input  logic        candidate_valid,
   input  logic [2:0]  candidate_count,
-  input  logic        candidate_read,
+  input  logic        candidate_steady,
   input  logic        pattern_ready,
   input  logic        hc_issue_valid,
 
@@ -194,9 +194,9 @@ module slack_monitor (
     end
   end
 
-  // Turns come only between full read patterns
+  // Turns come only between full patterns of one direction
   assign be_turn = be_armed & credit_waited & ~be_activated & (burst_count >= 8'd32)
-                   & (candidate_count == 3'd4) & candidate_read;
+                   & (candidate_count == 3'd4) & candidate_steady;
 
   // ============================================================================
   // Class selection

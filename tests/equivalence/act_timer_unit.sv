@@ -49,6 +49,7 @@ module act_timer_unit (
   output logic [15:0] be_turn_rows,
   output logic [15:0] be_turn_free,
   input logic [15:0] candidate_banks,
+  input logic  candidate_write,
   output logic  be_activated,
   output logic [15:0] be_startable,
   input logic [15:0] pattern_banks,
