@@ -768,11 +768,12 @@ module cmd_issue (
   end
 
   // A bank that an HC column of the turn's direction closed, and that leaves its
-  // activate timer within the next cycles or did so at most five cycles ago (12
+  // activate timer within eight cycles or did so at most five cycles ago (12
   // after a write), is free for a turn ACT even where a waiting HC request holds
   // it. In a stream of the class of section 6.1 of the specification its next HC
-  // ACT comes 16 requests after the last, so the BE row delays it by at most
-  // tRAS plus tRP less that spacing.
+  // ACT comes 16 requests after the last. A BE row opened after a read closes
+  // before that ACT, and a read row opened after a write holds it by at most 14
+  // cycles with the reset timings.
   logic [15:0][3:0] released_age;
   logic [15:0]      hc_closed;
   logic [15:0]      hc_closed_write;
