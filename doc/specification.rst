@@ -206,11 +206,9 @@ The HC queue holds 16 entries in arrival order. Each entry carries an
 effective deadline (section 5) and a vector of older entries to the same line,
 computed at enqueue. The head is the oldest entry not yet started.
 
-A pattern always includes the head. From the waiting entries among the eight
-oldest in the queue it adds, for each bank group not yet in the pattern, the
-oldest entry of the head's direction whose bank is free, up to four bursts.
-Started entries that have not yet left the queue count among the eight. A bank
-is free when its activate timer has expired and no HC column command to it is
+A pattern always includes the head. From every waiting entry of the queue it
+adds, for each bank group not yet in the pattern, the oldest entry of the
+head's direction whose bank is free, up to four bursts. A bank is free when its activate timer has expired and no HC column command to it is
 still to come. An entry that younger ones have passed can otherwise start just
 before the entry 16 lines behind it, which lies in the same bank under the
 default map, and that entry would hold the later ACTs of its pattern for tRC
@@ -298,7 +296,7 @@ and any of the following holds:
 a. The head's effective deadline less ``now`` is at most W (register
    ``w_service``).
 b. The burst credit covers the bursts of the candidate pattern, which is as
-   full as the eight oldest entries allow (section 4.1).
+   full as the waiting entries allow (section 4.1).
 c. HC holds a request, BE has none eligible and no BE turn is due. A BE
    request is eligible unless the guard window holds its bank.
 

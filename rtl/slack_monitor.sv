@@ -206,7 +206,7 @@ module slack_monitor (
   logic idle_start;
   logic start;
 
-  // The candidate is as full as the oldest eight allow, so it starts on credit alone.
+  // The candidate is as full as the waiting entries allow, so it starts on credit alone.
   // A pattern waits while the ACT of a BE turn is presented.
   assign credit_start = candidate_valid & ({1'b0, credit} >= {2'd0, candidate_count});
   assign idle_start   = ~be_eligible & ~be_armed;
