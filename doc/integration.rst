@@ -237,11 +237,14 @@ is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
 Inside the block, run R20 meets setup with +44.8 ps at SS and func hold
-with +6.6 ps at FF (sign-off run of R20). In the shift mode it misses hold
-at FF by up to 17.1 ps on 86 paths from input ports, which a tester that
-drives those ports must allow for (run record R20, section 4). The Liberty views carry no
-internal path, so a chip flow that times the block flat, with its netlist
-and SPEF, sees the block's hold margin as it stands.
+with +6.6 ps at FF (sign-off run of R20), and misses hold in the shift mode
+at FF by up to 17.1 ps on 86 paths from input ports. The flow had left the
+registers behind the clk_cpu and clk_io gates untimed in the shift mode. Run
+R21, R20's placement through the mended flow, meets hold in both modes at
+every corner (shift +6.0 ps and func +6.9 ps at FF) and setup with +40.6 ps
+at SS (run record R21 and R22). The Liberty views carry no internal path, so
+a chip flow that times the block flat, with its netlist and SPEF, sees the
+block's hold margin as it stands.
 
 Earlier runs: R17 met setup with +46.8 ps at SS and hold with +5.0 ps at
 FF, R15 +43.3 ps and +5.5 ps, R14 +40.4 ps and +5.6 ps, R11 +10.9 ps and +4.6 ps.
@@ -420,7 +423,10 @@ edge through them, so it leaves those flip-flops untimed in the shift mode
 for example, on R1's final database). The sign-off run times them, and the
 flow's hold repair frees ``scan_mode`` for that reason, but write_timing_model
 is OpenSTA and writes no arc for them. The chip must time those scan ports
-from the block's shift SDC and netlist rather than from the shift models.
+from the block's shift SDC and netlist rather than from the shift models. Since commit 20c958e the views stage reads
+libraries without the condition on the clock gate arcs, as the sign-off run
+does, so that later views carry those arcs too; no views have been written
+with it yet.
 
 The views are read back as follows, and the views stage fails when any of
 them cannot be read:

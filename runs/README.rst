@@ -333,6 +333,26 @@ uncertainty unless a row says otherwise.
      - 0 / 0
      - 77,411 cells
      - not signed off: SIGNOFF FAIL, 25 passed, failing shift-mode hold on paths from input ports (86 endpoints at FF) and VDD drop (2.0036%); BE service case passes; clk_ddr skew 120.7 ps at SS (R19 320.3)
+   * - R21
+     - 20c958e, R20's placement
+     - the clock tree stage to the routed database on 8 threads, then ``make signoff``: detailed route with 0 violations, eco rounds 1, 2 and 5 (5 func and 45 shift delay cells), the sign-off run; views and checks stopped
+     - +40.6
+     - 0
+     - +6.9 func; +6.0 shift
+     - 0
+     - 0 / 0
+     - 76,932 cells
+     - not signed off: SIGNOFF FAIL, 26 passed, slack failing only on the two void shift hold pending rows, ir open (VDD 2.1023% on R20's grid); shift hold met at every corner
+   * - R22
+     - 58ac510, clean checkout
+     - ``make signoff``: stopped at 18:30 in the shift hold session after global route, whose incremental global route ran 62 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 65,541 cells synthesized
+     - stopped; section 3 of its record
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
@@ -364,8 +384,9 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Run R18: clock pin nets, SRAM taps and hold target <r18_release.rst>`_
 * `Run R19: HC pattern selection, restart, settings, refresh bound <r19_release.rst>`_
 * `Run R20: BE turns and the clock root cells held in the tree stage <r20_release.rst>`_
+* `Runs R21 and R22: clock gates timed in the shift mode, and a stopped layout <r21_r22.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png`` and ``route_r20.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19 and R20 (their final databases) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png``, ``route_r20.png`` and ``route_r21.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19, R20 and R21 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R20's final
 database as written by ``signoff run --record`` (earlier: R1 and R2, with

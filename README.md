@@ -9,18 +9,22 @@ time. Best-effort (BE) requests from the I/O hub arrive on a 256-bit port at
 drives a DFI 1:2 interface to an abutted PHY, holds ten SRAM macros and passes
 a 544-bit L3 response bus through two register stages.
 
-Release 1.3 is laid out by run R20: `make signoff NUM_CORES=12` in a clean
-clone of commit add04cc (run record R20). It mends the last open RTL defect
-of release 1.1, BE service under a full-rate HC backlog, with BE turns
-(specification, section 4.3), and its clock tree stage no longer lets the
-tree builder clone the clk_cpu divider gate. It is not signed off: the sign-off run on R20's final database gave SIGNOFF FAIL with 25 checks passed, failing slack on hold in the shift mode (86 input-port endpoints at FF, -17.1 ps) and IR drop on VDD (2.0036% against 2%); both are listed in `signoff/pending` (section Status). Release 1.2 (run
+The RTL at the head of this repository (commit f58c139 for `rtl/`) mends
+part of the defects that the bench found in release 1.3 and is not laid out
+(section Status). Release 1.3 is laid out by run R20: `make signoff
+NUM_CORES=12` in a clean clone of commit add04cc (run record R20). It is not
+signed off: the sign-off run on R20's final database gave SIGNOFF FAIL with
+25 checks passed, failing hold in the shift mode (86 input-port endpoints at
+FF, -17.1 ps) and IR drop on VDD (2.0036% against 2%). The causes of both
+lay in the flow and are mended in commit 20c958e; run R21 takes R20's
+placement through the mended flow (run record R21 and R22). Release 1.2 (run
 R19 of a636224) was not signed off; release 1.1 (run R18 of e312fb2) and
 release 1.0 (run R15 of 8d140b3) were signed off with SIGNOFF PASS. The
 project's own clock insertion and skew targets are missed and listed in
 `signoff/pending`, so `make signoff` and `make checks` end with an error on
 the clock figure check.
 
-![Routed layout of skylark_dmc, run R20: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r20.png)
+![Routed layout of skylark_dmc, run R21 (R20's placement through the mended flow): the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r21.png)
 
 ![Clock nets of skylark_dmc, run R20](runs/clock_r20.png)
 
@@ -55,46 +59,57 @@ clock pin of the clock, the SRAM clock pins and clock gates left out.
 | Static IR drop | 2% per rail | VDD 14.0 mV (2.0036%), missed by 0.0036 points at a clk_ddr tree buffer; VSS 13.8 mV (1.97%) (sign-off check ir, pending row) | R20 |
 | Power, workload run | reported | 83.1 mW at TT (sign-off check power; R19: 82.2) | R20 |
 | DRC, LVS, routing | clean | DRC (the deck on 88 of the die's 437 windows), LVS and the routing check passed | R20 |
-| HC bandwidth, `hc_pattern_cycles` | at most 24 | 24, over ten phases including four of sequential lines with each direction drawn at random (largest 16-burst distance 94 cycles in run `test=alternate`, its BE service case) | bench of release 1.3, workload run |
+| HC bandwidth, `hc_pattern_cycles` | at most 24 | 24 in the workload run, largest 16-burst distance 94 cycles; one random-direction stream of run `test=alternate` with BE rows waiting reaches 98 cycles (pending row) | bench at f087595, runs workload and alternate |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench, idle run |
-| BE service under a full-rate HC backlog | a BE column command in every 400 cycles (bench) | 71 BE column commands in 12,500 cycles, largest gap 592 cycles across a refresh, none of the 400-cycle windows without one | bench of release 1.3, run `test=alternate` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 (93.3% and 85%) | R20 sign-off run |
-| Coverage, lines and branches | 90% | 99.87% and 99.39% | R20 sign-off run |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off (R20): SIGNOFF FAIL, 25 passed; failed slack (shift hold from input ports at TT and FF) and ir (VDD 2.0036%); bench, coverage, mutants, gatesim, timing in func, DRC, LVS and routing pass | R20 |
+| BE service under a full-rate HC backlog | a BE column command in every 400 cycles (bench) | met for backlogs of reads (71 BE column commands in 12,500 cycles, largest gap 660 cycles across a refresh) and of writes (25 in 4,000 cycles, largest gap 182); missed for alternating (0 in 4,000) and random directions (1), and for every mix against BE rows in all 16 banks (4, 14, 0 and 3 in 6,000 cycles) | bench at f087595, run `test=alternate` |
+| Mutants caught | 26 of 30, 14 of 20 | not measured on the current RTL, since run `test=alternate` fails (pending row); 28 of 30 and 17 of 20 on R20's RTL | R20 sign-off run |
+| Coverage, lines and branches | 90% | not measured on the current RTL (pending row); 99.87% and 99.39% on R20's RTL | R20 sign-off run |
+| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off. R21 (R20's RTL and grid, mended flow): SIGNOFF FAIL, 26 passed, ir open (VDD 2.1023%), slack failing only on the two shift hold pending rows it made void. R20: SIGNOFF FAIL, 25 passed; failed slack (shift hold from input ports at TT and FF) and ir (VDD 2.0036%); bench, coverage, mutants, gatesim, timing in func, DRC, LVS and routing pass | R20 |
 
 ## Status
 
-Release 1.3 mends the last RTL defect of release 1.1 that release 1.2 left
-open (run record R20, section 1). With HC keeping 32 sequential reads
-outstanding at the full credit rate, BE got no column command in 12,500
-cycles, because every bank was within tRC of its last HC ACT or held by the
-guard window apart from about one cycle in 80. BE now gets a turn once its
-requests have waited 128 cycles: one BE ACT between two full read patterns
-while HC waits for credit, taken in a bank just out of tRC, with the next
-pattern holding its start while that ACT is presented (specification,
-section 4.3). The BE service case gets 71 column commands with no 400-cycle
-window empty, and the HC figures stay within their limits (94 cycles over 16
-bursts in that case, `hc_pattern_cycles` 24). Releases 1.2 and 1.3 together
-mend all six defects of release 1.1, each with a bench case that failed on
-release 1.1 (run records R19 and R20, section 1).
+The RTL at the head of this repository mends part of the defects that the
+bench found in release 1.3, and it is not laid out. Release 1.3 (run R20) is
+the last layout of the whole design, and it is not signed off.
 
-The clock tree stage now holds the root cells fixed while the tree builder
-runs. In R19 the builder had cloned the clk_cpu divider gate beside the
-clk_cpu reset synchronizer on the south edge, and that clone, which drives
-no generated clock, put two flip-flops 200 ps ahead of the clk_ddr tree. The
-clk_ddr skew at SS fell from 320.3 to 120.7 ps; the clock figures still miss
-their limits (`signoff/pending`). The eco stage gained rounds in the shift
-mode (run record R20, section 2).
+After power-up or a full reset the controller cannot know the device's tRFC
+or when the last REF before the reset came. The restart now waits 64 plus
+512 cycles before its PREA, takes tRP as 32 cycles and tRFC as 512 cycles,
+the largest that `t_rfc` and `t_rp` describe, and both ports open only once
+that tRFC has passed (interface specification, section 6.4). Before, a
+DDR4-3200AC 16 Gb device (tRFC 880 tCK) saw its first ACT 560 tCK after the
+restart REF. A case of run `config` judges every command by the device's
+own timings through full resets.
 
-R20 laid the new RTL out with `make signoff` in a clean clone (resumed once
-after the floorplan check, run record R20, section 2). Its first sign-off
-run found hold misses in the shift mode on paths from input ports, which the
-eco rounds had not timed. Rounds in the shift mode were added to the eco
-stage and run on the routed database (67 delay cells), but the second
-sign-off run still finds 86 such endpoints at FF: the flow's sessions with
-the shift constraints report no path from those ports, and the cause of
-that was not traced in this release. VDD drop misses its limit by 0.0036
-points.
+BE activates inside the guard window now go wherever neither tRRD nor tFAW
+can hold the next HC ACTs, also while a loaded pattern waits for its bank,
+and BE turns come between full write patterns as well as read patterns
+(specification, section 4.3). With HC confined to bank group 3 and a slower
+credit, BE now gets 202 column commands in 15,000 cycles, where it got none
+for 7,700 cycles before. Under a full-rate write backlog it gets 25 in 4,000
+cycles with a largest gap of 182 cycles, where it got none.
+
+BE still gets no service under HC backlogs of alternating or randomly mixed
+directions, and too little against BE rows in every bank. One of eight
+random-direction streams with BE rows waiting reaches 98 cycles over 16 HC
+bursts, against 96. Run `test=alternate` fails on these cases, so coverage
+and mutants cannot be measured (`signoff/pending`).
+
+The flow's timed sessions now time the clk_cpu and clk_io registers in the
+shift mode as the sign-off run does (`flow/scripts/libraries.tcl`), which
+was the cause of R20's shift-mode hold misses. The core's M5 straps now
+reach the first row beside each macro, whose VDD rail carried R20's worst
+drop (run record R21 and R22, sections 1 and 2).
+
+R21, R20's placement taken through the mended flow from the clock tree on,
+meets hold in both modes at every corner in its sign-off run (shift +6.0 ps
+at FF, func +6.9 ps at FF, setup +40.6 ps at SS). It keeps R20's grid, and
+its VDD drop is 2.1023%. Its sign-off run gave SIGNOFF FAIL with 26 checks
+passed, ir open and slack failing only because the shift hold rows of
+`signoff/pending` had nothing left under them; those rows are removed. R22,
+the layout run of the current RTL's first part (commit 58ac510), was stopped
+in the hold stage after global route, where an incremental global route ran
+62 minutes without finishing (run record R21 and R22, section 3).
 
 Open, with the best figure and its cause:
 
@@ -103,13 +118,15 @@ Open, with the best figure and its cause:
 | Clock insertion delay | 475.7 ps on clk_ddr, 503.7 on clk_cpu, 449.8 on clk_io at SS (R20), limits 350 and 420; best 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15) | the three trees are aligned to the latest mean (clk_cpu); the latest clk_cpu flip-flops lie behind leaf-net split buffers whose nets reach 100 um |
 | Clock skew | 120.7, 150.0 and 120.3 ps within clk_ddr, clk_cpu and clk_io at SS, 87.5 ps from clk_ddr to clk_io (R20); best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18) | as above, and gated subtrees and far clusters that the tree builder balances by delay buffers (run record R16 and R17, section 2) |
 | SRAM clock offset | 63.0 to 87.3 ps ahead at SS (R20) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
-| Shift-mode hold from input ports | -17.1 ps at FF, 86 endpoints, -9.8 ps at TT (R20); met at SS | the sign-off run times the ports against a reference register at 220 ps at FF; the flow's sessions with the shift constraints report no path from `scan_in` or `l3_rsp_in`, so no eco round repairs them |
-| Static IR drop on VDD | 2.0036% (R20) against 2%; 1.97% in R19 | 0.9 mW more power on the workload run, with more clock split buffers; the grid is unchanged |
-| Mixed-direction HC streams | no closed bound; largest distance measured 93 cycles over 16 bursts (limit 96) | a turnaround costs more than the credit margin in some patterns; BE turns are kept out of such streams (specification, section 6.1) |
+| Shift-mode hold from input ports | -17.1 ps at FF, 86 endpoints (R20); met in R21, R20's placement through the mended flow: +6.0 ps at FF, +9.4 ps at TT, +6.9 ps at SS | the flow's sessions left every register behind the clk_cpu and clk_io gates untimed in the shift mode (run record R21 and R22, section 1); mended in 20c958e, not yet in a layout of the current RTL |
+| Static IR drop on VDD | 2.0036% (R20) against 2% | the first row above each macro had VDD vias only every 43.2 um; the grid of 20c958e gives them every 10.1 um at most, not yet in a layout (run record R21 and R22, section 2) |
+| Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction and each change waits for a turnaround (specification, section 6.1) |
+| BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and BE columns between patterns of changing direction would cost HC the turnarounds that its margin lacks (specification, section 4.3) |
+| Layout of the current RTL | R22 stopped in the hold stage after global route | the incremental global route after 585 shift hold buffers beside the L3 port registers ran 62 minutes without finishing (run record R21 and R22, section 3) |
 | Packet acknowledge after a clk_ddr reset | a configuration packet that takes effect two cycles before a clk_ddr reset is answered with an acknowledge six clk_ddr cycles after the reset, after the fourth clk_cpu edge from which the bench expects an error for every outstanding request (probe outside `tb/runs.txt`) | the packet's acknowledge path is two cycles longer than the other responses; the interface specification, section 9, does not say whether a packet answered at a reset has taken effect, so no case was added |
 | Surviving mutants | 5 of the 50 drawn survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`) |
 
-RTL is frozen at commit 2120941, the last change to `rtl/`. An RTL change
+RTL is frozen at commit f58c139, the last change to `rtl/`. An RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit.
 
