@@ -83,11 +83,14 @@ $(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/e
 # Each round reads the database that the one before it wrote, with the
 # router's violations of the stage before, until setup, hold, the slew
 # targets and the router's rules are met. Three rounds repair; a fourth only checks
-# the third's database and fails where a miss is left. Then round 5 repairs
-# hold in the shift mode, whose scan input budgets the func rounds do not
-# see (run R20 met them at global route and missed them by 18 ps at FF on
-# the routed layout), with 45 ps more on paths from input ports, round 6
-# checks it, and round 7 checks the func mode again.
+# the third's database and fails where a miss is left. Then rounds 5 and 6
+# repair hold in the shift mode, whose scan input budgets the func rounds do
+# not see (run R20 met them at global route and missed them by 18 ps at FF
+# on the routed layout), round 7 checks it, and round 8 checks the func mode
+# again. Round 6 reroutes the nets of the router's violations that round 5
+# leaves: on R23's routed database round 5 put 23 delay cells on shift hold
+# paths and its detailed route kept 75 violations at both insertion sites
+# through all 64 passes, and round 6 ended with none.
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	set -e; rm -f $(FLOW_DIR)/eco_met; input=route.odb; drc=route_drc.rpt; \
 	for round in 1 2 3 4; do \
@@ -116,7 +119,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	  if [ -f $(FLOW_DIR)/eco_met ]; then break; fi; \
 	done; \
 	test -f $(FLOW_DIR)/eco_met || { echo "the eco stage still has misses after three rounds"; exit 1; }; \
-	for pass in 5:$(SHIFT_SDC):6:0 6:$(SHIFT_SDC):6:0 7:$(FUNC_SDC):7:0; do \
+	for pass in 5:$(SHIFT_SDC):7:0 6:$(SHIFT_SDC):7:0 7:$(SHIFT_SDC):7:0 8:$(FUNC_SDC):8:0; do \
 	  round=$${pass%%:*}; rest=$${pass#*:}; sdc=$${rest%%:*}; rest=$${rest#*:}; \
 	  last=$${rest%%:*}; margin=$${rest##*:}; \
 	  env EXTRACT_DB=$(FLOW_DIR)/$$input EXTRACT_SPEF=$(FLOW_DIR)/eco_$$round.spef \
