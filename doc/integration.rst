@@ -240,11 +240,9 @@ buffers each boundary net with a BUFx4 within 10 um of the edge. The HC cluster
 is far from the block, so the chip's HC path needs repeaters to fit in
 1,250 ps.
 
-Inside the block, run R23 meets setup with +5.0 ps at SS and func hold
-with +4.2 ps at FF (its sign-off run), and misses hold in the shift mode at
-FF by 4.3 ps on one path from ``l3_rsp_in[524]``, which the eco stage's
-shift rounds did not run to repair (run record R23 and R24). Run R21 met
-hold in both modes at every corner (shift +6.0 ps and func +6.9 ps at FF).
+Inside the block, run R23e meets setup with +5.3 ps at SS and hold in
+both modes at every corner, with +6.7 ps in the func mode and +6.1 ps in
+the shift mode at FF (its sign-off run).
 The Liberty views carry no internal path, so
 a chip flow that times the block flat, with its netlist and SPEF, sees the
 block's hold margin as it stands.

@@ -413,6 +413,26 @@ uncertainty unless a row says otherwise.
      - 36,064 after the first pass
      - n/a
      - stopped: 23,398 violations 70% into the second pass (R23 3,262 after it), 6,672 Rect Only markers on M4 to M7; rule kept behind CLOCK_TRUNK_RULE=1
+   * - R23e
+     - 1f1bdee, R23's routed database
+     - eco rounds 5 to 8 by hand: round 5 (23 HB1 cells, 75 router violations after 64 passes), round 6 as a second repair round (23 HB1 cells, 0 violations), rounds 7 and 8 met; fill and the sign-off run
+     - +5.3
+     - 0
+     - +6.7 func; +6.1 shift
+     - 0
+     - 0 / 0
+     - 11,181 um2
+     - not signed off: SIGNOFF FAIL, 22 passed; gatesim on run alternate, record against R20, ir only on the VDD pending row of that checkout; slack passes
+   * - T8
+     - main with the trunk rule at five times the minimum width on 45 nets, R23's placement
+     - cts.tcl, hold sessions and global_route.tcl
+     - n/a
+     - n/a
+     - n/a
+     - global route still removing overflow after 80 minutes, rule dropped on one net (GRT-0273)
+     - n/a
+     - n/a
+     - stopped; tree stage on estimates clk_ddr 438.4 ps, skew 81.2 ps; change not kept
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 give setup at SS on global-route estimates before any repair, T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 

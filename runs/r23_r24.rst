@@ -154,11 +154,85 @@ flip-flop at SS. SLVT 2.72%, output ports worst 31.7 ps. The worst
 clk_cpu to clk_ddr pair starts at ``u_hc_frontend.hc_hand_row[14]``, one of
 the flip-flops whose clock pins the clock pin step left at up to 53.2 ps.
 
-Eco round 5 (shift mode) was then run by hand on the routed database with
-the stage's own scripts and settings: its extraction found 23 endpoints
-under the 6.5 ps target, all ``u_l3_passthru.west_stage`` D pins from
--4.3 to 6.5 ps, and it put an HB1 delay cell on each. Its detailed route
-stopped on DRT-1231 (no access point for the SE pin of
-``u_cfg_regs.t_rc[2]``), started again with that net's wire removed, as the
-stage does, and had 75 violations in its first pass when it was stopped at
-02:50 to end this round's work, so no database of it exists.
+5 Eco rounds 5 to 8 on R23's routed database
+--------------------------------------------
+
+The eco stage's shift and func rounds were then run by hand on R23's routed
+database with the stage's own scripts and settings at 1f1bdee, eight
+threads, one round a session.
+
+Round 5 (shift mode) found on its extraction 23 endpoints under the 6.5 ps
+target, 22 ``u_l3_passthru.west_stage`` D pins from -4.3 to 6.4 ps and the
+SI pin of ``u_cmd_issue.open_row[142]`` at 4.2 ps, and put an HB1 delay
+cell on each. Its detailed route stopped once on DRT-1231 (no access point
+for the SE pin of ``u_cfg_regs.t_rc[2]``), started again with that net's
+wire removed, as the stage does, and then ran all 64 passes, from 353
+violations after the first to 75 from the fourth on, each later pass taking
+no time. The 75 (shorts, end-of-line and keep-out markers on M2 to M6) lie
+at the two insertion sites, by the west edge at y 150 to 170 um and at
+x 107 to 131 um by the south edge, where round 1 had left its 17 shorts
+around the cell at ``open_row[142]``.
+
+Round 6 was first run as the check round that the stage had then, and
+failed on those 75 violations. Run as a second repair round, it rerouted
+the nets of the 75 violations with new global-route guides together with
+the nets of 23 more HB1 cells (endpoints of its extraction still under
+6.5 ps, none failing), 155 nets in all, and its detailed route ended with 0
+violations after six passes (670, 26, 7, 2, 2, 0) in 20 minutes. Round 7 (shift) and round 8 (func) then found setup,
+hold, slew, clock slew and the router's rules met. Commit 4e64fcd makes this
+the stage's order: rounds 5 and 6 repair the shift mode, 7 checks it and 8
+checks the func mode.
+
+The final database from round 8 (finish.tcl) was signed off with
+``signoff run signoff/skylark_dmc.toml -j 8`` in the checkout of 1f1bdee
+(42 minutes): SIGNOFF FAIL with 22 checks passed. The table compares it
+with the run of section 4.
+
+.. list-table:: Sign-off of R23 before and after eco rounds 5 to 8
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Routed database
+     - After round 8
+   * - Setup at SS
+     - +5.0 ps
+     - +5.3 ps
+   * - Func hold at FF, TT, SS
+     - +4.2, +11.2, +12.8 ps
+     - +6.7, +12.4, +12.8 ps
+   * - Shift hold at FF, TT, SS
+     - -4.3, +5.1, +12.8 ps
+     - +6.1, +12.4, +12.8 ps
+   * - Cell area
+     - 11,178 um2
+     - 11,181 um2
+   * - Power at TT
+     - 83.0 mW
+     - 83.0 mW
+   * - Failed checks
+     - slack, gatesim, record, ir
+     - gatesim, record, ir
+
+The slack check now passes. Gatesim fails on run alternate as the bench
+does, and record on R20's setup slack and cell area. The ir check failed
+only because that checkout still held the VDD pending row, which main has
+removed; the drop is met. The clock figures of section 4 stand, since the
+rounds changed no clock net.
+
+6 Trial T8, the trunk rule at a width the technology allows
+-----------------------------------------------------------
+
+The technology's width tables allow on M4 to M7 only the minimum width and
+five times it and more (0.120 um on M4 and M5, 0.160 um on M6 and M7), so
+the double width of R24 is not a legal width there. T8 took the tree stage
+on R23's placement with the rule at five times the minimum width and double
+spacing on M4 to M7, only on the 45 trunk nets whose pins span 60 um or
+more, and the resistance-aware global route. The tree stage gave at SS on
+placement estimates clk_ddr 357.2 to 438.4 ps (skew 81.2), clk_cpu 337.1 to
+455.2 ps (118.1) and clk_io 372.0 to 410.1 ps (38.1). The global route then
+ran 69 iterations to remove overflow, dropped the rule on
+``clknet_1_1_0_clk_cpu_regs`` (GRT-0273) and began its iterations again,
+and was stopped after 80 minutes. The wide wires take about three tracks
+each at the trunks' crowded ends, so the rule at that width does not suit
+this floorplan either, and the change was not kept.

@@ -14,7 +14,12 @@ the restart and REF-wait defects that the bench found in release 1.3 and part
 of its BE-service defects (section Status). It is laid out by run R23:
 `make signoff` in a clean clone of commit d9f05e6 on ten threads, resumed at
 1f1bdee from the global route and at 1f1bdee again from the detailed route
-on twelve threads (run record R23 and R24). Its sign-off run gave SIGNOFF FAIL with 21 checks passed: one shift-mode hold miss of 4.3 ps at FF that the eco stage's shift rounds would have repaired, had the stage not been stopped for time, and the bench's open cases, which gate-level simulation repeats; IR drop now meets 2% (1.954%). BE service under
+on twelve threads, with the eco stage's shift and func rounds run by hand
+on the routed database (run R23e, run record R23 and R24, section 5). Its
+sign-off run gave SIGNOFF FAIL with 22 checks passed: setup, hold in both
+modes at every corner, IR drop (1.954%), DRC and LVS pass, and the checks
+that fail are gate-level simulation, on the bench's open cases, and the
+record of release 1.3's figures. BE service under
 alternating and mixed HC backlogs and the HC bound for random directions with
 BE waiting stay open, so run `test=alternate` fails and coverage and mutants
 are not measured (`signoff/pending`). Release 1.3 (run R20 of add04cc) and
@@ -40,9 +45,9 @@ clock pin of the clock, the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +5.0 ps at SS, extracted (R20: +44.8) | R23 |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R23 |
-| Hold, both modes | 0 ps at SS, TT and FF | func: +4.2 ps at FF, +11.2 ps at TT and +12.8 ps at SS; shift: -4.3 ps at FF on one endpoint (`l3_rsp_in[524]`, pending row), +5.1 ps at TT and +12.8 ps at SS | R23 |
+| Clock, clk_ddr | 800 MHz | setup slack +5.3 ps at SS, extracted (R20: +44.8) | R23e |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R23e |
+| Hold, both modes | 0 ps at SS, TT and FF | func: +6.7 ps at FF, +12.4 ps at TT and +12.8 ps at SS; shift: +6.1 ps at FF, +12.4 ps at TT and +12.8 ps at SS | R23e |
 | Placed instances | about 50,000 | 60,776 cells by the sign-off size check, buffers and ties aside (80,150 placed cells other than fill, tap and decap) | R23 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 42,103.0 um2 (224.370 x 187.650 um) | R23 |
@@ -65,7 +70,7 @@ clock pin of the clock, the SRAM clock pins and clock gates left out.
 | BE service under a full-rate HC backlog | a BE column command in every 400 cycles (bench) | met for backlogs of reads (71 BE column commands in 12,500 cycles, largest gap 660 cycles across a refresh) and of writes (25 in 4,000 cycles, largest gap 182); missed for alternating (0 in 4,000) and random directions (1), and for every mix against BE rows in all 16 banks (4, 14, 0 and 3 in 6,000 cycles) | bench at eace828, run `test=alternate` |
 | Mutants caught | 26 of 30, 14 of 20 | not measured on the current RTL, since run `test=alternate` fails (pending row); 28 of 30 and 17 of 20 on R20's RTL | R20 sign-off run |
 | Coverage, lines and branches | 90% | not measured on the current RTL (pending row); 99.87% and 99.39% on R20's RTL | R20 sign-off run |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off. R23: SIGNOFF FAIL, 21 passed; failed slack (the shift hold miss above), gatesim (run `test=alternate`, as the bench), record (R20's figures) and ir (only because the VDD pending row had nothing left under it; the row is removed); bench, coverage and mutants open | R23 |
+| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off. R23e: SIGNOFF FAIL, 22 passed; failed gatesim (run `test=alternate`, as the bench), record (R20's setup slack and cell area) and ir (only because that checkout still held the VDD pending row, since removed); bench, coverage and mutants open | R23e |
 
 ## Status
 
@@ -108,6 +113,16 @@ shift at FF against 2,424 and 380), but its detailed route did not converge
 (6,672 Rect Only markers on M4 to M7 in the first pass) and was stopped; the
 rule stays in the flow behind `CLOCK_TRUNK_RULE=1`, off by default (section
 3 of that record, and trials T4 to T7 for its figures at global route).
+Double width is not among the widths that the technology allows on M4 to
+M7. At five times the minimum width, the next allowed, on the 45 longest
+trunk nets, the global route of trial T8 did not remove its overflow in 80
+minutes, and that change was not kept (section 6 of that record).
+
+The eco stage now repairs the shift mode in two rounds before it checks it.
+Run by hand on R23's routed database, the first shift round left 75 router
+violations at its delay cells after 64 passes, and the second, which
+reroutes the nets of those violations, ended with none (R23e, section 5 of
+that record).
 
 Open, with the best figure and its cause:
 
@@ -118,8 +133,7 @@ Open, with the best figure and its cause:
 | SRAM clock offset | 67.6 to 95.6 ps ahead at SS (R23) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
 | Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1) |
 | BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3) |
-| Shift-mode hold from input ports | -4.3 ps at FF on `l3_rsp_in[524]` to `u_l3_passthru.west_stage[524]` (R23), 22 more such paths between 1.1 and 6.5 ps | the eco stage's shift rounds did not run in R23; round 5 run by hand on the routed database put 23 HB1 cells on these paths and had not finished its route when the work stopped |
-| Eco stage of R23 | stopped in round 2; the sign-off run read the routed database | the eco round's repair route of one delay cell left 17 shorts after 64 passes (run record R23 and R24, section 2) |
+| Eco stage of R23 | rounds 1 and 2 of the func mode stopped; rounds 5 to 8 run by hand met every target (R23e) | a repair route can leave violations at its insertion sites that its own 64 passes do not clear, and the next repair round, which reroutes their nets, clears them (run record R23 and R24, section 5); the stage's order since 4e64fcd, not yet run as a whole |
 | Refresh-drain case | one WRA 13 cycles late on f58c139 in the single write pass at the end of run `refresh_slack` | which pass shows the defect depends on the cycle at which the case starts, so a change to the earlier cases of that run can move it away |
 | Surviving mutants | 5 of the 50 drawn on R20's RTL survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`); not drawn on the current RTL |
 
