@@ -236,3 +236,74 @@ ran 69 iterations to remove overflow, dropped the rule on
 and was stopped after 80 minutes. The wide wires take about three tracks
 each at the trunks' crowded ends, so the rule at that width does not suit
 this floorplan either, and the change was not kept.
+
+7 Pattern rules tried on the bench after R23
+--------------------------------------------
+
+Two pattern rules were built on the RTL of R23 and run through every line
+of ``tb/runs.txt``. Neither gives BE service under alternating, random or
+fixed-row HC backlogs, so neither is merged. They stay on the branches
+roundA (commits 5b6d3b5 and 23aed7d) and startB (650f8c1 and e3e0a71) of
+this repository.
+
+Rounds (roundA). The ready entries among the eight oldest form a round,
+fixed when its first pattern loads on credit. A round continues the last
+pattern's direction and turns once, and the credit is charged per HC ACT,
+each ACT waiting for its burst. Bank reuse is kept because at least eight
+entries older than line L + 16 still wait when the round after line L's is
+fixed, so L + 16 comes nine ACTs (45 cycles) after L. The derived bound over
+16 bursts is 95 cycles for sequential lines of any direction mix, except
+where a BE write issued while no HC column command waits delays the next
+HC read by tWTR_L (up to 100) and for class streams with more than two
+column pairs in one bank group per round.
+
+Start rule (startB). The head joins a pattern only while its bank is free
+or leaves its activate timer within 8 cycles, a slot whose bank is still in
+its timer lets the others activate first, and a BE turn also needs the last
+16 HC column commands in the next pattern's direction. No bound is derived
+for random directions.
+
+The table gives the largest 16-burst distance and the BE column commands
+that run alternate measured (seed 1). Every other line of ``tb/runs.txt``
+passes with both rules, and run alternate fails on the BE service cases
+with both.
+
+.. list-table:: Pattern rules on the bench
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Measure
+     - R23's RTL
+     - Rounds
+     - Start rule
+   * - Random directions, BE idle, cycles
+     - 90
+     - 82
+     - 92
+   * - Random directions, 48 BE rows waiting, eight seeds, cycles
+     - 98
+     - 93
+     - 96
+   * - BE columns, random lines, reads / writes
+     - 71 / 25
+     - 71 / 24
+     - 69 / 25
+   * - BE columns, random lines, alternating / random
+     - 0 / 1
+     - 0 / 0
+     - 0 / 2
+   * - BE columns, fixed rows, reads / writes / alternating / random
+     - 4 / 14 / 0 / 3
+     - 8 / 14 / 0 / 0
+     - 2 / 19 / 0 / 2
+
+BE turns allowed under any direction mix were tried with both rules. Turns
+at round boundaries gave 0 to 24 BE column commands in 4,000 cycles, and
+turns at write-to-read changes or behind a tracked margin gave 10 to 26
+but took HC to 97 to 109 cycles over 16 bursts. At a credit of one burst in
+5 cycles HC's ACTs alone take 80 of the 96 cycles, each write-to-read change
+adds about 7 cycles of column backlog at that pace, and a BE row in a bank
+that the next HC ACTs need holds that ACT by up to tRC. Under a full-rate
+backlog of mixed directions those costs together exceed the 16 cycles left,
+so a mend needs a rule that gives BE its slot from the HC margin in a way
+that a derivation bounds, which neither rule found.
