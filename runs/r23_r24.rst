@@ -266,7 +266,8 @@ for random directions.
 The table gives the largest 16-burst distance and the BE column commands
 that run alternate measured (seed 1). Every other line of ``tb/runs.txt``
 passes with both rules, and run alternate fails on the BE service cases
-with both.
+with both (with rounds also on one 96-cycle window short of 16 HC bursts in
+a refresh drain, which the bench does not leave out).
 
 .. list-table:: Pattern rules on the bench
    :header-rows: 1
