@@ -433,6 +433,16 @@ uncertainty unless a row says otherwise.
      - n/a
      - n/a
      - stopped; tree stage on estimates clk_ddr 438.4 ps, skew 81.2 ps; change not kept
+   * - T9
+     - as T8, the wide width on M6 and M7 only
+     - cts.tcl, hold sessions and global_route.tcl
+     - n/a
+     - n/a
+     - n/a
+     - global route still removing overflow after 63 iterations in 60 minutes
+     - n/a
+     - n/a
+     - stopped; change not kept
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 give setup at SS on global-route estimates before any repair, T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 

@@ -220,7 +220,7 @@ only because that checkout still held the VDD pending row, which main has
 removed; the drop is met. The clock figures of section 4 stand, since the
 rounds changed no clock net.
 
-6 Trial T8, the trunk rule at a width the technology allows
+6 Trials T8 and T9, the trunk rule at a width the technology allows
 -----------------------------------------------------------
 
 The technology's width tables allow on M4 to M7 only the minimum width and
@@ -233,9 +233,16 @@ placement estimates clk_ddr 357.2 to 438.4 ps (skew 81.2), clk_cpu 337.1 to
 455.2 ps (118.1) and clk_io 372.0 to 410.1 ps (38.1). The global route then
 ran 69 iterations to remove overflow, dropped the rule on
 ``clknet_1_1_0_clk_cpu_regs`` (GRT-0273) and began its iterations again,
-and was stopped after 80 minutes. The wide wires take about three tracks
-each at the trunks' crowded ends, so the rule at that width does not suit
-this floorplan either, and the change was not kept.
+and was stopped after 80 minutes. A wire of that width blocks about three
+routing tracks, and the change was not kept.
+
+Trial T9 took the same rule with the wide width on M6 and M7 only, M4 and
+M5 at the minimum. The tree stage gave the same figures as T8, since its
+estimates do not see the rule, and the global route again did not remove
+its overflow: 63 iterations in 60 minutes (R23 needed 9 and R24, with the
+double width on 207 nets, 10), when it was stopped. Neither width table
+entry above the minimum suits these trunks, so the clock insertion and skew
+targets wait for a change to the tree itself.
 
 7 Pattern rules tried on the bench after R23
 --------------------------------------------

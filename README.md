@@ -116,7 +116,8 @@ rule stays in the flow behind `CLOCK_TRUNK_RULE=1`, off by default (section
 Double width is not among the widths that the technology allows on M4 to
 M7. At five times the minimum width, the next allowed, on the 45 longest
 trunk nets, the global route of trial T8 did not remove its overflow in 80
-minutes, and that change was not kept (section 6 of that record).
+minutes, nor with that width on M6 and M7 alone in 60 minutes (trial T9),
+and the change was not kept (section 6 of that record).
 
 The eco stage now repairs the shift mode in two rounds before it checks it.
 Run by hand on R23's routed database, the first shift round left 75 router
