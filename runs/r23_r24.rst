@@ -221,7 +221,7 @@ removed; the drop is met. The clock figures of section 4 stand, since the
 rounds changed no clock net.
 
 6 Trials T8 and T9, the trunk rule at a width the technology allows
------------------------------------------------------------
+-------------------------------------------------------------------
 
 The technology's width tables allow on M4 to M7 only the minimum width and
 five times it and more (0.120 um on M4 and M5, 0.160 um on M6 and M7), so
