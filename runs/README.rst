@@ -477,6 +477,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Runs R21 and R22: clock gates timed in the shift mode, and a stopped layout <r21_r22.rst>`_
 * `Trials T4 to T7: clock trunk wires on R22's placement <t4_t7_clock_trunk.rst>`_
 * `Runs R23 and R24: the RTL of this round and the clock trunk rule <r23_r24.rst>`_
+* `Trial B1: BE turns at changes of direction, on the bench <b1_boundary_turns.rst>`_
 
 ``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png``, ``route_r20.png``, ``route_r21.png`` and ``route_r23.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19, R20, R21 and R23 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and

@@ -1,0 +1,237 @@
+========================================================
+Trial B1: BE turns at changes of direction, on the bench
+========================================================
+
+Trial B1 changes the class decision of the RTL of commit d1cbfa3 in steps
+and runs every line of ``tb/runs.txt`` after each step, on the RTL alone
+(``signoff run --only bench``). No step is merged and none is laid out.
+The states after steps 11 and 13 are kept as
+``runs/b1_boundary_turns.patch`` and ``runs/b1_direction_stay.patch``, each
+written by ``git diff d1cbfa3 -- rtl`` on that state, so that it applies to
+the RTL of the head of this repository.
+
+1 Causes found in the traces
+----------------------------
+
+Three causes were read from the DFI command traces of run alternate
+(``+trace_from`` and ``+trace_to``) on commit d1cbfa3.
+
+The credit holds a pattern that follows a fast stretch of one direction. In
+the stream of the 101-cycle window of the defect report, a four-burst
+pattern waits 15 cycles for its credit and the next 15 bursts change
+direction nearly every pattern, at 86 cycles. With BE idle every pattern
+starts as soon as the engine can take it, and the same streams stay within
+90 cycles.
+
+A BE row that a turn opens has no fixed place among the HC column commands.
+A turn read whose tRCD ends during an HC write pattern holds the rest of
+that pattern, so it pays the write-to-read and the read-to-write turnaround
+inside one pattern (a 20-cycle loss at cycle 135560 of step 2). A BE ACT
+that comes after the last HC column of a pattern holds the next pattern for
+its own tRCD and can meet tWTR_L (16 cycles lost at cycle 262113 of step 4).
+
+Under alternating backlogs a BE ACT granted in a free slot, with no turn,
+opens a row whose column never finds a p1 slot free of HC columns. The row
+is closed at tRAS by the guard window, and the ACT clears the 128-cycle
+turn wait, so no turn is ever armed.
+
+2 Steps
+-------
+
+Each step keeps the ones before it, unless the table says otherwise.
+
+.. list-table:: Steps of trial B1
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Change
+   * - 1
+     - A pattern whose direction differs from the last loaded pattern's
+       starts on credit alone (later steps: only while four HC entries wait
+       and the credit is not zero).
+   * - 2
+     - A BE turn is due after 16 HC bursts since the last turn at any change
+       of direction, besides the turns between full patterns of one
+       direction.
+   * - 3
+     - The column of a turn row goes after the HC columns activated before
+       its ACT and ahead of those activated after it.
+   * - 4
+     - Turn-row hits go first in be_scheduler. While the head's slack
+       exceeds W + 128 cycles and its bank is busy, the oldest entry with a
+       free bank leads the pattern.
+   * - 5, 6
+     - The ACT of a turn at a change of direction comes within tRRD_S + 2
+       cycles of the last HC ACT (step 5), then within twice the number of
+       HC banks owed a column (step 6).
+   * - 7, 8
+     - Turns between patterns of one direction keep the column rules of
+       d1cbfa3, with step 3 only for turns at a change of direction.
+   * - 9, 10
+     - Every BE ACT of a turn marks its row, and only an ACT made while a
+       turn is armed clears the turn wait.
+   * - 11
+     - A turn row at a change of direction keeps its place until its column
+       issues, for at most 63 cycles, instead of losing it at tRAS.
+   * - 12
+     - While the head's slack exceeds W + 128 cycles, one pattern may keep
+       the last pattern's direction, passing the head, when at least three
+       bank groups hold free entries of that direction. It starts as a
+       change of direction does.
+   * - 13
+     - HC columns wait for a turn column only while BE may issue it, so not
+       in a refresh drain.
+
+3 Figures
+---------
+
+The table gives run alternate for commit d1cbfa3 and each step: the largest
+16-burst distance in cycles of the alternating backlog with BE row hits
+pending (case O2), of the random-direction streams with BE idle and with BE
+row hits pending, of the BE service cases and of the eight random-direction
+streams with BE rows in every bank, and the BE column commands of the BE
+service cases (random lines: 4,000 cycles, 12,500 with HC reads; fixed rows:
+6,000 cycles) in the order reads, writes, alternating, random. Step 9 gave
+the figures of step 8, and step 10 those of step 8 but for 110 cycles in
+the streams with BE rows (four of eight above 96).
+
+.. list-table:: Run alternate after each step
+   :header-rows: 1
+   :widths: 10 8 8 8 8 10 24 24
+
+   * - Step
+     - O2
+     - Idle
+     - Pending
+     - Service
+     - Fixed rows
+     - BE columns, random lines
+     - BE columns, fixed rows
+   * - d1cbfa3
+     - 88
+     - 90
+     - 95
+     - 94
+     - 98
+     - 71, 25, 0, 1
+     - 4, 14, 0, 3
+   * - 1
+     - 88
+     - 90
+     - 93
+     - 94
+     - 96
+     - 68, 25, 0, 1
+     - 9, 7, 0, 0
+   * - 2
+     - 88
+     - 96
+     - 104
+     - 108
+     - 110
+     - 70, 24, 23, 23
+     - 7, 6, 30, 31
+   * - 3
+     - 88
+     - 90
+     - 105
+     - 106
+     - 105
+     - 70, 25, 1, 20
+     - 35, 18, 18, 31
+   * - 4
+     - 88
+     - 94
+     - 94
+     - 96
+     - 102
+     - 69, 25, 22, 22
+     - 35, 20, 32, 32
+   * - 5
+     - 88
+     - 93
+     - 93
+     - 95
+     - 106
+     - 71, 25, 5, 20
+     - 35, 11, 0, 29
+   * - 6
+     - 88
+     - 93
+     - 94
+     - 94
+     - 103
+     - 70, 25, 1, 20
+     - 35, 14, 9, 28
+   * - 7
+     - 88
+     - 94
+     - 94
+     - 96
+     - 99
+     - 70, 0, 9, 19
+     - 19, 2, 1, 33
+   * - 8
+     - 88
+     - 94
+     - 94
+     - 94
+     - 104
+     - 70, 25, 5, 20
+     - 7, 22, 3, 32
+   * - 11
+     - 92
+     - 94
+     - 103
+     - 95
+     - 102
+     - 69, 25, 20, 21
+     - 15, 4, 33, 34
+   * - 12
+     - 92
+     - 87
+     - 124
+     - 94
+     - 98
+     - 68, 25, 3, 20
+     - 1, 11, 34, 34
+   * - 13
+     - 92
+     - 87
+     - 95
+     - 94
+     - 106
+     - 70, 25, 5, 21
+     - 6, 0, 34, 34
+
+Step 4 was the first to give BE service under every direction mix with
+every BE service case within 96 cycles, but a 400-cycle window of the
+fixed-row write backlog still had no BE column, and four of the eight
+random-direction streams with BE rows went above 96 (largest 102). Step 11
+gives 20 to 34 BE columns in the alternating and random mixes, with every
+BE service case within 95 cycles, and leaves BE service under HC reads and
+writes against fixed rows short (15 and 4) and two of the eight streams
+above 96 (102 and 97).
+
+Step 12 is the only change that shortened HC's own service of mixed
+directions: with BE idle the random-direction streams came within 87 and 86
+cycles over 16 bursts, against 90 on d1cbfa3 and 94 and 92 after step 4,
+because a pattern that keeps its direction saves a turnaround. In step 12 a
+turn column held the HC columns through a refresh drain, in which BE may
+not issue, until the 63-cycle limit (124 cycles at cycle 100364); step 13
+removes that, and the streams with BE rows then reach 106 cycles. The
+figures move by several cycles between steps that change rules far from
+the windows that they measure, so none of them is taken as a bound.
+
+4 Open
+------
+
+Run alternate fails after every step, and run refresh_slack fails from step
+1 on: its case of heads 441 and 460 cycles from their deadlines with a slow
+credit spent sees the ACT before the slack is down to ``w_service``, since a
+change of direction starts a pattern without the credit that case relies
+on. Runs workload failed in steps 3 to 6 (98 cycles over 16 bursts, a BE
+write turn between two read patterns) and passes from step 7. No bound on
+the 16-burst distance is derived for any step, the gate-level runs, coverage
+and mutants were not run, and no step was synthesized.

@@ -103,6 +103,17 @@ streams with BE rows waiting reaches 98 cycles over 16 HC bursts against 96.
 Run `test=alternate` fails on these cases, so coverage and mutants cannot be
 measured (`signoff/pending`).
 
+Trial B1 changed the class decision on the bench in 13 steps and merged
+none of them (record of trial B1). BE turns at each change of direction,
+whose column takes its place among the HC columns in the order of the ACTs,
+gave 20 to 34 BE column commands in 4,000 and 6,000 cycles of alternating
+and random backlogs with every BE service case within 95 cycles over 16 HC
+bursts, but left BE service against rows in every bank short under HC
+reads and writes, and random-direction streams with BE rows at up to 102
+cycles. A pattern that keeps its direction once, passing the head while
+it has slack, brought the random-direction streams with BE idle from 90 to
+87 cycles. The RTL states are kept as patches in `runs/`.
+
 The flow's hold sessions after global route stop their incremental route
 after 20 congestion iterations (R22's ran 62 minutes without an end), and
 the clock pin step no longer stacks buffers on pins that its first buffer
@@ -132,8 +143,8 @@ Open, with the best figure and its cause:
 | Clock insertion delay | 446.8 ps on clk_ddr and 488.8 on clk_cpu at SS (R23), limits 350 and 420; clk_io 411.9, met; best extracted 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15); with the clock trunk rule 395.6, 391.6 and 402.8 ps at SS on global-route estimates (T7) | the trees start about 140 ps after the pin, and the last trunk nets to far leaf buffers run 130 to 185 um on M4 and M5 at about 20 ohm/um (record of trials T4 to T7); the rule that halves their resistance does not yet route (R24) |
 | Clock skew | 109.5 and 158.9 ps within clk_ddr and clk_cpu and 121.2 ps from clk_cpu to clk_ddr at SS (R23); clk_io 72.1 and clk_ddr to clk_io 77.3, met; best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18); 84.5, 73.6 and 71.1 ps with the trunk rule on estimates (T7) | as above |
 | SRAM clock offset | 67.6 to 95.6 ps ahead at SS (R23) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
-| Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1) |
-| BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3) |
+| Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1); with BE idle HC alone takes up to 90 cycles, so a BE turn has at most 6 cycles in such windows (trial B1) |
+| BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3); free BE ACTs open rows whose column never finds a slot and clear the turn wait (trial B1) |
 | Eco stage of R23 | rounds 1 and 2 of the func mode stopped; rounds 5 to 8 run by hand met every target (R23e) | a repair route can leave violations at its insertion sites that its own 64 passes do not clear, and the next repair round, which reroutes their nets, clears them (run record R23 and R24, section 5); the stage's order since 4e64fcd, not yet run as a whole |
 | Refresh-drain case | one WRA 13 cycles late on f58c139 in the single write pass at the end of run `refresh_slack` | which pass shows the defect depends on the cycle at which the case starts, so a change to the earlier cases of that run can move it away |
 | Surviving mutants | 5 of the 50 drawn on R20's RTL survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`); not drawn on the current RTL |
