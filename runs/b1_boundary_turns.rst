@@ -82,6 +82,9 @@ Each step keeps the ones before it, unless the table says otherwise.
    * - 13
      - HC columns wait for a turn column only while BE may issue it, so not
        in a refresh drain.
+   * - 14
+     - As step 13, with two bank groups of free entries enough for a pattern
+       to keep its direction.
 
 3 Figures
 ---------
@@ -204,6 +207,14 @@ the streams with BE rows (four of eight above 96).
      - 106
      - 70, 25, 5, 21
      - 6, 0, 34, 34
+   * - 14
+     - 88
+     - 84
+     - 100
+     - 111
+     - 108
+     - 70, 24, 19, 21
+     - 7, 17, 31, 33
 
 Step 4 was the first to give BE service under every direction mix with
 every BE service case within 96 cycles, but a 400-cycle window of the
@@ -222,10 +233,25 @@ turn column held the HC columns through a refresh drain, in which BE may
 not issue, until the 63-cycle limit (124 cycles at cycle 100364); step 13
 removes that, and the streams with BE rows then reach 106 cycles. The
 figures move by several cycles between steps that change rules far from
-the windows that they measure, so none of them is taken as a bound.
+the windows that they measure, so none of them is taken as a bound. Step 14
+brought the streams with BE idle to 82 and 84 cycles, while with BE waiting
+they reached 100 to 111 cycles, and run workload failed again.
 
 4 Open
 ------
+
+The figures point at the number of direction changes as the term that a
+bound must hold. With a change at every pattern, as under strict
+alternation, where the reads of sequential lines lie in two bank groups and
+so do the writes, 16 bursts take 4 x (2 + 6 + 2 + 12) = 88 cycles of column
+time, which leaves 8 cycles for everything BE does. If a direction is kept
+for two patterns, the same stream takes 2 x (2 + 4 + 2 + 6 + 2 + 4 + 2 + 12)
+= 68 cycles, no more than the 68 that tFAW sets for 16 ACTs, and 28 cycles
+remain for one BE turn in each 16 bursts. That rule passes the head by one
+pattern, which the plan forbids (a pattern always includes the oldest
+entry), so it needs the design review of a change to the architecture and
+a W that covers the extra pattern, and it has not been tried beyond steps
+12 and 14.
 
 Run alternate fails after every step, and run refresh_slack fails from step
 1 on: its case of heads 441 and 460 cycles from their deadlines with a slow
