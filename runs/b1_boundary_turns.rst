@@ -245,9 +245,9 @@ bound must hold. With a change at every pattern, as under strict
 alternation, where the reads of sequential lines lie in two bank groups and
 so do the writes, 16 bursts take 4 x (2 + 6 + 2 + 12) = 88 cycles of column
 time, which leaves 8 cycles for everything BE does. If a direction is kept
-for two patterns, the same stream takes 2 x (2 + 4 + 2 + 6 + 2 + 4 + 2 + 12)
-= 68 cycles, no more than the 68 that tFAW sets for 16 ACTs, and 28 cycles
-remain for one BE turn in each 16 bursts. That rule passes the head by one
+for two patterns, the same stream takes 2 x (2 + 2 + 2 + 6 + 2 + 2 + 2 + 12)
+= 60 cycles of column time, under the 68 cycles that tFAW sets for 16 ACTs,
+so tFAW binds and 28 cycles remain for one BE turn in each 16 bursts. That rule passes the head by one
 pattern, which the plan forbids (a pattern always includes the oldest
 entry), so it needs the design review of a change to the architecture and
 a W that covers the extra pattern, and it has not been tried beyond steps
