@@ -85,6 +85,8 @@ Each step keeps the ones before it, unless the table says otherwise.
    * - 14
      - As step 13, with two bank groups of free entries enough for a pattern
        to keep its direction.
+   * - 15
+     - As step 13, with one bank group enough.
 
 3 Figures
 ---------
@@ -215,6 +217,14 @@ the streams with BE rows (four of eight above 96).
      - 108
      - 70, 24, 19, 21
      - 7, 17, 31, 33
+   * - 15
+     - 92
+     - 85
+     - 101
+     - 94
+     - 113
+     - 72, 25, 18, 19
+     - 11, 19, 25, 36
 
 Step 4 was the first to give BE service under every direction mix with
 every BE service case within 96 cycles, but a 400-cycle window of the
@@ -235,7 +245,10 @@ removes that, and the streams with BE rows then reach 106 cycles. The
 figures move by several cycles between steps that change rules far from
 the windows that they measure, so none of them is taken as a bound. Step 14
 brought the streams with BE idle to 82 and 84 cycles, while with BE waiting
-they reached 100 to 111 cycles, and run workload failed again.
+they reached 100 to 111 cycles, and run workload failed again. Step 15 gave
+82 and 85 cycles with BE idle and up to 113 with BE rows; in that window
+(from cycle 266049) no HC ACT came for 31 cycles after a turn ACT whose
+column never issued, and the cause of that pause was not found.
 
 4 Open
 ------
