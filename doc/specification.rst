@@ -912,6 +912,18 @@ The leaf is where R1 lost most against the budget, since its clusters held
 flip-flops within 30 um, and a net of more than twelve leaf buffers is split
 into groups of about six.
 
+Three corrections follow the tree builder, because its own estimates do not
+see what global routing does to long clock nets. Its delay buffers are
+removed, and each subtree (the registers behind one functional clock gate,
+or the rest of a clock) gets BUFx4 delay cells at its head until its mean
+arrival lies within 12 ps of the latest subtree of its clock. A buffer that
+drives leaf buffers is placed at the centre of its loads, since an H-tree
+point that falls on an SRAM leaves it at the edge of the macro. A leaf
+buffer more than 40 um from the main group of its net, holding at most a
+third of the net's registers, is fed over a branch of its own from the head
+of its subtree, with delay cells up to the mean arrival of the registers
+that stay. The clk_cpu reset synchronizer by the south edge is such a case.
+
 The SRAMs are clocked 60 ps ahead of the mean clk_ddr flip-flop arrival at
 the slow corner. Each SRAM input is driven straight from a flip-flop and
 needs 50 ps of hold, while the read data, with over 200 ps from clock to

@@ -140,6 +140,329 @@ if {[llength $root_buffers]} {
 puts "Removed [llength $root_buffers] buffers from the clock root net"
 place_root_cells
 
+# ------------------------------------------------------------------------------
+# Subtree balance
+# ------------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean late arrival of clock pins at the slow corner, in ps
+proc late_arrival {pins} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+proc driver_input {pin} {
+  set driver [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]
+  return [get_pins [get_full_name [$driver instance]]/A]
+}
+
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [string match BUF* [$master getName]]
+        || [string match ICG* [$master getName]]} continue
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return $pins
+}
+
+# A leaf buffer drives register clock pins.
+proc leaf_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[llength [register_pins [[$inst findITerm Y] getNet]]] > 0}]
+}
+
+# The tree builder balances each gated subtree against the register tree
+# with delay buffers, and puts a buffer of one load at the head of each
+# register tree, all judged on its own estimates. In run R23 they took 35 to
+# 85 ps on the clk_cpu register paths, which then arrived 50 ps after the
+# gated subtrees. They are removed here, and each subtree gets its delay
+# from its own arrivals below.
+set chain_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {[string match delaybuf_* $name]} {
+    lappend chain_buffers $name
+  } elseif {[string match clkbuf_regs_* $name]
+            && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
+    lappend chain_buffers $name
+  }
+}
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+puts "Removed [llength $chain_buffers] delay buffers of the tree builder"
+detailed_placement
+estimate_parasitics -placement
+
+# Each subtree starts at a functional clock gate, or at the first buffer
+# below a root cell. The output net of that cell feeds the whole subtree.
+set root_names {u_clkgen.u_ddr_buffer.u_cell u_clkgen.u_cpu_gate.u_cell u_clkgen.u_io_gate.u_cell}
+
+proc subtree_head {net} {
+  global root_names
+  set below $net
+  while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[$driver getName] in $root_names} {
+      return $below
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set below $net
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Drivers of leaf buffers
+# Where an H-tree point falls on an SRAM, its buffer is legalized to the
+# edge of the macro, up to 90 um from the leaf buffers that it drives, and
+# the whole net of up to 20 leaf buffers carries that wire. Each driver of
+# leaf buffers stands instead at the centre of its loads, so that the long
+# wire feeds one input.
+set moved 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set output [$net getFirstOutput]
+  set driver [$output getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [$driver getName] in $root_names} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![leaf_buffer [$iterm getInst]]} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} continue
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$output getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) < 15 * $dbu} continue
+  set master [$driver getMaster]
+  $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  incr moved
+}
+puts "Moved $moved drivers of leaf buffers to the centre of their loads"
+detailed_placement
+estimate_parasitics -placement
+
+# Outlying leaf buffers
+# Sparse registers, such as a reset synchronizer by its pin, join the
+# nearest leaf point of the H-tree, however far. On R23's placement the
+# clk_cpu synchronizer at the south edge hung on the net of six leaf
+# buffers at the east edge, 243 um of route at global route, and gave all
+# of them 218 ps of slew. Leaf buffers more than 40 um from the main group
+# of their net, holding at most a third of its registers, are moved to a
+# branch of their own from the head of their subtree, with delay cells up
+# to the mean arrival of the registers that stay.
+set moves {}
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]] || [$driver getName] in $root_names} continue
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {[leaf_buffer $inst]} {
+      lappend loads [list $inst $x $y [llength [register_pins [[$inst findITerm Y] getNet]]]]
+    } elseif {![string match ICG* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+      lappend loads [list "" $x $y 1]
+    } else {
+      set loads {}
+      break
+    }
+  }
+  if {[llength $loads] < 3} continue
+
+  # Groups of loads within 40 um of each other
+  set group_of {}
+  for {set index 0} {$index < [llength $loads]} {incr index} {
+    lappend group_of $index
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    for {set first 0} {$first < [llength $loads]} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < [llength $loads]} {incr second} {
+        set a [lindex $group_of $first]
+        set b [lindex $group_of $second]
+        if {$a == $b} continue
+        lassign [lindex $loads $first] - x0 y0
+        lassign [lindex $loads $second] - x1 y1
+        if {abs($x1 - $x0) + abs($y1 - $y0) > 40 * $dbu} continue
+        set low [expr {min($a, $b)}]
+        set group_of [lmap group $group_of {expr {$group == $a || $group == $b ? $low : $group}}]
+        set joined 1
+      }
+    }
+  }
+  set members [dict create]
+  set registers [dict create]
+  foreach load $loads group $group_of {
+    dict lappend members $group $load
+    dict incr registers $group [lindex $load 3]
+  }
+  if {[dict size $members] < 2} continue
+  set total [tcl::mathop::+ {*}[dict values $registers]]
+  set main  [lindex [lsort -integer -decreasing -stride 2 -index 1 $registers] 0]
+
+  set staying {}
+  foreach load [dict get $members $main] {
+    lassign $load inst
+    if {$inst ne ""} {
+      lappend staying {*}[register_pins [[$inst findITerm Y] getNet]]
+    }
+  }
+  dict for {group group_loads} $members {
+    if {$group == $main || 3 * [dict get $registers $group] > $total} continue
+    set leaves {}
+    foreach load $group_loads {
+      if {[lindex $load 0] ne ""} {
+        lappend leaves [lindex $load 0]
+      }
+    }
+    if {[llength $leaves]} {
+      lappend moves [list $net $leaves $staying]
+    }
+  }
+}
+
+set branches {}
+set branch_index 0
+foreach move $moves {
+  lassign $move net leaves staying
+  set head      [subtree_head $net]
+  set output    [$head getFirstOutput]
+  set head_net  [get_nets -of_objects [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]]
+  set location  [lmap coordinate [[$output getInst] getLocation] {expr {double($coordinate) / $dbu}}]
+  set pins      {}
+  set moved     {}
+  foreach leaf $leaves {
+    set pin [get_pins [$leaf getName]/A]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $head_net $pin
+    lappend pins $pin
+    lappend moved {*}[register_pins [[$leaf findITerm Y] getNet]]
+  }
+  # An estimate after the reconnection, or insert_buffer stops on EST-0104
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name clock_outlier_$branch_index -net_name clock_outlier_net_$branch_index
+  lappend branches [list $branch_index [$net getName] [late_arrival $staying] $pins $moved $location]
+  incr branch_index
+}
+detailed_placement
+estimate_parasitics -placement
+
+set added [dict create]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set inserted 0
+  foreach branch $branches {
+    lassign $branch index net target pins moved location
+    set gap [expr {$target - [late_arrival $moved]}]
+    if {$gap <= 12.0} continue
+    set pin [driver_input [lindex $pins 0]]
+    for {set count 0} {$count < max(1, round($gap / 26.0))} {incr count} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name clock_outlier_delay_$index -net_name clock_outlier_delay_net_$index
+      set pin [driver_input $pin]
+      dict incr added $index
+      incr inserted
+    }
+  }
+  if {!$inserted} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach branch $branches {
+  lassign $branch index net target pins moved
+  puts [format "Branch %2d  %2d leaf buffers, %3d registers off %-40s %2d delay cells, %6.1f ps against %6.1f" \
+    $index [llength $pins] [llength $moved] $net [expr {[dict exists $added $index] ? [dict get $added $index] : 0}] \
+    [late_arrival $moved] $target]
+}
+
+# Subtree delay
+# Within each clock, subtrees whose registers arrive on the mean more than
+# 12 ps before the latest subtree get BUFx4 delay cells at their head.
+proc head_pin {pin} {
+  global root_names
+  set head ""
+  while {1} {
+    set driver [lindex [sta::net_driver_pins [$pin net]] 0]
+    if {[$driver is_top_level_port]} {
+      return $head
+    }
+    set inst [$driver instance]
+    if {[get_full_name $inst] in $root_names} {
+      return $head
+    }
+    if {[string match ICG* [get_name [$inst cell]]]} {
+      return [get_pins [get_full_name $inst]/CLK]
+    }
+    set head [driver_input $driver]
+    set pin  $head
+  }
+}
+
+set subtree_domains [clock_domains]
+foreach clock $functional_clocks {
+  set subtrees [dict create]
+  foreach pin [dict get $subtree_domains $clock] {
+    dict lappend subtrees [get_full_name [head_pin $pin]] $pin
+  }
+  set means [dict create]
+  dict for {head pins} $subtrees {
+    dict set means $head [late_arrival $pins]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set index  0
+  dict for {head pins} $subtrees {
+    set gap      [expr {$latest - [dict get $means $head]}]
+    set first    $gap
+    set count    0
+    set pin      [get_pins $head]
+    set location [lmap coordinate [[sta::sta_to_db_inst [$pin instance]] getLocation] {
+      expr {double($coordinate) / $dbu}
+    }]
+    while {$gap > 12.0 && $count < 12} {
+      for {set step 0} {$step < max(1, round($gap / 26.0))} {incr step} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+          -buffer_name ${clock}_subtree_delay_$index -net_name ${clock}_subtree_delay_net_$index
+        incr count
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      set gap [expr {$latest - [late_arrival $pins]}]
+    }
+    puts [format "%-8s subtree %-44s %5d registers, %2d delay cells for a gap of %5.1f ps, now %5.1f ps" \
+      $clock $head [llength $pins] $count $first $gap]
+    incr index
+  }
+}
+
 # Where a domain's flip-flops lie along two edges, or where an H-tree buffer
 # had to stand at the edge of an SRAM, the lowest level of the H-tree can
 # reach its leaf buffers over 50 to 120 um. A net of more than twelve leaf
@@ -148,9 +471,6 @@ place_root_cells
 # centre. Unsplit, more than twelve leaf buffers gave their flip-flops over
 # 200 ps of slew in run R1, and eleven leaf buffers 90 um from their driver
 # had 354 ps on R19's routed net.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 set split_nets {}
 foreach net [$block getNets] {
   if {![string match clknet_* [$net getName]]} continue
