@@ -443,8 +443,108 @@ uncertainty unless a row says otherwise.
      - n/a
      - n/a
      - stopped; change not kept
+   * - T10
+     - 94716d2, R23's placement rebuilt
+     - tree stage, global route without repair
+     - -169.2
+     - n/a
+     - -92.8 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - reference: clk_ddr 461.9 / 100.7, clk_cpu 508.0 / 146.2, clk_io 431.3 / 53.2 ps at SS
+   * - T11
+     - e312fb2's cts.tcl, T10's placement
+     - tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clk_cpu divider gate cloned again (earliest clk_ddr register 206.4 ps); R18's tree cannot be rebuilt here
+   * - T12
+     - T10 without the split's slew criterion
+     - tree stage, global route without repair
+     - -171.2
+     - n/a
+     - -194.7 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - worse on every figure (clk_io 578.2 ps); the split is not the cause
+   * - T13
+     - T10, tree builder's delay buffers removed, subtree delay
+     - tree stage, global route without repair
+     - -166.0
+     - n/a
+     - -109.7 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - clk_ddr 442.2 / 103.0, clk_cpu 461.2 / 128.5 ps; clk_io worse
+   * - T14
+     - T13 with branches for outlying leaf buffers
+     - tree stage, global route without repair
+     - -171.8
+     - n/a
+     - -129.4 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - branches taken from the root cell miss the later subtree delay; not kept
+   * - T15
+     - T14 with drivers of leaf buffers at the centre of their loads
+     - tree stage, global route without repair
+     - -189.3
+     - n/a
+     - -106.1 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - skews lower, clk_io later
+   * - T16
+     - T15 reordered, branches from the head of the subtree
+     - tree stage, global route without repair
+     - -191.6
+     - n/a
+     - -90.1 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - clk_cpu to clk_ddr 79.7 ps
+   * - T17
+     - d0ac3e8 without the drivers' move
+     - tree stage, global route without repair
+     - -170.5
+     - n/a
+     - -117.1 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - clk_cpu to clk_ddr 112.4 ps at the HC hand-off registers; not kept
+   * - T18
+     - d0ac3e8
+     - tree stage, global route without repair
+     - -187.6
+     - n/a
+     - -85.8 (FF, before repair)
+     - 0
+     - n/a
+     - n/a
+     - taken: clk_ddr 432.8 / 91.1, clk_cpu 449.0 / 97.9, clk_io 408.4 / 47.3 ps at SS
+   * - R25
+     - d0ac3e8, T10's placement
+     - ``make cts``, ``make grt`` and ``make grt-hold``
+     - +22.4 (global route, after the SLVT swaps)
+     - 0
+     - 0 at FF and SS, func and shift (global route)
+     - 0
+     - n/a
+     - 85,279 instances
+     - clk_ddr 432.6 / 90.8, clk_cpu 450.7 / 118.4, clk_io 421.7 / 51.7 ps, 101.9 and 54.7 ps between the clocks at SS on global-route estimates; not routed
 
-Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 give setup at SS on global-route estimates before any repair, T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
+Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 and T10 to T18 give setup at SS on global-route estimates before any repair (T10 to T18 also hold at FF), T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
 ---------
@@ -478,6 +578,7 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Trials T4 to T7: clock trunk wires on R22's placement <t4_t7_clock_trunk.rst>`_
 * `Runs R23 and R24: the RTL of this round and the clock trunk rule <r23_r24.rst>`_
 * `Trial B1: BE turns at changes of direction, on the bench <b1_boundary_turns.rst>`_
+* `Trials T10 to T18 and run R25: subtree balance in the tree stage <t10_t18_subtree_balance.rst>`_
 
 ``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png``, ``route_r20.png``, ``route_r21.png`` and ``route_r23.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19, R20, R21 and R23 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
