@@ -5,7 +5,8 @@ Trial B1: BE turns at changes of direction, on the bench
 Trial B1 changes the class decision of the RTL of commit d1cbfa3 in steps
 and runs every line of ``tb/runs.txt`` after each step, on the RTL alone
 (``signoff run --only bench``). No step is merged and none is laid out.
-The states after steps 11 and 13 are kept as
+Steps 12 to 15 and steps 16 to 18 are two lines that both start from step
+11. The states after step 18 and step 13 are kept as
 ``runs/b1_boundary_turns.patch`` and ``runs/b1_direction_stay.patch``, each
 written by ``git diff d1cbfa3 -- rtl`` on that state, so that it applies to
 the RTL of the head of this repository.
@@ -87,6 +88,18 @@ Each step keeps the ones before it, unless the table says otherwise.
        to keep its direction.
    * - 15
      - As step 13, with one bank group enough.
+   * - 16
+     - From step 11: a change of direction starts a pattern early only while
+       eight HC entries wait. A turn-row write goes ahead of HC columns of
+       either direction once tRTW has passed, and no turn opens a row in a
+       bank that a waiting HC request holds where a BE write waits.
+   * - 17
+     - Between full write patterns a credit turn may open a write row in a
+       held bank released within 12 cycles (4 between read patterns).
+   * - 18
+     - Both DFI chip selects are dropped from the first retimed stage of the
+       clk_ddr reset synchronizer, one cycle before the reset reaches the
+       rest of the logic.
 
 3 Figures
 ---------
@@ -225,6 +238,30 @@ the streams with BE rows (four of eight above 96).
      - 113
      - 72, 25, 18, 19
      - 11, 19, 25, 36
+   * - 16
+     - 88
+     - 93
+     - 93
+     - 95
+     - 99
+     - 70, 25, 12, 21
+     - 34, 19, 22, 31
+   * - 17
+     - 88
+     - 93
+     - 93
+     - 95
+     - 96
+     - 70, 25, 12, 21
+     - 34, 35, 8, 32
+   * - 18
+     - 88
+     - 93
+     - 93
+     - 95
+     - 96
+     - 70, 25, 12, 21
+     - 34, 35, 8, 32
 
 Step 4 was the first to give BE service under every direction mix with
 every BE service case within 96 cycles, but a 400-cycle window of the
@@ -250,6 +287,41 @@ they reached 100 to 111 cycles, and run workload failed again. Step 15 gave
 (from cycle 266049) no HC ACT came for 31 cycles after a turn ACT whose
 column never issued, and the cause of that pause was not found.
 
+Steps 16 to 18 followed the traces of step 11. The case of run
+refresh_slack queues exactly four reads after urgent writes, so with four
+waiting entries taken as a backlog its read pattern started before its slack
+came down to W (step 16 mends it). Under HC reads against rows in every
+bank a turn opened a row whose oldest hit was a BE write, which could only
+go ahead of HC writes, and the row was closed unused at tRAS in ten turns
+in a row (``142553 ACT bank 14``, ``142582 PRE bank 14``). The 103 and
+102-cycle windows came from BE write rows in banks that waiting HC requests
+held, which kept the bank for write recovery (``104131 ACT bank 2``,
+``104144 WR``, ``104167 PRE``, then no HC ACT from 104202 to 104232). Under
+HC writes against rows in every bank every bank free for a BE ACT is held
+by the eight oldest HC entries, so a turn found no miss to present once
+every BE bank had a write waiting (step 17). The changed traffic of step 17
+then showed a fault of d1cbfa3 in run ddr_reset: the reset reaches the
+logic two cycles after the pin, so a command selected just before it still
+reaches the DFI, after a one-cycle reset only once the reset has been
+released (``ddr reset asserted`` 37630, ``released`` 37631, ``p1 RD bank 0``
+37632, before the precharge-all). Step 18 mends it in the trial. On
+d1cbfa3 no case of the bench shows it.
+
+After step 18 every run passes except run alternate, with two BENCH FAIL
+lines: a 400-cycle window without a BE column in each alternating backlog
+(12 BE columns with random lines, 8 with rows in every bank). Every
+16-burst distance in run alternate is within 96 cycles. In the alternating
+backlog the pattern repeats every 88 cycles, and the bank that an HC column
+of the turn's direction closed leaves its timer only at the end of the
+window in which a turn ACT may come, so the BE miss reaches the command
+request one cycle after the next pattern has started. Three mends of that
+were tried and not kept: a window held open up to tFAW (a distance of
+104), held open while a presented ACT waits (102, and run workload failed)
+and a pattern held while a turn bank that a BE miss needs is free (102).
+Choosing the turn bank one pattern ahead may mend it. Step 18's clk_ddr
+reset path was checked by the bench alone, not by the crossing or
+equivalence checks.
+
 4 Open
 ------
 
@@ -260,17 +332,18 @@ so do the writes, 16 bursts take 4 x (2 + 6 + 2 + 12) = 88 cycles of column
 time, which leaves 8 cycles for everything BE does. If a direction is kept
 for two patterns, the same stream takes 2 x (2 + 2 + 2 + 6 + 2 + 2 + 2 + 12)
 = 60 cycles of column time, under the 68 cycles that tFAW sets for 16 ACTs,
-so tFAW binds and 28 cycles remain for one BE turn in each 16 bursts. That rule passes the head by one
-pattern, which the plan forbids (a pattern always includes the oldest
+so tFAW binds and 28 cycles remain for one BE turn in each 16 bursts.
+That rule passes the head by one pattern, which the plan forbids (a pattern always includes the oldest
 entry), so it needs the design review of a change to the architecture and
 a W that covers the extra pattern, and it has not been tried beyond steps
-12 and 14.
+12, 14 and 15.
 
-Run alternate fails after every step, and run refresh_slack fails from step
-1 on: its case of heads 441 and 460 cycles from their deadlines with a slow
+Run alternate fails after every step, and run refresh_slack fails in steps
+1 to 15: its case of heads 441 and 460 cycles from their deadlines with a slow
 credit spent sees the ACT before the slack is down to ``w_service``, since a
 change of direction starts a pattern without the credit that case relies
-on. Runs workload failed in steps 3 to 6 (98 cycles over 16 bursts, a BE
-write turn between two read patterns) and passes from step 7. No bound on
+on. Run workload failed in steps 3 to 6 (98 cycles over 16 bursts, a BE
+write turn between two read patterns) and in step 14, and passed in the
+other steps. No bound on
 the 16-burst distance is derived for any step, the gate-level runs, coverage
 and mutants were not run, and no step was synthesized.

@@ -110,9 +110,16 @@ gave 20 to 34 BE column commands in 4,000 and 6,000 cycles of alternating
 and random backlogs with every BE service case within 95 cycles over 16 HC
 bursts, but left BE service against rows in every bank short under HC
 reads and writes, and random-direction streams with BE rows at up to 102
-cycles. A pattern that keeps its direction once, passing the head while
-it has slack, brought the random-direction streams with BE idle from 90 to
-87 cycles. The RTL states are kept as patches in `runs/`.
+cycles. Its last state (step 18) passes every run but run alternate, which
+fails only on a 400-cycle window without a BE column in each alternating
+backlog (12 and 8 BE columns), with every 16-burst distance within 96
+cycles, and no bound is derived for it. A pattern that keeps its direction
+once, passing the head while it has slack, brought the random-direction
+streams with BE idle from 90 to 82 cycles. The RTL states are kept as
+patches in `runs/`. The trial's traffic showed a fault of d1cbfa3 that no
+case of the bench shows on it: a command selected in the cycle before a
+clk_ddr reset reaches the logic still goes to the DFI, after a one-cycle
+reset once the reset has been released (record of trial B1, section 3).
 
 The flow's hold sessions after global route stop their incremental route
 after 20 congestion iterations (R22's ran 62 minutes without an end), and
@@ -160,6 +167,7 @@ Open, with the best figure and its cause:
 | Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1); with BE idle HC alone takes up to 90 cycles, so a BE turn has at most 6 cycles in such windows (trial B1) |
 | BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3); free BE ACTs open rows whose column never finds a slot and clear the turn wait (trial B1) |
 | Eco stage of R23 | rounds 1 and 2 of the func mode stopped; rounds 5 to 8 run by hand met every target (R23e) | a repair route can leave violations at its insertion sites that its own 64 passes do not clear, and the next repair round, which reroutes their nets, clears them (run record R23 and R24, section 5); the stage's order since 4e64fcd, not yet run as a whole |
+| clk_ddr reset of one cycle | a DFI command can follow the release of a one-cycle clk_ddr reset ahead of the precharge-all, seen only with the traffic of trial B1 | the reset reaches the logic two cycles after the pin, and the command selected before it still issues; mended in the trial by dropping the chip selects from the synchronizer's first retimed stage, not merged (record of trial B1) |
 | Refresh-drain case | one WRA 13 cycles late on f58c139 in the single write pass at the end of run `refresh_slack` | which pass shows the defect depends on the cycle at which the case starts, so a change to the earlier cases of that run can move it away |
 | Surviving mutants | 5 of the 50 drawn on R20's RTL survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`); not drawn on the current RTL |
 
