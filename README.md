@@ -103,7 +103,7 @@ streams with BE rows waiting reaches 98 cycles over 16 HC bursts against 96.
 Run `test=alternate` fails on these cases, so coverage and mutants cannot be
 measured (`signoff/pending`).
 
-Trial B1 changed the class decision on the bench in 13 steps and merged
+Trial B1 changed the class decision on the bench in 18 steps and merged
 none of them (record of trial B1). BE turns at each change of direction,
 whose column takes its place among the HC columns in the order of the ACTs,
 gave 20 to 34 BE column commands in 4,000 and 6,000 cycles of alternating
