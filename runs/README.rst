@@ -514,7 +514,7 @@ uncertainty unless a row says otherwise.
      - n/a
      - clk_cpu to clk_ddr 79.7 ps
    * - T17
-     - d0ac3e8 without the drivers' move
+     - 4a4fb55 without the drivers' move
      - tree stage, global route without repair
      - -170.5
      - n/a
@@ -524,7 +524,7 @@ uncertainty unless a row says otherwise.
      - n/a
      - clk_cpu to clk_ddr 112.4 ps at the HC hand-off registers; not kept
    * - T18
-     - d0ac3e8
+     - 4a4fb55
      - tree stage, global route without repair
      - -187.6
      - n/a
@@ -534,7 +534,7 @@ uncertainty unless a row says otherwise.
      - n/a
      - taken: clk_ddr 432.8 / 91.1, clk_cpu 449.0 / 97.9, clk_io 408.4 / 47.3 ps at SS
    * - R25
-     - d0ac3e8, T10's placement
+     - 4a4fb55, T10's placement
      - ``make cts``, ``make grt`` and ``make grt-hold``
      - +22.4 (global route, after the SLVT swaps)
      - 0

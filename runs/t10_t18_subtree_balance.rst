@@ -141,7 +141,7 @@ and its tree stage at SS on placement estimates (latest and skew in ps).
      - 430.0 / 100.9
      - 400.7 / 31.6
    * - T18
-     - the committed script (d0ac3e8)
+     - the committed script (4a4fb55)
      - 410.9 / 72.5
      - 412.7 / 83.3
      - 387.5 / 19.1
@@ -253,7 +253,7 @@ What the trials showed:
 3 Run R25
 ---------
 
-R25 is ``make cts`` and ``make grt`` of d0ac3e8 on the same placement, with
+R25 is ``make cts`` and ``make grt`` of 4a4fb55 on the same placement, with
 the tree stage's repair and hold sessions and the global route stage's
 repair, on six threads.
 
