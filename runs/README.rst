@@ -535,14 +535,14 @@ uncertainty unless a row says otherwise.
      - taken: clk_ddr 432.8 / 91.1, clk_cpu 449.0 / 97.9, clk_io 408.4 / 47.3 ps at SS
    * - R25
      - 4a4fb55, T10's placement
-     - ``make cts``, ``make grt`` and ``make grt-hold``
+     - ``make cts``, ``make grt`` and ``make grt-hold``, then ``route.tcl`` by hand
      - +22.4 (global route, after the SLVT swaps)
      - 0
      - 0 at FF and SS, func and shift (global route)
      - 0
-     - n/a
+     - 0 router violations after eight passes
      - 85,279 instances
-     - clk_ddr 432.6 / 90.8, clk_cpu 450.7 / 118.4, clk_io 421.7 / 51.7 ps, 101.9 and 54.7 ps between the clocks at SS on global-route estimates; not routed
+     - clk_ddr 417.1 / 93.2, clk_cpu 423.5 / 110.0, clk_io 386.9 / 53.3 ps, 91.6 and 75.9 ps between the clocks at SS routed and extracted (global route: 432.6 / 90.8, 450.7 / 118.4, 421.7 / 51.7); no eco stage, fill or sign-off
 
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 and T10 to T18 give setup at SS on global-route estimates before any repair (T10 to T18 also hold at FF), T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 

@@ -363,15 +363,81 @@ delay cells, set on placement estimates, came 9 ps late there and more at
 global route. A limit on how far a driver may move from its parent, and
 branch delay set with a margin for routing, are the next changes to try.
 
-4 Not run
+4 Detailed route of R25
+-----------------------
+
+R25's hold-stage database was then taken through ``flow/scripts/route.tcl``
+on eight threads, by hand, and extracted by ``flow/scripts/extract.tcl``.
+The detailed route ended with 0 violations after eight passes (28,935,
+4,091, 2,895, 105, 18, 2, 2, 0; R23: 27,832 and 3,262 in its first two of
+seven) and ``check_antennas`` found none. ``scripts/clock_figures.tcl`` read
+the routed database with that extraction. The eco stage, fill and sign-off
+were not run on it.
+
+.. list-table:: Clock figures of R25 routed and extracted (ps)
+   :header-rows: 1
+
+   * - Figure
+     - R25, SS
+     - R25, FF
+     - R23, SS
+     - R18, SS
+     - Limit
+   * - clk_ddr insertion, skew
+     - 417.1, 93.2
+     - 272.5, 72.0
+     - 446.8, 109.5
+     - 415.3, 75.8
+     - 350, 80
+   * - clk_cpu insertion, skew
+     - 423.5, 110.0
+     - 268.0, 75.5
+     - 488.8, 158.9
+     - 447.5, 107.9
+     - 420, 80
+   * - clk_io insertion, skew
+     - 386.9, 53.3
+     - 244.4, 37.9
+     - 411.9, 72.1
+     - 438.2, 93.8
+     - 420, 80
+   * - clk_cpu to clk_ddr
+     - 91.6
+     - 61.5
+     - 121.2
+     - 61.5
+     - 80
+   * - clk_ddr to clk_io
+     - 75.9
+     - 63.2
+     - 77.3
+     - 88.2
+     - 80
+   * - SRAMs ahead of the clk_ddr mean
+     - 51.7 to 83.0
+     - not read
+     - 67.6 to 95.6
+     - 48.9 to 64.4
+     - 50 to 70 designed
+
+At SS the worst clk_cpu to clk_ddr pair is
+``u_hc_frontend.hc_hand_row[3]`` to ``u_hc_queue.row[0][99]``. Every figure
+at FF meets its limit. The parasitic reader gave 489 STA-1652 warnings on
+four nets of the clock pin step (``grt_clock_023719`` and three others):
+``insert_buffer`` numbered each net as its buffer, so the reader took the
+nodes of those nets for pins of the cells, and their wires were left out of
+the figures. The clock pin step now names its nets apart
+(``grt_clock_net_``), which no run has yet used.
+
+5 Not run
 ---------
 
-No detailed route, extraction or sign-off run was made, so every figure
-here is a global-route estimate; in R23 the extracted figures came 15 to
-19 ps under its global route on insertion and 9 to 22 ps over it on the
-skews. Against R18's extracted figures, R25's hold stage
-is still over R18 on the clk_ddr insertion and skew, the clk_cpu
-insertion and skew and the clk_cpu to clk_ddr skew, and at SS only the
-clk_io skew and the clk_ddr to clk_io skew meet the specification's
-limits. The layout pictures of the clock nets were not drawn, since
-``scripts/clock_picture.tcl`` draws routed wires and no run was routed.
+Apart from the detailed route of section 4, every figure here is a
+global-route estimate; in R23 the extracted figures came 15 to 19 ps under
+its global route on insertion and 9 to 22 ps over it on the skews. Routed
+and extracted, R25 is over R18 on the clk_ddr insertion (by 1.8 ps) and
+skew, the clk_cpu skew (by 2.1 ps) and the clk_cpu to clk_ddr skew, and
+under it on the clk_cpu and clk_io insertion and on the skews of clk_io
+and from clk_ddr to clk_io. At SS the clk_io insertion and skew and the
+clk_ddr to clk_io skew meet the specification's limits. The layout picture of the clock nets of R25's routed database was
+not drawn.

@@ -125,8 +125,11 @@ for {set pass 1} {1} {incr pass} {
     foreach entry $entries {
       lappend pins [lindex $entry 0]
     }
+    # The net takes a stem of its own. insert_buffer numbers both names alike,
+    # and R25's extraction named four nets as their buffers, so the parasitic
+    # reader took their nodes for pins of the cells and dropped them.
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name grt_clock_$index -net_name grt_clock_$index
+      -buffer_name grt_clock_$index -net_name grt_clock_net_$index
     foreach entry $entries {
       lassign $entry pin slew
       dict set buffered [get_full_name $pin] 1

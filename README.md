@@ -141,15 +141,17 @@ The tree stage now removes the tree builder's delay buffers and balances
 each subtree with delay cells of its own, places each driver of leaf
 buffers at the centre of its loads, and feeds outlying leaf buffers, such as
 the clk_cpu reset synchronizer's, over branches of their own (commit
-4a4fb55). Run R25 took R23's placement through the tree stage, global route
-and hold repair of that flow without a detailed route: on global-route
-estimates at SS it gave insertion of 432.6, 450.7 and 421.7 ps and skew of
-90.8, 118.4 and 51.7 ps on clk_ddr, clk_cpu and clk_io, 101.9 ps from
-clk_cpu to clk_ddr and SRAMs 48.2 to 74.6 ps ahead, against 462.2, 507.0
-and 448.3 ps of insertion with the flow of R23 on the same estimates (record
-of trials T10 to T18 and run R25). The change has not yet been taken to
-GDS, so R23e, made with the tree stage before it, stays the last finished
-layout.
+4a4fb55). Run R25 took R23's placement through the tree stage, global route,
+hold repair and detailed route of that flow, which ended with 0 router
+violations after eight passes. Routed and extracted at SS it gives
+insertion of 417.1, 423.5 and 386.9 ps and skew of 93.2, 110.0 and 53.3 ps
+on clk_ddr, clk_cpu and clk_io, 91.6 ps from clk_cpu to clk_ddr, 75.9 ps
+from clk_ddr to clk_io and SRAMs 51.7 to 83.0 ps ahead, and every clock
+figure at FF meets its limit (record of trials T10 to T18 and run R25). Four
+nets of the clock pin step were left out of those figures, since they
+carried the names of their buffers; the step now names them apart, which no
+run has used yet. R25 had no eco stage, fill or sign-off, so R23e, made with
+the tree stage before this change, stays the last finished layout.
 
 The eco stage now repairs the shift mode in two rounds before it checks it.
 Run by hand on R23's routed database, the first shift round left 75 router
@@ -161,9 +163,9 @@ Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock insertion delay | 446.8 ps on clk_ddr and 488.8 on clk_cpu at SS (R23), limits 350 and 420; clk_io 411.9, met; best extracted 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15); with the clock trunk rule 395.6, 391.6 and 402.8 ps at SS on global-route estimates (T7); with the subtree balance of the tree stage 432.6, 450.7 and 421.7 ps on global-route estimates after hold repair (R25, not yet routed) | the trees start about 140 ps after the pin, and the last trunk nets to far leaf buffers run 130 to 185 um on M4 and M5 at about 20 ohm/um (record of trials T4 to T7); the rule that halves their resistance does not yet route (R24) |
-| Clock skew | 109.5 and 158.9 ps within clk_ddr and clk_cpu and 121.2 ps from clk_cpu to clk_ddr at SS (R23); clk_io 72.1 and clk_ddr to clk_io 77.3, met; best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18); 84.5, 73.6 and 71.1 ps with the trunk rule on estimates (T7); 90.8, 118.4 and 51.7 ps within the clocks and 101.9 ps from clk_cpu to clk_ddr with the subtree balance (R25, global-route estimates) | as above, and the clk_cpu to clk_ddr pair stays at the hand-off register `hc_hand_row[14]`, whose leaf net the driver move lengthened to 162 um (R25) |
-| SRAM clock offset | 67.6 to 95.6 ps ahead at SS (R23) against 50 to 70; best 48.9 to 64.4 (R18); 48.2 to 74.6 on global-route estimates (R25) | the per-SRAM delay cells are set on placement estimates |
+| Clock insertion delay | 446.8 ps on clk_ddr and 488.8 on clk_cpu at SS (R23), limits 350 and 420; clk_io 411.9, met; best extracted 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15); with the clock trunk rule 395.6, 391.6 and 402.8 ps at SS on global-route estimates (T7); with the subtree balance of the tree stage 417.1, 423.5 and 386.9 ps routed and extracted (R25, no eco stage or sign-off) | the trees start about 140 ps after the pin, and the last trunk nets to far leaf buffers run 130 to 185 um on M4 and M5 at about 20 ohm/um (record of trials T4 to T7); the rule that halves their resistance does not yet route (R24) |
+| Clock skew | 109.5 and 158.9 ps within clk_ddr and clk_cpu and 121.2 ps from clk_cpu to clk_ddr at SS (R23); clk_io 72.1 and clk_ddr to clk_io 77.3, met; best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18); 84.5, 73.6 and 71.1 ps with the trunk rule on estimates (T7); 93.2, 110.0 and 53.3 ps within the clocks, 91.6 ps from clk_cpu to clk_ddr and 75.9 ps to clk_io with the subtree balance, routed and extracted (R25) | as above, and the clk_cpu to clk_ddr pair stays at the hand-off registers `hc_hand_row`, whose leaf net the driver move lengthened to 162 um at global route (R25) |
+| SRAM clock offset | 67.6 to 95.6 ps ahead at SS (R23) against 50 to 70; best 48.9 to 64.4 (R18); 51.7 to 83.0 routed and extracted (R25) | the per-SRAM delay cells are set on placement estimates |
 | Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1); with BE idle HC alone takes up to 90 cycles, so a BE turn has at most 6 cycles in such windows (trial B1) |
 | BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3); free BE ACTs open rows whose column never finds a slot and clear the turn wait (trial B1) |
 | Eco stage of R23 | rounds 1 and 2 of the func mode stopped; rounds 5 to 8 run by hand met every target (R23e) | a repair route can leave violations at its insertion sites that its own 64 passes do not clear, and the next repair round, which reroutes their nets, clears them (run record R23 and R24, section 5); the stage's order since 4e64fcd, not yet run as a whole |
