@@ -439,5 +439,8 @@ and extracted, R25 is over R18 on the clk_ddr insertion (by 1.8 ps) and
 skew, the clk_cpu skew (by 2.1 ps) and the clk_cpu to clk_ddr skew, and
 under it on the clk_cpu and clk_io insertion and on the skews of clk_io
 and from clk_ddr to clk_io. At SS the clk_io insertion and skew and the
-clk_ddr to clk_io skew meet the specification's limits. The layout picture of the clock nets of R25's routed database was
-not drawn.
+clk_ddr to clk_io skew meet the specification's limits.
+
+``runs/clock_r25.png`` shows the clock nets of R25's routed database, drawn
+by ``scripts/clock_picture.tcl`` and scaled to 600 pixels wide by
+``scripts/scale_picture.py``.

@@ -31,7 +31,7 @@ error on the clock figure check.
 
 ![Routed layout of skylark_dmc, run R23: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r23.png)
 
-![Clock nets of skylark_dmc, run R20](runs/clock_r20.png)
+![Clock nets of skylark_dmc, run R25 routed with the subtree balance of the tree stage (no eco stage or sign-off)](runs/clock_r25.png)
 
 ## Targets and results
 
