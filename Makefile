@@ -44,7 +44,7 @@ define content_stamp
 endef
 
 .PHONY: FORCE synth floorplan pdn scan place check-floorplan check-floorplan-quick \
-        check-floorplan-fault flow-ci clean-flow
+        check-floorplan-fault check-names-fault flow-ci clean-flow
 
 synth:     $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -65,7 +65,7 @@ $(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.inputs
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Floorplan
-$(FLOW_DIR)/floorplan.inputs: $(SCRIPTS)/floorplan.tcl FORCE
+$(FLOW_DIR)/floorplan.inputs: $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/names.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.inputs
@@ -74,21 +74,21 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.inputs
 	  2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_floorplan.log
 
 # Power grid
-$(FLOW_DIR)/pdn.inputs: $(SCRIPTS)/pdn.tcl FORCE
+$(FLOW_DIR)/pdn.inputs: $(SCRIPTS)/pdn.tcl $(SCRIPTS)/names.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/pdn.inputs
 	$(OPENROAD) $(SCRIPTS)/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/pdn.log
 
 # Scan
-$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/scan.inputs: $(SCRIPTS)/scan.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/scan.inputs
 	$(OPENROAD) $(SCRIPTS)/scan.tcl 2>&1 | tee $(FLOW_DIR)/logs/scan.log
 
 # Placement
-$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(FLOW_DIR)/place.inputs: $(SCRIPTS)/place.tcl $(SCRIPTS)/chains.tcl $(SCRIPTS)/load.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/place.inputs
@@ -116,7 +116,15 @@ check-floorplan-fault: $(FLOW_DIR)/place.odb
 	! env CHECK_DB=$(FLOW_DIR)/fault.odb SYNTH_DB=$(FLOW_DIR)/synth.odb CHECK_SCAN=1 \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan_fault.log
 
-flow-ci: check-floorplan-quick
+# The name check of the flow stages must stop on a net named as its buffer.
+check-names-fault:
+	@mkdir -p $(FLOW_DIR)/logs
+	env FAULT_DIR=$(FLOW_DIR)/names_fault $(OPENROAD) tests/cases/names_fault.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/names_fault.log
+	grep -q '^check_names stops on the planted fault: ' $(FLOW_DIR)/logs/names_fault.log
+	! grep -q '^FAIL names' $(FLOW_DIR)/logs/names_fault.log
+
+flow-ci: check-floorplan-quick check-names-fault
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

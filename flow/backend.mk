@@ -18,7 +18,7 @@ finish:   $(FLOW_DIR)/final.odb
 views:    $(READ_DIR)/views.read
 
 # Clock tree and setup repair, then hold at the fast corner, one mode a session
-$(FLOW_DIR)/cts.inputs: $(SCRIPTS)/cts.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/hold.tcl $(SCRIPTS)/clocks.tcl \
+$(FLOW_DIR)/cts.inputs: $(SCRIPTS)/cts.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/hold.tcl $(SCRIPTS)/clocks.tcl \
                         $(SCRIPTS)/load.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(content_stamp)
 
@@ -29,7 +29,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_DIR)/cts.inputs
 	env HOLD_MODE=shift $(OPENROAD) $(SCRIPTS)/hold.tcl 2>&1 | tee $(FLOW_DIR)/logs/hold_shift.log
 
 # Global route with electrical and setup repair
-$(FLOW_DIR)/grt.inputs: $(SCRIPTS)/global_route.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl \
+$(FLOW_DIR)/grt.inputs: $(SCRIPTS)/global_route.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl \
                         $(FUNC_SDC) FORCE
 	$(content_stamp)
 
@@ -40,7 +40,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/grt.inputs
 # reading the database that the one before it wrote
 GRT_HOLD_MARGIN := 15
 
-$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/slvt_swap.tcl \
+$(FLOW_DIR)/grt_hold.inputs: $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/grt_clock.tcl $(SCRIPTS)/slvt_swap.tcl \
                              $(SCRIPTS)/pin_groups.tcl \
                              $(SCRIPTS)/clocks.tcl \
                              $(FUNC_SDC) $(SHIFT_SDC) FORCE
@@ -64,7 +64,7 @@ $(FLOW_DIR)/grt_hold.odb: $(FLOW_DIR)/grt.odb $(FLOW_DIR)/grt_hold.inputs
 	cp $(FLOW_DIR)/$$input $@
 
 # Detailed route
-$(FLOW_DIR)/route.inputs: $(SCRIPTS)/route.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/route.inputs: $(SCRIPTS)/route.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
@@ -73,7 +73,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt_hold.odb $(FLOW_DIR)/route.inputs
 # Repairs on the routed database from its own extracted parasitics, one
 # corner and mode a session. Where nothing fails, the routed database passes
 # on unchanged.
-$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
+$(FLOW_DIR)/eco.inputs: $(SCRIPTS)/eco.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/clock_pins.tcl \
                         $(SCRIPTS)/slew_pins.tcl $(SCRIPTS)/setup_cells.tcl $(SCRIPTS)/slvt_swap.tcl \
                         $(SCRIPTS)/pin_groups.tcl \
                         $(SCRIPTS)/clocks.tcl \
@@ -148,7 +148,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco.inputs
 	cp $(FLOW_DIR)/$$input $@
 
 # Fill, final database and GDS
-$(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
+$(FLOW_DIR)/finish.inputs: $(SCRIPTS)/finish.tcl $(SCRIPTS)/libraries.tcl $(SCRIPTS)/names.tcl $(SCRIPTS)/clocks.tcl $(SCRIPTS)/load.tcl $(FUNC_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/finish.inputs

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/clocks.tcl
 
 read_db $flow_dir/place.odb
@@ -523,7 +524,7 @@ foreach entry $split_nets {
     set y    [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
     set pins [lmap load $group {get_pins [[[lindex $load 0] getInst] getName]/A}]
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name clock_split_$split_index -net_name clock_split_$split_index
+      -buffer_name clock_split_$split_index -net_name clock_split_net_$split_index
     incr split_index
   }
   puts [format "Split %-36s %2d leaf buffers with %5.1f ps of slew into %d groups" \
@@ -757,6 +758,7 @@ puts "Clock trunk rule on $trunk_nets nets"
 puts "Clocks after the tree"
 report_clock_spread $domains $crossings
 report_spread "SRAM" $sram_pins
+check_names [ord::get_db_block]
 write_db $flow_dir/cts_tree.odb
 
 # ------------------------------------------------------------------------------
@@ -802,4 +804,5 @@ report_design_area
 report_cell_usage -file $flow_dir/reports/cts_cells.rpt
 puts "Instances [llength [$block getInsts]]"
 
+check_names [ord::get_db_block]
 write_db $flow_dir/cts_setup.odb

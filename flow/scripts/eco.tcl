@@ -6,6 +6,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/pin_groups.tcl
 
 source [file dirname [info script]]/libraries.tcl
@@ -238,6 +239,7 @@ if {$hold_met && (![llength $ends] || $last_round) && ![llength $clock_pins] && 
     set marker [open $flow_dir/eco_met w]
     close $marker
   }
+  check_names [ord::get_db_block]
   write_db $flow_dir/$::env(ECO_OUTPUT)
   exit
 }
@@ -348,7 +350,7 @@ foreach group [clock_pin_groups $clock_pins $dbu 20.0] {
     lappend pins [lindex $entry 0]
   }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clock_${::env(ECO_ROUND)}_$index -net_name eco_clock_${::env(ECO_ROUND)}_$index
+    -buffer_name eco_clock_${::env(ECO_ROUND)}_${index}_ -net_name eco_clock_net_${::env(ECO_ROUND)}_${index}_
   foreach entry $entries {
     lassign $entry pin slew
     puts [format "BUFx4 at %.1f %.1f on %s for %s, slew %.1f ps at TT" $x $y $net_name \
@@ -389,7 +391,7 @@ dict for {net_name entries} $groups {
   set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
   set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_slew_${::env(ECO_ROUND)}_$index -net_name eco_slew_${::env(ECO_ROUND)}_$index
+    -buffer_name eco_slew_${::env(ECO_ROUND)}_${index}_ -net_name eco_slew_net_${::env(ECO_ROUND)}_${index}_
   foreach entry $entries {
     lassign $entry pin slew
     puts [format "BUFx4 at %.1f %.1f on %s for %s, slew %.1f ps at SS" $x $y $net_name \
@@ -409,10 +411,12 @@ foreach entry $ends {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -location [list $x $y] \
-    -buffer_name eco_hold_${::env(ECO_ROUND)}_$index -net_name eco_hold_${::env(ECO_ROUND)}_$index
+    -buffer_name eco_hold_${::env(ECO_ROUND)}_${index}_ -net_name eco_hold_net_${::env(ECO_ROUND)}_${index}_
   puts [format "%s at %s, slack %.1f ps" $cell [get_full_name $pin] $slack]
   incr index
 }
+# Before the route, so that a clash of names stops the round at once
+check_names $block
 # Only new and resized cells move: every other placed cell is locked while
 # the placer legalizes. In run R3 legalization moved 13 cells that had not
 # changed, and each of them cost its nets' wires.
@@ -630,4 +634,5 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
+check_names [ord::get_db_block]
 write_db $flow_dir/$::env(ECO_OUTPUT)

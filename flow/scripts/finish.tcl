@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/clocks.tcl
 
 read_db $flow_dir/eco.odb
@@ -26,6 +27,7 @@ global_connect
 # Final database
 # ------------------------------------------------------------------------------
 
+check_names [ord::get_db_block]
 write_db  $flow_dir/final.odb
 write_def $flow_dir/final.def
 

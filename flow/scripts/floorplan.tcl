@@ -3,6 +3,8 @@
 # Core outline, macro rows, taps and pins
 # ==============================================================================
 
+source [file dirname [info script]]/names.tcl
+
 set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 
@@ -242,4 +244,5 @@ if {[dict size $buses]} {
   error "no edge for ports [dict keys $buses]"
 }
 
+check_names [ord::get_db_block]
 write_db $flow_dir/floorplan.odb

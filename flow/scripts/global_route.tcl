@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/clocks.tcl
 
 read_db $flow_dir/cts.odb
@@ -63,6 +64,7 @@ report_clock_min_period
 set worst_setup [sta::worst_slack_cmd max]
 set setup_floor -100.0
 if {$worst_setup < $setup_floor} {
+  check_names [ord::get_db_block]
   write_db $flow_dir/grt.odb
   error [format "setup slack %.1f ps at global route, stopping" $worst_setup]
 }
@@ -94,4 +96,5 @@ report_setup_by_clock slow
 puts [format "Slew violations %d, capacitance %d, fanout %d" [sta::max_slew_violation_count] \
   [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
+check_names [ord::get_db_block]
 write_db $flow_dir/grt.odb

@@ -18,6 +18,7 @@ set flow_dir     $::env(FLOW_DIR)
 set target       50.0
 set max_passes   3
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/pin_groups.tcl
 
 source [file dirname [info script]]/libraries.tcl
@@ -147,4 +148,5 @@ for {set pass 1} {1} {incr pass} {
 close $report
 
 puts "Instances [llength [$block getInsts]]"
+check_names [ord::get_db_block]
 write_db $flow_dir/$::env(CLOCK_OUTPUT)

@@ -8,6 +8,7 @@ set flow_dir     $::env(FLOW_DIR)
 set mode         $::env(HOLD_MODE)
 set corner       $::env(HOLD_CORNER)
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/names.tcl
 
 source [file dirname [info script]]/libraries.tcl
 
@@ -105,4 +106,5 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
   > $flow_dir/reports/grt_hold_${mode}_$corner.rpt
 puts "Instances [llength [$block getInsts]]"
 
+check_names [ord::get_db_block]
 write_db $flow_dir/$::env(HOLD_OUTPUT)

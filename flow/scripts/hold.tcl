@@ -7,6 +7,7 @@ set platform_dir $::env(PLATFORM_DIR)
 set flow_dir     $::env(FLOW_DIR)
 set mode         $::env(HOLD_MODE)
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/names.tcl
 
 source [file dirname [info script]]/libraries.tcl
 
@@ -66,4 +67,5 @@ report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} \
   > $flow_dir/reports/hold_$mode.rpt
 puts "Instances [llength [$block getInsts]]"
 
+check_names [ord::get_db_block]
 write_db $flow_dir/$output

@@ -5,6 +5,8 @@
 
 set flow_dir $::env(FLOW_DIR)
 
+source [file dirname [info script]]/names.tcl
+
 read_db $flow_dir/floorplan.odb
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -73,4 +75,5 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+check_names [ord::get_db_block]
 write_db $flow_dir/pdn.odb

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 
 read_db $flow_dir/scan.odb
 set block [ord::get_db_block]
@@ -266,6 +267,7 @@ gui::show "
   save_image -resolution 0.2 $flow_dir/${output}_rudy.png
 " false
 
+check_names [ord::get_db_block]
 write_db $flow_dir/$output.odb
 
 # The shift constraints are read last, on top of the functional ones, only to

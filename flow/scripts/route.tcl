@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 source [file dirname [info script]]/clocks.tcl
 
 read_db $flow_dir/grt_hold.odb
@@ -114,4 +115,5 @@ if {![design_is_routed]} {
   error "nets are left unrouted"
 }
 
+check_names [ord::get_db_block]
 write_db $flow_dir/route.odb

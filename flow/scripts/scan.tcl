@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/names.tcl
 
 read_db $flow_dir/pdn.odb
 read_sdc $::env(SDC_FILE)
@@ -147,4 +148,5 @@ foreach clock $domains {
 write_chain_list $flow_dir/scan_chains.txt $chain_list
 global_connect
 
+check_names [ord::get_db_block]
 write_db $flow_dir/scan.odb

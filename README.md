@@ -191,7 +191,10 @@ The test command, which CI runs, is:
 It runs the sign-off checks lock, design, bench, mutants and coverage on six
 threads, and beside them, on eight, the flow through a placement without
 timing or repair (`build/flow/place_quick.odb`), the floorplan and scan check
-on it and `signoff run --early` on it. The full placement, with timing and
+on it, `signoff run --early` on it, and the name check of the flow stages on
+its planted fault (`make check-names-fault`: a net named as its buffer must
+stop the check, and Yosys must refuse that netlist). Every flow stage that
+writes a database first checks that no net carries an instance's name. The full placement, with timing and
 repair, is the `place` stage of the flow. On a clean clone of commit 5c68c97
 the former test command, which ran both in turn and the full placement,
 passed in 33 minutes on eight threads. A clean clone of commit e6c20d0 passed `.ci/run`, with an empty
