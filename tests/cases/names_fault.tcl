@@ -3,11 +3,11 @@
 # The name check of the flow stages on a block with a net named as a buffer
 # ==============================================================================
 
-# Two inverters and a load, placed on a small block. insert_buffer is given
-# one name for the buffer and its net, as the eco rounds of commit bf29c9e
-# did, and check_names must stop on it. The names that the flow now gives
-# (names apart before the appended number) must pass, and the netlist
-# written from them must read in Yosys.
+# Three inverters placed on a small block. A buffer whose name and net name
+# differ before the number that insert_buffer appends, as the flow names
+# them, must pass check_names, and the netlist written from it must read in
+# Yosys. A buffer given one name for itself and its net is the planted
+# fault: check_names must stop on it, and Yosys must refuse its netlist.
 
 source [file dirname [info script]]/../../flow/scripts/names.tcl
 
