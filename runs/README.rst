@@ -544,6 +544,17 @@ uncertainty unless a row says otherwise.
      - 85,279 instances
      - clk_ddr 417.1 / 93.2, clk_cpu 423.5 / 110.0, clk_io 386.9 / 53.3 ps, 91.6 and 75.9 ps between the clocks at SS routed and extracted (global route: 432.6 / 90.8, 450.7 / 118.4, 421.7 / 51.7); no eco stage, fill or sign-off
 
+   * - R26
+     - e0c1449
+     - ``make signoff NUM_CORES=12`` in a clean clone: GDS, views, own checks and the whole sign-off run
+     - +5.8
+     - 0
+     - +7.0 (FF, both modes)
+     - 0
+     - 0 / 0
+     - 11,116 um2
+     - not signed off: SIGNOFF FAIL, 23 passed; record failed only on a cell-area pending row with nothing under it; bench, coverage, mutants and gatesim open on run alternate; clk_ddr 417.1 / 93.2, clk_cpu 429.1 / 115.5, clk_io 387.1 / 53.3 ps at SS
+
 Area is the synthesized cell and macro area, or the placed design area from P1 on (R1, R2: the final design area without fill; R10: the sign-off run's cell area). WNS and hold of R1, R2 and R7 to R11 are the sign-off figures from extracted parasitics, setup at SS and hold at FF; R14's from its second sign-off run, R15's from its sign-off run; those of R12 come from the eco stage's extraction of the routed database, and its DRC is the detailed router's. T4 to T6 and T10 to T18 give setup at SS on global-route estimates before any repair (T10 to T18 also hold at FF), T7 after the stage's repair. The DRC of R7 to R11 gives the routing check's violations and the DRC deck's markers. The hold of R3 to R6 is the eco stage's own figure at FF on its extraction of the last round's database (R4: of the routed database before repair), and their DRC the detailed router's violations, as for the trials R8b and R8c (after the first pass). Rows are added as runs finish. A commit marked + is the working tree after that commit with part of the next commit's RTL changes in it: S2 and P1 read the RTL of 06:01, before the last command-side edits of f6d1b9a.
 
 2 Records
@@ -579,8 +590,9 @@ and ``place_p2_rudy.png`` the estimated wiring demand of run P2.
 * `Runs R23 and R24: the RTL of this round and the clock trunk rule <r23_r24.rst>`_
 * `Trial B1: BE turns at changes of direction, on the bench <b1_boundary_turns.rst>`_
 * `Trials T10 to T18 and run R25: subtree balance in the tree stage <t10_t18_subtree_balance.rst>`_
+* `Run R26: the whole flow in one command <r26_release.rst>`_
 
-``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png``, ``route_r20.png``, ``route_r21.png`` and ``route_r23.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19, R20, R21 and R23 (their final databases) drawn by
+``route_r1.png``, ``route_r2.png``, ``route_r7.png``, ``route_r8.png``, ``route_r9.png``, ``route_r10.png``, ``route_r14.png``, ``route_r15.png``, ``route_r17.png``, ``route_r18.png``, ``route_r19.png``, ``route_r20.png``, ``route_r21.png``, ``route_r23.png`` and ``route_r26.png`` are the routed databases of R1, R2, R7, R8, R9, R10, R14, R15, R17, R18, R19, R20, R21, R23 and R26 (their final databases) drawn by
 ``scripts/route_picture.tcl`` (``PICTURE_DB`` and ``PICTURE_PNG`` set) and
 scaled to 600 pixels wide. ``signoff.csv`` holds the main figures of R20's final
 database as written by ``signoff run --record`` (earlier: R1 and R2, with

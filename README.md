@@ -11,15 +11,16 @@ a 544-bit L3 response bus through two register stages.
 
 The RTL at the head of this repository (commit d1cbfa3 for `rtl/`) mends
 the restart and REF-wait defects that the bench found in release 1.3 and part
-of its BE-service defects (section Status). It is laid out by run R23:
-`make signoff` in a clean clone of commit d9f05e6 on ten threads, resumed at
-1f1bdee from the global route and at 1f1bdee again from the detailed route
-on twelve threads, with the eco stage's shift and func rounds run by hand
-on the routed database (run R23e, run record R23 and R24, section 5). Its
-sign-off run gave SIGNOFF FAIL with 22 checks passed: setup, hold in both
-modes at every corner, IR drop (1.954%), DRC and LVS pass, and the checks
-that fail are gate-level simulation, on the bench's open cases, and the
-record of release 1.3's figures. BE service under
+of its BE-service defects (section Status). It is laid out by run R26:
+`make signoff NUM_CORES=12` in a clean clone of commit e0c1449, one command
+from synthesis to the sign-off run in 5 hours 26 minutes (run record R26).
+Its sign-off run gave SIGNOFF FAIL with 23 checks passed: setup, hold in
+both modes at every corner, IR drop (1.95%), DRC, LVS and the netlist
+checks pass; gate-level simulation is open on the bench's open cases, and
+the one failed check is the record, only on a pending row under which
+nothing fails any more (the cell area), since removed from
+`signoff/pending`; no sign-off run has yet been made with that row gone.
+BE service under
 alternating and mixed HC backlogs and the HC bound for random directions with
 BE waiting stay open, so run `test=alternate` fails and coverage and mutants
 are not measured (`signoff/pending`). Release 1.3 (run R20 of add04cc) and
@@ -29,7 +30,7 @@ PASS. The project's own clock insertion and skew targets are missed and
 listed in `signoff/pending`, so `make signoff` and `make checks` end with an
 error on the clock figure check.
 
-![Routed layout of skylark_dmc, run R23: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r23.png)
+![Routed layout of skylark_dmc, run R26: the ten macros in two rows with signal and clock wiring, power grid not shown](runs/route_r26.png)
 
 ![Clock nets of skylark_dmc, run R25 routed with the subtree balance of the tree stage (no eco stage or sign-off)](runs/clock_r25.png)
 
@@ -45,36 +46,36 @@ clock pin of the clock, the SRAM clock pins and clock gates left out.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, clk_ddr | 800 MHz | setup slack +5.3 ps at SS, extracted (R20: +44.8) | R23e |
-| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R23e |
-| Hold, both modes | 0 ps at SS, TT and FF | func: +6.7 ps at FF, +12.4 ps at TT and +12.8 ps at SS; shift: +6.1 ps at FF, +12.4 ps at TT and +12.8 ps at SS | R23e |
-| Placed instances | about 50,000 | 60,776 cells by the sign-off size check, buffers and ties aside (80,150 placed cells other than fill, tap and decap) | R23 |
+| Clock, clk_ddr | 800 MHz | setup slack +5.8 ps at SS, extracted (R20: +44.8) | R26 |
+| Clock, clk_cpu / clk_io | 400 / 200 MHz | met at SS, extracted | R26 |
+| Hold, both modes | 0 ps at SS, TT and FF | +7.0 ps at FF, +12.4 ps at TT and +19.8 ps at SS in each mode | R26 |
+| Placed instances | about 50,000 | 60,776 cells by the sign-off size check, buffers and ties aside; 12,298 registers | R26 |
 | BE queue depth | 16 to 48 | 16 | S2 |
 | Die area | 40,660 to 42,320 um2 | 42,103.0 um2 (224.370 x 187.650 um) | R23 |
 | Utilization, start | 52% | 53.1% synthesized on the outline of release 1.2, 57% placed | R23 |
 | Aspect ratio | 1.2:1 | 1.200 (core 220.05 x 183.33 um) | R23 |
 | Signal layers | M1 to M7 | M2 to M7, M8 and M9 power only | R23 |
-| Insertion delay, clk_ddr | at most 350 ps | 446.8 ps at SS, extracted (R20: 475.7; R18: 415.3, the best of any run) | R23 |
-| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 488.8 ps (R20 503.6; best 416.8 in R17), clk_io 411.9 ps at SS, met | R23 |
-| Skew within each clock | at most 80 ps | 109.5 and 158.9 ps within clk_ddr and clk_cpu at SS, 85 and 114 ps at FF; 72.1 ps within clk_io at SS, met | R23 |
-| Skew against clk_ddr | at most 80 ps | clk_cpu 121.2 ps and clk_io 77.3 ps at SS (R20: 70.8 and 87.5) | R23 |
-| SRAM clock offset | 50 to 70 ps ahead | 67.6 to 95.6 ps ahead of the mean clk_ddr flip-flop at SS | R23 |
+| Insertion delay, clk_ddr | at most 350 ps | 417.1 ps at SS, extracted (R23: 446.8; R18: 415.3, the best of any run) | R26 |
+| Insertion delay, clk_cpu / clk_io | at most 420 ps | clk_cpu 429.1 ps (R23 488.8; best 416.8 in R17), clk_io 387.1 ps at SS, met | R26 |
+| Skew within each clock | at most 80 ps | 93.2 and 115.5 ps within clk_ddr and clk_cpu at SS, 72.1 and 75.5 ps at FF (met); 53.3 ps within clk_io at SS, met | R26 |
+| Skew against clk_ddr | at most 80 ps | clk_cpu 95.9 ps and clk_io 75.8 ps at SS (R23: 121.2 and 77.3); 61.5 and 63.2 ps at FF | R26 |
+| SRAM clock offset | 50 to 70 ps ahead | 51.7 to 83.0 ps ahead of the mean clk_ddr flip-flop at SS (the four BE and HC read-buffer macros 72.0 to 83.0) | R26 |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met (sign-off check electrical) | R23 |
-| Output port transition | at most 200 ps at SS with 2.3 fF | worst 31.7 ps at `be_rsp_error` over 1,676 ports (`make check-port-slew`) | R23 |
-| SLVT share | at most 28% | 2.72% (`make check-vt-share`) | R23 |
-| Static IR drop | 2% per rail | 13.7 mV (1.954%), met on both rails (sign-off check ir) | R23 |
-| Power, workload run | reported | 83.0 mW at TT (sign-off check power) | R23 |
-| DRC, LVS, routing | clean | DRC, LVS and the routing check passed, 0 router violations | R23 |
+| Output port transition | at most 200 ps at SS with 2.3 fF | worst 30.1 ps at `be_rsp_error` over 1,676 ports (`make check-port-slew`) | R26 |
+| SLVT share | at most 28% | 3.78% (`make check-vt-share`) | R26 |
+| Static IR drop | 2% per rail | 13.7 mV (1.95%), met on both rails (sign-off check ir) | R26 |
+| Power, workload run | reported | 82.9 mW at TT (sign-off check power) | R26 |
+| DRC, LVS, routing | clean | DRC, LVS and the routing check passed, 0 router violations | R26 |
 | HC bandwidth, `hc_pattern_cycles` | at most 24 | 24 in the workload run; one random-direction stream of run `test=alternate` with BE rows waiting reaches 98 cycles over 16 HC bursts (pending row) | bench at eace828, runs workload and alternate |
 | HC idle latency, `hc_idle_act_cycles` | at most 8 | 6 | bench at eace828, idle run |
 | BE service under a full-rate HC backlog | a BE column command in every 400 cycles (bench) | met for backlogs of reads (71 BE column commands in 12,500 cycles, largest gap 660 cycles across a refresh) and of writes (25 in 4,000 cycles, largest gap 182); missed for alternating (0 in 4,000) and random directions (1), and for every mix against BE rows in all 16 banks (4, 14, 0 and 3 in 6,000 cycles) | bench at eace828, run `test=alternate` |
 | Mutants caught | 26 of 30, 14 of 20 | not measured on the current RTL, since run `test=alternate` fails (pending row); 28 of 30 and 17 of 20 on R20's RTL | R20 sign-off run |
 | Coverage, lines and branches | 90% | not measured on the current RTL (pending row); 99.87% and 99.39% on R20's RTL | R20 sign-off run |
-| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off. R23e: SIGNOFF FAIL, 22 passed; failed gatesim (run `test=alternate`, as the bench), record (R20's setup slack and cell area) and ir (only because that checkout still held the VDD pending row, since removed); bench, coverage and mutants open | R23e |
+| Sign-off, both modes, both corners | SIGNOFF PASS | not signed off. R26: SIGNOFF FAIL, 23 passed; failed record, only on the cell-area pending row with nothing under it (row removed since); open bench, coverage, mutants and gatesim (run `test=alternate`, pending rows), and the record's setup slack against R20's (pending row) | R26 |
 
 ## Status
 
-The RTL at the head of this repository is laid out by run R23 (section
+The RTL at the head of this repository is laid out by run R26 (section
 Targets and results). Against release 1.3 it mends the restart after a full
 reset and the REF wait after a late configuration, and part of BE service
 under HC backlogs.
@@ -147,28 +148,33 @@ violations after eight passes. Routed and extracted at SS it gives
 insertion of 417.1, 423.5 and 386.9 ps and skew of 93.2, 110.0 and 53.3 ps
 on clk_ddr, clk_cpu and clk_io, 91.6 ps from clk_cpu to clk_ddr, 75.9 ps
 from clk_ddr to clk_io and SRAMs 51.7 to 83.0 ps ahead, and every clock
-figure at FF meets its limit (record of trials T10 to T18 and run R25). Four
-nets of the clock pin step were left out of those figures, since they
-carried the names of their buffers; the step now names them apart, which no
-run has used yet. R25 had no eco stage, fill or sign-off, so R23e, made with
-the tree stage before this change, stays the last finished layout.
+figure at FF meets its limit (record of trials T10 to T18 and run R25).
+Run R26, the whole flow of e0c1449 with this tree stage and through the
+eco stage, fill and sign-off, gives at SS 417.1, 429.1 and 387.1 ps of
+insertion and 93.2, 115.5 and 53.3 ps of skew on clk_ddr, clk_cpu and
+clk_io, 95.9 ps from clk_cpu to clk_ddr, 75.8 ps from clk_ddr to clk_io
+and SRAMs 51.7 to 83.0 ps ahead; at FF every clock figure meets its limit
+(run record R26).
 
-The eco stage now repairs the shift mode in two rounds before it checks it.
-Run by hand on R23's routed database, the first shift round left 75 router
-violations at its delay cells after 64 passes, and the second, which
-reroutes the nets of those violations, ended with none (R23e, section 5 of
-that record).
+In R26 the eco stage ran as one make stage. Its func rounds 1 to 3 put 14,
+5 and 1 HB1 delay cells on hold endpoints under the 6.5 ps target, most of
+them at write data pins of the BE write buffer macros, and each repair
+route ended with 0 violations; round 4 found every target met, and the
+shift rounds 5 to 7 and the func round 8 found nothing to repair. The eco
+rounds and the tree stage name each inserted buffer's net apart from the
+buffer, and every flow stage that writes a database stops on a net that
+carries an instance's name (`flow/scripts/names.tcl`, planted fault in
+`make check-names-fault`).
 
 Open, with the best figure and its cause:
 
 | Item | Best figure | Cause |
 |---|---|---|
-| Clock insertion delay | 446.8 ps on clk_ddr and 488.8 on clk_cpu at SS (R23), limits 350 and 420; clk_io 411.9, met; best extracted 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17), 428 on clk_io (R15); with the clock trunk rule 395.6, 391.6 and 402.8 ps at SS on global-route estimates (T7); with the subtree balance of the tree stage 417.1, 423.5 and 386.9 ps routed and extracted (R25, no eco stage or sign-off) | the trees start about 140 ps after the pin, and the last trunk nets to far leaf buffers run 130 to 185 um on M4 and M5 at about 20 ohm/um (record of trials T4 to T7); the rule that halves their resistance does not yet route (R24) |
-| Clock skew | 109.5 and 158.9 ps within clk_ddr and clk_cpu and 121.2 ps from clk_cpu to clk_ddr at SS (R23); clk_io 72.1 and clk_ddr to clk_io 77.3, met; best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17), 88.2 to clk_io (R18); 84.5, 73.6 and 71.1 ps with the trunk rule on estimates (T7); 93.2, 110.0 and 53.3 ps within the clocks, 91.6 ps from clk_cpu to clk_ddr and 75.9 ps to clk_io with the subtree balance, routed and extracted (R25) | as above, and the clk_cpu to clk_ddr pair stays at the hand-off registers `hc_hand_row`, whose leaf net the driver move lengthened to 162 um at global route (R25) |
-| SRAM clock offset | 67.6 to 95.6 ps ahead at SS (R23) against 50 to 70; best 48.9 to 64.4 (R18); 51.7 to 83.0 routed and extracted (R25) | the per-SRAM delay cells are set on placement estimates |
+| Clock insertion delay | 417.1 ps on clk_ddr and 429.1 on clk_cpu at SS (R26), limits 350 and 420; clk_io 387.1, met; best extracted 415.3 on clk_ddr (R18), 416.8 on clk_cpu (R17); with the clock trunk rule 395.6, 391.6 and 402.8 ps at SS on global-route estimates (T7) | the trees start about 140 ps after the pin, and the last trunk nets to far leaf buffers run 130 to 185 um on M4 and M5 at about 20 ohm/um (record of trials T4 to T7); the rule that halves their resistance does not yet route (R24) |
+| Clock skew | 93.2 and 115.5 ps within clk_ddr and clk_cpu and 95.9 ps from clk_cpu to clk_ddr at SS (R26); clk_io 53.3 and clk_ddr to clk_io 75.8, met; every skew met at FF; best 75.8 within clk_ddr (R18), 80.2 within clk_cpu (R17); 84.5, 73.6 and 71.1 ps with the trunk rule on estimates (T7) | as above, and the clk_cpu to clk_ddr pair stays at the hand-off registers `hc_hand_row`, whose leaf net the driver move lengthened to 162 um at global route (R25) |
+| SRAM clock offset | 51.7 to 83.0 ps ahead at SS (R26) against 50 to 70; best 48.9 to 64.4 (R18) | the per-SRAM delay cells are set on placement estimates |
 | Mixed-direction HC streams | one of eight random-direction streams with BE rows waiting reaches 98 cycles over 16 HC bursts (limit 96); no closed bound for random directions | patterns of one or two bursts change direction, each change waits for a turnaround, and a credit charged for a whole pattern at its start lets patterns of different sizes 16 bursts apart take most of the margin (specification, section 6.1; run record R23 and R24, section 1); with BE idle HC alone takes up to 90 cycles, so a BE turn has at most 6 cycles in such windows (trial B1) |
 | BE service under alternating or mixed HC backlogs | no BE column command in 4,000 cycles of an alternating backlog, 1 with random directions, 0 to 14 in 6,000 cycles against BE rows in every bank | BE turns need full patterns of one direction, and under a full-rate backlog every bank is within its tRC, write recovery or the guard window for nearly all of its 80-cycle reuse (specification, section 4.3); free BE ACTs open rows whose column never finds a slot and clear the turn wait (trial B1) |
-| Eco stage of R23 | rounds 1 and 2 of the func mode stopped; rounds 5 to 8 run by hand met every target (R23e) | a repair route can leave violations at its insertion sites that its own 64 passes do not clear, and the next repair round, which reroutes their nets, clears them (run record R23 and R24, section 5); the stage's order since 4e64fcd, not yet run as a whole |
 | clk_ddr reset of one cycle | a DFI command can follow the release of a one-cycle clk_ddr reset ahead of the precharge-all, seen only with the traffic of trial B1 | the reset reaches the logic two cycles after the pin, and the command selected before it still issues; mended in the trial by dropping the chip selects from the synchronizer's first retimed stage, not merged (record of trial B1) |
 | Refresh-drain case | one WRA 13 cycles late on f58c139 in the single write pass at the end of run `refresh_slack` | which pass shows the defect depends on the cycle at which the case starts, so a change to the earlier cases of that run can move it away |
 | Surviving mutants | 5 of the 50 drawn on R20's RTL survive (numbers 19, 28, 106, 109 and 110) | 110 is proved equivalent; for the others no case can be written from the specification, and the reasons are arguments (`tb/runs.txt`); not drawn on the current RTL |
