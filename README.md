@@ -207,7 +207,7 @@ passed in 33 minutes on eight threads. A clean clone of commit e6c20d0 passed `.
 HOME, in 19.0 minutes (6709288: 17.2 minutes); clean clones of c4a979b
 and ca39af3 passed it in 7.2 and 6.8 minutes on this machine, one of
 84986d7 in 9.4 minutes beside a release run, one of 24219d5 in 5.9
-minutes, one of 5871937 in 8.5 minutes beside a sign-off run, one of bd61fa3 in 10.6 minutes beside a layout run, one of b727562 in 7.4 minutes, one of 322d240 in 9.5 minutes with run `test=alternate` open, and one of fdb3f6c in 12.3 minutes beside an eco round, one of 63c1a46 in 7.7 minutes, and one of f41da9a in 11.5 minutes.
+minutes, one of 5871937 in 8.5 minutes beside a sign-off run, one of bd61fa3 in 10.6 minutes beside a layout run, one of b727562 in 7.4 minutes, one of 322d240 in 9.5 minutes with run `test=alternate` open, and one of fdb3f6c in 12.3 minutes beside an eco round, one of 63c1a46 in 7.7 minutes, one of f41da9a in 11.5 minutes, and one of c30d2a1 in 11.6 minutes beside the synthesis of run R26.
 
 Other targets:
 
